@@ -1,0 +1,268 @@
+.. ==========================================================================
+.. plan.rst : Evanso-HAU block specification and physical plan
+.. ==========================================================================
+
+=====================================
+Evanso-HAU block specification
+=====================================
+
+1. Design
+=========
+
+Evanso-HAU is the histogram aggregation unit of a flash lidar receiver. One
+instance serves one 64-column stripe of the 512 x 128 macro-pixel SPAD array,
+and the receiver carries eight. For every range-gated sub-frame the stacked
+sensor die streams a 32-bin histogram of 10-bit counts for each pixel. The
+block sums each pixel's neighbourhood over a square window whose size it
+chooses adaptively, runs an 8-tap matched filter over the chosen histogram and
+reports the two strongest filter outputs in a 64-bit result. The adaptive
+window follows the smart accumulation technique (A 20ch TDC/ADC Hybrid SoC for
+240x96-pixel 10%-Reflection <0.125%-Precision 200m-Range-Imaging LiDAR with
+Smart Accumulation Technique, slides 17 to 20): pixels are accumulated while
+their peak and floor levels agree with those of the measuring pixel.
+
+The block is a flat hard macro in ASAP7 at 1.0 GHz. The top module and the
+sign-off level are both named ``hau``. All arithmetic is integer and
+truncating, and the RTL is bit-exact against the reference model in
+``model/``.
+
+The RTL is parameterised by the largest window ``WINDOW`` (3, 5 or 7). The
+following table gives the derived sizes.
+
+=========================  ==================  =========  =========  =========
+Quantity                   Formula             WINDOW=3   WINDOW=5   WINDOW=7
+=========================  ==================  =========  =========  =========
+Scales S                   (WINDOW+1)/2        2          3          4
+Table banks                WINDOW+1            4          6          8
+Macros                     WINDOW+2            5          7          9
+Closing paths              S                   2          3          4
+Path latency bound L       24 - 5(S-1)         19         14         9
+=========================  ==================  =========  =========  =========
+
+The value is fixed after the first synthesis, to bring the placed cell count
+nearest 50,000. The counts behind the choice are kept in runs/.
+
+2. Stream and geometry
+======================
+
+2.1 Pixels and beats
+--------------------
+
+A sub-frame holds 128 rows of 64 pixels. Pixels arrive row by row (row 0
+first), and within a row by column (column 0 first). Each pixel is sent in
+four beats, and beat k carries bins 8k to 8k+7 in lanes 0 to 7. A beat is
+taken on every rising edge of ``clk`` at which ``hist_valid`` is high and the
+core is out of reset. The beat index of a sub-frame is
+``j = ((row * 64) + column) * 4 + k``, from 0 to 32767.
+
+2.2 Framing
+-----------
+
+A taken beat with ``hist_sof`` high is beat 0 of pixel (0, 0) of a new
+sub-frame. The following taken beats continue the sub-frame in order.
+
+==========================================  ==================================
+Case                                        Outcome
+==========================================  ==================================
+``hist_sof`` on a beat inside a sub-frame   The old sub-frame ends there
+                                            (truncated). Windows that it has
+                                            completed are finished and
+                                            reported; the rest are dropped.
+                                            The beat starts the new sub-frame.
+``hist_sof`` on two taken beats in a row    The second restarts the sub-frame,
+                                            so the first is beat 0 of a
+                                            truncated sub-frame of one beat.
+Taken beat with ``hist_sof`` low after      Dropped, and the sticky drop flag
+the last beat of a sub-frame, or after      of the status word is set.
+a core reset before any ``hist_sof``
+``hist_sof`` with ``hist_valid`` low        Ignored.
+==========================================  ==================================
+
+A sub-frame is complete when its beat 32767 has been taken.
+
+2.3 Edges and clipping
+----------------------
+
+The window of scale s (s = 0 to S-1) centred on pixel (r, c) covers rows r-s
+to r+s and columns c-s to c+s, clipped to the stripe (columns 0 to 63) and to
+the sub-frame (rows 0 to 127). Its pixel count is
+
+``n_s(r, c) = (min(r+s, 127) - max(r-s, 0) + 1) * (min(c+s, 63) - max(c-s, 0) + 1)``
+
+and scale 0 is the pixel alone (n_0 = 1). A window is completed by the
+last pixel of the stream that lies inside its largest scale, pixel
+(min(r+S-1, 127), min(c+S-1, 63)), and its completing beat is beat 3 of
+that pixel.
+
+3. Processing of one window
+===========================
+
+This section defines every result bit. Bin sums use the histograms
+``h(r, c, b)`` of the current sub-frame.
+
+3.1 Window sums and statistics
+------------------------------
+
+For each scale s and bin b, the window sum ``W_s[b]`` is the sum of
+``h(r', c', b)`` over the clipped window. For s >= 1 the ring sum is
+``Q_s[b] = W_s[b] - W_(s-1)[b]``, over ``m_s = n_s - n_(s-1)`` pixels.
+
+============  =========================  ====================================
+Statistic     Definition                 Use
+============  =========================  ====================================
+``P_s``       max over b of ``W_s[b]``   Peak of the window of scale s
+``F_s``       min over b of ``W_s[b]``   Floor of the window of scale s
+``RP_s``      max over b of ``Q_s[b]``   Peak of the ring added at scale s
+``RF_s``      min over b of ``Q_s[b]``   Floor of the ring added at scale s
+============  =========================  ====================================
+
+3.2 Record and carried floor
+----------------------------
+
+Each pixel has a 9-bit record: a 7-bit floor estimate ``FR`` and a 2-bit last
+scale ``LR``. The measured floor is ``MF = min(F_0, 127)``. The record is
+usable (``ok``) when the record-valid flag of the window's sub-frame is set
+(section 3.6) and ``LR <= S-1``. The carried floor is ``FC = FR`` when ``ok``,
+else ``MF``.
+
+3.3 Scale decision
+------------------
+
+The settings M (multiple, unsigned, units of 1/4) and R (ratio, unsigned,
+units of 1/16) come from the ring (doc/interface.rst, section 4). Growth from
+scale s-1 to scale s is allowed when all of the following hold:
+
+- ``4 * P_(s-1) < M * FC * n_(s-1)`` (the inner window's peak is below M times
+  the carried floor per pixel);
+- ``16 * RP_s * n_(s-1) <= R * P_(s-1) * m_s`` and
+  ``16 * P_(s-1) * m_s <= R * RP_s * n_(s-1)`` (the ring's peak per pixel is
+  within R of the inner window's, both ways);
+- ``16 * RF_s * n_(s-1) <= R * F_(s-1) * m_s`` and
+  ``16 * F_(s-1) * m_s <= R * RF_s * n_(s-1)`` (the same for the floors).
+
+The candidate scale is the largest s for which growth is allowed at every step
+from 1 to s (0 if growth to 1 is refused). The chosen scale is the candidate,
+limited as follows:
+
+- to ``min(SCALE_MAX, S-1)``, with ``SCALE_MAX`` from the control word;
+- to one more than the chosen scale of the left neighbour (same row, column
+  c-1) in the same sub-frame, for c > 0;
+- to ``LR + 1`` when the record is usable.
+
+3.4 Floor update and record write
+---------------------------------
+
+With ``d = MF - FC`` (signed) and the floor shift k (0 to 7), the new floor
+estimate is ``FN = FC + (d >>> k)``, where ``>>>`` is an arithmetic shift
+(rounding towards minus infinity). FN always lies between FC and MF. The
+record of the pixel becomes (FN, chosen scale).
+
+Records are stored four to a 39-bit word at address ``r * 16 + c / 4``,
+pixel c at bits ``9*(c%4)+8`` to ``9*(c%4)``, the floor in the low seven of
+those bits and the scale in the high two. Bits 38 to 36 are written 0. A word
+is written once the window of its column ``4g+3`` has been decided. A group
+that a truncated sub-frame leaves without that window is not written, so its
+four records keep their old values.
+
+3.5 Matched filter and peaks
+----------------------------
+
+With ``X[b] = W_chosen[b]`` for b = 0 to 31, ``X[b] = 0`` for b >= 32, and the
+eight unsigned 3-bit coefficients c0 to c7, the filter output is
+
+``Y[n] = sum over t = 0..7 of c_t * X[n + t]``, for n = 0 to 31,
+
+which fits in 22 bits. The first peak is the largest ``Y[n]`` (lowest n on a
+tie). The second peak is the largest ``Y[n]`` over the other 31 bins (lowest
+n on a tie).
+
+3.6 Record-valid flag
+---------------------
+
+After a core reset the record macro holds unknown data. A record-valid flag is
+cleared by the core reset and set when a sub-frame completes. Every sub-frame
+takes the flag's value at its ``hist_sof``, and all of its windows use that
+copy.
+
+3.7 Result word
+---------------
+
+The result word is defined in doc/interface.rst, section 3.
+
+4. Result order, latency and throughput
+=======================================
+
+Results leave in order of their completing beat. Results that share a
+completing beat leave in order of column, then of centre row. At full input
+rate a pixel is taken every four cycles, and the result port gives one result
+for each pixel at the same mean rate.
+
+The latency of a result is the number of ``clk`` cycles from the edge that
+takes its completing beat to the edge at which ``res_valid`` is first sampled
+high with that result. Every latency is at most 24.
+
+Pixel (r, 63) completes the windows of columns 64-S to 63. In the last row,
+pixel (127, c) completes one window in each of the centre rows 128-S to 127.
+The block therefore has S closing paths, and path p handles centre row
+128-S+p during row 127. Path 0 handles every other row. Each path closes one
+window every four cycles, so the east windows of a row take S successive
+slots, and their last slot starts 4(S-1) cycles after the completing beat.
+The S results of one slot in the last row leave on S successive cycles. A
+path must therefore deliver within L = 24 - 4(S-1) - (S-1) cycles, which is
+19 at ``WINDOW`` = 3.
+
+5. Settings and sub-frames
+==========================
+
+Settings are written over the ring (doc/interface.rst, section 4) and cross
+into the core with a four-phase request and acknowledge. The core keeps a
+pending copy, loaded on each rising synchronized request, and two working
+copies, one for each sub-frame number. At every ``hist_sof`` the pending copy
+and the record-valid flag are copied into the working copy of the new
+sub-frame number, and every stage uses the copy that its window's number
+selects. A new sub-frame can therefore start on the cycle after the last beat
+of the previous one while its last windows are still in the pipeline, and a
+transfer that lands while a sub-frame is streaming applies from the next
+``hist_sof`` on.
+
+6. Resets
+=========
+
+Both resets are active low and asserted asynchronously. Each enters only its
+domain's two-flop reset synchronizer, and the synchronizer's output resets the
+other registers of the domain synchronously. A domain leaves reset on the
+second rising edge of its clock at which its reset pin is sampled high, and
+takes its first transfer on the following edge.
+
+==================  ==========================================================
+Reset               Outcome
+==================  ==========================================================
+``rst_n`` alone     No beat is taken. Windows in flight are dropped and
+                    ``res_valid`` falls. Pending and working settings return to
+                    their defaults, the record-valid flag and the status word
+                    clear, and the first beat taken afterwards must carry
+                    ``hist_sof``. The ring keeps its words, and a transfer that
+                    is in progress completes its handshake without being
+                    loaded.
+``ring_rst_n``      No ring shift or update is taken. Ring words and the
+alone               settings shadow return to their defaults. The core's
+                    settings stay as they are: a reset of either side lowers
+                    its half of the handshake, and the other side never takes
+                    that as a transfer.
+==================  ==========================================================
+
+7. Modes
+========
+
+=========  =============================================================
+Mode       Use
+=========  =============================================================
+``func``   Normal operation. ``scan_en`` is held at 0.
+``shift``  Scan shift at 100 MHz on both clocks. ``scan_en`` is a timed
+           input of both clocks.
+=========  =============================================================
+
+Full scan uses the kit's scan flops, swapped in after the floorplan. There are
+sixteen core chains and one ring chain, and no chain mixes domains. The reset
+synchronizer flops stay out of the chains, and no chain ends on a
+synchronizer's first stage.

@@ -1,0 +1,80 @@
+# Evanso-HAU sign-off limits, from the block implementation specification
+kind = "block"
+kit = "asap7"
+cells = 100000                  # ceiling: twice the planned 50,000 placed cells
+
+[limits]
+ir_drop_pct = 3                 # static drop per rail
+
+[routing]
+top_layer = "M7"                # signals on M1 to M7
+top_supply_layer = "M9"         # M8 and M9 carry power
+
+[power]
+macro_mw.fakeram_256x128 = 9.0  # estimated power of each table bank
+macro_mw.fakeram7_2048x39 = 4.0 # estimated power of the record macro
+
+# Clocks: functional mode
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+# Clocks: scan shift at 100 MHz
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+# Ports: functional mode
+[[timing.port]]
+name = ["hist_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# Ports: scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# Drivers and loads at every port
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# Throughput and latency, printed by the sustained workload run
+[[goal]]
+figure = "bench_pixel_cycles"
+max = 4.0
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 24
