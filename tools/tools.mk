@@ -1,0 +1,8 @@
+# ==========================================================================
+# tools.mk : commands of the synthesis, layout, simulation and equivalence tools
+# ==========================================================================
+
+SYNTH_TOOL   ?= gatesyn
+LAYOUT_TOOL  ?= laypnr
+SIM_TOOL     ?= poppy
+EQUIV_TOOL   ?= eqcheck
