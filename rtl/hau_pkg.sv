@@ -13,11 +13,6 @@ package hau_pkg;
   localparam int COUNT_WIDTH = 10;
   localparam int PREFIX_WIDTH = 16;
 
-  // Largest window and what follows from it
-  localparam int WINDOW = 3;
-  localparam int SCALES = (WINDOW + 1) / 2;
-  localparam int BANKS  = WINDOW + 1;
-
   // Result fields
   localparam int FILTER_WIDTH = 22;
   localparam int RESULT_WIDTH = 64;
@@ -42,5 +37,18 @@ package hau_pkg;
     DEFAULT_MULTIPLE,
     DEFAULT_CONTROL
   };
+
+  // Datapath widths by scale
+  function automatic int colsum_width(input int scale);
+    return $clog2((2 * scale + 1) * 1023 + 1);
+  endfunction
+
+  function automatic int window_width(input int scale);
+    return $clog2((2 * scale + 1) * (2 * scale + 1) * 1023 + 1);
+  endfunction
+
+  function automatic int ring_width(input int scale);
+    return $clog2(8 * scale * 1023 + 1);
+  endfunction
 
 endpackage

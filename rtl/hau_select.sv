@@ -1,0 +1,267 @@
+// ==========================================================================
+// hau_select.sv : scale decision, floor update and record word
+// ==========================================================================
+
+module hau_select
+  import hau_pkg::*;
+#(
+  parameter int SCALES = 2
+) (
+  input  logic                                   clk,
+  input  logic                                   reset_n,
+
+  input  logic                                   stats_valid,
+  input  logic [6:0]                             stats_row,
+  input  logic [5:0]                             stats_column,
+  input  logic                                   stats_number,
+  input  logic [SCALES-1:0][15:0]                window_peak,
+  input  logic [SCALES-1:0][15:0]                window_floor,
+  input  logic [SCALES-1:0][15:0]                ring_peak,
+  input  logic [SCALES-1:0][15:0]                ring_floor,
+
+  input  logic [38:0]                            record_data,
+  input  logic [1:0][SETTING_WORDS*16-1:0]       working_settings,
+  input  logic [1:0]                             working_records_valid,
+
+  output logic                                   decision_valid,
+  output logic [1:0]                             decision_scale,
+  output logic [6:0]                             decision_floor,
+  output logic                                   decision_measured,
+  output logic                                   decision_first,
+
+  output logic                                   write_request,
+  output logic [10:0]                            write_address,
+  output logic [38:0]                            write_data
+);
+
+  localparam int TOP_SCALE = SCALES - 1;
+
+  // Rows or columns of a clipped window side
+  function automatic logic [3:0] span(input int centre, input int scale, input int last);
+    int low;
+    int high;
+    low  = (centre - scale < 0) ? 0 : centre - scale;
+    high = (centre + scale > last) ? last : centre + scale;
+    return 4'(high - low + 1);
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Stage C: record fields, carried floor and products
+  // ------------------------------------------------------------------------
+
+  logic [SETTING_WORDS*16-1:0] settings_c;
+  logic [38:0]                 record_word;
+  logic [38:0]                 record_source;
+  logic [1:0]                  slot;
+  logic [6:0]                  record_floor;
+  logic [1:0]                  record_scale;
+  logic                        record_usable;
+  logic [6:0]                  measured_floor;
+  logic [6:0]                  carried_floor;
+  logic [SCALES-1:0][5:0]      count;
+
+  assign settings_c     = working_settings[stats_number];
+  assign slot           = stats_column[1:0];
+  assign record_source  = (slot == 2'd0) ? record_data : record_word;
+  assign record_floor   = record_source[9*slot +: 7];
+  assign record_scale   = record_source[9*slot + 7 +: 2];
+  assign record_usable  = working_records_valid[stats_number] && (record_scale <= 2'(TOP_SCALE));
+  assign measured_floor = (window_floor[0] > 16'd127) ? 7'd127 : 7'(window_floor[0]);
+  assign carried_floor  = record_usable ? record_floor : measured_floor;
+
+  always_comb begin
+    for (int scale = 0; scale < SCALES; scale++) begin
+      count[scale] = 6'(span(int'(stats_row), scale, 127)) * 6'(span(int'(stats_column), scale, 63));
+    end
+  end
+
+  logic                          c_valid;
+  logic [6:0]                    c_row;
+  logic [5:0]                    c_column;
+  logic                          c_number;
+  logic                          c_usable;
+  logic [1:0]                    c_record_scale;
+  logic [6:0]                    c_measured;
+  logic [6:0]                    c_carried;
+  logic [SCALES-1:0][15:0]       c_inner_peak;
+  logic [SCALES-1:0][23:0]       c_ring_peak_n;
+  logic [SCALES-1:0][23:0]       c_inner_peak_m;
+  logic [SCALES-1:0][23:0]       c_ring_floor_n;
+  logic [SCALES-1:0][23:0]       c_inner_floor_m;
+  logic [SCALES-1:0][12:0]       c_floor_n;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      c_valid <= 1'b0;
+    end else begin
+      c_valid <= stats_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stats_valid) begin
+      c_row          <= stats_row;
+      c_column       <= stats_column;
+      c_number       <= stats_number;
+      c_usable       <= record_usable;
+      c_record_scale <= record_scale;
+      c_measured     <= measured_floor;
+      c_carried      <= carried_floor;
+      for (int scale = 1; scale < SCALES; scale++) begin
+        logic [5:0] inner_count;
+        logic [5:0] ring_count;
+        inner_count = count[scale-1];
+        ring_count  = count[scale] - count[scale-1];
+        c_inner_peak[scale]    <= window_peak[scale-1];
+        c_ring_peak_n[scale]   <= 24'(ring_peak[scale]) * 24'(inner_count);
+        c_inner_peak_m[scale]  <= 24'(window_peak[scale-1]) * 24'(ring_count);
+        c_ring_floor_n[scale]  <= 24'(ring_floor[scale]) * 24'(inner_count);
+        c_inner_floor_m[scale] <= 24'(window_floor[scale-1]) * 24'(ring_count);
+        c_floor_n[scale]       <= 13'(carried_floor) * 13'(inner_count);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Stage D: growth conditions and new floor estimate
+  // ------------------------------------------------------------------------
+
+  logic [SETTING_WORDS*16-1:0] settings_d;
+  logic [7:0]                  multiple;
+  logic [7:0]                  ratio;
+  logic [2:0]                  shift;
+  logic signed [7:0]           floor_difference;
+  logic signed [7:0]           floor_step;
+  logic [SCALES-1:0]           grow;
+
+  assign settings_d       = working_settings[c_number];
+  assign multiple         = settings_d[16*1 +: 8];
+  assign ratio            = settings_d[16*2 +: 8];
+  assign shift            = settings_d[16*3 +: 3];
+  assign floor_difference = $signed({1'b0, c_measured}) - $signed({1'b0, c_carried});
+  assign floor_step       = floor_difference >>> shift;
+
+  always_comb begin
+    grow = '0;
+    for (int scale = 1; scale < SCALES; scale++) begin
+      logic peak_below;
+      logic peaks_agree;
+      logic floors_agree;
+      peak_below   = (21'(c_inner_peak[scale]) << 2) < 21'(multiple) * 21'(c_floor_n[scale]);
+      peaks_agree  = ((32'(c_ring_peak_n[scale]) << 4) <= 32'(ratio) * 32'(c_inner_peak_m[scale]))
+                  && ((32'(c_inner_peak_m[scale]) << 4) <= 32'(ratio) * 32'(c_ring_peak_n[scale]));
+      floors_agree = ((32'(c_ring_floor_n[scale]) << 4) <= 32'(ratio) * 32'(c_inner_floor_m[scale]))
+                  && ((32'(c_inner_floor_m[scale]) << 4) <= 32'(ratio) * 32'(c_ring_floor_n[scale]));
+      grow[scale]  = peak_below && peaks_agree && floors_agree;
+    end
+  end
+
+  logic                    d_valid;
+  logic [6:0]              d_row;
+  logic [5:0]              d_column;
+  logic                    d_number;
+  logic                    d_usable;
+  logic [1:0]              d_record_scale;
+  logic [6:0]              d_new_floor;
+  logic [SCALES-1:0]       d_grow;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      d_valid <= 1'b0;
+    end else begin
+      d_valid <= c_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_valid) begin
+      d_row          <= c_row;
+      d_column       <= c_column;
+      d_number       <= c_number;
+      d_usable       <= c_usable;
+      d_record_scale <= c_record_scale;
+      d_new_floor    <= 7'($signed({1'b0, c_carried}) + floor_step);
+      d_grow         <= grow;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Stage E: decision with the left neighbour's scale
+  // ------------------------------------------------------------------------
+
+  logic [SETTING_WORDS*16-1:0] settings_e;
+  logic [1:0]                  scale_max;
+  logic [1:0]                  candidate;
+  logic [2:0]                  limit;
+  logic [1:0]                  chosen;
+  logic [1:0]                  left_scale;
+  logic [1:0]                  slot_e;
+  logic [38:0]                 word_next;
+
+  assign settings_e = working_settings[d_number];
+  assign scale_max  = settings_e[1:0];
+  assign slot_e     = d_column[1:0];
+
+  always_comb begin
+    candidate = '0;
+    for (int scale = 1; scale < SCALES; scale++) begin
+      if (d_grow[scale] && candidate == 2'(scale - 1)) begin
+        candidate = 2'(scale);
+      end
+    end
+
+    limit = (scale_max > 2'(TOP_SCALE)) ? 3'(TOP_SCALE) : 3'(scale_max);
+    if (d_column != 6'd0 && 3'(left_scale) + 3'd1 < limit) begin
+      limit = 3'(left_scale) + 3'd1;
+    end
+    if (d_usable && 3'(d_record_scale) + 3'd1 < limit) begin
+      limit = 3'(d_record_scale) + 3'd1;
+    end
+    chosen = (3'(candidate) < limit) ? candidate : 2'(limit);
+
+    word_next = (slot_e == 2'd0) ? record_data : record_word;
+    word_next[9*slot_e +: 9] = {chosen, d_new_floor};
+    word_next[38:36] = 3'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      decision_valid <= 1'b0;
+      write_request  <= 1'b0;
+    end else begin
+      decision_valid <= d_valid;
+      write_request  <= d_valid && (slot_e == 2'd3);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d_valid) begin
+      decision_scale    <= chosen;
+      decision_floor    <= d_new_floor;
+      decision_measured <= !d_usable;
+      decision_first    <= (d_row == 7'd0) && (d_column == 6'd0);
+      left_scale        <= chosen;
+      record_word       <= word_next;
+      write_address     <= {d_row, d_column[5:2]};
+      write_data        <= word_next;
+    end
+  end
+
+  // Each decision follows its left neighbour's by at least one slot
+  logic [6:0] left_row;
+  logic [5:0] left_column;
+
+  always_ff @(posedge clk) begin
+    if (d_valid) begin
+      left_row    <= d_row;
+      left_column <= d_column;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && d_valid && d_column != 6'd0) begin
+      assert (left_row == d_row && left_column == d_column - 6'd1);
+    end
+  end
+
+endmodule
