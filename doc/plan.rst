@@ -266,3 +266,69 @@ Full scan uses the kit's scan flops, swapped in after the floorplan. There are
 sixteen core chains and one ring chain, and no chain mixes domains. The reset
 synchronizer flops stay out of the chains, and no chain ends on a
 synchronizer's first stage.
+
+8. Pipeline
+===========
+
+8.1 Units
+---------
+
+The units below are listed in data-flow order, one module each.
+
+=======================  ==================================================================
+Module                   Function
+=======================  ==================================================================
+``hau_input``            Input register, beat position, sub-frame number, working copies
+``hau_prefix``           Table banks, reads of rows r-1 to r-WINDOW, forwarding, prefix add
+``hau_colsum``           Column sums of every scale for each closing path
+``hau_path``             One closing path: stagger, window, statistics, decision, filters
+``hau_window``           Delay lines, drain copies, window sums with edge clipping
+``hau_stats``            Peak and floor of each window and added ring
+``hau_select``           Record fields, growth conditions, decision, floor update
+``hau_filter``           Matched filter of one scale, two stages
+``hau_peak``             Top-two search of one scale, two stages
+``hau_record``           Record macro port, read priority, write hold registers
+``hau_result``           Merge of the staggered paths, output register
+``hau_ring``             Register ring in the ring clock domain
+``hau_settings_sync``    Four-phase settings and status crossings
+=======================  ==================================================================
+
+8.2 Stages
+----------
+
+The following table gives the stage of each step, in cycles after the edge
+that takes a window's completing beat, for path 0. Path p runs p cycles later.
+
+=======  ===========================================================================
+Cycle    Step
+=======  ===========================================================================
+0        Input register, beat position
+1        Bank read address and chip enables
+2        Bank read data registered
+3        Previous rows in order, prefix add, column sums, bank write address
+4        Window sums from the delay lines (bank write of the prefix word)
+5        Ring sums, first two compare levels, record read address
+6        Peak and floor closed, record read data registered
+7        Record fields, carried floor, products with pixel counts
+8        Growth conditions with M and R, new floor estimate
+9        Decision with the left neighbour's scale, peaks of every scale closed
+10       Result word of the path
+11       ``res_valid``
+=======  ===========================================================================
+
+The filter of every scale takes bin group g when group g+1 arrives and the
+last group in the cycle after the last beat, and adds two stages for the
+filter and two for the peak search, so that its peaks close in cycle 9 beside
+the decision. The interior latency is 11 cycles. The largest, at the last
+pixel of a sub-frame, is 11 + 4(S-1) + (S-1), which is 16 at ``WINDOW`` = 3.
+
+8.3 Table banks
+---------------
+
+Bank b holds the prefix rows r with r mod ``BANKS`` = b, one word of eight
+16-bit bins per beat, at address ``column * 4 + beat``. The prefix word of a
+beat is written three cycles after its read, so the next row's reads of words
+0 to 2 would meet the last three writes of the same bank. Those three words
+of every row are kept in flops and serve the next row, and a bank is never
+read and written in one cycle. Rows above the sub-frame read as 0, so the
+banks need no clearing.
