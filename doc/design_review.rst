@@ -119,7 +119,7 @@ or layout runs in runs/.
      - Results of one beat leave by column, then centre row. Path p runs p
        cycles behind path 0, so the results of one slot leave on successive
        cycles and L = 24 - 5(S-1). Every scale is filtered while its window
-       streams, and the decision only selects, which gives L = 12.
+       streams, and the decision only selects, which gives a path latency of 12.
      - Every run's latency figure, and ``scales`` for the last row's order.
    * - N2
      - A one-beat sub-frame between two others took the second number, so the

@@ -296,8 +296,9 @@ Module                   Function
 8.2 Stages
 ----------
 
-The following table gives the stage of each step, in cycles after the edge
-that takes a window's completing beat, for path 0. Path p runs p cycles later.
+The following table gives the edge at which each step is registered, counted
+from the edge that takes a window's completing beat, for path 0. Path p runs p
+cycles later.
 
 =======  ===========================================================================
 Cycle    Step
@@ -313,14 +314,14 @@ Cycle    Step
 8        Growth conditions with M and R, new floor estimate
 9        Decision with the left neighbour's scale, peaks of every scale closed
 10       Result word of the path
-11       ``res_valid``
+11       ``res_valid`` driven, sampled high at edge 12
 =======  ===========================================================================
 
 The filter of every scale takes bin group g when group g+1 arrives and the
 last group in the cycle after the last beat, and adds two stages for the
 filter and two for the peak search, so that its peaks close in cycle 9 beside
-the decision. The interior latency is 11 cycles. The largest, at the last
-pixel of a sub-frame, is 11 + 4(S-1) + (S-1), which is 16 at ``WINDOW`` = 3.
+the decision. The interior latency is 12 cycles. The largest, at the last
+pixel of a sub-frame, is 12 + 4(S-1) + (S-1), which is 17 at ``WINDOW`` = 3.
 
 8.3 Table banks
 ---------------
