@@ -1,0 +1,471 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# gen_cases.py : generator of the case files in tests/cases
+# ==========================================================================
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+import numpy as np
+
+import hau_model as model
+from hau_model import (CORE_RESET, END, FRAME, FRAME_BEATS, GAPS, IDLE, KIND_FULL, KIND_RANDOM,
+                       KIND_SCENE, KIND_ZERO, RING_RESET, RING_SPACING, SETTINGS, SETTLE_BEATS,
+                       SOF_ONLY, STRAY, COLUMNS, ROWS, BEATS)
+
+ROW_BEATS    = COLUMNS * BEATS
+LAST_ROW     = FRAME_BEATS - ROW_BEATS
+CASE_NAMES   = ("workload", "gaps", "idle", "settings", "core_reset", "ring_reset",
+                "short_first", "extremes", "framing", "scales", "random")
+
+
+class GoalError(Exception):
+    pass
+
+
+# ==========================================================================
+# Settings words
+# ==========================================================================
+
+def words(scale_max=3, multiple=0x18, ratio=0x30, shift=2, coefficients=(1, 3, 6, 7, 6, 3, 1, 0)):
+    low, high = model.coefficient_words(coefficients)
+    return (scale_max, multiple, ratio, shift, low, high)
+
+
+DEFAULTS = words()
+
+
+# ==========================================================================
+# Command stream
+# ==========================================================================
+
+class Stimulus:
+
+    def __init__(self):
+        self.lines = []
+        self.beats = 0
+        self.starts = []
+        self.ring = []
+
+    def add(self, code, *args):
+        self.lines.append(model.format_command(code, *args))
+
+    def frame(self, kind, seed, beats, settings=(), ring_resets=(), last_row=()):
+        """A sub-frame, with ring commands at offsets from its first beat."""
+        events = [(offset, SETTINGS, tuple(values), False) for offset, values in settings]
+        events += [(offset, SETTINGS, tuple(values), True) for offset, values in last_row]
+        events += [(offset, RING_RESET, (cycles,), False) for offset, cycles in ring_resets]
+        for offset, code, args, late in sorted(events):
+            if not 0 <= offset < beats:
+                raise GoalError(f"ring command offset {offset} outside a FRAME of {beats} beats")
+            self.ring.append((self.beats + offset, late))
+            self.add(code, self.beats + offset, *args)
+
+        self.starts.append(self.beats)
+        self.add(FRAME, kind, seed, beats)
+        self.beats += beats
+
+    def stray(self, count):
+        self.add(STRAY, count)
+        self.beats += count
+
+    def idle(self, cycles):
+        self.add(IDLE, cycles)
+
+    def gaps(self, mode, probability=0, cycles=0):
+        self.add(GAPS, mode, probability, cycles)
+
+    def core_reset(self, cycles):
+        self.add(CORE_RESET, cycles)
+
+    def sof_only(self):
+        self.add(SOF_ONLY)
+
+    def end(self):
+        self.add(END)
+        self.check_spacing()
+
+    def check_spacing(self):
+        # Ring commands keep clear of sub-frame starts. A transfer marked late sits on the
+        # first beat of a last row, exactly SETTLE_BEATS before the next start.
+        for beat, late in self.ring:
+            for start in self.starts:
+                if late and start - beat == SETTLE_BEATS:
+                    continue
+                if abs(beat - start) < RING_SPACING:
+                    raise GoalError(f"ring command at beat {beat} is {abs(beat - start)} beats "
+                                    f"from the FRAME start at beat {start}")
+
+    def text(self):
+        return "".join(line + "\n" for line in self.lines)
+
+
+# ==========================================================================
+# Cases
+# ==========================================================================
+
+def case_workload():
+    stimulus = Stimulus()
+    stimulus.frame(KIND_SCENE, 101, FRAME_BEATS)
+    stimulus.frame(KIND_SCENE, 102, FRAME_BEATS, settings=[(FRAME_BEATS // 2, DEFAULTS)])
+    stimulus.frame(KIND_SCENE, 103, FRAME_BEATS)
+    stimulus.frame(KIND_SCENE, 104, FRAME_BEATS)
+    stimulus.end()
+    return stimulus
+
+
+def case_gaps():
+    stimulus = Stimulus()
+    stimulus.gaps(1, 64)
+    stimulus.frame(KIND_SCENE, 201, 1700)
+    stimulus.gaps(1, 200)
+    stimulus.frame(KIND_RANDOM, 202, 1500,
+                   settings=[(600, words(multiple=0xC0, ratio=0x60, shift=1))])
+    stimulus.gaps(3, 128, 5)
+    stimulus.frame(KIND_SCENE, 203, 1400)
+    stimulus.gaps(1, 256)
+    stimulus.frame(KIND_RANDOM, 0, 900)
+    stimulus.gaps(0)
+    stimulus.end()
+    return stimulus
+
+
+def case_idle():
+    stimulus = Stimulus()
+    stimulus.gaps(2, 0, 40)
+    stimulus.frame(KIND_SCENE, 301, 1300)
+    stimulus.idle(100)
+    stimulus.frame(KIND_RANDOM, 302, 1100)
+    stimulus.gaps(3, 32, 60)
+    stimulus.frame(KIND_SCENE, 303, 1600)
+    stimulus.idle(300)
+    stimulus.gaps(2, 0, 1)
+    stimulus.frame(KIND_SCENE, 304, 1000)
+    stimulus.gaps(0)
+    stimulus.end()
+    return stimulus
+
+
+SETTINGS_NEXT  = words(scale_max=3, multiple=0x28, ratio=0x40, shift=4,
+                       coefficients=(2, 5, 7, 5, 2, 1, 0, 0))
+SETTINGS_THIRD = words(scale_max=1, multiple=0x90, ratio=0x80, shift=0,
+                       coefficients=(7, 6, 5, 4, 3, 2, 1, 0))
+
+
+def case_settings():
+    stimulus = Stimulus()
+    stimulus.frame(KIND_SCENE, 401, FRAME_BEATS, last_row=[(LAST_ROW, SETTINGS_NEXT)])
+    stimulus.frame(KIND_SCENE, 402, FRAME_BEATS, settings=[(FRAME_BEATS // 2, SETTINGS_THIRD)])
+    stimulus.frame(KIND_RANDOM, 403, 2048)
+    stimulus.end()
+    return stimulus
+
+
+RESET_FIRST  = words(scale_max=3, multiple=0x30, ratio=0x50, shift=3,
+                     coefficients=(1, 2, 4, 7, 4, 2, 1, 0))
+RESET_SECOND = words(scale_max=2, multiple=0xA0, ratio=0x70, shift=5,
+                     coefficients=(0, 1, 3, 7, 7, 3, 1, 0))
+RESET_THIRD  = words(scale_max=3, multiple=0xC8, ratio=0x90, shift=1,
+                     coefficients=(3, 3, 3, 3, 3, 3, 3, 3))
+
+
+def case_core_reset():
+    stimulus = Stimulus()
+    stimulus.frame(KIND_SCENE, 501, 2048, settings=[(512, RESET_FIRST)])
+    stimulus.frame(KIND_SCENE, 502, FRAME_BEATS)
+    stimulus.frame(KIND_RANDOM, 503, 10000)
+    stimulus.core_reset(5)
+    stimulus.frame(KIND_SCENE, 504, 3000,
+                   settings=[(700, RESET_SECOND), (1400, RESET_THIRD)])
+    stimulus.frame(KIND_RANDOM, 505, 6000)
+    stimulus.core_reset(3)
+    stimulus.frame(KIND_SCENE, 506, 2500)
+    stimulus.end()
+    return stimulus
+
+
+def case_ring_reset():
+    stimulus = Stimulus()
+    stimulus.frame(KIND_SCENE, 601, 2048, settings=[(512, RESET_FIRST)])
+    stimulus.frame(KIND_RANDOM, 602, 4096, ring_resets=[(4096 - 512, 3)])
+    stimulus.frame(KIND_SCENE, 603, 3000,
+                   settings=[(600, RESET_SECOND), (1200, RESET_THIRD)])
+    stimulus.frame(KIND_RANDOM, 604, 4096, ring_resets=[(4096 - 512, 2)])
+    stimulus.frame(KIND_SCENE, 605, 2048, settings=[(600, SETTINGS_NEXT)])
+    stimulus.frame(KIND_SCENE, 606, 1500)
+    stimulus.end()
+    return stimulus
+
+
+def case_short_first():
+    stimulus = Stimulus()
+    stimulus.frame(KIND_SCENE, 701, 1200)
+    stimulus.core_reset(6)
+    stimulus.frame(KIND_SCENE, 702, 1001)
+    stimulus.frame(KIND_SCENE, 703, FRAME_BEATS)
+    stimulus.frame(KIND_SCENE, 704, FRAME_BEATS)
+    stimulus.end()
+    return stimulus
+
+
+EXTREME_GROW  = words(scale_max=3, multiple=0xFF, ratio=0xFF, shift=0, coefficients=(7,) * 8)
+EXTREME_SLOW  = words(scale_max=3, multiple=0xFF, ratio=0xFF, shift=7, coefficients=(7,) * 8)
+EXTREME_NONE  = words(scale_max=0, multiple=0x00, ratio=0x00, shift=0, coefficients=(0,) * 8)
+EXTREME_EDGE  = words(scale_max=3, multiple=0x21, ratio=0x10, shift=7,
+                      coefficients=(7, 0, 0, 0, 0, 0, 0, 7))
+
+
+def case_extremes():
+    stimulus = Stimulus()
+    stimulus.frame(KIND_ZERO, 0, 1024, settings=[(512, EXTREME_GROW)])
+    stimulus.frame(KIND_FULL, 0, FRAME_BEATS, settings=[(FRAME_BEATS // 2, EXTREME_SLOW)])
+    stimulus.frame(KIND_ZERO, 0, 2048, settings=[(1024, EXTREME_NONE)])
+    stimulus.frame(KIND_FULL, 0, 2048, settings=[(1024, EXTREME_EDGE)])
+    stimulus.frame(KIND_FULL, 0, 1536)
+    stimulus.frame(KIND_ZERO, 0, 1024)
+    stimulus.end()
+    return stimulus
+
+
+def case_framing():
+    stimulus = Stimulus()
+    stimulus.stray(16)
+    stimulus.sof_only()
+    stimulus.frame(KIND_SCENE, 901, 1001)
+    stimulus.frame(KIND_RANDOM, 902, 1)
+    stimulus.frame(KIND_SCENE, 903, 2050)
+    stimulus.idle(200)
+    stimulus.sof_only()
+    stimulus.idle(50)
+    stimulus.frame(KIND_RANDOM, 904, 1800)
+    stimulus.sof_only()
+    stimulus.stray(50)
+    stimulus.frame(KIND_SCENE, 905, FRAME_BEATS - 600)
+    stimulus.stray(700)
+    stimulus.idle(300)
+    stimulus.sof_only()
+    stimulus.frame(KIND_RANDOM, 906, 1500)
+    stimulus.stray(30)
+    stimulus.frame(KIND_SCENE, 907, 1)
+    stimulus.frame(KIND_SCENE, 908, 1)
+    stimulus.frame(KIND_SCENE, 909, 900)
+    stimulus.core_reset(4)
+    stimulus.stray(20)
+    stimulus.sof_only()
+    stimulus.frame(KIND_SCENE, 910, 700)
+    stimulus.end()
+    return stimulus
+
+
+SCALES_GROW  = words(scale_max=3, multiple=0xFF, ratio=0x40, shift=1,
+                     coefficients=(1, 3, 6, 7, 6, 3, 1, 0))
+SCALES_CAP   = words(scale_max=1, multiple=0xFF, ratio=0x40, shift=2,
+                     coefficients=(1, 3, 6, 7, 6, 3, 1, 0))
+SCALES_NONE  = words(scale_max=0, multiple=0xFF, ratio=0x40, shift=2,
+                     coefficients=(1, 3, 6, 7, 6, 3, 1, 0))
+
+
+def case_scales():
+    stimulus = Stimulus()
+    stimulus.frame(KIND_SCENE, 1001, FRAME_BEATS,
+                   settings=[(FRAME_BEATS // 2, SCALES_GROW)])
+    stimulus.frame(KIND_SCENE, 1002, FRAME_BEATS, settings=[(FRAME_BEATS // 2, SCALES_CAP)])
+    stimulus.frame(KIND_SCENE, 1003, 2048, settings=[(1024, SCALES_NONE)])
+    stimulus.frame(KIND_SCENE, 1004, 1536)
+    stimulus.end()
+    return stimulus
+
+
+def case_random():
+    generator = random.Random(1100)
+    stimulus = Stimulus()
+    beats = [generator.randrange(1280, 2560) for _ in range(8)]
+    for index, count in enumerate(beats):
+        settings = []
+        if index + 1 < len(beats):
+            values = tuple(generator.randrange(1 << 16) for _ in range(6))
+            settings = [(generator.randrange(512, count - 512), values)]
+        stimulus.frame(KIND_RANDOM, generator.randrange(1 << 32), count, settings=settings)
+    stimulus.end()
+    return stimulus
+
+
+CASES = {
+    "workload":    case_workload,
+    "gaps":        case_gaps,
+    "idle":        case_idle,
+    "settings":    case_settings,
+    "core_reset":  case_core_reset,
+    "ring_reset":  case_ring_reset,
+    "short_first": case_short_first,
+    "extremes":    case_extremes,
+    "framing":     case_framing,
+    "scales":      case_scales,
+    "random":      case_random,
+}
+
+
+# ==========================================================================
+# Goals of each case
+# ==========================================================================
+
+def difference(run, index, window, settings=None, record_valid=None):
+    report = run.frames[index]
+    other = report.words(window, settings=settings, record_valid=record_valid)
+    return np.count_nonzero(other != report.windows["word"]) / max(len(other), 1)
+
+
+def scale_counts(frames, scales):
+    counts = np.zeros(scales, dtype=np.int64)
+    for report in frames:
+        counts += np.bincount(report.windows["scale"], minlength=scales)
+    return counts
+
+
+def edge_scales(frames, scales):
+    """Scales chosen on each edge of the stripe, over complete sub-frames."""
+    edges = {"first row": [], "last row": [], "first column": [], "last column": []}
+    for report in frames:
+        if not report.complete:
+            continue
+        scale = report.windows["scale"]
+        edges["first row"].append(scale[report.rows == 0])
+        edges["last row"].append(scale[report.rows == ROWS - 1])
+        edges["first column"].append(scale[report.columns == 0])
+        edges["last column"].append(scale[report.columns == COLUMNS - 1])
+    return {name: set(np.concatenate(parts).tolist()) if parts else set()
+            for name, parts in edges.items()}
+
+
+def count(frames, key):
+    return sum(int(np.count_nonzero(report.windows[key])) for report in frames)
+
+
+def require(condition, message):
+    if not condition:
+        raise GoalError(message)
+
+
+def check_goals(name, run, window):
+    scales = (window + 1) // 2
+    frames = run.frames
+    counts = scale_counts(frames, scales)
+
+    if name == "workload":
+        require(len(frames) == 4 and all(f.complete for f in frames), "four whole sub-frames")
+        require(np.count_nonzero(counts) >= min(scales, 2), f"scales {counts.tolist()}")
+
+    elif name == "settings":
+        require(frames[0].complete and frames[1].complete, "two whole sub-frames")
+        require(frames[1].frame.settings.words == SETTINGS_NEXT, "last-row transfer not applied")
+        require(difference(run, 1, window, settings=model.Settings()) > 0.5,
+                "last-row transfer hardly changes the next sub-frame")
+        require(frames[2].frame.settings.words == SETTINGS_THIRD, "mid-frame transfer not applied")
+        require(difference(run, 2, window, settings=model.Settings(SETTINGS_NEXT)) > 0.5,
+                "mid-frame transfer hardly changes the next sub-frame")
+
+    elif name == "core_reset":
+        require(frames[2].frame.settings.words == RESET_FIRST, "first transfer not applied")
+        require(not np.any(frames[2].windows["measured"]), "records unused before the reset")
+        require(frames[4].frame.settings.words == RESET_THIRD, "second pair not applied")
+        for index, before in ((3, RESET_FIRST), (5, RESET_THIRD)):
+            require(frames[index].frame.settings.words == DEFAULTS, "defaults not restored")
+            require(np.all(frames[index].windows["measured"]), "records used after the reset")
+            require(difference(run, index, window, settings=model.Settings(before)) > 0.5,
+                    "reset hardly changes the next sub-frame")
+
+    elif name == "ring_reset":
+        for index, before in ((2, RESET_FIRST), (4, RESET_THIRD), (5, SETTINGS_NEXT)):
+            require(frames[index].frame.settings.words == before, "core settings lost")
+            require(difference(run, index, window, settings=model.Settings()) > 0.5,
+                    "core settings hardly differ from the defaults")
+
+    elif name == "short_first":
+        require(not frames[1].complete and frames[2].complete and frames[3].complete,
+                "short sub-frame then whole ones")
+        require(np.all(frames[2].windows["measured"]), "short sub-frame set the record-valid flag")
+        require(not np.any(frames[3].windows["measured"]), "records unused after a whole sub-frame")
+
+    elif name == "extremes":
+        full = frames[1].windows
+        require(np.all(full["scale"] == scales - 1), "full bins do not reach the largest scale")
+        peak = 56 * model.COUNT_MAX * (2 * scales - 1) ** 2
+        require(int((full["word"] & np.uint64(0x3FFFFF)).max()) == peak, "largest filter output")
+        require(np.all(frames[2].windows["floor"][frames[2].rows < 8] == 126),
+                "shift of the largest negative floor difference")
+
+    elif name == "framing":
+        require(run.drops > 0, "no dropped beat")
+        require(sum(f.complete for f in frames) == 1, "one sub-frame completed by stray beats")
+        require(any(f.frame.taken == 1 for f in frames), "no one-beat sub-frame")
+
+    elif name == "scales":
+        require(all(c >= 200 for c in counts), f"scale counts {counts.tolist()}")
+        for edge, seen in edge_scales(frames, scales).items():
+            require(seen == set(range(scales)), f"{edge} chose only scales {sorted(seen)}")
+        require(count(frames, "cap_bites") >= 200, "SCALE_MAX never limits")
+        if scales >= 3:
+            require(count(frames, "left_bites") >= 20, "the left-neighbour limit never bites")
+            require(count(frames, "record_bites") >= 20, "the last-scale limit never bites")
+
+    elif name == "random":
+        require(np.count_nonzero(counts) == scales, f"scales {counts.tolist()}")
+
+
+# ==========================================================================
+# Writing the files
+# ==========================================================================
+
+def summary(name, run, window, sizes):
+    scales = (window + 1) // 2
+    frames = run.frames
+    counts = scale_counts(frames, scales)
+    whole = sum(report.complete for report in frames)
+    return (f"{name:<12} results {len(run.results):6d}  sub-frames {len(frames):2d} ({whole} whole)  "
+            f"scales {' '.join(f'{c:5d}' for c in counts)}  "
+            f"measured {count(frames, 'measured'):6d}  "
+            f"limits cap {count(frames, 'cap_bites'):5d} left {count(frames, 'left_bites'):4d} "
+            f"record {count(frames, 'record_bites'):4d}  dropped {run.drops:4d}  bytes {sizes:7d}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the command and expected-result files.")
+    parser.add_argument("--output", default=str(model.REPOSITORY / "tests" / "cases"),
+                        help="folder of the files (default: tests/cases)")
+    parser.add_argument("--window", type=int, help="largest window (default: from the RTL)")
+    parser.add_argument("cases", nargs="*", default=CASE_NAMES, help="cases to write")
+    options = parser.parse_args()
+
+    try:
+        window = model.check_window(options.window) if options.window else model.rtl_window()
+    except model.CaseError as error:
+        print(f"gen_cases: {error}", file=sys.stderr)
+        return 1
+
+    folder = Path(options.output)
+    folder.mkdir(parents=True, exist_ok=True)
+    print(f"WINDOW {window}")
+    failures = 0
+
+    for name in options.cases:
+        try:
+            stimulus = CASES[name]()
+            commands = stimulus.text()
+            case_path = folder / f"{name}.case"
+            case_path.write_text(commands)
+            run = model.run_case(model.read_case(case_path), window)
+            expected = "".join(model.format_result(r) + "\n" for r in run.results)
+            (folder / f"{name}.exp").write_text(expected)
+            print(summary(name, run, window, len(commands) + len(expected)))
+            check_goals(name, run, window)
+        except (model.CaseError, GoalError) as error:
+            print(f"gen_cases: {name}: {error}", file=sys.stderr)
+            failures += 1
+
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
