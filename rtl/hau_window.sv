@@ -154,14 +154,15 @@ module hau_window
       end
     end
 
-    // Drain window of slot d: columns 64-S+d-s to 63
+    // Drain window of slot d: columns 64-S+d-s to min(64-S+d+s, 63)
     logic [LANES-1:0][SUM_WIDTH-1:0] drain_sum;
 
     always_comb begin
       for (int lane = 0; lane < LANES; lane++) begin
         drain_sum[lane] = '0;
         for (int delay = 0; delay < DRAIN_DEPTH; delay++) begin
-          if (delay <= SCALES - 2 + scale - (int'(drain_count) >> 2)) begin
+          if (delay >= SCALES - 2 - scale - (int'(drain_count) >> 2)
+              && delay <= SCALES - 2 + scale - (int'(drain_count) >> 2)) begin
             drain_sum[lane] = drain_sum[lane] + SUM_WIDTH'(copy[3][delay][lane]);
           end
         end
