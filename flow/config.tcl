@@ -56,7 +56,7 @@ set row_min_width 14
 # ==========================================================================
 
 set pin_layer     M5
-set lane_pitch    14.0
+set lane_pitch    24.0
 set port_pitch    1.2
 set north_pitch   1.2
 
@@ -90,10 +90,9 @@ set cut_pitch_m8  0.114
 # Scan
 # ==========================================================================
 
-set core_chains   16
-set ring_chain    16
-set sync_module   hau_reset_sync
-set sync_pattern  {*u_core_reset.* *u_ring_reset.* *reset_sync*}
+set scan_chains   16
+set scan_band     5.4
+set scan_en_fanout 64
 set scan_en_port  scan_en
 set scan_in_port  scan_in
 set scan_out_port scan_out
@@ -102,8 +101,28 @@ set scan_out_port scan_out
 # Slices
 # ==========================================================================
 
+# Register groups of the lane datapath, south to north, with their bit
+# widths (the package's colsum_width and window_width of each scale)
+set slice_groups {
+    {^u_prefix\.stage1_bins$}                                10
+    {^u_prefix\.stage2_bins$}                                10
+    {^u_prefix\.read_data$}                                  16
+    {^u_prefix\.forward$}                                    16
+    {^u_prefix\.write_data$}                                 16
+    {^u_colsum\.g_path\[\d+\]\.g_scale\[0\]\.sum_q$}           10
+    {^u_colsum\.g_path\[\d+\]\.g_scale\[1\]\.sum_q$}           12
+    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[0\]\.line$}     10
+    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[1\]\.line$}     12
+    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[0\]\.copy$}     10
+    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[1\]\.copy$}     12
+    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[0\]\.sum_q$}    10
+    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[1\]\.sum_q$}    14
+}
+set slice_lanes   8
+set slice_margin  1.08
 set slice_file    $build_dir/slices.tsv
-set slice_status  PLACED
+set slice_status  FIRM
+set slice_tolerance 2.0
 
 # ==========================================================================
 # Placement

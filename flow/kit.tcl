@@ -62,3 +62,94 @@ proc um {dbu} {
 proc dbu {microns} {
     expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
+
+# ==========================================================================
+# Reset synchronizers
+# ==========================================================================
+
+# Their flops are the only ones with asynchronous pins, fed from a reset
+# port directly or through buffers; they stay out of the swap and the chains
+proc synchronizer_flops {} {
+    set block   [ord::get_db_block]
+    set buffers [buffer_masters]
+    set flops   {}
+    foreach port {rst_n ring_rst_n} {
+        set found 0
+        set nets  [list [[$block findBTerm $port] getNet]]
+        while {[llength $nets]} {
+            set net  [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] in {RESETN SETN}} {
+                    dict set flops [$inst getName] $port
+                    incr found
+                } elseif {[$iterm isInputSignal] && [[$inst getMaster] getName] in $buffers} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend nets [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        if {$found != 2} {
+            error "$port reaches $found flops, not the two of its synchronizer"
+        }
+    }
+    return $flops
+}
+
+# Buffers and inverters of the kit: one input, one output
+proc buffer_masters {} {
+    set names {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+                lappend names [$master getName]
+            }
+        }
+    }
+    return $names
+}
+
+# ==========================================================================
+# Clock domains
+# ==========================================================================
+
+# The clock port behind a clock pin, through buffers, inverters and gates
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst   [$driver getInst]
+        set inputs {}
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+                lappend inputs $pin
+            }
+        }
+        set clock_input [$inst findITerm CLK]
+        if {$clock_input ne "NULL"} {
+            set net [$clock_input getNet]
+        } elseif {[llength $inputs] == 1} {
+            set net [[lindex $inputs 0] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}

@@ -66,22 +66,7 @@ proc check_pair {plain scan} {
 # Synchronizers
 # ==========================================================================
 
-# The reset synchronizers' flops are those whose asynchronous pins come
-# straight from a reset port; they stay out of the swap and the chains
-set sync_flops {}
-foreach port {rst_n ring_rst_n} {
-    set net [[$block findBTerm $port] getNet]
-    set found 0
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] in {RESETN SETN}} {
-            dict set sync_flops [[$iterm getInst] getName] $port
-            incr found
-        }
-    }
-    if {$found != 2} {
-        error "scan_swap: $port reaches $found flops, not the two of its synchronizer"
-    }
-}
+set sync_flops [synchronizer_flops]
 
 # ==========================================================================
 # Swap

@@ -1,0 +1,93 @@
+# ==========================================================================
+# place.tcl : timed placement, scan stitch, repair and reports
+# ==========================================================================
+
+source [file join [file dirname [info script]] kit.tcl]
+
+open_stage slices
+
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+
+# ==========================================================================
+# Global placement
+# ==========================================================================
+
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# ==========================================================================
+# Scan chains
+# ==========================================================================
+
+source $flow_dir/scan_stitch.tcl
+
+# ==========================================================================
+# Port buffers and electrical repair
+# ==========================================================================
+
+# scan_en is held by case analysis in the functional mode, so its fanout of
+# every scan flop gets its tree only with -case_ports
+buffer_ports
+estimate_parasitics -placement
+repair_design -case_ports
+global_connect
+
+# ==========================================================================
+# Legal placement
+# ==========================================================================
+
+detailed_placement
+check_placement -verbose
+
+# ==========================================================================
+# Timing at the slow corner
+# ==========================================================================
+
+estimate_parasitics -placement
+set report $build_dir/placed_timing.rpt
+report_worst_slack -max                                         > $report
+report_tns                                                     >> $report
+report_worst_slack -min                                        >> $report
+report_checks -path_delay max -group_path_count 10 -digits 1   >> $report
+report_checks -path_delay min -group_path_count 3 -digits 1    >> $report
+report_check_types -max_slew -max_capacitance -max_fanout      >> $report
+report_design_area                                             >> $report
+
+set wns  [sta::worst_slack_cmd max]
+set tns  [sta::total_negative_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+
+# ==========================================================================
+# Checks
+# ==========================================================================
+
+source $flow_dir/placed_checks.tcl
+
+# ==========================================================================
+# Figures
+# ==========================================================================
+
+set unit       [sta::time_sta_ui 1]
+set cell_count 0
+set cell_area  0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getName] eq $tap_master} {
+        continue
+    }
+    incr cell_count
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set figures $build_dir/placed_figures.tsv
+set file [open $figures w]
+puts $file "wns_ps\t[format %.1f [expr {[sta::time_sta_ui $wns] * 1}]]"
+puts $file "tns_ps\t[format %.1f [sta::time_sta_ui $tns]]"
+puts $file "hold_ps\t[format %.1f [sta::time_sta_ui $hold]]"
+puts $file "cells\t$cell_count"
+puts $file "cell_area_um2\t[format %.1f $cell_area]"
+close $file
+puts "place: [read [open $figures]]"
+
+save_stage placed
+write_verilog $build_dir/placed.v
