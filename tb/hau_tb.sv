@@ -1,0 +1,869 @@
+// ==========================================================================
+// hau_tb.sv : self-checking top-level bench of the aggregation unit
+// ==========================================================================
+
+`timescale 1ns/1ps
+
+module hau_tb;
+
+  // ========================================================================
+  // Constants
+  // ========================================================================
+
+  localparam int          LatencyLimit = 24;
+  localparam int          DropWindow   = 30;
+  localparam int          QuietCycles  = 200;
+  localparam int          StatusWait   = 20;
+  localparam int          HistoryDepth = 4096;
+  localparam int          FrameBeats   = 32768;
+  localparam int          RowBeats     = 256;
+  localparam int          ErrorLimit   = 20;
+  localparam int          MeasuredSofs = 3;
+  localparam real         RingHalf     = 5.0;
+  localparam real         RingPhase    = 2.719;
+  localparam int unsigned GapSeed      = 32'd7919;
+
+  localparam logic [79:0] IdleBins     = '1;
+  localparam logic [15:0] MarkerWord   = 16'hFFFF;
+  localparam logic [15:0] ResetWord    = 16'hA5C3;
+
+  localparam logic [6:0][15:0] RingDefaults = {16'h0000, 16'h0005, 16'hEF99, 16'h0002,
+                                               16'h0030, 16'h0018, 16'h0003};
+
+  // command codes
+  localparam int FRAME      = 1;
+  localparam int STRAY      = 2;
+  localparam int IDLE       = 3;
+  localparam int GAPS       = 4;
+  localparam int CORE_RESET = 5;
+  localparam int SETTINGS   = 6;
+  localparam int RING_RESET = 7;
+  localparam int SOF_ONLY   = 8;
+  localparam int END        = 9;
+
+  typedef logic [7:0][31:0] command_t;
+
+  typedef struct packed {
+    logic [31:0] beat;
+    logic [63:0] word;
+    logic        sof;
+    logic [15:0] row;
+    logic [15:0] column;
+  } expect_t;
+
+  // ========================================================================
+  // Device under test
+  // ========================================================================
+
+  logic        clk;
+  logic        rst_n;
+  logic [79:0] hist_bins;
+  logic        hist_valid;
+  logic        hist_sof;
+  logic [63:0] res_data;
+  logic        res_valid;
+  logic        res_sof;
+  logic        ring_clk;
+  logic        ring_rst_n;
+  logic [15:0] ring_in;
+  logic [15:0] ring_out;
+  logic        ring_shift;
+  logic        ring_update;
+  logic        scan_en;
+  logic [16:0] scan_in;
+  logic [16:0] scan_out;
+
+  hau dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .hist_bins   (hist_bins),
+    .hist_valid  (hist_valid),
+    .hist_sof    (hist_sof),
+    .res_data    (res_data),
+    .res_valid   (res_valid),
+    .res_sof     (res_sof),
+    .ring_clk    (ring_clk),
+    .ring_rst_n  (ring_rst_n),
+    .ring_in     (ring_in),
+    .ring_out    (ring_out),
+    .ring_shift  (ring_shift),
+    .ring_update (ring_update),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ========================================================================
+  // Clocks
+  // ========================================================================
+
+  function automatic real clock_period();
+    real period;
+
+    period = 1.0;
+    void'($value$plusargs("period_ns=%f", period));
+    return period;
+  endfunction
+
+  initial begin : core_clock
+    real half;
+
+    half = clock_period() / 2.0;
+    clk  = 1'b0;
+    forever #(half) clk = ~clk;
+  end
+
+  // Start the ring clock at an odd offset, so that no ring edge lands on a
+  // core edge and the crossings see an arbitrary phase.
+  initial begin : ring_clock
+    ring_clk = 1'b0;
+    #(RingPhase);
+    forever #(RingHalf) ring_clk = ~ring_clk;
+  end
+
+  // ========================================================================
+  // Bench state
+  // ========================================================================
+
+  string            test_name;
+  command_t         commands        [$];
+  command_t         ring_commands   [$];
+  expect_t          expected        [$];
+
+  int               error_count     = 0;
+  int               edge_count      = 0;
+  int               beats_sent      = 0;
+  int               beat_tick       [HistoryDepth];
+
+  // result checking
+  bit               judging         = 1'b0;
+  bit               in_reset        = 1'b0;
+  bit               zero_mode       = 1'b0;
+  int               reset_tick      = 0;
+  int               next_expected   = 0;
+  int               results_seen    = 0;
+  int               waived          = 0;
+  int               max_latency     = 0;
+  int               last_result     = 0;
+  logic [63:0]      last_data       = '0;
+  int               sof_seen        = 0;
+  int               sof_tick        [MeasuredSofs + 1];
+  int               sof_index       [MeasuredSofs + 1];
+
+  // beat timing
+  int               gap_mode        = 0;
+  int               gap_chance      = 0;
+  int               gap_idle        = 0;
+  int               pending_idle    = 0;
+  bit               no_gap_once     = 1'b0;
+
+  // status word
+  bit               frame_open      = 1'b0;
+  int               frame_position  = 0;
+  int               complete        = 0;
+  bit               record_valid    = 1'b0;
+  bit               drop_flag       = 1'b0;
+  bit               truncation_flag = 1'b0;
+
+  // ring host
+  bit               loaded          = 1'b0;
+  bit               ring_ready      = 1'b0;
+  bit               stream_done     = 1'b0;
+  bit               ring_done       = 1'b0;
+  logic [6:0][15:0] ring_model      = RingDefaults;
+  bit               word6_known     = 1'b1;
+
+  // ========================================================================
+  // Reporting
+  // ========================================================================
+
+  function automatic void flag_error(input string message);
+    error_count++;
+    $error("%s", message);
+  endfunction
+
+  function automatic string decode_word(input logic [63:0] word);
+    return $sformatf("y1 %0d bin1 %0d y2 %0d bin2 %0d scale %0d floor %0d measured %0d",
+                     word[21:0], word[26:22], word[48:27], word[53:49], word[55:54],
+                     word[62:56], word[63]);
+  endfunction
+
+  task automatic finish_run();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: error count %0d", error_count);
+    $finish;
+  endtask
+
+  task automatic abandon(input string message);
+    flag_error(message);
+    finish_run();
+  endtask
+
+  // ========================================================================
+  // Case files
+  // ========================================================================
+
+  // Return the number of fields, or -1 for a field that is not hexadecimal.
+  function automatic int hex_fields(input string line);
+    int  count;
+    bit  inside_field;
+    byte letter;
+
+    count        = 0;
+    inside_field = 1'b0;
+    for (int i = 0; i < line.len(); i++) begin
+      letter = line[i];
+      if (letter inside {" ", "\t", "\n", "\r"})
+        inside_field = 1'b0;
+      else if (letter inside {["0":"9"], ["a":"f"], ["A":"F"]}) begin
+        if (!inside_field)
+          count++;
+        inside_field = 1'b1;
+      end
+      else
+        return -1;
+    end
+    return count;
+  endfunction
+
+  task automatic load_commands(input string path);
+    int          handle;
+    int          count;
+    int          number;
+    string       line;
+    logic [63:0] field [8];
+    command_t    command;
+
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      abandon($sformatf("cannot open %s", path));
+    number = 0;
+    while (!$feof(handle)) begin
+      line = "";
+      if ($fgets(line, handle) == 0)
+        break;
+      number++;
+      count = hex_fields(line);
+      if (count == 0)
+        continue;
+      if (count == 8)
+        count = $sscanf(line, "%h %h %h %h %h %h %h %h", field[0], field[1], field[2],
+                        field[3], field[4], field[5], field[6], field[7]);
+      if (count != 8)
+        abandon($sformatf("%s line %0d not parsed: %s", path, number, line));
+
+      // field checks
+      for (int i = 0; i < 8; i++) begin
+        if (field[i][63:32] != 0)
+          abandon($sformatf("%s line %0d: field %0d out of range", path, number, i));
+        command[i] = field[i][31:0];
+      end
+      if (commands.size() > 0 && commands[$][0] == END)
+        abandon($sformatf("%s line %0d: command after END", path, number));
+      if (command[0] < FRAME || command[0] > END)
+        abandon($sformatf("%s line %0d: unknown command %0d", path, number, command[0]));
+      if (command[0] == FRAME && (command[1] > 3 || command[3] == 0 || command[3] > FrameBeats))
+        abandon($sformatf("%s line %0d: bad sub-frame %s", path, number, line));
+      if ((command[0] == CORE_RESET && command[1] == 0) ||
+          (command[0] == RING_RESET && command[2] == 0))
+        abandon($sformatf("%s line %0d: reset of zero cycles", path, number));
+
+      commands.push_back(command);
+      if (command[0] == SETTINGS || command[0] == RING_RESET) begin
+        if (ring_commands.size() > 0 && command[1] <= ring_commands[$][1])
+          abandon($sformatf("%s line %0d: ring command out of beat order", path, number));
+        ring_commands.push_back(command);
+      end
+    end
+    $fclose(handle);
+    if (commands.size() == 0 || commands[$][0] != END)
+      abandon($sformatf("%s does not close with END", path));
+  endtask
+
+  task automatic load_expected(input string path);
+    int          handle;
+    int          count;
+    int          number;
+    string       line;
+    logic [63:0] field [5];
+    expect_t     entry;
+
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      abandon($sformatf("cannot open %s", path));
+    number = 0;
+    while (!$feof(handle)) begin
+      line = "";
+      if ($fgets(line, handle) == 0)
+        break;
+      number++;
+      count = hex_fields(line);
+      if (count == 0)
+        continue;
+      if (count == 5)
+        count = $sscanf(line, "%h %h %h %h %h", field[0], field[1], field[2], field[3],
+                        field[4]);
+      if (count != 5 || field[2] > 1)
+        abandon($sformatf("%s line %0d not parsed: %s", path, number, line));
+
+      entry.beat   = field[0][31:0];
+      entry.word   = field[1];
+      entry.sof    = field[2][0];
+      entry.row    = field[3][15:0];
+      entry.column = field[4][15:0];
+      if (expected.size() > 0 && entry.beat < expected[$].beat)
+        abandon($sformatf("%s line %0d: completing beats out of order", path, number));
+      expected.push_back(entry);
+    end
+    $fclose(handle);
+    if (expected.size() == 0)
+      abandon($sformatf("%s holds no result to check", path));
+  endtask
+
+  // Allow each beat four cycles, the most that random gaps give it.
+  function automatic real run_budget();
+    real cycles;
+    int  idle;
+
+    cycles = 20000.0;
+    idle   = 0;
+    foreach (commands[i]) begin
+      case (int'(commands[i][0]))
+        FRAME      : cycles += 4.0 * commands[i][3] + idle * (commands[i][3] / RowBeats + 2);
+        STRAY      : cycles += 4.0 * commands[i][1];
+        IDLE       : cycles += commands[i][1];
+        GAPS       : idle = int'(commands[i][3]);
+        CORE_RESET : cycles += commands[i][1] + 3.0;
+        default    : cycles += 1.0;
+      endcase
+    end
+    return 2.0 * cycles * clock_period() + 20.0 * 40.0 * RingHalf * (ring_commands.size() + 2);
+  endfunction
+
+  // ========================================================================
+  // Scene generator
+  // ========================================================================
+
+  function automatic logic [79:0] scene_beat(input int kind, input int beat,
+                                             inout logic [31:0] state);
+    int          pixel;
+    int          part;
+    int          row;
+    int          column;
+    int          ry;
+    int          cx;
+    int          ambient;
+    int          target;
+    int          amplitude;
+    int          echo;
+    int          bin;
+    int          value;
+    logic [79:0] lanes;
+
+    // pixel geometry
+    pixel     = beat >> 2;
+    part      = beat & 3;
+    row       = pixel >> 6;
+    column    = pixel & 63;
+    ry        = row / 16;
+    cx        = column / 16;
+    ambient   = 1 + ((3 * ry + 5 * cx) % 7) * 2;
+    target    = 2 + (7 * ry + 11 * cx) % 24;
+    case ((ry + 2 * cx) % 4)
+      0       : amplitude = 0;
+      1       : amplitude = 6;
+      2       : amplitude = 24;
+      default : amplitude = 200;
+    endcase
+
+    // one draw per bin
+    for (int lane = 0; lane < 8; lane++) begin
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      bin   = 8 * part + lane;
+      case (kind)
+        0       : value = int'((state >> 8) & 32'd1023);
+        1       : value = 1023;
+        2       : value = 0;
+        default : begin
+          if (bin == target)
+            echo = amplitude;
+          else if (bin == target - 1 || bin == target + 1)
+            echo = amplitude / 2;
+          else
+            echo = 0;
+          value = ambient + int'((state >> 12) % (ambient + 1)) + echo;
+          if (value > 1023)
+            value = 1023;
+        end
+      endcase
+      lanes[10 * lane +: 10] = value[9:0];
+    end
+    return lanes;
+  endfunction
+
+  // ========================================================================
+  // Result monitor
+  // ========================================================================
+
+  function automatic void take_result();
+    expect_t entry;
+    int      latency;
+    string   message;
+
+    results_seen++;
+    last_result = edge_count;
+    zero_mode   = 1'b0;
+
+    // sub-frame starts
+    if (res_sof === 1'b1 && sof_seen <= MeasuredSofs) begin
+      sof_tick[sof_seen]  = edge_count;
+      sof_index[sof_seen] = results_seen - 1;
+      sof_seen++;
+    end
+
+    // order
+    if (next_expected >= expected.size()) begin
+      flag_error($sformatf("unexpected result %0d: res_data %h (%s) res_sof %0b",
+                           results_seen - 1, res_data, decode_word(res_data), res_sof));
+      return;
+    end
+    entry = expected[next_expected];
+    next_expected++;
+
+    // latency
+    if (int'(entry.beat) >= beats_sent)
+      flag_error($sformatf("result %0d (row %0d, column %0d) came before its beat %0d",
+                           next_expected - 1, entry.row, entry.column, entry.beat));
+    else if (beats_sent - int'(entry.beat) > HistoryDepth)
+      flag_error($sformatf("result %0d (row %0d, column %0d) came %0d beats after beat %0d",
+                           next_expected - 1, entry.row, entry.column,
+                           beats_sent - int'(entry.beat), entry.beat));
+    else begin
+      latency = edge_count - beat_tick[entry.beat % HistoryDepth];
+      if (latency > max_latency)
+        max_latency = latency;
+      if (latency > LatencyLimit || latency < 1)
+        flag_error($sformatf("result %0d (row %0d, column %0d, beat %0d): latency %0d cycles",
+                             next_expected - 1, entry.row, entry.column, entry.beat, latency));
+    end
+
+    // result word
+    if (res_data !== entry.word || res_sof !== entry.sof) begin
+      message = $sformatf("result %0d (row %0d, column %0d, beat %0d): ", next_expected - 1,
+                          entry.row, entry.column, entry.beat);
+      message = {message, $sformatf("res_data %h res_sof %0b, expected %h res_sof %0b; ",
+                                    res_data, res_sof, entry.word, entry.sof)};
+      message = {message, "seen ", decode_word(res_data), "; expected ",
+                 decode_word(entry.word)};
+      flag_error(message);
+    end
+  endfunction
+
+  function automatic void check_overdue();
+    expect_t entry;
+
+    while (next_expected < expected.size()) begin
+      entry = expected[next_expected];
+      if (int'(entry.beat) >= beats_sent)
+        return;
+      if (beats_sent - int'(entry.beat) <= HistoryDepth &&
+          edge_count - beat_tick[entry.beat % HistoryDepth] < LatencyLimit)
+        return;
+      flag_error($sformatf("result %0d (row %0d, column %0d, beat %0d) missing after %0d cycles",
+                           next_expected, entry.row, entry.column, entry.beat, LatencyLimit));
+      next_expected++;
+    end
+  endfunction
+
+  function automatic void monitor();
+    if (!judging)
+      return;
+
+    // core reset
+    if (in_reset) begin
+      if (edge_count > reset_tick &&
+          (res_valid !== 1'b0 || res_sof !== 1'b0 || res_data !== '0))
+        flag_error($sformatf("core reset: res_valid %b res_sof %b res_data %h",
+                             res_valid, res_sof, res_data));
+      last_data = res_data;
+      return;
+    end
+
+    // results and idle cycles
+    if (res_valid === 1'b1)
+      take_result();
+    else if (res_valid === 1'b0) begin
+      if (res_sof !== 1'b0)
+        flag_error($sformatf("res_sof %b while res_valid is low", res_sof));
+      if (zero_mode && res_data !== '0)
+        flag_error($sformatf("res_data %h before the first result after reset", res_data));
+      else if (!zero_mode && res_data !== last_data)
+        flag_error($sformatf("res_data moved from %h to %h while res_valid is low",
+                             last_data, res_data));
+    end
+    else
+      flag_error($sformatf("res_valid is %b", res_valid));
+
+    last_data = res_data;
+    check_overdue();
+  endfunction
+
+  // ========================================================================
+  // Core side
+  // ========================================================================
+
+  // Inputs change at the falling edge, half a cycle away from the edge that
+  // samples them, and outputs are read there too.
+  task automatic tick();
+    @(negedge clk);
+    edge_count++;
+    monitor();
+    if (error_count >= ErrorLimit)
+      finish_run();
+    hist_valid = 1'b0;
+    hist_sof   = 1'b0;
+    hist_bins  = IdleBins;
+  endtask
+
+  function automatic void track_beat(input bit sof);
+    if (sof) begin
+      if (frame_open)
+        truncation_flag = 1'b1;
+      frame_open     = 1'b1;
+      frame_position = 0;
+    end
+    if (!frame_open)
+      drop_flag = 1'b1;
+    else begin
+      frame_position++;
+      if (frame_position == FrameBeats) begin
+        complete     = (complete + 1) % 256;
+        record_valid = 1'b1;
+        frame_open   = 1'b0;
+      end
+    end
+  endfunction
+
+  task automatic send_beat(input logic [79:0] lanes, input bit sof);
+    int gap;
+
+    // gaps
+    while (pending_idle > 0) begin
+      tick();
+      pending_idle--;
+    end
+    if ((gap_mode & 1) != 0 && !no_gap_once && ($urandom & 32'd255) < gap_chance) begin
+      gap = 1 + int'($urandom % 3);
+      repeat (gap) tick();
+    end
+    no_gap_once = 1'b0;
+
+    // beat
+    tick();
+    hist_valid = 1'b1;
+    hist_sof   = sof;
+    hist_bins  = lanes;
+    beat_tick[beats_sent % HistoryDepth] = edge_count;
+    beats_sent++;
+    track_beat(sof);
+  endtask
+
+  task automatic send_frame(input int kind, input logic [31:0] seed, input int beats);
+    logic [31:0] state;
+
+    state = (seed == 0) ? 32'd1 : seed;
+    for (int beat = 0; beat < beats; beat++) begin
+      send_beat(scene_beat(kind, beat, state), beat == 0);
+      if ((gap_mode & 2) != 0 && ((beat % RowBeats) == RowBeats - 1 || beat == beats - 1))
+        pending_idle = gap_idle;
+    end
+  endtask
+
+  // A result whose beat came at most DropWindow cycles before the reset
+  // falls may be lost with the windows in flight, so skip it.
+  function automatic void drop_in_flight();
+    expect_t entry;
+
+    while (next_expected < expected.size()) begin
+      entry = expected[next_expected];
+      if (int'(entry.beat) >= beats_sent)
+        return;
+      if (beats_sent - int'(entry.beat) <= HistoryDepth &&
+          edge_count - beat_tick[entry.beat % HistoryDepth] <= DropWindow)
+        waived++;
+      else
+        flag_error($sformatf("result %0d (row %0d, column %0d, beat %0d) missing at core reset",
+                             next_expected, entry.row, entry.column, entry.beat));
+      next_expected++;
+    end
+  endfunction
+
+  // The next beat goes in the second cycle after the release, so that the
+  // third edge that sees rst_n high takes it.
+  task automatic core_reset(input int cycles);
+    tick();
+    rst_n           = 1'b0;
+    in_reset        = 1'b1;
+    reset_tick      = edge_count;
+    pending_idle    = 0;
+    drop_in_flight();
+    frame_open      = 1'b0;
+    complete        = 0;
+    record_valid    = 1'b0;
+    drop_flag       = 1'b0;
+    truncation_flag = 1'b0;
+
+    repeat (cycles) tick();
+    rst_n       = 1'b1;
+    in_reset    = 1'b0;
+    zero_mode   = 1'b1;
+    no_gap_once = 1'b1;
+    tick();
+  endtask
+
+  task automatic drain();
+    int quiet_from;
+
+    stream_done = 1'b1;
+    quiet_from  = edge_count;
+    while (edge_count - ((last_result > quiet_from) ? last_result : quiet_from) < QuietCycles ||
+           !ring_done)
+      tick();
+
+    if (next_expected < expected.size())
+      flag_error($sformatf("%0d results missing at the end, first row %0d column %0d beat %0d",
+                           expected.size() - next_expected, expected[next_expected].row,
+                           expected[next_expected].column, expected[next_expected].beat));
+  endtask
+
+  task automatic report_figures();
+    real cycles;
+
+    $display("results %0d checked, %0d waived at core reset", results_seen, waived);
+    $display("FIGURE latency_cycles %0d", max_latency);
+    if (test_name == "workload") begin
+      if (sof_seen <= MeasuredSofs)
+        flag_error($sformatf("pixel_cycles needs %0d sub-frames, %0d seen",
+                             MeasuredSofs + 1, sof_seen));
+      else begin
+        cycles = real'(sof_tick[MeasuredSofs] - sof_tick[0]) /
+                 real'(sof_index[MeasuredSofs] - sof_index[0]);
+        $display("FIGURE pixel_cycles %0.3f", cycles);
+      end
+    end
+  endtask
+
+  initial begin : stream
+    real budget;
+
+    rst_n      = 1'b0;
+    hist_valid = 1'b0;
+    hist_sof   = 1'b0;
+    hist_bins  = IdleBins;
+    scan_en    = 1'b0;
+    scan_in    = '0;
+    foreach (beat_tick[i])
+      beat_tick[i] = 0;
+    foreach (sof_tick[i]) begin
+      sof_tick[i]  = 0;
+      sof_index[i] = 0;
+    end
+
+    // case files
+    test_name = "";
+    if (!$value$plusargs("test=%s", test_name))
+      abandon("no +test=NAME given");
+    load_commands({"tests/cases/", test_name, ".case"});
+    load_expected({"tests/cases/", test_name, ".exp"});
+    loaded = 1'b1;
+    void'($urandom(GapSeed));
+
+    // watchdog
+    budget = run_budget();
+    fork
+      begin
+        #(budget);
+        $fatal(1, "watchdog: run not finished after %0.0f ns", budget);
+      end
+    join_none
+
+    // power-on reset
+    repeat (8) tick();
+    while (!ring_ready)
+      tick();
+    rst_n       = 1'b1;
+    judging     = 1'b1;
+    zero_mode   = 1'b1;
+    no_gap_once = 1'b1;
+    tick();
+
+    // commands
+    foreach (commands[i]) begin
+      case (int'(commands[i][0]))
+        FRAME      : send_frame(int'(commands[i][1]), commands[i][2], int'(commands[i][3]));
+        STRAY      : repeat (int'(commands[i][1])) send_beat('0, 1'b0);
+        IDLE       : repeat (int'(commands[i][1])) tick();
+        GAPS       : begin
+          gap_mode   = int'(commands[i][1]);
+          gap_chance = int'(commands[i][2]);
+          gap_idle   = int'(commands[i][3]);
+        end
+        CORE_RESET : core_reset(int'(commands[i][1]));
+        SOF_ONLY   : begin
+          tick();
+          hist_sof = 1'b1;
+        end
+        default    : ;
+      endcase
+    end
+
+    drain();
+    report_figures();
+    finish_run();
+  end
+
+  // ========================================================================
+  // Ring side
+  // ========================================================================
+
+  task automatic ring_tick();
+    @(negedge ring_clk);
+  endtask
+
+  // word 6 goes in first
+  task automatic ring_exchange(input logic [6:0][15:0] words, output logic [6:0][15:0] seen);
+    for (int i = 6; i >= 0; i--) begin
+      ring_tick();
+      seen[i]    = ring_out;
+      ring_shift = 1'b1;
+      ring_in    = words[i];
+    end
+    ring_tick();
+    ring_shift = 1'b0;
+    ring_in    = '0;
+  endtask
+
+  function automatic void check_ring(input string step, input logic [6:0][15:0] seen,
+                                     input logic [6:0][15:0] want, input bit with_word6);
+    for (int i = 6; i >= 0; i--)
+      if ((i < 6 || with_word6) && seen[i] !== want[i])
+        flag_error($sformatf("%s: ring word %0d read %h, expected %h", step, i, seen[i],
+                             want[i]));
+  endfunction
+
+  task automatic ring_pulse_update();
+    ring_tick();
+    ring_update = 1'b1;
+    ring_tick();
+    ring_update = 1'b0;
+  endtask
+
+  // Word 6 goes in as a marker that no status can hold. The readback after
+  // the update then shows whether the update was taken, which it is only
+  // once the transfer before it has ended.
+  task automatic ring_settings(input command_t command);
+    logic [6:0][15:0] words;
+    logic [6:0][15:0] seen;
+    string            step;
+
+    step     = $sformatf("settings at beat %0d", command[1]);
+    words[6] = MarkerWord;
+    for (int i = 0; i < 6; i++)
+      words[i] = command[2 + i][15:0];
+
+    // write and update
+    ring_exchange(words, seen);
+    check_ring(step, seen, ring_model, word6_known);
+    ring_pulse_update();
+    repeat (7) ring_tick();
+
+    // readback
+    ring_exchange(words, seen);
+    check_ring(step, seen, words, 1'b0);
+    if (seen[6][15:11] !== 5'd0)
+      flag_error($sformatf("%s: update not taken, ring word 6 reads %h", step, seen[6]));
+    ring_model  = words;
+    word6_known = 1'b1;
+  endtask
+
+  // Hold the shift high through the reset with a word that is no default,
+  // so that a shift taken before the ring leaves reset shows in the readback.
+  task automatic ring_reset(input command_t command);
+    logic [6:0][15:0] seen;
+    string            step;
+
+    step = $sformatf("ring reset at beat %0d", command[1]);
+    ring_tick();
+    ring_rst_n  = 1'b0;
+    ring_shift  = 1'b1;
+    ring_update = 1'b0;
+    ring_in     = ResetWord;
+    repeat (int'(command[2])) ring_tick();
+    ring_rst_n  = 1'b1;
+    ring_tick();
+
+    ring_exchange(RingDefaults, seen);
+    check_ring(step, seen, RingDefaults, 1'b1);
+    ring_model  = RingDefaults;
+    word6_known = 1'b1;
+  endtask
+
+  task automatic ring_status();
+    logic [6:0][15:0] words;
+    logic [6:0][15:0] seen;
+    logic [15:0]      status;
+
+    status   = {5'd0, truncation_flag, drop_flag, record_valid, complete[7:0]};
+    words    = ring_model;
+    words[6] = MarkerWord;
+    ring_pulse_update();
+    ring_exchange(words, seen);
+    check_ring("status read", seen, ring_model, 1'b0);
+    if (seen[6] !== status)
+      flag_error($sformatf("status read %h, expected %h (complete %0d, record valid %0b, %s",
+                           seen[6], status, complete, record_valid,
+                           $sformatf("drop %0b, truncation %0b)", drop_flag, truncation_flag)));
+    $display("status %h", seen[6]);
+    ring_model = words;
+  endtask
+
+  initial begin : ring_host
+    ring_rst_n  = 1'b0;
+    ring_shift  = 1'b0;
+    ring_update = 1'b0;
+    ring_in     = '0;
+
+    // power-on reset
+    repeat (3) ring_tick();
+    ring_rst_n = 1'b1;
+    repeat (2) ring_tick();
+    ring_ready = 1'b1;
+    while (!loaded)
+      ring_tick();
+
+    // ring commands
+    foreach (ring_commands[i]) begin
+      while (beats_sent <= int'(ring_commands[i][1]) && !stream_done)
+        ring_tick();
+      if (beats_sent <= int'(ring_commands[i][1]))
+        flag_error($sformatf("ring command at beat %0d: the beat was never sent",
+                             ring_commands[i][1]));
+      else if (ring_commands[i][0] == SETTINGS)
+        ring_settings(ring_commands[i]);
+      else
+        ring_reset(ring_commands[i]);
+    end
+
+    // status after the last sub-frame
+    while (!stream_done)
+      ring_tick();
+    repeat (StatusWait) ring_tick();
+    ring_status();
+    ring_done = 1'b1;
+  end
+
+endmodule
