@@ -21,6 +21,7 @@ module hau_tb;
   localparam int          MeasuredSofs = 3;
   localparam real         RingHalf     = 5.0;
   localparam real         RingPhase    = 2.719;
+  localparam real         StatusAge    = 200.0;
   localparam int unsigned GapSeed      = 32'd7919;
 
   localparam logic [79:0] IdleBins     = '1;
@@ -164,6 +165,8 @@ module hau_tb;
   bit               record_valid    = 1'b0;
   bit               drop_flag       = 1'b0;
   bit               truncation_flag = 1'b0;
+  realtime          status_time     [$];
+  logic [15:0]      status_value    [$];
 
   // ring host
   bit               loaded          = 1'b0;
@@ -529,6 +532,30 @@ module hau_tb;
     hist_bins  = IdleBins;
   endtask
 
+  function automatic logic [15:0] status_word();
+    return {5'd0, truncation_flag, drop_flag, record_valid, complete[7:0]};
+  endfunction
+
+  function automatic void note_status();
+    if (status_value.size() == 0 || status_value[$] != status_word()) begin
+      status_time.push_back($realtime);
+      status_value.push_back(status_word());
+    end
+  endfunction
+
+  // Whether the status word held a value at some time in a window.
+  function automatic bit status_held(input logic [15:0] value, input realtime first,
+                                     input realtime last);
+    realtime stop;
+
+    foreach (status_value[i]) begin
+      stop = (i + 1 < status_value.size()) ? status_time[i + 1] : last;
+      if (status_value[i] == value && status_time[i] <= last && stop >= first)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void track_beat(input bit sof);
     if (sof) begin
       if (frame_open)
@@ -546,6 +573,7 @@ module hau_tb;
         frame_open   = 1'b0;
       end
     end
+    note_status();
   endfunction
 
   task automatic send_beat(input logic [79:0] lanes, input bit sof);
@@ -616,6 +644,7 @@ module hau_tb;
     record_valid    = 1'b0;
     drop_flag       = 1'b0;
     truncation_flag = 1'b0;
+    note_status();
 
     repeat (cycles) tick();
     rst_n       = 1'b1;
@@ -672,6 +701,7 @@ module hau_tb;
       sof_tick[i]  = 0;
       sof_index[i] = 0;
     end
+    note_status();
 
     // case files
     test_name = "";
@@ -735,16 +765,19 @@ module hau_tb;
   endtask
 
   // word 6 goes in first
-  task automatic ring_exchange(input logic [6:0][15:0] words, output logic [6:0][15:0] seen);
+  task automatic ring_exchange(input logic [6:0][15:0] words, input bit with_update,
+                               output logic [6:0][15:0] seen);
     for (int i = 6; i >= 0; i--) begin
       ring_tick();
-      seen[i]    = ring_out;
-      ring_shift = 1'b1;
-      ring_in    = words[i];
+      seen[i]     = ring_out;
+      ring_shift  = 1'b1;
+      ring_update = with_update;
+      ring_in     = words[i];
     end
     ring_tick();
-    ring_shift = 1'b0;
-    ring_in    = '0;
+    ring_shift  = 1'b0;
+    ring_update = 1'b0;
+    ring_in     = '0;
   endtask
 
   function automatic void check_ring(input string step, input logic [6:0][15:0] seen,
@@ -755,20 +788,23 @@ module hau_tb;
                              want[i]));
   endfunction
 
-  task automatic ring_pulse_update();
+  task automatic ring_pulse_update(output realtime update_time);
     ring_tick();
     ring_update = 1'b1;
+    update_time = $realtime + RingHalf;
     ring_tick();
     ring_update = 1'b0;
   endtask
 
   // Word 6 goes in as a marker that no status can hold. The readback after
   // the update then shows whether the update was taken, which it is only
-  // once the transfer before it has ended.
+  // once the transfer before it has ended. The update is also held high
+  // with every shift of the write, where it must be ignored.
   task automatic ring_settings(input command_t command);
     logic [6:0][15:0] words;
     logic [6:0][15:0] seen;
     string            step;
+    realtime          update_time;
 
     step     = $sformatf("settings at beat %0d", command[1]);
     words[6] = MarkerWord;
@@ -776,16 +812,19 @@ module hau_tb;
       words[i] = command[2 + i][15:0];
 
     // write and update
-    ring_exchange(words, seen);
+    ring_exchange(words, 1'b1, seen);
     check_ring(step, seen, ring_model, word6_known);
-    ring_pulse_update();
+    ring_pulse_update(update_time);
     repeat (7) ring_tick();
 
     // readback
-    ring_exchange(words, seen);
+    ring_exchange(words, 1'b0, seen);
     check_ring(step, seen, words, 1'b0);
-    if (seen[6][15:11] !== 5'd0)
+    if (seen[6] === MarkerWord)
       flag_error($sformatf("%s: update not taken, ring word 6 reads %h", step, seen[6]));
+    else if (!status_held(seen[6], update_time - StatusAge, update_time))
+      flag_error($sformatf("%s: status %h, held by none of the last %0.0f ns", step, seen[6],
+                           StatusAge));
     ring_model  = words;
     word6_known = 1'b1;
   endtask
@@ -806,7 +845,7 @@ module hau_tb;
     ring_rst_n  = 1'b1;
     ring_tick();
 
-    ring_exchange(RingDefaults, seen);
+    ring_exchange(RingDefaults, 1'b0, seen);
     check_ring(step, seen, RingDefaults, 1'b1);
     ring_model  = RingDefaults;
     word6_known = 1'b1;
@@ -816,12 +855,13 @@ module hau_tb;
     logic [6:0][15:0] words;
     logic [6:0][15:0] seen;
     logic [15:0]      status;
+    realtime          update_time;
 
-    status   = {5'd0, truncation_flag, drop_flag, record_valid, complete[7:0]};
+    status   = status_word();
     words    = ring_model;
     words[6] = MarkerWord;
-    ring_pulse_update();
-    ring_exchange(words, seen);
+    ring_pulse_update(update_time);
+    ring_exchange(words, 1'b0, seen);
     check_ring("status read", seen, ring_model, 1'b0);
     if (seen[6] !== status)
       flag_error($sformatf("status read %h, expected %h (complete %0d, record valid %0b, %s",
