@@ -100,12 +100,12 @@ proc synchronizer_flops {} {
     return $flops
 }
 
-# Buffers and inverters of the kit: one input, one output
+# Buffers and inverters of the kit, clock inverters included
 proc buffer_masters {} {
     set names {}
     foreach lib [[ord::get_db] getLibs] {
         foreach master [$lib getMasters] {
-            if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+            if {[regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
                 lappend names [$master getName]
             }
         }

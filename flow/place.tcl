@@ -38,6 +38,12 @@ global_connect
 # ==========================================================================
 
 detailed_placement
+
+# Setup repair sizes the single-drive flops on long, wide register nets,
+# which repair_design leaves alone as long as their slews pass
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 
 # ==========================================================================
@@ -46,13 +52,13 @@ check_placement -verbose
 
 estimate_parasitics -placement
 set report $build_dir/placed_timing.rpt
-report_worst_slack -max                                         > $report
-report_tns                                                     >> $report
-report_worst_slack -min                                        >> $report
-report_checks -path_delay max -group_path_count 10 -digits 1   >> $report
-report_checks -path_delay min -group_path_count 3 -digits 1    >> $report
-report_check_types -max_slew -max_capacitance -max_fanout      >> $report
-report_design_area                                             >> $report
+report_worst_slack -max                                                      > $report
+report_tns                                                                   >> $report
+report_worst_slack -min                                                      >> $report
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1  >> $report
+report_checks -path_delay min -group_path_count 3 -sort_by_slack -digits 1   >> $report
+report_check_types -max_slew -max_capacitance -max_fanout                    >> $report
+report_design_area                                                           >> $report
 
 set wns  [sta::worst_slack_cmd max]
 set tns  [sta::total_negative_slack_cmd max]
