@@ -132,15 +132,15 @@ module hau_tb;
   expect_t          expected        [$];
 
   int               error_count     = 0;
-  int               edge_count      = 0;
+  int               cycle           = 0;
   int               beats_sent      = 0;
-  int               beat_tick       [HistoryDepth];
+  int               beat_cycle      [HistoryDepth];
 
   // result checking
   bit               judging         = 1'b0;
   bit               in_reset        = 1'b0;
   bit               zero_mode       = 1'b0;
-  int               reset_tick      = 0;
+  int               reset_cycle     = 0;
   int               next_expected   = 0;
   int               results_seen    = 0;
   int               waived          = 0;
@@ -148,7 +148,7 @@ module hau_tb;
   int               last_result     = 0;
   logic [63:0]      last_data       = '0;
   int               sof_seen        = 0;
-  int               sof_tick        [MeasuredSofs + 1];
+  int               sof_cycle       [MeasuredSofs + 1];
   int               sof_index       [MeasuredSofs + 1];
 
   // beat timing
@@ -174,7 +174,6 @@ module hau_tb;
   bit               stream_done     = 1'b0;
   bit               ring_done       = 1'b0;
   logic [6:0][15:0] ring_model      = RingDefaults;
-  bit               word6_known     = 1'b1;
 
   // ========================================================================
   // Reporting
@@ -418,12 +417,12 @@ module hau_tb;
     string   message;
 
     results_seen++;
-    last_result = edge_count;
+    last_result = cycle;
     zero_mode   = 1'b0;
 
     // sub-frame starts
     if (res_sof === 1'b1 && sof_seen <= MeasuredSofs) begin
-      sof_tick[sof_seen]  = edge_count;
+      sof_cycle[sof_seen]  = cycle;
       sof_index[sof_seen] = results_seen - 1;
       sof_seen++;
     end
@@ -446,7 +445,7 @@ module hau_tb;
                            next_expected - 1, entry.row, entry.column,
                            beats_sent - int'(entry.beat), entry.beat));
     else begin
-      latency = edge_count - beat_tick[entry.beat % HistoryDepth];
+      latency = cycle - beat_cycle[entry.beat % HistoryDepth];
       if (latency > max_latency)
         max_latency = latency;
       if (latency > LatencyLimit || latency < 1)
@@ -474,7 +473,7 @@ module hau_tb;
       if (int'(entry.beat) >= beats_sent)
         return;
       if (beats_sent - int'(entry.beat) <= HistoryDepth &&
-          edge_count - beat_tick[entry.beat % HistoryDepth] < LatencyLimit)
+          cycle - beat_cycle[entry.beat % HistoryDepth] < LatencyLimit)
         return;
       flag_error($sformatf("result %0d (row %0d, column %0d, beat %0d) missing after %0d cycles",
                            next_expected, entry.row, entry.column, entry.beat, LatencyLimit));
@@ -488,7 +487,7 @@ module hau_tb;
 
     // core reset
     if (in_reset) begin
-      if (edge_count > reset_tick &&
+      if (cycle > reset_cycle &&
           (res_valid !== 1'b0 || res_sof !== 1'b0 || res_data !== '0))
         flag_error($sformatf("core reset: res_valid %b res_sof %b res_data %h",
                              res_valid, res_sof, res_data));
@@ -523,7 +522,7 @@ module hau_tb;
   // samples them, and outputs are read there too.
   task automatic tick();
     @(negedge clk);
-    edge_count++;
+    cycle++;
     monitor();
     if (error_count >= ErrorLimit)
       finish_run();
@@ -595,7 +594,7 @@ module hau_tb;
     hist_valid = 1'b1;
     hist_sof   = sof;
     hist_bins  = lanes;
-    beat_tick[beats_sent % HistoryDepth] = edge_count;
+    beat_cycle[beats_sent % HistoryDepth] = cycle;
     beats_sent++;
     track_beat(sof);
   endtask
@@ -621,7 +620,7 @@ module hau_tb;
       if (int'(entry.beat) >= beats_sent)
         return;
       if (beats_sent - int'(entry.beat) <= HistoryDepth &&
-          edge_count - beat_tick[entry.beat % HistoryDepth] <= DropWindow)
+          cycle - beat_cycle[entry.beat % HistoryDepth] <= DropWindow)
         waived++;
       else
         flag_error($sformatf("result %0d (row %0d, column %0d, beat %0d) missing at core reset",
@@ -636,7 +635,7 @@ module hau_tb;
     tick();
     rst_n           = 1'b0;
     in_reset        = 1'b1;
-    reset_tick      = edge_count;
+    reset_cycle     = cycle;
     pending_idle    = 0;
     drop_in_flight();
     frame_open      = 1'b0;
@@ -658,8 +657,8 @@ module hau_tb;
     int quiet_from;
 
     stream_done = 1'b1;
-    quiet_from  = edge_count;
-    while (edge_count - ((last_result > quiet_from) ? last_result : quiet_from) < QuietCycles ||
+    quiet_from  = cycle;
+    while (cycle - ((last_result > quiet_from) ? last_result : quiet_from) < QuietCycles ||
            !ring_done)
       tick();
 
@@ -670,7 +669,7 @@ module hau_tb;
   endtask
 
   task automatic report_figures();
-    real cycles;
+    real per_result;
 
     $display("results %0d checked, %0d waived at core reset", results_seen, waived);
     $display("FIGURE latency_cycles %0d", max_latency);
@@ -679,9 +678,9 @@ module hau_tb;
         flag_error($sformatf("pixel_cycles needs %0d sub-frames, %0d seen",
                              MeasuredSofs + 1, sof_seen));
       else begin
-        cycles = real'(sof_tick[MeasuredSofs] - sof_tick[0]) /
-                 real'(sof_index[MeasuredSofs] - sof_index[0]);
-        $display("FIGURE pixel_cycles %0.3f", cycles);
+        per_result = real'(sof_cycle[MeasuredSofs] - sof_cycle[0]) /
+                     real'(sof_index[MeasuredSofs] - sof_index[0]);
+        $display("FIGURE pixel_cycles %0.3f", per_result);
       end
     end
   endtask
@@ -695,10 +694,10 @@ module hau_tb;
     hist_bins  = IdleBins;
     scan_en    = 1'b0;
     scan_in    = '0;
-    foreach (beat_tick[i])
-      beat_tick[i] = 0;
-    foreach (sof_tick[i]) begin
-      sof_tick[i]  = 0;
+    foreach (beat_cycle[i])
+      beat_cycle[i] = 0;
+    foreach (sof_cycle[i]) begin
+      sof_cycle[i] = 0;
       sof_index[i] = 0;
     end
     note_status();
@@ -788,10 +787,9 @@ module hau_tb;
                              want[i]));
   endfunction
 
-  task automatic ring_pulse_update(output realtime update_time);
+  task automatic ring_pulse_update();
     ring_tick();
     ring_update = 1'b1;
-    update_time = $realtime + RingHalf;
     ring_tick();
     ring_update = 1'b0;
   endtask
@@ -813,8 +811,9 @@ module hau_tb;
 
     // write and update
     ring_exchange(words, 1'b1, seen);
-    check_ring(step, seen, ring_model, word6_known);
-    ring_pulse_update(update_time);
+    check_ring(step, seen, ring_model, 1'b1);
+    ring_pulse_update();
+    update_time = $realtime - RingHalf;
     repeat (7) ring_tick();
 
     // readback
@@ -825,8 +824,7 @@ module hau_tb;
     else if (!status_held(seen[6], update_time - StatusAge, update_time))
       flag_error($sformatf("%s: status %h, held by none of the last %0.0f ns", step, seen[6],
                            StatusAge));
-    ring_model  = words;
-    word6_known = 1'b1;
+    ring_model = words;
   endtask
 
   // Hold the shift high through the reset with a word that is no default,
@@ -847,26 +845,22 @@ module hau_tb;
 
     ring_exchange(RingDefaults, 1'b0, seen);
     check_ring(step, seen, RingDefaults, 1'b1);
-    ring_model  = RingDefaults;
-    word6_known = 1'b1;
+    ring_model = RingDefaults;
   endtask
 
   task automatic ring_status();
     logic [6:0][15:0] words;
     logic [6:0][15:0] seen;
     logic [15:0]      status;
-    realtime          update_time;
 
     status   = status_word();
     words    = ring_model;
     words[6] = MarkerWord;
-    ring_pulse_update(update_time);
+    ring_pulse_update();
     ring_exchange(words, 1'b0, seen);
     check_ring("status read", seen, ring_model, 1'b0);
     if (seen[6] !== status)
-      flag_error($sformatf("status read %h, expected %h (complete %0d, record valid %0b, %s",
-                           seen[6], status, complete, record_valid,
-                           $sformatf("drop %0b, truncation %0b)", drop_flag, truncation_flag)));
+      flag_error($sformatf("status read %h, expected %h", seen[6], status));
     $display("status %h", seen[6]);
     ring_model = words;
   endtask
