@@ -207,7 +207,7 @@ module hau_tb;
   // Case files
   // ========================================================================
 
-  // Return the number of fields, or -1 for a field that is not hexadecimal.
+  // field count, -1 on a bad field
   function automatic int hex_fields(input string line);
     int  count;
     bit  inside_field;
@@ -542,7 +542,7 @@ module hau_tb;
     end
   endfunction
 
-  // Whether the status word held a value at some time in a window.
+  // value held within a window
   function automatic bit status_held(input logic [15:0] value, input realtime first,
                                      input realtime last);
     realtime stop;
