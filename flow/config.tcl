@@ -6,15 +6,15 @@
 # Design and kit
 # ==========================================================================
 
-set design        hau
-set root_dir      [file normalize [file join [file dirname [info script]] ..]]
-set flow_dir      $root_dir/flow
-set platform_dir  $::env(FLOW_HOME)/platforms/asap7
+set design           hau
+set root_dir         [file normalize [file join [file dirname [info script]] ..]]
+set flow_dir         $root_dir/flow
+set platform_dir     $::env(FLOW_HOME)/platforms/asap7
 
 # The make include passes its own paths; these are the defaults
-set build_dir     $root_dir/build/flow
-set netlist       $root_dir/build/synth/hau.v
-set sdc_file      $root_dir/constraints/func.sdc
+set build_dir        $root_dir/build/flow
+set netlist          $root_dir/build/synth/hau.v
+set sdc_file         $root_dir/constraints/func.sdc
 foreach {name variable} {FLOW_BUILD build_dir FLOW_SYNTH netlist FLOW_SDC sdc_file} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         set $variable [file normalize $::env($name)]
@@ -22,43 +22,42 @@ foreach {name variable} {FLOW_BUILD build_dir FLOW_SYNTH netlist FLOW_SDC sdc_fi
 }
 
 # Synthesis maps to LVT and SLVT at the slow corner
-set vt_tags       {L SL}
-set lib_corner    SS
-set bank_master   fakeram_256x128
-set record_master fakeram7_2048x39
-set site_name     asap7sc7p5t
-set tap_master    TAPCELL_ASAP7_75t_L
-set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHL* DLL*}
+set vt_tags          {L SL}
+set lib_corner       SS
+set bank_master      fakeram_256x128
+set record_master    fakeram7_2048x39
+set site_name        asap7sc7p5t
+set tap_master       TAPCELL_ASAP7_75t_L
+set dont_use         {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHL* DLL*}
 
 # ==========================================================================
 # Floorplan
 # ==========================================================================
 
 # Cells and macros over the core, and core width over core height
-set utilization   0.54
-set aspect        1.6
-set core_margin   2.16
-set signal_layers M1-M7
+set utilization      0.54
+set aspect           1.6
+set core_margin      2.16
+set signal_layers    M1-M7
 
 # ==========================================================================
 # Macros and taps
 # ==========================================================================
 
-set macro_halo    2.16
-set pin_channel   8.64
-set record_gap    5.4
-set tap_distance  25
-set tap_limit     30
-set row_min_width 14
+set macro_halo       2.16
+set pin_channel      8.64
+set record_gap       5.4
+set tap_distance     25
+set tap_limit        30
+set row_min_width    14
 
 # ==========================================================================
 # Pins
 # ==========================================================================
 
-set pin_layer     M5
-set lane_pitch    24.0
-set port_pitch    1.2
-set north_pitch   1.2
+set pin_layer        M5
+set lane_pitch       24.0
+set north_pitch      1.2
 
 # ==========================================================================
 # Power grid
@@ -66,36 +65,36 @@ set north_pitch   1.2
 
 # The M5 pairs stay clear of the ends of the banks' M4 supply pins, which
 # a strap that overlaps them only in part cannot reach by a via
-set rail_width    0.018
-set m5_width      0.12
-set m5_spacing    0.072
-set m5_pitch      5.4
-set m5_offset     1.0
-set m6_width      0.288
-set m6_spacing    0.096
-set m6_pitch      5.4
-set m6_offset     0.513
-set mesh_width    1.6
-set mesh_spacing  3.8
-set mesh_pitch    21.6
-set mesh_offset   2.6
+set rail_width       0.018
+set m5_width         0.12
+set m5_spacing       0.072
+set m5_pitch         5.4
+set m5_offset        1.0
+set m6_width         0.288
+set m6_spacing       0.096
+set m6_pitch         5.4
+set m6_offset        0.513
+set mesh_width       1.6
+set mesh_spacing     3.8
+set mesh_pitch       21.6
+set mesh_offset      2.6
 
 # M6 and M8 both run east to west, so M5 reaches M8 by stacked vias. The M8
 # straps lie in the gaps of the M6 pairs (the same 5.4 um step), where the
 # stacks cross no M6 strap of the other net.
-set cut_pitch_m6  0.078
-set cut_pitch_m8  0.114
+set cut_pitch_m6     0.078
+set cut_pitch_m8     0.114
 
 # ==========================================================================
 # Scan
 # ==========================================================================
 
-set scan_chains   16
-set scan_band     5.4
-set scan_en_fanout 64
-set scan_en_port  scan_en
-set scan_in_port  scan_in
-set scan_out_port scan_out
+set scan_chains      16
+set scan_band        5.4
+set scan_en_fanout   64
+set scan_en_port     scan_en
+set scan_in_port     scan_in
+set scan_out_port    scan_out
 
 # ==========================================================================
 # Slices
@@ -104,29 +103,30 @@ set scan_out_port scan_out
 # Register groups of the lane datapath, south to north, with their bit
 # widths (the package's colsum_width and window_width of each scale)
 set slice_groups {
-    {^u_prefix\.stage1_bins$}                                10
-    {^u_prefix\.stage2_bins$}                                10
-    {^u_prefix\.read_data$}                                  16
-    {^u_prefix\.forward$}                                    16
-    {^u_prefix\.write_data$}                                 16
+    {^u_prefix\.stage1_bins$}                                  10
+    {^u_prefix\.stage2_bins$}                                  10
+    {^u_prefix\.read_data$}                                    16
+    {^u_prefix\.forward$}                                      16
+    {^u_prefix\.write_data$}                                   16
     {^u_colsum\.g_path\[\d+\]\.g_scale\[0\]\.sum_q$}           10
     {^u_colsum\.g_path\[\d+\]\.g_scale\[1\]\.sum_q$}           12
-    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[0\]\.line$}     10
-    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[1\]\.line$}     12
-    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[0\]\.copy$}     10
-    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[1\]\.copy$}     12
-    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[0\]\.sum_q$}    10
-    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[1\]\.sum_q$}    14
+    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[0\]\.line$}    10
+    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[1\]\.line$}    12
+    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[0\]\.copy$}    10
+    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[1\]\.copy$}    12
+    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[0\]\.sum_q$}   10
+    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[1\]\.sum_q$}   14
 }
-set slice_lanes   8
-set slice_margin  1.08
-set slice_file    $build_dir/slices.tsv
-set slice_status  FIRM
-set slice_tolerance 2.0
+set slice_lanes      8
+set slice_margin     1.08
+set slice_file       $build_dir/slices.tsv
+# FIRM is the database's word for a FIXED place in the DEF
+set slice_status     FIRM
+set slice_tolerance  2.0
 
 # ==========================================================================
 # Placement
 # ==========================================================================
 
-set place_density 0.62
-set place_seed    1
+set place_density    0.62
+set place_seed       1

@@ -94,7 +94,7 @@ proc synchronizer_flops {} {
             }
         }
         if {$found != 2} {
-            error "$port reaches $found flops, not the two of its synchronizer"
+            error "$port resets $found flops, where its synchronizer has two"
         }
     }
     return $flops

@@ -73,7 +73,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {[llength $loose]} {
-    error "pdn: [llength $loose] supply pins on no net, such as [lindex $loose 0]"
+    error "pdn: no supply net on [llength $loose] pins, such as [lindex $loose 0]"
 }
 
 save_stage pdn

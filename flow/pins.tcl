@@ -78,7 +78,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 if {[llength $unplaced]} {
-    error "pins: [llength $unplaced] ports have no pin, such as [lindex $unplaced 0]"
+    error "pins: no pin for [llength $unplaced] ports, such as [lindex $unplaced 0]"
 }
 puts [format "pins: lanes          %8.3f to %8.3f um, %.3f um a bin" $core_lx $lane_end $bin_pitch]
 puts [format "pins: framing, results %8.3f um apart" $rest_pitch]

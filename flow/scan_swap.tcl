@@ -30,26 +30,33 @@ proc state_of {cell} {
     if {![regexp {ff \((\w+),\w+\)[^\}]*?next_state : "([^"]+)"} $body -> state next]} {
         error "scan_swap: no next state for $cell"
     }
+    if {![regexp {ff \(\w+,\w+\)[^\}]*?clocked_on : "([^"]+)"} $body -> clock]} {
+        error "scan_swap: no clock for $cell"
+    }
     if {![regexp {pin \(QN\)[^\}]*?function : "([^"]+)"} $body -> output]} {
         error "scan_swap: no QN function for $cell"
     }
-    list $state $next $output
+    list $state $next $output $clock
 }
 
 proc evaluate {formula values} {
-    set script [string map {! ! * && + ||} $formula]
+    set script [string map {* && + ||} $formula]
     dict for {name value} $values {
         regsub -all "\\m$name\\M" $script $value script
     }
     expr $script
 }
 
-# With SE low, the scan flop's QN must follow D exactly as the plain one's
+# With SE low, the scan flop's QN must follow D on the same edge exactly
+# as the plain one's
 proc check_pair {plain scan} {
-    lassign [state_of $plain] plain_state plain_next plain_output
-    lassign [state_of $scan] scan_state scan_next scan_output
+    lassign [state_of $plain] plain_state plain_next plain_output plain_clock
+    lassign [state_of $scan] scan_state scan_next scan_output scan_clock
     if {$plain_output ne $plain_state || $scan_output ne $scan_state} {
         error "scan_swap: QN of $plain or $scan is not its state"
+    }
+    if {$plain_clock ne $scan_clock} {
+        error "scan_swap: $plain is clocked on $plain_clock, $scan on $scan_clock"
     }
     foreach d {0 1} {
         foreach si {0 1} {
