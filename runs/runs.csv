@@ -1,0 +1,8 @@
+run,variant,stage_reached,wns_ps,tns_ps,hold_ps,density_overflow,drc_count,cell_area_um2,utilisation_pct,note
+001-outline,netlist at WINDOW 3,pdn,,,,,,9107.7,53.91,outline only; not placed or routed
+002-power-grid,M6 to M8 vias,pdn,,,,,,,,grid builder stopped (PDN-0179); not placed
+002-power-grid,M5 to M8 stacks,pdn,,,,,,,,check_power_grid clean on VDD and VSS; not placed
+003-slices,free registers seed 1,placed,-93.7,-25414.7,6.8,0.0988,,10278.7,,before setup repair; not routed so no DRC count
+003-slices,sliced registers seed 1,placed,-82.7,-5704.7,6.8,0.0991,,10219.4,,before setup repair; not routed so no DRC count
+004-setup-repair,free registers seed 1,placed,42.9,0.0,11.4,0.0988,,10434.1,,after setup repair; not routed so no DRC count
+004-setup-repair,sliced registers seed 1,placed,44.1,0.0,11.5,0.0991,,10296.7,57.7,after setup repair; not routed so no DRC count
