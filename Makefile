@@ -1,0 +1,97 @@
+# ==========================================================================
+# Makefile : synthesis, equivalence and sign-off runs of hau
+# ==========================================================================
+
+include tools/tools.mk
+-include flow/flow.mk
+
+.DEFAULT_GOAL := synth
+.PHONY: synth eqcheck test early FORCE
+
+# ==========================================================================
+# Design
+# ==========================================================================
+
+WINDOW         ?= 3
+WINDOW_DEFAULT := 3
+RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Trial windows build beside the default one
+SYNTH_DIR := build/synth$(if $(filter $(WINDOW_DEFAULT),$(WINDOW)),,/window$(WINDOW))
+EQUIV_DIR := build/eqcheck$(if $(filter $(WINDOW_DEFAULT),$(WINDOW)),,/window$(WINDOW))
+
+# The flow names its own netlist and placed DEF. They belong to the default
+# window, and until they exist the synthesized netlist stands in for both.
+FLOW_NETLIST ?=
+PLACED_DEF   ?=
+FLOW_WINDOW   = $(filter $(WINDOW_DEFAULT),$(WINDOW))
+
+# ==========================================================================
+# Content stamps
+# ==========================================================================
+
+# A stage's stamp holds the hash of its inputs and is rewritten only when that
+# hash changes, so a stage is redone on new content and never on a new date
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(2); echo "WINDOW=$(WINDOW)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ==========================================================================
+# Synthesis
+# ==========================================================================
+
+SYNTH_INPUTS = design.json $(RTL_FILES) constraints/func.sdc /opt/signoff/sdc.tcl tools/synth.tcl
+
+synth: $(SYNTH_DIR)/hau.v
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION))
+
+$(SYNTH_DIR)/hau.v: $(SYNTH_DIR)/inputs.sha256
+	@rm -f $@
+	@echo "synthesis of WINDOW=$(WINDOW) into $(SYNTH_DIR)"
+	@start=$$(date +%s); \
+	$(SYNTH) $(WINDOW) $(SYNTH_DIR) constraints/func.sdc $(SYNTH_THREADS) $(RTL_FILES) \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	echo "wall_seconds $$(( $$(date +%s) - start ))" > $(SYNTH_DIR)/time.txt
+	@cat $(SYNTH_DIR)/units.txt $(SYNTH_DIR)/time.txt
+
+# ==========================================================================
+# Equivalence
+# ==========================================================================
+
+# The last netlist is the flow's once it exists, else the synthesized one
+EQUIV_NETLIST = $(firstword $(if $(FLOW_WINDOW),$(wildcard $(FLOW_NETLIST))) $(SYNTH_DIR)/hau.v)
+EQUIV_STAGES  = $(SYNTH_DIR)/stages
+EQUIV_WORK    = $(realpath build)/$(patsubst build/%,%,$(EQUIV_DIR))/work
+EQUIV_INPUTS  = $(EQUIV_NETLIST) $(RTL_FILES) $(EQUIV_JOB) tools/tools.mk
+
+eqcheck: $(EQUIV_DIR)/equivalent
+
+$(EQUIV_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(EQUIV_INPUTS),$(EQUIV_VERSION); $(SYNTH_VERSION))
+
+$(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sha256 $(filter $(SYNTH_DIR)/hau.v,$(EQUIV_NETLIST))
+	@rm -f $@
+	@echo "equivalence of $(EQUIV_NETLIST) with the RTL"
+	$(EQUIV)
+	@echo "$(EQUIV_NETLIST)" > $@
+
+# ==========================================================================
+# Sign-off
+# ==========================================================================
+
+SIGNOFF     ?= signoff
+SIGNOFF_DIR  = build/signoff
+
+# Bench and design checks, as run on every landing
+test:
+	$(SIGNOFF) run signoff/hau.toml --only lock,design,bench --out $(SIGNOFF_DIR)/test
+
+# Constraints before routing, on the placed layout once there is one
+EARLY_INPUT = $(firstword $(if $(FLOW_WINDOW),$(wildcard $(PLACED_DEF))) $(SYNTH_DIR)/hau.v)
+
+early: $(filter $(SYNTH_DIR)/hau.v,$(EARLY_INPUT))
+	$(SIGNOFF) run signoff/hau.toml --early $(EARLY_INPUT) --out $(SIGNOFF_DIR)/early
