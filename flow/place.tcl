@@ -95,5 +95,6 @@ puts $file "cell_area_um2\t[format %.1f $cell_area]"
 close $file
 puts "place: [read [open $figures]]"
 
+# Taps have no Liberty view, so the logic netlist leaves them out
 save_stage placed
-write_verilog $build_dir/placed.v
+write_verilog -remove_cells [list $tap_master] $build_dir/placed.v

@@ -66,7 +66,16 @@ clock inverters (CKINVDC) were missing from the list. With them in the list,
 all seventeen chains pass. Any later repair of the stitched design can do the
 same, so the chain check belongs after every repair.
 
-5. Open points
+5. Early sign-off
+=================
+
+The early sign-off run on the placed DEF, with the chains stitched, passed all
+that it judges: the lock, the tap rule by rows and by all 69,727 cells, the
+SDC against the limits, the exceptions and check_setup, in both modes. It took
+3 min 51 s. Slack, clocks and electrical limits are left to the whole run
+after routing.
+
+6. Open points
 ==============
 
 The margin of 44 ps will be spent on clock skew, routed wires and hold
