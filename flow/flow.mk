@@ -51,8 +51,9 @@ flow-place: $(FLOW_BUILD)/placed.odb
 # Picture and clean-up
 # ==========================================================================
 
+# The run records keep the picture of the placed design
 flow-picture: $(FLOW_BUILD)/placed.odb
-	python3 scripts/pictures $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/placed.png --slices $(FLOW_BUILD)/slices.tsv --width 1000
+	python3 scripts/pictures $(FLOW_BUILD)/placed.def runs/img/placed.png --slices $(FLOW_BUILD)/slices.tsv --width 800
 
 flow-clean:
-	rm -f $(addprefix $(FLOW_BUILD)/,*.odb *.def *.log *.time *.rpt *.tsv *.png)
+	rm -f $(addprefix $(FLOW_BUILD)/,*.odb *.def *.v *.log *.time *.rpt *.tsv)

@@ -62,8 +62,10 @@ Seed    Slices: WNS (ps), area (um2)    Free: WNS (ps), area (um2)
 The slices stay. They cut the total negative slack before repair by a factor
 of two to sixteen on equal seeds, and save about 1.2% of cell area after it.
 The strips leave the band's free rows mostly empty: the placer puts the
-lanes' adders north and east of the band, which the picture of the placed
-design shows.
+lanes' adders north and east of the band, as the picture of the placed design
+shows (runs/img/placed.png, drawn from the placed DEF by scripts/pictures
+through the flow-picture target, with each lane's registers in its own
+colour).
 
 4. Open points
 ==============
