@@ -52,6 +52,7 @@ module hau_select
   logic [SETTING_WORDS*16-1:0] settings_c;
   logic [38:0]                 record_word;
   logic [38:0]                 record_source;
+  logic [3:0][8:0]             record_fields;
   logic [1:0]                  slot;
   logic [6:0]                  record_floor;
   logic [1:0]                  record_scale;
@@ -63,8 +64,9 @@ module hau_select
   assign settings_c     = working_settings[stats_number];
   assign slot           = stats_column[1:0];
   assign record_source  = (slot == 2'd0) ? record_data : record_word;
-  assign record_floor   = record_source[9*slot +: 7];
-  assign record_scale   = record_source[9*slot + 7 +: 2];
+  assign record_fields  = record_source[35:0];
+  assign record_floor   = record_fields[slot][6:0];
+  assign record_scale   = record_fields[slot][8:7];
   assign record_usable  = working_records_valid[stats_number] && (record_scale <= 2'(TOP_SCALE));
   assign measured_floor = (window_floor[0] > 16'd127) ? 7'd127 : 7'(window_floor[0]);
   assign carried_floor  = record_usable ? record_floor : measured_floor;
@@ -219,9 +221,16 @@ module hau_select
     end
     chosen = (3'(candidate) < limit) ? candidate : 2'(limit);
 
-    word_next = (slot_e == 2'd0) ? record_data : record_word;
-    word_next[9*slot_e +: 9] = {chosen, d_new_floor};
-    word_next[38:36] = 3'd0;
+    word_next = '0;
+    for (int entry = 0; entry < 4; entry++) begin
+      if (slot_e == 2'(entry)) begin
+        word_next[9*entry +: 9] = {chosen, d_new_floor};
+      end else if (slot_e == 2'd0) begin
+        word_next[9*entry +: 9] = record_data[9*entry +: 9];
+      end else begin
+        word_next[9*entry +: 9] = record_word[9*entry +: 9];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
