@@ -1,5 +1,5 @@
 # ==========================================================================
-# kit.tcl : kit loading and stage databases
+# kit.tcl : kit views, stage databases and netlist queries
 # ==========================================================================
 
 source [file join [file dirname [info script]] config.tcl]

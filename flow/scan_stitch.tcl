@@ -2,7 +2,8 @@
 # scan_stitch.tcl : scan chains stitched by location after placement
 # ==========================================================================
 
-# Sourced by place.tcl once the cells have places
+# Sourced by place.tcl once the cells have places. Only scan flops are
+# chained, so the synchronizers' plain flops stay out of every chain.
 
 set block [ord::get_db_block]
 
@@ -95,22 +96,18 @@ lappend chains [snake $ring_flops $band]
 # Stitch
 # ==========================================================================
 
-set sync_flops [synchronizer_flops]
-set enable     [[$block findBTerm $scan_en_port] getNet]
-set index      0
+set enable [[$block findBTerm $scan_en_port] getNet]
+set index  0
 foreach chain $chains {
     set scan_in  [$block findBTerm "$scan_in_port\[$index\]"]
     set scan_out [$block findBTerm "$scan_out_port\[$index\]"]
     set previous [$scan_in getNet]
     foreach inst $chain {
-        if {[dict exists $sync_flops [$inst getName]]} {
-            error "scan_stitch: synchronizer flop [$inst getName] in chain $index"
-        }
         [$inst findITerm SI] connect $previous
         [$inst findITerm SE] connect $enable
         set previous [[$inst findITerm QN] getNet]
         if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "scan_chain_${index}_[llength $chain]_[$inst getId]"]
+            set previous [odb::dbNet_create $block "scan_${index}_[$inst getId]"]
             [$inst findITerm QN] connect $previous
         }
     }

@@ -89,8 +89,7 @@ if {$row_count > [llength $row_ys]} {
     error "slices: [llength $slice_rows] register rows do not fit in [llength $row_ys] rows of the lane band"
 }
 
-# Columns are one site wider than the widest sliced flop, so a tap in a row
-# moves a flop by a site or two at most
+# Columns are one site wider than the widest sliced flop
 set widest 0
 foreach slice_row $slice_rows {
     foreach inst [join [lmap {lane bits} [lindex $slice_row 4] {dict values $bits}]] {
