@@ -25,6 +25,10 @@ way, the rest of that strip's row moves east past it; the farthest register
 lies 1.188 um off its column. The registers are fixed, and every site is
 written to build/flow/slices.tsv for later checks.
 
+The strips set the spread of the lane pins. Eight strips of 16 columns take
+192 um, so the hist_bins pins cover the south edge from its west corner to
+x = 194.16 um, and the framing and result pins share the last 37 um.
+
 2. Comparison
 =============
 
