@@ -6,3 +6,4 @@ run,variant,stage_reached,wns_ps,tns_ps,hold_ps,density_overflow,drc_count,cell_
 003-slices,sliced registers seed 1,placed,-82.7,-5704.7,6.8,0.0991,,10219.4,,before setup repair; not routed so no DRC count
 004-setup-repair,free registers seed 1,placed,42.9,0.0,11.4,0.0988,,10434.1,,after setup repair; not routed so no DRC count
 004-setup-repair,sliced registers seed 1,placed,44.1,0.0,11.5,0.0991,,10296.7,57.7,after setup repair; not routed so no DRC count
+006-select-update,select rebuilt seed 1,placed,50.1,0.0,11.5,0.0998,,10260.6,57.7,after setup repair; not routed so no DRC count
