@@ -333,3 +333,77 @@ beat is written three cycles after its read, so the next row's reads of words
 of every row are kept in flops and serve the next row, and a bank is never
 read and written in one cycle. Rows above the sub-frame read as 0, so the
 banks need no clearing.
+
+9. Memories
+===========
+
+The block holds ``WINDOW`` + 2 macros of the ASAP7 platform, five at
+``WINDOW`` = 3. Their views are typical only, so their timing is an estimate
+and carries a 10% derate. The following table lists them.
+
+==================  ===================  ===============  ==========================================
+Instance            Macro                Size (um)        Use
+==================  ===================  ===============  ==========================================
+``u_prefix``        ``fakeram_256x128``  16.72 x 84.00    One row slot of the table each, read or
+``g_bank[0..3]``                                          written on every beat
+``u_record``        ``fakeram7_2048x39`` 20.33 x 166.60   Pixel records, four to a word, one read
+                                                          and one write per four windows and path
+==================  ===================  ===============  ==========================================
+
+Read data appears one cycle after the address and is registered at once. A
+read with the chip enable low returns unknown data, and no unit uses it. The
+record port gives reads priority, and each path's write waits in a 39-bit hold
+register. Reads of different paths never meet, because path p runs p cycles
+behind path 0 and slots are at least four cycles apart.
+
+10. Clocks and resets
+=====================
+
+The following table gives the clocks. Clock names in the constraints are the
+port names.
+
+==========  ==========  =======================  ===================  ===============================
+Clock       Port        Period                   Uncertainty          Registers
+                                                 setup / hold
+==========  ==========  =======================  ===================  ===============================
+Core        ``clk``     1.0 ns (10 ns in shift)  30 / 8 ps            Datapath, macros, settings copies
+                                                 (300 / 8 in shift)
+Ring        ``ring_clk`` 10 ns, asynchronous     300 / 8 ps           Ring, shadow, status capture
+==========  ==========  =======================  ===================  ===============================
+
+Two crossings join the domains, both four-phase handshakes: settings from the
+ring to the core and status from the core to the ring. Each request and
+acknowledge passes a two-flop synchronizer, and the shadow and snapshot are
+held while their request is high. The crossings are bounded by a maximum delay
+without clock latency and are false paths for hold.
+
+The delay lines, drain copies of each path run on gated clocks through
+``hau_clock_gate``, enabled by the valid of the beat at that stage or by the
+drain sequencer. The gate's test enable is ``scan_en``.
+
+11. Floorplan
+=============
+
+The floorplan follows the data flow from the south edge upwards (runs/001 to
+006). The outline is sized from the synthesized netlist at the starting
+utilization of 54%, counting standard cells and macros over the core: 9,107.7
+um2 of cells and 9,004.9 um2 of macros need 33,540 um2 of core, which at a
+width of 1.6 times the height is 231.6 x 144.7 um. A margin of 2.16 um gives
+a die of 235.9 x 149.0 um.
+
+- The south band holds the sliced lane datapath. Lane b's registers of the
+  prefix, column-sum, delay-line and window-sum stages stand in a strip of 16
+  bit columns under its ten ``hist_bins`` pins. Eight strips of 16 columns of
+  1.458 um take 192 um, so the ``hist_bins`` pins cover the south edge from the
+  west corner to 194 um at a 2.4 um pitch, and the framing and result pins
+  share the remaining 37 um at the east end.
+- The four banks stand above the band in the west part, in two facing pairs
+  (MY and R0), each pair sharing an 8.64 um pin channel under a placement
+  blockage. The band under them is 34.56 um tall.
+- The record macro lies along the north edge, turned R90 with its pins to the
+  south, in the north-east corner.
+- The statistics, selectors, filters and peak searches fill the east part, and
+  the placer keeps them between the banks, the lane band and the result pins.
+- Ring, settings and crossing logic sit near the north pins.
+
+Signals route on M1 to M7. M8 and M9 carry power only.
