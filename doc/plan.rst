@@ -362,14 +362,14 @@ behind path 0 and slots are at least four cycles apart.
 The following table gives the clocks. Clock names in the constraints are the
 port names.
 
-==========  ==========  =======================  ===================  ===============================
-Clock       Port        Period                   Uncertainty          Registers
-                                                 setup / hold
-==========  ==========  =======================  ===================  ===============================
-Core        ``clk``     1.0 ns (10 ns in shift)  30 / 8 ps            Datapath, macros, settings copies
-                                                 (300 / 8 in shift)
-Ring        ``ring_clk`` 10 ns, asynchronous     300 / 8 ps           Ring, shadow, status capture
-==========  ==========  =======================  ===================  ===============================
+============  ============  =======================  ===================  =================================
+Clock         Port          Period                   Uncertainty          Registers
+                                                     setup / hold
+============  ============  =======================  ===================  =================================
+Core          ``clk``       1.0 ns (10 ns in shift)  30 / 8 ps            Datapath, macros, settings copies
+                                                     (300 / 8 in shift)
+Ring          ``ring_clk``  10 ns, asynchronous      300 / 8 ps           Ring, shadow, status capture
+============  ============  =======================  ===================  =================================
 
 Two crossings join the domains, both four-phase handshakes: settings from the
 ring to the core and status from the core to the ring. Each request and
@@ -377,7 +377,7 @@ acknowledge passes a two-flop synchronizer, and the shadow and snapshot are
 held while their request is high. The crossings are bounded by a maximum delay
 without clock latency and are false paths for hold.
 
-The delay lines, drain copies of each path run on gated clocks through
+The delay lines and drain copies of each path run on gated clocks through
 ``hau_clock_gate``, enabled by the valid of the beat at that stage or by the
 drain sequencer. The gate's test enable is ``scan_en``.
 
