@@ -341,14 +341,14 @@ The block holds ``WINDOW`` + 2 macros of the ASAP7 platform, five at
 ``WINDOW`` = 3. Their views are typical only, so their timing is an estimate
 and carries a 10% derate. The following table lists them.
 
-==================  ===================  ===============  ==========================================
-Instance            Macro                Size (um)        Use
-==================  ===================  ===============  ==========================================
-``u_prefix``        ``fakeram_256x128``  16.72 x 84.00    One row slot of the table each, read or
-``g_bank[0..3]``                                          written on every beat
-``u_record``        ``fakeram7_2048x39`` 20.33 x 166.60   Pixel records, four to a word, one read
-                                                          and one write per four windows and path
-==================  ===================  ===============  ==========================================
+====================  ======================  ===============  ==========================================
+Instance              Macro                   Size (um)        Use
+====================  ======================  ===============  ==========================================
+``u_prefix``          ``fakeram_256x128``     16.72 x 84.00    One row slot of the table each, read or
+``g_bank[0..3]``                                               written on every beat
+``u_record``          ``fakeram7_2048x39``    20.33 x 166.60   Pixel records, four to a word, one read
+                                                               and one write per four windows and path
+====================  ======================  ===============  ==========================================
 
 Read data appears one cycle after the address and is registered at once. A
 read with the chip enable low returns unknown data, and no unit uses it. The
