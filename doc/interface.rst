@@ -12,27 +12,27 @@ Evanso-HAU interface
 Every port is listed below. Bus bit 0 is the LSB. All inputs are sampled and
 all outputs are driven on the rising edge of the clock named in the table.
 
-=================  ====  =====  ===========  =====  ===========================================
-Port               Dir   Width  Clock        Edge   Function
-=================  ====  =====  ===========  =====  ===========================================
-``clk``            in    1                   north  Core clock, 1.0 GHz
-``rst_n``          in    1      async        north  Core reset, active low
-``hist_bins``      in    80     ``clk``      south  Lane b (bits 10b+9 to 10b) is bin 8k+b of beat k
-``hist_valid``     in    1      ``clk``      south  Beat valid
-``hist_sof``       in    1      ``clk``      south  First beat of a sub-frame
-``res_data``       out   64     ``clk``      south  Result word (section 3)
-``res_valid``      out   1      ``clk``      south  Result valid, one cycle per result
-``res_sof``        out   1      ``clk``      south  First result of a sub-frame, with ``res_valid``
-``ring_clk``       in    1                   north  Ring clock, 100 MHz, asynchronous to ``clk``
-``ring_rst_n``     in    1      async        north  Ring reset, active low
-``ring_in``        in    16     ``ring_clk`` north  Ring data in
-``ring_out``       out   16     ``ring_clk`` north  Ring data out (word 6)
-``ring_shift``     in    1      ``ring_clk`` north  Shift the ring by one word
-``ring_update``    in    1      ``ring_clk`` north  Transfer settings, capture status
-``scan_en``        in    1      both         north  Scan shift enable, 0 in functional mode
-``scan_in``        in    17     both         north  Chains 0 to 15 on ``clk``, chain 16 on ``ring_clk``
-``scan_out``       out   17     both         north  Chain outputs, as ``scan_in``
-=================  ====  =====  ===========  =====  ===========================================
+=================  ====  =====  ============  =====  ===========================================
+Port               Dir   Width  Clock         Edge   Function
+=================  ====  =====  ============  =====  ===========================================
+``clk``            in    1                    north  Core clock, 1.0 GHz
+``rst_n``          in    1      async         north  Core reset, active low
+``hist_bins``      in    80     ``clk``       south  Lane b (bits 10b+9 to 10b) is bin 8k+b of beat k
+``hist_valid``     in    1      ``clk``       south  Beat valid
+``hist_sof``       in    1      ``clk``       south  First beat of a sub-frame
+``res_data``       out   64     ``clk``       south  Result word (section 3)
+``res_valid``      out   1      ``clk``       south  Result valid, one cycle per result
+``res_sof``        out   1      ``clk``       south  First result of a sub-frame, with ``res_valid``
+``ring_clk``       in    1                    north  Ring clock, 100 MHz, asynchronous to ``clk``
+``ring_rst_n``     in    1      async         north  Ring reset, active low
+``ring_in``        in    16     ``ring_clk``  north  Ring data in
+``ring_out``       out   16     ``ring_clk``  north  Ring data out (word 6)
+``ring_shift``     in    1      ``ring_clk``  north  Shift the ring by one word
+``ring_update``    in    1      ``ring_clk``  north  Transfer settings, capture status
+``scan_en``        in    1      both          north  Scan shift enable, 0 in functional mode
+``scan_in``        in    17     both          north  Chains 0 to 15 on ``clk``, chain 16 on ``ring_clk``
+``scan_out``       out   17     both          north  Chain outputs, as ``scan_in``
+=================  ====  =====  ============  =====  ===========================================
 
 The south edge carries, from the west corner, ``hist_bins[0]`` to
 ``hist_bins[79]``, then ``hist_valid`` and ``hist_sof``, then ``res_data[0]``
@@ -117,15 +117,15 @@ The status word holds the state of the core as last sent to the ring domain.
 The core sends it continuously over its own four-phase handshake, so it is at
 most about 10 ``ring_clk`` cycles old when captured.
 
-====  ====================================================================
-Bits  Field
-====  ====================================================================
-7:0   Number of complete sub-frames since the core reset, modulo 256
-8     Record-valid flag (doc/plan.rst, section 3.6)
-9     Drop flag: a beat was dropped since the core reset (sticky)
-10    Truncation flag: a sub-frame was truncated since the core reset (sticky)
-15:11 0
-====  ====================================================================
+=====  ====================================================================
+Bits   Field
+=====  ====================================================================
+7:0    Number of complete sub-frames since the core reset, modulo 256
+8      Record-valid flag (doc/plan.rst, section 3.6)
+9      Drop flag: a beat was dropped since the core reset (sticky)
+10     Truncation flag: a sub-frame was truncated since the core reset (sticky)
+15:11  0
+=====  ====================================================================
 
 5. Timing
 =========
@@ -133,14 +133,14 @@ Bits  Field
 The following table gives the port budgets, in the functional mode, from the
 mean clock arrival at the registers.
 
-==========================  ===========  ==========  ==========
-Ports                       Clock        Input (ns)  Output (ns)
-==========================  ===========  ==========  ==========
-``hist_*``                  ``clk``      0.40        
-``res_*``                   ``clk``                  0.45
-``ring_*``                  ``ring_clk`` 5.0         5.0
-``scan_*``                  both         50 %        50 %
-==========================  ===========  ==========  ==========
+============  ============  ==========  ===========
+Ports         Clock         Input (ns)  Output (ns)
+============  ============  ==========  ===========
+``hist_*``    ``clk``       0.40
+``res_*``     ``clk``                   0.45
+``ring_*``    ``ring_clk``  5.0         5.0
+``scan_*``    both          50 %        50 %
+============  ============  ==========  ===========
 
 Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives
 10 fF. In the ``shift`` mode both clocks run at 100 MHz and every port has half
