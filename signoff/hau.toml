@@ -5,9 +5,10 @@
 include = "signoff/hau.limits.toml"
 design  = "design.json"
 
+# The placed layout stands in for the routed one until the flow reaches it
 [files]
 synth = "build/synth/hau.v"
-def   = "build/flow/final.def"
+def   = "build/flow/placed.def"
 gds   = "build/flow/final.gds"
 
 # ==========================================================================
@@ -41,3 +42,40 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# ==========================================================================
+# Crossings
+# ==========================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously into its domain's two-flop reset synchronizer alone"
+
+# Reset synchronizers stay out of the chains, so shift sees the same structure
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "the reset synchronizers are not scan flops and keep their asynchronous reset in scan shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_settings.settings_request", "u_settings.u_settings_request_sync.second_stage"]
+reason = "four-phase request and acknowledge of the settings transfer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_settings.status_request", "u_settings.u_status_request_sync.second_stage"]
+reason = "four-phase request and acknowledge of the status transfer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_settings.shadow"]
+reason = "settings shadow, held from the update until the acknowledge returns and loaded on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_settings.snapshot"]
+reason = "status snapshot, held while its request is high and captured on the synchronized request"
