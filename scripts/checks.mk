@@ -1,0 +1,75 @@
+# ==========================================================================
+# checks.mk : own checks of the netlists and the layout
+# ==========================================================================
+
+include tools/checks.mk
+
+CHECK_DIR     = build/checks
+CHECK_SYNTH   = build/synth/hau.v
+FLOW_BUILD   ?= build/flow
+export FLOW_BUILD
+
+# The routed design, once the flow writes it, takes over from the placed one
+FINAL_NETLIST = $(FLOW_BUILD)/final.v
+FINAL_DEF     = $(FLOW_BUILD)/final.def
+CHECK_NETLIST = $(firstword $(wildcard $(FINAL_NETLIST)) $(FLOW_BUILD)/placed.v)
+CHECK_LAYOUT_DB = $(firstword $(wildcard $(FINAL_DEF)) $(FLOW_BUILD)/placed.odb)
+
+.PHONY: checks targets check-scan check-reset check-utilization check-slvt check-slices check-pins check-targets check-faults
+
+# ==========================================================================
+# Simulations
+# ==========================================================================
+
+check-scan:
+	scripts/scan_shift $(CHECK_NETLIST) $(FLOW_BUILD)/placed.log $(CHECK_DIR)/scan_shift
+
+# On the synthesized netlist and on the flow's last one
+check-reset:
+	scripts/reset_x $(CHECK_SYNTH) $(CHECK_DIR)/reset_synth
+	scripts/reset_x $(CHECK_NETLIST) $(CHECK_DIR)/reset_flow
+
+# ==========================================================================
+# Layout
+# ==========================================================================
+
+check-utilization:
+	CHECK_DB=$(FLOW_BUILD)/floorplan.odb scripts/layout_check scripts/utilization.tcl $(CHECK_DIR)/utilization.log
+
+check-slvt:
+	CHECK_DB=$(CHECK_LAYOUT_DB) scripts/layout_check scripts/slvt_share.tcl $(CHECK_DIR)/slvt_share.log
+
+# The limit holds after routing, so only the routed design is judged
+check-slices:
+	CHECK_DB=$(FINAL_DEF) CHECK_SLICES=$(FLOW_BUILD)/slices.tsv \
+	    scripts/layout_check scripts/slice_distance.tcl $(CHECK_DIR)/slice_distance.log
+
+check-pins:
+	CHECK_DB=$(CHECK_LAYOUT_DB) scripts/layout_check scripts/pin_order.tcl $(CHECK_DIR)/pin_order.log
+
+check-targets:
+	CHECK_DB=$(FLOW_BUILD)/placed.odb CHECK_CHAINS=$(FLOW_BUILD)/placed.log \
+	    scripts/layout_check scripts/targets.tcl $(CHECK_DIR)/targets.log
+
+# ==========================================================================
+# Groups
+# ==========================================================================
+
+# Floorplan and scan targets of the placed design, as run in CI
+targets:
+	@status=0; \
+	for check in check-utilization check-pins check-targets; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+checks:
+	@status=0; \
+	for check in check-scan check-reset check-utilization check-slvt check-slices check-pins check-targets; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# Each check once on a spoiled input, where it must fail
+check-faults:
+	tests/faults/run $(CHECK_DIR)/faults

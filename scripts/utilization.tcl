@@ -1,0 +1,57 @@
+# ==========================================================================
+# utilization.tcl : starting utilization and outline of the floorplan
+# ==========================================================================
+
+set check_name "utilization"
+source [file join [file dirname [info script]] checks.tcl]
+
+set block  [open_design [input_path CHECK_DB]]
+set faults {}
+
+# ==========================================================================
+# Areas
+# ==========================================================================
+
+# Standard cells and macros together over the core, as sign-off counts it;
+# taps and other physical cells are left out
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getName] ne $tap_master} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core        [$block getCoreArea]
+set core_width  [um [$core dx]]
+set core_height [um [$core dy]]
+set core_area   [expr {$core_width * $core_height}]
+if {$core_area <= 0} {
+    stop "the core has no area"
+}
+set measured    [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set core_aspect [expr {$core_width / $core_height}]
+
+# ==========================================================================
+# Targets
+# ==========================================================================
+
+if {abs($measured - $target_utilization) > $utilization_band} {
+    lappend faults [format "utilization %.2f%%, outside %.1f%% +- %.1f" $measured $target_utilization $utilization_band]
+}
+if {abs($core_aspect - $target_aspect) > $aspect_band} {
+    lappend faults [format "core aspect %.3f, outside %.1f +- %.1f" $core_aspect $target_aspect $aspect_band]
+}
+
+# The flow's own settings must aim at the same outline
+if {abs(100.0 * $utilization - $target_utilization) > 1e-6} {
+    lappend faults "the flow sets utilization $utilization"
+}
+if {abs($aspect - $target_aspect) > 1e-6} {
+    lappend faults "the flow sets aspect $aspect"
+}
+
+verdict $faults [format "%.2f%% of a %.3f x %.3f um core, aspect %.3f" $measured $core_width $core_height $core_aspect]
