@@ -98,10 +98,27 @@ set_false_path -hold                             -from [get_ports ring_rst_n]
 # Clock domain crossings
 # ==========================================================================
 
+# Registers that launch a crossing. Synthesis keeps the units as modules and
+# joins their levels with a slash, the flat netlist with a dot.
+proc launch_registers {names} {
+    set cells {}
+    foreach name $names {
+        foreach separator {. /} {
+            lappend cells {*}[get_cells -quiet [string map [list . $separator] $name]]
+        }
+    }
+    return $cells
+}
+
+set ring_launch [launch_registers {u_settings.settings_request$* u_settings.shadow[*
+                                   u_settings.u_status_request_sync.second_stage$*}]
+set core_launch [launch_registers {u_settings.status_request$* u_settings.snapshot[*
+                                   u_settings.u_settings_request_sync.second_stage$*}]
+
 # Settings and status cross by four-phase handshakes whose data is held until the
 # acknowledge returns. The bound of one core period keeps every held word ahead of
 # the synchronized request that loads it.
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold                             -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold                             -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $core_period -from $ring_launch -to [get_clocks clk]
+set_false_path -hold                             -from $ring_launch -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from $core_launch -to [get_clocks ring_clk]
+set_false_path -hold                             -from $core_launch -to [get_clocks ring_clk]

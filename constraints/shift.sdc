@@ -79,21 +79,41 @@ set_input_delay  {*}$ring_outside -min 0            [get_ports scan_en] -add_del
 # Resets
 # ==========================================================================
 
+# Resets and crossings keep the bounds of the functional mode
+set bound 1000
+
 # Resets are asserted asynchronously into their two-flop synchronizers only, so they
 # get a bound instead of a clock and no hold check
-set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
-set_false_path -hold                     -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency 1000 -from [get_ports ring_rst_n]
-set_false_path -hold                     -from [get_ports ring_rst_n]
+set_max_delay -ignore_clock_latency $bound -from [get_ports rst_n]
+set_false_path -hold                       -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $bound -from [get_ports ring_rst_n]
+set_false_path -hold                       -from [get_ports ring_rst_n]
 
 # ==========================================================================
 # Clock domain crossings
 # ==========================================================================
 
+# Registers that launch a crossing. Synthesis keeps the units as modules and
+# joins their levels with a slash, the flat netlist with a dot.
+proc launch_registers {names} {
+    set cells {}
+    foreach name $names {
+        foreach separator {. /} {
+            lappend cells {*}[get_cells -quiet [string map [list . $separator] $name]]
+        }
+    }
+    return $cells
+}
+
+set ring_launch [launch_registers {u_settings.settings_request$* u_settings.shadow[*
+                                   u_settings.u_status_request_sync.second_stage$*}]
+set core_launch [launch_registers {u_settings.status_request$* u_settings.snapshot[*
+                                   u_settings.u_settings_request_sync.second_stage$*}]
+
 # Settings and status cross by four-phase handshakes whose data is held until the
-# acknowledge returns. The bound of one core period keeps every held word ahead of
-# the synchronized request that loads it.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold                     -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold                     -from [get_clocks clk] -to [get_clocks ring_clk]
+# acknowledge returns. The bound of one functional core period keeps every held
+# word ahead of the synchronized request that loads it.
+set_max_delay -ignore_clock_latency $bound -from $ring_launch -to [get_clocks clk]
+set_false_path -hold                       -from $ring_launch -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $bound -from $core_launch -to [get_clocks ring_clk]
+set_false_path -hold                       -from $core_launch -to [get_clocks ring_clk]
