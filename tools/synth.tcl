@@ -46,8 +46,18 @@ set_keep_hierarchy -all -across
 
 link_design hau
 
-# Instantiated clock gates stay, including those that are always open
-set clock_gates [get_cells -hierarchical -filter {ref_name =~ ICG*}]
+# Instantiated clock gates stay, including those that are always open.
+# Registers have no cell yet, so they are left out before the cell type is read.
+set registers {}
+foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+}
+set clock_gates {}
+foreach cell [get_cells -hierarchical *] {
+    if {![dict exists $registers [get_full_name $cell]] && [string match ICG* [get_property $cell ref_name]]} {
+        lappend clock_gates $cell
+    }
+}
 if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
