@@ -199,12 +199,18 @@ def case_ring_reset():
     return stimulus
 
 
+SHORT_LATER = words(scale_max=3, multiple=0x20, ratio=0x48, shift=3,
+                    coefficients=(2, 4, 7, 7, 4, 2, 1, 0))
+
+
+# The two whole sub-frames take different working copies, and the second runs on other
+# coefficients, so a last row filtered with the other copy shows.
 def case_short_first():
     stimulus = Stimulus()
     stimulus.frame(KIND_SCENE, 701, 1200)
     stimulus.core_reset(6)
     stimulus.frame(KIND_SCENE, 702, 1001)
-    stimulus.frame(KIND_SCENE, 703, FRAME_BEATS)
+    stimulus.frame(KIND_SCENE, 703, FRAME_BEATS, settings=[(FRAME_BEATS // 2, SHORT_LATER)])
     stimulus.frame(KIND_SCENE, 704, FRAME_BEATS)
     stimulus.end()
     return stimulus
@@ -229,6 +235,12 @@ def case_extremes():
     return stimulus
 
 
+PAIR_FIRST    = 6 * ROW_BEATS
+PAIR_BEATS    = 2 * BEATS
+FRAMING_LATER = words(scale_max=3, multiple=0xFF, ratio=0xFF, shift=5,
+                      coefficients=(0, 1, 2, 4, 7, 4, 2, 1))
+
+
 def case_framing():
     stimulus = Stimulus()
     stimulus.stray(16)
@@ -251,6 +263,11 @@ def case_framing():
     stimulus.frame(KIND_SCENE, 907, 1)
     stimulus.frame(KIND_SCENE, 908, 1)
     stimulus.frame(KIND_SCENE, 909, 900)
+
+    # Two-pixel sub-frame between one with windows in flight and one with other settings
+    stimulus.frame(KIND_SCENE, 911, PAIR_FIRST, settings=[(PAIR_FIRST // 2, FRAMING_LATER)])
+    stimulus.frame(KIND_RANDOM, 912, PAIR_BEATS)
+    stimulus.frame(KIND_SCENE, 913, 700)
     stimulus.core_reset(4)
     stimulus.stray(20)
     stimulus.sof_only()
@@ -387,6 +404,13 @@ def check_goals(name, run, window):
                 "short sub-frame then whole ones")
         require(np.all(frames[2].windows["measured"]), "short sub-frame set the record-valid flag")
         require(not np.any(frames[3].windows["measured"]), "records unused after a whole sub-frame")
+        last = frames[3]
+        require(last.frame.settings.words == SHORT_LATER, "transfer before the last sub-frame not applied")
+        earlier = model.Settings(SHORT_LATER[:4] + frames[2].frame.settings.words[4:])
+        edge = last.rows == ROWS - 1
+        changed = last.words(window, settings=earlier)[edge] != last.windows["word"][edge]
+        require(np.count_nonzero(changed) >= COLUMNS // 2,
+                "the last row hardly depends on the coefficients")
 
     elif name == "extremes":
         full = frames[1].windows
@@ -400,6 +424,14 @@ def check_goals(name, run, window):
         require(run.drops > 0, "no dropped beat")
         require(sum(f.complete for f in frames) == 1, "one sub-frame completed by stray beats")
         require(any(f.frame.taken == 1 for f in frames), "no one-beat sub-frame")
+        pair = [i for i, f in enumerate(frames) if f.frame.taken == PAIR_BEATS]
+        require(len(pair) == 1 and 0 < pair[0] < len(frames) - 1, "no two-pixel sub-frame")
+        before, between, after = frames[pair[0] - 1], frames[pair[0]], frames[pair[0] + 1]
+        require(len(between.rows) == 0, "the two-pixel sub-frame completes a window")
+        require(after.frame.settings != before.frame.settings, "no transfer across the two-pixel sub-frame")
+        scale = before.words(window, settings=after.frame.settings)[-1] >> np.uint64(54) & np.uint64(3)
+        require(int(scale) != before.windows["scale"][-1],
+                "the scale of the last window before the two-pixel sub-frame ignores the settings")
 
     elif name == "scales":
         require(all(c >= 200 for c in counts), f"scale counts {counts.tolist()}")
