@@ -79,3 +79,12 @@ reason = "settings shadow, held from the update until the acknowledge returns an
 scheme = "qualified"
 from   = ["u_settings.snapshot"]
 reason = "status snapshot, held while its request is high and captured on the synchronized request"
+
+# ==========================================================================
+# Coverage
+# ==========================================================================
+
+[[coverage.exclude]]
+module = "hau_select"
+text   = ["3'(left_scale) + 3'd1", "3'(d_record_scale) + 3'd1"]
+reason = "at WINDOW = 3 the left-neighbour and last-scale limits are at least 1, the top scale, so they never bind"
