@@ -34,9 +34,10 @@ set dont_use         {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHL* D
 # Floorplan
 # ==========================================================================
 
-# Cells and macros over the core, and core width over core height
-set utilization      0.54
-set aspect           1.6
+# Cells and macros over the core. The record macro stands upright, so the
+# core is its height and the clearance tall, and the width follows.
+set utilization      0.49
+set record_clearance 4.32
 set core_margin      2.16
 set signal_layers    M1-M7
 
@@ -46,7 +47,8 @@ set signal_layers    M1-M7
 
 set macro_halo       2.16
 set pin_channel      8.64
-set record_gap       5.4
+set pair_gap         0.216
+set lane_band        34.56
 set tap_distance     25
 set tap_limit        30
 set row_min_width    14

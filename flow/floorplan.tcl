@@ -45,9 +45,10 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width  [um [$site getWidth]]
 set row_height  [um [$site getHeight]]
+set record      [[ord::get_db] findMaster $record_master]
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {sqrt($core_target * $aspect)}]
-set core_height [expr {$core_target / $core_width}]
+set core_height [expr {[um [$record getHeight]] + $record_clearance}]
+set core_width  [expr {$core_target / $core_height}]
 set row_count   [expr {int(ceil($core_height / $row_height))}]
 set site_count  [expr {int(ceil($core_width / $site_width))}]
 

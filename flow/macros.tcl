@@ -54,17 +54,24 @@ set record [lindex $records 0]
 set bank_master_db [[lindex $banks 0] getMaster]
 set bank_w         [um [$bank_master_db getWidth]]
 set bank_h         [um [$bank_master_db getHeight]]
-set record_w       [um [[$record getMaster] getHeight]]
-set record_h       [um [[$record getMaster] getWidth]]
+set record_w       [um [[$record getMaster] getWidth]]
+set record_h       [um [[$record getMaster] getHeight]]
 
 # ==========================================================================
 # Record macro
 # ==========================================================================
 
-# Turned R90, its left-edge pins face south; it sits in the north-east corner
+# The record stands upright against the east edge with its M4 pins on its
+# west edge, facing the logic. Turned R90 they would face south, across the
+# M4 direction, where no via or wire can reach them outside the macro's M4
+# obstruction. Its bottom row is on the 2.16 um step, so its pins lie on M4
+# tracks as the banks' do.
 set record_x [snap_down [expr {$core_ux - $record_w}] $core_lx $site_width]
-set record_y [snap_down [expr {$core_uy - $record_h}] $core_ly $row_height]
-place_macro -macro_name [$record getName] -location [list $record_x $record_y] -orientation R90 -exact
+set record_y [snap_down [expr {$core_uy - $record_h}] $core_ly $macro_step]
+if {$record_y - $macro_halo < $core_ly} {
+    error "macros: the record macro does not fit the core height with its halo"
+}
+place_macro -macro_name [$record getName] -location [list $record_x $record_y] -orientation R0 -exact
 
 # ==========================================================================
 # Table banks
@@ -72,10 +79,13 @@ place_macro -macro_name [$record getName] -location [list $record_x $record_y] -
 
 # Pairs face each other across a pin channel: the west bank mirrored (MY) has
 # its pins on its east edge, the east bank (R0) on its west edge. Pairs stand
-# back to back from the west edge of the core.
-set bank_top   [expr {$record_y - $record_gap}]
-set bank_y     [snap_down [expr {$bank_top - $bank_h}] $core_ly $macro_step]
-set lane_band  [expr {$bank_y - $core_ly}]
+# back to back from the west edge of the core, a little apart, since the
+# banks' M4 obstructions reach their edges and need the wide-metal spacing.
+# The banks stand on the lane band, which holds the sliced lane registers
+set bank_y     [snap_up [expr {$core_ly + $lane_band}] $core_ly $macro_step]
+if {$bank_y + $bank_h + $macro_halo > $core_uy} {
+    error "macros: the banks do not fit above the lane band"
+}
 set pair_x     $core_lx
 set channels   {}
 foreach {west east} $banks {
@@ -83,9 +93,15 @@ foreach {west east} $banks {
     place_macro -macro_name [$west getName] -location [list $pair_x $bank_y] -orientation MY -exact
     place_macro -macro_name [$east getName] -location [list $east_x $bank_y] -orientation R0 -exact
     lappend channels [list [expr {$pair_x + $bank_w}] $bank_y $east_x [expr {$bank_y + $bank_h}]]
-    set pair_x [snap_up [expr {$east_x + $bank_w}] $core_lx $site_width]
+    set pair_x [snap_up [expr {$east_x + $bank_w + $pair_gap}] $core_lx $site_width]
 }
 set bank_ux $pair_x
+
+# The lane strips run under the banks and east of them, clear of the record
+set lane_end [expr {$core_lx + $slice_lanes * $lane_pitch}]
+if {$record_x - $macro_halo < $lane_end || $record_x - $macro_halo < $bank_ux} {
+    error "macros: the record macro's halo reaches the lane strips or the banks"
+}
 
 foreach inst [concat $banks [list $record]] {
     $inst setPlacementStatus FIRM
@@ -178,8 +194,8 @@ foreach y [dict keys $rows_by_y] {
 
 puts [format "macros: banks            %d in %d pairs, %8.3f to %8.3f um" [llength $banks] [expr {[llength $banks] / 2}] $core_lx $bank_ux]
 puts [format "macros: bank row         %8.3f to %8.3f um" $bank_y [expr {$bank_y + $bank_h}]]
-puts [format "macros: lane band        %8.3f um" $lane_band]
-puts [format "macros: record           %8.3f %8.3f R90" $record_x $record_y]
+puts [format "macros: lane band        %8.3f um" [expr {$bank_y - $core_ly}]]
+puts [format "macros: record           %8.3f %8.3f R0" $record_x $record_y]
 puts [format "macros: tap and end cells %d" [llength [join [dict values $taps_by_y]]]]
 puts [format "macros: farthest tap     %8.3f um (limit %.1f)" [um $worst_gap] $tap_limit]
 if {$far_rows} {

@@ -35,21 +35,13 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8
 
 # ==========================================================================
-# Table banks
+# Macros
 # ==========================================================================
 
-# The core's M5 straps cross the banks' horizontal M4 supply pins
-define_pdn_grid -name banks -voltage_domains CORE -macro -cells $bank_master -halo $macro_halo
-add_pdn_connect -grid banks -layers {M4 M5}
-
-# ==========================================================================
-# Record macro
-# ==========================================================================
-
-# Turned R90, the record's M4 supply pins run north to south beside the M5
-# straps, so the core's M6 straps cross them and reach down by stacked vias
-define_pdn_grid -name record -voltage_domains CORE -macro -cells $record_master -halo $macro_halo
-add_pdn_connect -grid record -layers {M4 M6}
+# The core's M5 straps cross the horizontal M4 supply pins of the banks and
+# of the upright record macro
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells [list $bank_master $record_master] -halo $macro_halo
+add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
