@@ -132,3 +132,22 @@ set slice_tolerance  2.0
 
 set place_density    0.62
 set place_seed       1
+
+# ==========================================================================
+# Clock tree
+# ==========================================================================
+
+# Setup is repaired at the slow corner and hold at the fast one
+set repair_corners   {slow SS fast FF}
+set clock_layer      M5
+set clock_buffer     BUFx12
+set clock_vt         L
+set clock_max_skew   25
+set clock_sink_slew  55
+set macro_clock_pin  clk
+set setup_margin     10
+set hold_margin      10
+
+# Registers at ports against the mean arrival of their clock's registers
+set port_skew_limit  30
+set clock_slew_limit 60

@@ -19,18 +19,37 @@ proc read_lefs {} {
     read_lef $platform_dir/lef/$record_master.lef
 }
 
-proc read_libs {} {
-    global platform_dir vt_tags lib_corner bank_master record_master dont_use
+# Liberty files of one corner, memories last
+proc lib_files {corner} {
+    global platform_dir vt_tags bank_master record_master
     set lib_dir $platform_dir/lib/NLDM
+    set files   {}
     foreach vt $vt_tags {
-        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${lib_corner}_nldm_220123.lib
-        read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${lib_corner}_nldm_220122.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+        lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
         foreach group {SIMPLE AO OA} {
-            read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${lib_corner}_nldm_211120.lib.gz
+            lappend files $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_211120.lib.gz
         }
     }
-    read_liberty $lib_dir/$bank_master.lib
-    read_liberty $lib_dir/$record_master.lib
+    lappend files $lib_dir/$bank_master.lib $lib_dir/$record_master.lib
+}
+
+# One corner by default; a dict of names and kit corners gives a session of
+# several. The memories have a typical view only, which serves every corner.
+proc read_libs {{corners {}}} {
+    global lib_corner dont_use
+    if {![llength $corners]} {
+        foreach file [lib_files $lib_corner] {
+            read_liberty $file
+        }
+    } else {
+        define_corners {*}[dict keys $corners]
+        dict for {name corner} $corners {
+            foreach file [lib_files $corner] {
+                read_liberty -corner $name $file
+            }
+        }
+    }
     set_dont_use $dont_use
 }
 
@@ -38,9 +57,9 @@ proc read_libs {} {
 # Stage databases
 # ==========================================================================
 
-proc open_stage {name} {
+proc open_stage {name {corners {}}} {
     global build_dir
-    read_libs
+    read_libs $corners
     set path $build_dir/$name.odb
     if {![file exists $path]} {
         error "no database of stage $name at $path"
@@ -152,4 +171,69 @@ proc clock_port {iterm} {
         }
     }
     return ""
+}
+
+# ==========================================================================
+# Cell figures
+# ==========================================================================
+
+# Logic cells without macros, taps, fill and decap, with the share of SLVT
+# cells and of buffers and inverters among them
+proc cell_figures {} {
+    global tap_master
+    set buffers [buffer_masters]
+    set count   0
+    set area    0.0
+    set slvt    0
+    set buffered 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set name   [$master getName]
+        if {[$master isBlock] || $name eq $tap_master || [regexp {^(FILLER|DECAP)} $name]} {
+            continue
+        }
+        incr count
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[string match *_SL $name]} {
+            incr slvt
+        }
+        if {$name in $buffers} {
+            incr buffered
+        }
+    }
+    format "cells\t%d\ncell_area_um2\t%.1f\nslvt_pct\t%.1f\nbuffer_pct\t%.1f" \
+        $count $area [expr {100.0 * $slvt / $count}] [expr {100.0 * $buffered / $count}]
+}
+
+# ==========================================================================
+# Scan enable tree
+# ==========================================================================
+
+# The scan_en tree is held constant in the functional mode, so timing repair
+# sees its buffers as idle and would take them out, leaving nets of more
+# loads than the tree allows; they are marked untouchable before a repair
+proc keep_enable_tree {} {
+    global scan_en_port
+    set block   [ord::get_db_block]
+    set buffers [buffer_masters]
+    set nets    [list [[$block findBTerm $scan_en_port] getNet]]
+    set kept    0
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni $buffers} {
+                continue
+            }
+            $inst setDoNotTouch 1
+            incr kept
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $kept
 }

@@ -2,7 +2,11 @@
 # placed_checks.tcl : slices, chains, scan enable and supplies
 # ==========================================================================
 
-# Sourced by place.tcl after detailed placement
+# Sourced after each detailed placement; the stage names the reports
+
+if {![info exists check_stage]} {
+    set check_stage placed
+}
 
 set block   [ord::get_db_block]
 set buffers [buffer_masters]
@@ -170,6 +174,7 @@ foreach pin $pins {
     }
 }
 set widest 0
+set widest_net ""
 set nets [list $enable_net]
 while {[llength $nets]} {
     set net  [lindex $nets 0]
@@ -188,13 +193,16 @@ while {[llength $nets]} {
             }
         }
     }
-    set widest [expr {max($widest, $loads)}]
+    if {$loads > $widest} {
+        set widest     $loads
+        set widest_net [$net getName]
+    }
 }
 if {$enables != $scan_flops} {
     lappend faults "scan_en reaches $enables SE pins of $scan_flops scan flops"
 }
 if {$widest > $scan_en_fanout} {
-    lappend faults "a net of the scan_en tree drives $widest loads, over $scan_en_fanout"
+    lappend faults "net $widest_net of the scan_en tree drives $widest loads, over $scan_en_fanout"
 }
 puts "checks: scan_en reaches $enables scan flops and $gates clock gates, widest net $widest loads"
 
@@ -214,7 +222,7 @@ if {$loose} {
     lappend faults "$loose supply pins are on no net"
 }
 foreach net {VDD VSS} {
-    check_power_grid -net $net -error_file $build_dir/placed_$net.rpt
+    check_power_grid -net $net -error_file $build_dir/${check_stage}_$net.rpt
 }
 
 # ==========================================================================
