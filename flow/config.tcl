@@ -151,3 +151,17 @@ set hold_margin      10
 # Registers at ports against the mean arrival of their clock's registers
 set port_skew_limit  30
 set clock_slew_limit 60
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+
+# Signals stay off M1, which holds the cells' pins, and under M8, which
+# holds the power mesh; trunks of the clock tree take M4 and up
+set route_layers     M2-M7
+set clock_layers     M4-M7
+set route_adjustment 0.25
+
+# Detailed routing starts only when global routing leaves this much slack
+set route_gate_setup -10
+set route_gate_hold  0

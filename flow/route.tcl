@@ -1,0 +1,111 @@
+# ==========================================================================
+# route.tcl : global route, timing judged on it, detailed route
+# ==========================================================================
+
+source [file join [file dirname [info script]] kit.tcl]
+
+open_stage cts $repair_corners
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+
+# ==========================================================================
+# Global route
+# ==========================================================================
+
+set_routing_layers -signal $route_layers -clock $clock_layers
+set_global_routing_layer_adjustment $route_layers $route_adjustment
+
+global_route \
+    -guide_file $build_dir/route.guide \
+    -congestion_report_file $build_dir/route_congestion.rpt \
+    -verbose
+
+# ==========================================================================
+# Timing on the global routes
+# ==========================================================================
+
+proc slack_figures {} {
+    list [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+         [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+         [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
+
+estimate_parasitics -global_routing
+lassign [slack_figures] wns_global tns_global hold_global
+puts [format "route: global routes, WNS %.1f ps, TNS %.1f ps, hold %.1f ps" $wns_global $tns_global $hold_global]
+
+# Repair on the global routes changes few cells; their routes are redone
+# incrementally before the judgement
+global_route -start_incremental
+puts "route: [keep_enable_tree] buffers of the scan_en tree kept"
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+lassign [slack_figures] wns tns hold
+set report $build_dir/route_global_timing.rpt
+report_worst_slack -max                                                      > $report
+report_tns                                                                   >> $report
+report_worst_slack -min                                                      >> $report
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1  >> $report
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1  >> $report
+report_check_types -max_slew -max_capacitance -max_fanout                    >> $report
+puts [format "route: after repair, WNS %.1f ps, TNS %.1f ps, hold %.1f ps" $wns $tns $hold]
+
+set check_stage route_global
+source $flow_dir/placed_checks.tcl
+
+if {$wns < $route_gate_setup || $hold < $route_gate_hold} {
+    save_stage route_global
+    error [format "route: global routes leave WNS %.1f ps and hold %.1f ps, short of %s and %s; no detailed route" \
+        $wns $hold $route_gate_setup $route_gate_hold]
+}
+
+# ==========================================================================
+# Detailed route
+# ==========================================================================
+
+lassign [split $route_layers -] bottom_layer top_layer
+detailed_route \
+    -output_drc $build_dir/route_drc.rpt \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer \
+    -verbose 1
+
+# ==========================================================================
+# Route checks
+# ==========================================================================
+
+# Every signal net with a driver and a load has wires
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+set violations 0
+if {[file exists $build_dir/route_drc.rpt]} {
+    set file [open $build_dir/route_drc.rpt]
+    foreach line [split [read $file] \n] {
+        if {[string match {violation type:*} [string trim $line]]} {
+            incr violations
+        }
+    }
+    close $file
+}
+puts [format "route: %d router violations, %d signal nets without wires" $violations [llength $unrouted]]
+
+save_stage route
+write_verilog -remove_cells [list $tap_master] $build_dir/route.v
+
+if {$violations || [llength $unrouted]} {
+    error "route: $violations violations and [llength $unrouted] unrouted nets, such as [lindex $unrouted 0]"
+}
