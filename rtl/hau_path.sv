@@ -283,16 +283,36 @@ module hau_path
     end
   end
 
+  logic [FILTER_WIDTH-1:0] chosen_first_value;
+  logic [4:0]              chosen_first_bin;
+  logic [FILTER_WIDTH-1:0] chosen_second_value;
+  logic [4:0]              chosen_second_bin;
+
+  always_comb begin
+    chosen_first_value  = first_value[0];
+    chosen_first_bin    = first_bin[0];
+    chosen_second_value = second_value[0];
+    chosen_second_bin   = second_bin[0];
+    for (int scale = 1; scale < SCALES; scale++) begin
+      if (decision_scale == 2'(scale)) begin
+        chosen_first_value  = first_value[scale];
+        chosen_first_bin    = first_bin[scale];
+        chosen_second_value = second_value[scale];
+        chosen_second_bin   = second_bin[scale];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (decision_valid) begin
       result_first <= decision_first;
       result_data  <= {decision_measured,
                        decision_floor,
                        decision_scale,
-                       second_bin[decision_scale],
-                       second_value[decision_scale],
-                       first_bin[decision_scale],
-                       first_value[decision_scale]};
+                       chosen_second_bin,
+                       chosen_second_value,
+                       chosen_first_bin,
+                       chosen_first_value};
     end
   end
 

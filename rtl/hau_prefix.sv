@@ -137,12 +137,21 @@ module hau_prefix
   // Previous rows, masked above the sub-frame
   always_comb begin
     for (int a = 1; a <= WINDOW; a++) begin
-      if (!stage2_present[a]) begin
-        table_rows[a] = '0;
-      end else if (a == 1 && stage2_forward) begin
-        table_rows[a] = forward[stage2_index];
-      end else begin
-        table_rows[a] = read_data[(int'(stage2_slot) + BANKS - a) % BANKS];
+      table_rows[a] = '0;
+      if (stage2_present[a]) begin
+        if (a == 1 && stage2_forward) begin
+          for (int word = 0; word < FORWARD_WORDS; word++) begin
+            if (stage2_index == 2'(word)) begin
+              table_rows[a] = forward[word];
+            end
+          end
+        end else begin
+          for (int bank = 0; bank < BANKS; bank++) begin
+            if ((int'(stage2_slot) + BANKS - a) % BANKS == bank) begin
+              table_rows[a] = read_data[bank];
+            end
+          end
+        end
       end
     end
   end
