@@ -3,7 +3,7 @@
 # ==========================================================================
 
 # Netlists run in four states from X, with the kit's cell models and no
-# timing; @TOP@ and @FILES@ are filled in by scripts/gate_sim
+# timing. scripts/gate_sim fills in @TOP@ and @FILES@.
 SIM_GATES    ?= $(SIM) sim -nospecify --threads 1 --top @TOP@ -f @FILES@
 
 # Each layout check reads one database on one thread
