@@ -4,16 +4,19 @@
 
 include tools/checks.mk
 
-CHECK_DIR     = build/checks
-CHECK_SYNTH   = build/synth/hau.v
-FLOW_BUILD   ?= build/flow
+CHECK_DIR        = build/checks
+CHECK_SYNTH      = build/synth/hau.v
+FLOW_BUILD      ?= build/flow
 export FLOW_BUILD
 
 # The routed design, once the flow writes it, takes over from the placed one
-FINAL_NETLIST = $(FLOW_BUILD)/final.v
-FINAL_DEF     = $(FLOW_BUILD)/final.def
-CHECK_NETLIST = $(firstword $(wildcard $(FINAL_NETLIST)) $(FLOW_BUILD)/placed.v)
-CHECK_LAYOUT_DB = $(firstword $(wildcard $(FINAL_DEF)) $(FLOW_BUILD)/placed.odb)
+FINAL_NETLIST    = $(FLOW_BUILD)/final.v
+FINAL_DEF        = $(FLOW_BUILD)/final.def
+CHECK_NETLIST    = $(firstword $(wildcard $(FINAL_NETLIST)) $(FLOW_BUILD)/placed.v)
+CHECK_LAYOUT_DB  = $(firstword $(wildcard $(FINAL_DEF)) $(FLOW_BUILD)/placed.odb)
+
+# Chain report of the stage that wrote the netlist
+CHECK_CHAINS     = $(if $(wildcard $(FINAL_NETLIST)),$(FLOW_BUILD)/route.log,$(FLOW_BUILD)/placed.log)
 
 .PHONY: checks targets check-scan check-reset check-utilization check-slvt check-slices check-pins check-targets check-faults
 
@@ -22,7 +25,7 @@ CHECK_LAYOUT_DB = $(firstword $(wildcard $(FINAL_DEF)) $(FLOW_BUILD)/placed.odb)
 # ==========================================================================
 
 check-scan:
-	scripts/scan_shift $(CHECK_NETLIST) $(FLOW_BUILD)/placed.log $(CHECK_DIR)/scan_shift
+	scripts/scan_shift $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECK_DIR)/scan_shift
 
 # On the synthesized netlist and on the flow's last one
 check-reset:
@@ -57,18 +60,10 @@ check-targets:
 
 # Floorplan and scan targets of the placed design, as run in CI
 targets:
-	@status=0; \
-	for check in check-utilization check-pins check-targets; do \
-	    $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
-	exit $$status
+	scripts/run_checks utilization pins targets
 
 checks:
-	@status=0; \
-	for check in check-scan check-reset check-utilization check-slvt check-slices check-pins check-targets; do \
-	    $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
-	exit $$status
+	scripts/run_checks scan reset utilization slvt slices pins targets
 
 # Each check once on a spoiled input, where it must fail
 check-faults:

@@ -35,7 +35,7 @@ proc input_path {variable} {
     return $path
 }
 
-# A DEF needs the kit's views first; a database carries them
+# A DEF needs the kit's views first, which a database carries itself
 proc open_design {path} {
     switch -- [file extension $path] {
         .odb {

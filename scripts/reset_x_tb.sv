@@ -22,6 +22,7 @@ module reset_x_tb;
   logic [16:0] scan_out;
 
   string domain;
+  string netlist;
   bit    unknown_start;
   int    unknown_outputs;
   int    unknown_registers;
@@ -72,7 +73,7 @@ module reset_x_tb;
     @(negedge clk);
     rst_n = 1'b1;
 
-    // The domain leaves reset on the second edge; the watch starts there
+    // The domain leaves reset on the second edge, where the watch starts
     repeat (2) @(posedge clk);
     for (cycles = 0; cycles < WATCHED; cycles++) begin
       @(negedge clk);
@@ -122,6 +123,9 @@ module reset_x_tb;
     if (!$value$plusargs("reset=%s", domain)) begin
       domain = "";
     end
+    if (!$value$plusargs("netlist=%s", netlist)) begin
+      netlist = "the netlist";
+    end
     case (domain)
       "core": core_reset();
       "ring": ring_reset();
@@ -133,15 +137,15 @@ module reset_x_tb;
 
     // A start that is already known would make the run prove nothing
     if (!unknown_start) begin
-      $display("FAIL reset %s: the watched values were known before the reset", domain);
+      $display("FAIL reset %s of %s: the watched values were known before the reset", domain, netlist);
     end else if (unknown_outputs != 0 || unknown_registers != 0) begin
-      $display("FAIL reset %s: %0d cycles with unknown outputs, %0d unknown register values", domain,
-               unknown_outputs, unknown_registers);
+      $display("FAIL reset %s of %s: %0d cycles with unknown outputs, %0d unknown register values", domain,
+               netlist, unknown_outputs, unknown_registers);
     end else if (domain == "core") begin
-      $display("PASS reset core: res_valid, res_sof, res_data and %0d valid registers known for %0d cycles",
-               VALID_REGISTERS, WATCHED);
+      $display("PASS reset core of %s: res_valid, res_sof, res_data and %0d valid registers known for %0d cycles",
+               netlist, VALID_REGISTERS, WATCHED);
     end else begin
-      $display("PASS reset ring: ring_out known for %0d cycles", WATCHED);
+      $display("PASS reset ring of %s: ring_out known for %0d cycles", netlist, WATCHED);
     end
     $finish;
   end

@@ -10,8 +10,8 @@ module scan_shift_tb;
   localparam int RING_CHAIN = 16;
   localparam int PATTERN    = 512;
 
-  // Both clocks shift at 100 MHz; the ring clock is offset so that the two
-  // domains never share an edge
+  // Both clocks shift at 100 MHz. The ring clock is offset so that the two
+  // domains never share an edge.
   localparam real PERIOD      = 10.0;
   localparam real RING_OFFSET = 3.0;
 

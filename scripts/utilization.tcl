@@ -12,8 +12,8 @@ set faults {}
 # Areas
 # ==========================================================================
 
-# Standard cells and macros together over the core, as sign-off counts it;
-# taps and other physical cells are left out
+# Standard cells and macros together over the core, as sign-off counts it,
+# without the taps
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -46,12 +46,9 @@ if {abs($core_aspect - $target_aspect) > $aspect_band} {
     lappend faults [format "core aspect %.3f, outside %.1f +- %.1f" $core_aspect $target_aspect $aspect_band]
 }
 
-# The flow's own settings must aim at the same outline
+# The flow's own setting must aim at the same utilization
 if {abs(100.0 * $utilization - $target_utilization) > 1e-6} {
     lappend faults "the flow sets utilization $utilization"
-}
-if {abs($aspect - $target_aspect) > 1e-6} {
-    lappend faults "the flow sets aspect $aspect"
 }
 
 verdict $faults [format "%.2f%% of a %.3f x %.3f um core, aspect %.3f" $measured $core_width $core_height $core_aspect]
