@@ -165,3 +165,23 @@ set route_adjustment 0.25
 # Detailed routing starts only when global routing leaves this much slack
 set route_gate_setup -10
 set route_gate_hold  0
+
+# ==========================================================================
+# Finish
+# ==========================================================================
+
+# Decap cells first, widest first, then plain fill for the last gaps, in
+# both thresholds, since a gap takes fill of its neighbours' implant
+set fill_masters     {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# The platform gives the mesh layers no resistance; the extraction rules'
+# values stand in for the flow's own drop estimate
+set mesh_resistance  {M8 8.4e-3 M9 8.9e-3}
+
+# Bumps of the receiver over the block, as the sign-off's power sources: a
+# checkerboard of two mesh pitches from the second VDD crossing, VDD and VSS
+# by turns, each VSS bump on the crossing of VSS straps beside its site
+set bump_pitch       43.2
+set bump_pad         16.0
+set supply_voltage   0.7

@@ -1,5 +1,5 @@
 # ==========================================================================
-# flow.mk : layout stages from floorplan to placement
+# flow.mk : layout stages from floorplan to the hand-off views
 # ==========================================================================
 
 FLOW_BUILD   ?= build/flow
@@ -12,9 +12,12 @@ FLOW_NETLIST  = $(FLOW_BUILD)/placed.v
 PLACED_DEF    = $(FLOW_BUILD)/placed.def
 
 FLOW_STAGES  = floorplan macros pins pdn scan_swap slices
+FLOW_LATE    = cts route
 FLOW_COMMON  = flow/config.tcl flow/kit.tcl
+FLOW_CHECKS  = flow/placed_checks.tcl flow/clock_checks.tcl
 
-.PHONY: $(addprefix flow-,$(FLOW_STAGES)) flow-place flow-picture flow-clean
+.PHONY: $(addprefix flow-,$(FLOW_STAGES) $(FLOW_LATE)) flow-place flow-finish flow-gds flow-picture flow-clean
+.PHONY: handoff signoff
 
 # ==========================================================================
 # Stages
@@ -28,18 +31,20 @@ $(FLOW_BUILD)/pins.odb:      flow/pins.tcl      $(FLOW_COMMON) $(FLOW_BUILD)/mac
 $(FLOW_BUILD)/pdn.odb:       flow/pdn.tcl       $(FLOW_COMMON) $(FLOW_BUILD)/pins.odb
 $(FLOW_BUILD)/scan_swap.odb: flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_BUILD)/pdn.odb
 $(FLOW_BUILD)/slices.odb:    flow/slices.tcl    $(FLOW_COMMON) $(FLOW_BUILD)/scan_swap.odb
+$(FLOW_BUILD)/cts.odb:       flow/cts.tcl       $(FLOW_COMMON) $(FLOW_CHECKS) $(FLOW_SDC) $(FLOW_BUILD)/placed.odb
+$(FLOW_BUILD)/route.odb:     flow/route.tcl     $(FLOW_COMMON) $(FLOW_CHECKS) $(FLOW_SDC) $(FLOW_BUILD)/cts.odb
 
-$(addprefix $(FLOW_BUILD)/,$(addsuffix .odb,$(FLOW_STAGES))):
+$(addprefix $(FLOW_BUILD)/,$(addsuffix .odb,$(FLOW_STAGES) $(FLOW_LATE))):
 	@mkdir -p $(FLOW_BUILD)
 	@rm -f $@
 	/usr/bin/time -f "$(basename $(notdir $@)): %e s, %M kB" -o $(basename $@).time \
 		$(LAYOUT) -log $(basename $@).log flow/$(basename $(notdir $@)).tcl > /dev/null
 	@cat $(basename $@).time
 
-$(addprefix flow-,$(FLOW_STAGES)): flow-%: $(FLOW_BUILD)/%.odb
+$(addprefix flow-,$(FLOW_STAGES) $(FLOW_LATE)): flow-%: $(FLOW_BUILD)/%.odb
 
 # Placement saves its database as placed
-$(FLOW_BUILD)/placed.odb: flow/place.tcl $(FLOW_COMMON) $(FLOW_BUILD)/slices.odb $(FLOW_SDC)
+$(FLOW_BUILD)/placed.odb: flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_CHECKS) $(FLOW_BUILD)/slices.odb $(FLOW_SDC)
 	@rm -f $@
 	/usr/bin/time -f "placed: %e s, %M kB" -o $(FLOW_BUILD)/placed.time \
 		$(LAYOUT) -log $(FLOW_BUILD)/placed.log flow/place.tcl > /dev/null
@@ -47,13 +52,102 @@ $(FLOW_BUILD)/placed.odb: flow/place.tcl $(FLOW_COMMON) $(FLOW_BUILD)/slices.odb
 
 flow-place: $(FLOW_BUILD)/placed.odb
 
+# The finish stage saves the final database, DEF, netlist, SDC and SPEF
+FLOW_FINAL = $(addprefix $(FLOW_BUILD)/final.,odb def v sdc spef)
+
+$(FLOW_BUILD)/final.odb: flow/finish.tcl $(FLOW_COMMON) $(FLOW_CHECKS) $(FLOW_SDC) $(FLOW_BUILD)/route.odb
+	@rm -f $(FLOW_FINAL)
+	/usr/bin/time -f "final: %e s, %M kB" -o $(FLOW_BUILD)/final.time \
+		$(LAYOUT) -log $(FLOW_BUILD)/final.log flow/finish.tcl > /dev/null
+	@cat $(FLOW_BUILD)/final.time
+
+flow-finish: $(FLOW_BUILD)/final.odb
+
 # ==========================================================================
-# Picture and clean-up
+# GDS
 # ==========================================================================
 
-# The run records keep the picture of the placed design
-flow-picture: $(FLOW_BUILD)/placed.odb
+# KLayout reads the DEF with the LEFs named in its technology file, relative
+# to the DEF's folder, and puts the kit's cell layouts in. The memories have
+# no layout and stay empty cells.
+FLOW_PLATFORM  = $(FLOW_HOME)/platforms/asap7
+FLOW_LEFS      = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                 $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                 $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                 $(FLOW_PLATFORM)/lef/fakeram_256x128.lef \
+                 $(FLOW_PLATFORM)/lef/fakeram7_2048x39.lef
+FLOW_CELL_GDS  = $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
+                 $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+FLOW_EMPTY     = fakeram.*
+
+$(FLOW_BUILD)/klayout.lyt: $(FLOW_PLATFORM)/KLayout/asap7.lyt
+	@mkdir -p $(FLOW_BUILD)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(FLOW_LEFS) --reference-dir $(FLOW_BUILD)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/klayout.lyt
+	@rm -f $@
+	cd $(FLOW_BUILD) && GDS_ALLOW_EMPTY='$(FLOW_EMPTY)' /usr/bin/time -f "gds: %e s, %M kB" -o gds.time \
+		klayout -zz -rd design_name=hau -rd in_def=final.def -rd in_files="$(FLOW_CELL_GDS)" \
+		-rd seal_file= -rd layer_map= -rd out_file=final.gds -rd tech_file=klayout.lyt \
+		-r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 || { tail -20 gds.log; exit 1; }
+	@! grep -q 'ERROR' $(FLOW_BUILD)/gds.log || { grep 'ERROR' $(FLOW_BUILD)/gds.log; rm -f $@; exit 1; }
+	@cat $(FLOW_BUILD)/gds.time
+
+flow-gds: $(FLOW_BUILD)/final.gds
+
+# ==========================================================================
+# Hand-off views
+# ==========================================================================
+
+HANDOFF       = build/handoff
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/hau,.gds .lef _ss.lib _ff.lib .v .spef .sdc)
+
+$(HANDOFF)/hau.gds: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/hau.v: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_BUILD)/final.v $@
+
+$(HANDOFF)/hau.spef: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_BUILD)/final.spef $@
+
+$(HANDOFF)/hau.sdc: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_BUILD)/final.sdc $@
+
+# Abstract and timing views each take a session of their own, one corner
+# to a timing view, so that no view mixes the corners' clock arrivals
+$(HANDOFF)/hau.lef: flow/views.tcl $(FLOW_COMMON) $(FLOW_BUILD)/final.odb
+	@mkdir -p $(@D)
+	FLOW_VIEW=lef FLOW_HANDOFF=$(HANDOFF) $(LAYOUT) -log $(HANDOFF)/hau_lef.log flow/views.tcl > /dev/null
+
+$(HANDOFF)/hau_%.lib: flow/views.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/final.odb
+	@mkdir -p $(@D)
+	FLOW_VIEW=$* FLOW_HANDOFF=$(HANDOFF) $(LAYOUT) -log $(HANDOFF)/hau_$*.log flow/views.tcl > /dev/null
+
+handoff: $(HANDOFF_VIEWS)
+
+# ==========================================================================
+# Sign-off
+# ==========================================================================
+
+# From a clean checkout: synthesis, every layout stage, the GDS, then every
+# check of the sign-off in both modes
+signoff: $(FLOW_BUILD)/final.gds
+	$(SIGNOFF) run signoff/hau.toml --out $(SIGNOFF_DIR)/full
+
+# ==========================================================================
+# Pictures and clean-up
+# ==========================================================================
+
+# The run records keep pictures of the placed and the routed design
+flow-picture: $(FLOW_BUILD)/placed.odb $(FLOW_BUILD)/final.gds
 	python3 scripts/pictures $(FLOW_BUILD)/placed.def runs/img/placed.png --slices $(FLOW_BUILD)/slices.tsv --width 800
+	python3 scripts/pictures $(FLOW_BUILD)/final.def runs/img/routed.png --gds $(FLOW_BUILD)/final.gds --width 800
 
 flow-clean:
-	rm -f $(addprefix $(FLOW_BUILD)/,*.odb *.def *.v *.log *.time *.rpt *.tsv)
+	rm -f $(addprefix $(FLOW_BUILD)/,*.odb *.def *.v *.log *.time *.rpt *.tsv *.gds *.spef *.sdc *.guide klayout.lyt)
