@@ -11,12 +11,13 @@ export FLOW_BUILD
 
 # The routed design, once the flow writes it, takes over from the placed one
 FINAL_NETLIST    = $(FLOW_BUILD)/final.v
-FINAL_DEF        = $(FLOW_BUILD)/final.def
+FINAL_DB         = $(FLOW_BUILD)/final.odb
 CHECK_NETLIST    = $(firstword $(wildcard $(FINAL_NETLIST)) $(FLOW_BUILD)/placed.v)
-CHECK_LAYOUT_DB  = $(firstword $(wildcard $(FINAL_DEF)) $(FLOW_BUILD)/placed.odb)
+CHECK_LAYOUT_DB  = $(firstword $(wildcard $(FINAL_DB)) $(FLOW_BUILD)/placed.odb)
 
-# Chain report of the stage that wrote the netlist
+# Chain report of the stage that wrote the netlist or the database
 CHECK_CHAINS     = $(if $(wildcard $(FINAL_NETLIST)),$(FLOW_BUILD)/route.log,$(FLOW_BUILD)/placed.log)
+CHECK_DB_CHAINS  = $(if $(wildcard $(FINAL_DB)),$(FLOW_BUILD)/route.log,$(FLOW_BUILD)/placed.log)
 
 .PHONY: checks targets check-scan check-reset check-utilization check-slvt check-slices check-pins check-targets check-faults
 
@@ -44,21 +45,21 @@ check-slvt:
 
 # The limit holds after routing, so only the routed design is judged
 check-slices:
-	CHECK_DB=$(FINAL_DEF) CHECK_SLICES=$(FLOW_BUILD)/slices.tsv \
+	CHECK_DB=$(FINAL_DB) CHECK_SLICES=$(FLOW_BUILD)/slices.tsv \
 	    scripts/layout_check scripts/slice_distance.tcl $(CHECK_DIR)/slice_distance.log
 
 check-pins:
 	CHECK_DB=$(CHECK_LAYOUT_DB) scripts/layout_check scripts/pin_order.tcl $(CHECK_DIR)/pin_order.log
 
 check-targets:
-	CHECK_DB=$(FLOW_BUILD)/placed.odb CHECK_CHAINS=$(FLOW_BUILD)/placed.log \
+	CHECK_DB=$(CHECK_LAYOUT_DB) CHECK_CHAINS=$(CHECK_DB_CHAINS) \
 	    scripts/layout_check scripts/targets.tcl $(CHECK_DIR)/targets.log
 
 # ==========================================================================
 # Groups
 # ==========================================================================
 
-# Floorplan and scan targets of the placed design, as run in CI
+# Floorplan and scan targets, on the placed design in CI
 targets:
 	scripts/run_checks utilization pins targets
 

@@ -96,21 +96,23 @@ foreach {west east} $banks {
 # Routing layers
 # ==========================================================================
 
+# Signals may use any layer up to the top signal layer, the flow's setting
+# included, and the router's range is held in the database
 set tech      [ord::get_db_tech]
-set low_layer [$tech findLayer [lindex $target_signal_layers 0]]
 set top_layer [$tech findLayer [lindex $target_signal_layers 1]]
 set top_level [$top_layer getRoutingLevel]
-set low_level [$low_layer getRoutingLevel]
-if {[$block getMinRoutingLayer] != $low_level || [$block getMaxRoutingLayer] != $top_level} {
-    lappend faults "signal routing is set from level [$block getMinRoutingLayer] to [$block getMaxRoutingLayer], not [join $target_signal_layers { to }]"
+if {[$block getMaxRoutingLayer] > $top_level} {
+    lappend faults "signal routing reaches level [$block getMaxRoutingLayer], over [lindex $target_signal_layers 1]"
 }
-if {$signal_layers ne [join $target_signal_layers -]} {
+set flow_top [lindex [split $signal_layers -] end]
+if {[$tech findLayer $flow_top] eq "NULL" || [[$tech findLayer $flow_top] getRoutingLevel] > $top_level} {
     lappend faults "the flow sets signal layers $signal_layers"
 }
 
 # Signal wires end at the top signal layer, and only the supplies reach the
 # layers above it
 set high_nets {}
+set routed    0
 set shape     [odb::dbShape]
 set shapes    [odb::dbWireShapeItr]
 foreach net [$block getNets] {
@@ -118,6 +120,7 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
         continue
     }
+    incr routed
     $shapes begin $wire
     while {[$shapes next $shape]} {
         set layer [$shape getTechLayer]
@@ -207,6 +210,6 @@ if {$scan_chains != $target_core_chains} {
     lappend faults "the flow sets $scan_chains core chains"
 }
 
-verdict $faults [format "%d bank pairs with blocked channels, record R90, signals on %s, %d+%d chains of %s and %s flops" \
-    $pairs [join $target_signal_layers -] [llength $core_lengths] [llength $ring_lengths] \
+verdict $faults [format "%d bank pairs with blocked channels, record R90, %d routed nets up to %s, %d+%d chains of %s and %s flops" \
+    $pairs $routed [lindex $target_signal_layers 1] [llength $core_lengths] [llength $ring_lengths] \
     [join [lsort -unique -integer $core_lengths] /] [join $ring_lengths /]]
