@@ -96,8 +96,9 @@ or layout runs in runs/.
    * - R10
      - The record macro turned R90 has supply stripes parallel to M5.
      - Minor
-     - It is strapped from M6 with stacked vias.
-     - Grid and routing checks on the first routed layout.
+     - Superseded by N3: the macro stands upright, and its grid joins its M4
+       supply pins from M5, as at the banks.
+     - Grid checks of the routed layout.
    * - R11
      - Peak and floor of nine candidates cannot close in one cycle.
      - Minor
@@ -127,3 +128,12 @@ or layout runs in runs/.
      - Serious
      - A sub-frame that completed no window leaves its number to the next.
      - ``framing``: ``hist_sof`` twice after a whole sub-frame.
+   * - N3
+     - Turned R90, the record macro's M4 pins lie across the M4 direction and
+       no via or wire reaches them, so the rotated floorplan cannot route.
+     - Serious
+     - The record stands upright against the east edge. The core is as wide
+       as the south pins need and as tall as the record, which misses the
+       aspect of 1.6 and the starting utilization of 54%.
+     - Run 007 (detailed route of the record's nets), and the pending rows
+       ``utilization`` and ``targets``.

@@ -384,26 +384,39 @@ drain sequencer. The gate's test enable is ``scan_en``.
 11. Floorplan
 =============
 
-The floorplan follows the data flow from the south edge upwards (runs/001 to
-006). The outline is sized from the synthesized netlist at the starting
-utilization of 54%, counting standard cells and macros over the core: 9,107.7
-um2 of cells and 9,004.9 um2 of macros need 33,540 um2 of core, which at a
-width of 1.6 times the height is 231.6 x 144.7 um. A margin of 2.16 um gives
-a die of 235.9 x 149.0 um.
+The floorplan follows the data flow from the south edge upwards (runs 001 to
+007). The width of the core is set by the south edge: 80 ``hist_bins`` pins
+at the 2.4 um pitch of the lane strips take 192 um, and the framing and result
+pins share the remaining 21.4 um. The height is set by the record macro, which
+must stand upright (section 11.1): 166.6 um with its halo and the row step
+gives 171.2 um. The core is therefore 215.6 x 171.2 um, and the die, with a
+margin of 2.16 um, 219.9 x 175.5 um. 9,107.7 um2 of cells and 9,004.9 um2 of
+macros fill 48.9% of it at the floorplan.
 
 - The south band holds the sliced lane datapath. Lane b's registers of the
   prefix, column-sum, delay-line and window-sum stages stand in a strip of 16
-  bit columns under its ten ``hist_bins`` pins. Eight strips of 16 columns of
-  1.458 um take 192 um, so the ``hist_bins`` pins cover the south edge from the
-  west corner to 194 um at a 2.4 um pitch, and the framing and result pins
-  share the remaining 37 um at the east end.
+  bit columns of 1.458 um under its ten ``hist_bins`` pins.
 - The four banks stand above the band in the west part, in two facing pairs
   (MY and R0), each pair sharing an 8.64 um pin channel under a placement
   blockage. The band under them is 34.56 um tall.
-- The record macro lies along the north edge, turned R90 with its pins to the
-  south, in the north-east corner.
-- The statistics, selectors, filters and peak searches fill the east part, and
-  the placer keeps them between the banks, the lane band and the result pins.
+- The record macro stands upright against the east edge, with its pins on
+  its west edge facing the selectors.
+- The statistics, selectors, filters and peak searches fill the middle,
+  between the banks, the lane band and the record macro.
 - Ring, settings and crossing logic sit near the north pins.
 
 Signals route on M1 to M7. M8 and M9 carry power only.
+
+11.1 Record macro orientation
+-----------------------------
+
+The plan turned the record macro R90 along the north edge, which would have
+kept the core at 1.6 times as wide as tall and at 54% utilization. Its signal
+pins are 24 nm squares on M4, and the macro obstructs M4 over its whole area.
+Turned by 90 degrees, the pins lie across the M4 direction, where neither a
+V4 via pad nor a wrong-way M4 stub fits, and the detailed router found no
+access point for any of them (run 007). Upright, the macro needs a core at
+least 170.9 um tall, which at an aspect of 1.6 would leave the core at 38.7%
+utilization. The outline above keeps the pin plan of the south edge instead,
+and misses the aspect and the starting utilization of the specification. Both
+stand open in the pending list.
