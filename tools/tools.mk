@@ -38,6 +38,7 @@ EQUIV_VERSION  = $(EQUIV_TOOL) --version
 EQUIV_JOB      = tools/eqcheck.yaml
 EQUIV_LIB_DIR  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS     = $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+                 $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
                  $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) \
                  $(EQUIV_LIB_DIR)/fakeram_256x128.lib \
                  $(EQUIV_LIB_DIR)/fakeram7_2048x39.lib
