@@ -87,9 +87,12 @@ $(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sha256 $(filter $(SYNTH_DIR)/hau.v,
 SIGNOFF     ?= signoff
 SIGNOFF_DIR  = build/signoff
 
-# Bench and design checks, as run on every landing
+# Bench, design and mutant checks, as run on every landing
+TEST_CHECKS  = lock,design,bench,mutants
+TEST_THREADS = 4
+
 test:
-	$(SIGNOFF) run signoff/hau.toml --only lock,design,bench --out $(SIGNOFF_DIR)/test
+	$(SIGNOFF) run signoff/hau.toml --only $(TEST_CHECKS) -j $(TEST_THREADS) --out $(SIGNOFF_DIR)/test
 
 # Constraints before routing, on the placed layout once there is one
 EARLY_INPUT = $(firstword $(if $(FLOW_WINDOW),$(wildcard $(PLACED_DEF))) $(SYNTH_DIR)/hau.v)
