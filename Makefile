@@ -87,8 +87,8 @@ $(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sha256 $(filter $(SYNTH_DIR)/hau.v,
 SIGNOFF     ?= signoff
 SIGNOFF_DIR  = build/signoff
 
-# Bench, design and mutant checks, as run on every landing
-TEST_CHECKS  = lock,design,bench,mutants
+# Bench, design, coverage and mutant checks, as run on every landing
+TEST_CHECKS  = lock,design,bench,coverage,mutants
 TEST_THREADS = 4
 
 test:
