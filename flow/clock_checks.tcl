@@ -7,30 +7,13 @@
 
 set clock_faults {}
 
-# Rising-edge latency of each register clock pin, midway between early and
-# late; memories and clock gates are left out, as they are no tree sinks
-proc register_arrivals {clock scene} {
-    set found {}
-    set head  "($clock ^) r "
-    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
-        set master [get_property [get_cells -of_objects $pin] ref_name]
-        if {![string match {*DF*} $master]} {
-            continue
-        }
-        with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
-        set at [string first $head $text]
-        if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-            error "clock checks: no rising arrival of $clock at [get_full_name $pin]"
-        }
-        dict set found [get_full_name $pin] [expr {($early + $late) / 2}]
-    }
-    return $found
-}
-
 # Clock pins of the registers that take inputs or drive outputs
 proc port_registers {} {
+    global scan_en_port
     set pins    {}
-    set sources {rst_n ring_rst_n}
+    # scan_en is held in the functional mode, and scan shift allows 5% of
+    # its 10 ns period, so the registers that it reaches are not counted
+    set sources [list rst_n ring_rst_n $scan_en_port]
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] {
             lappend sources [get_name $source]
@@ -63,7 +46,7 @@ proc port_registers {} {
 
 set port_pins [port_registers]
 set report    [open $build_dir/${check_stage}_clocks.rpt w]
-foreach clock {clk ring_clk} {
+foreach clock [list $core_clock $ring_clock] {
     foreach scene [dict keys $repair_corners] {
         set arrivals [register_arrivals $clock $scene]
         if {![dict size $arrivals]} {

@@ -99,6 +99,7 @@ set cut_pitch_m8     0.114
 set scan_chains      16
 set scan_band        5.4
 set scan_en_fanout   64
+set port_buffer      BUFx2_ASAP7_75t_L
 set scan_en_port     scan_en
 set scan_in_port     scan_in
 set scan_out_port    scan_out
@@ -144,6 +145,8 @@ set place_seed       1
 
 # Setup is repaired at the slow corner and hold at the fast one
 set repair_corners   {slow SS fast FF}
+set core_clock       clk
+set ring_clock       ring_clk
 set clock_layer      M5
 set clock_buffer     BUFx12
 set clock_vt         L
@@ -153,9 +156,19 @@ set macro_clock_pin  clk
 set setup_margin     10
 set hold_margin      10
 
+# Electrical repair keeps this share of each slew and load limit in hand,
+# percent, for the step from estimated to extracted wires
+set slew_margin      10
+set cap_margin       10
+
 # Registers at ports against the mean arrival of their clock's registers
 set port_skew_limit  30
 set clock_slew_limit 60
+
+# The ring tree is delayed at its root to within this of the core tree's
+# mean arrival, by at most this many buffers
+set tree_balance     15
+set balance_buffers  16
 
 # ==========================================================================
 # Routing

@@ -148,7 +148,33 @@ dict for {name entry} $macro_pins {
 # constraints read once the tree is built
 set ::clock_tree_built 1
 read_sdc $sdc_file
+free_scan_enable
 estimate_parasitics -placement
+
+# ==========================================================================
+# Ring tree against the core tree
+# ==========================================================================
+
+# Scan shift times scan_en against both clocks, so a ring tree far earlier
+# than the core tree leaves the core registers' SE pins short of hold. The
+# ring tree takes buffers at its root until its mean arrival at the slow
+# corner is within the balance of the core tree's.
+set slow      [lindex [dict keys $repair_corners] 0]
+set core_mean [mean_arrival $core_clock $slow]
+set added     0
+while {[set gap [expr {$core_mean - [mean_arrival $ring_clock $slow]}]] > $tree_balance} {
+    if {$added == $balance_buffers} {
+        error [format "cts: the ring tree is still %.1f ps ahead after %d buffers" $gap $added]
+    }
+    insert_buffer \
+        -buffer_cell [lindex $tree_cells 0] \
+        -net         [get_nets $ring_clock] \
+        -buffer_name ring_delay_$added \
+        -net_name    ring_delay_net_$added
+    estimate_parasitics -placement
+    incr added
+}
+puts [format "cts: %d buffers ahead of the ring tree, which arrives %.1f ps before the core tree" $added $gap]
 
 set report $build_dir/cts_tree.rpt
 report_clock_skew -digits 1                                                  > $report
@@ -163,6 +189,7 @@ report_worst_slack -min                                                      >> 
 # ==========================================================================
 
 puts "cts: [keep_enable_tree] buffers of the scan_en tree kept"
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -133,7 +133,7 @@ proc buffer_masters {} {
 }
 
 # ==========================================================================
-# Clock domains
+# Clock domains and arrivals
 # ==========================================================================
 
 # The clock port behind a clock pin, through buffers, inverters and gates
@@ -173,6 +173,31 @@ proc clock_port {iterm} {
     return ""
 }
 
+# Rising-edge latency of each register clock pin, midway between early and
+# late; memories and clock gates are left out, as they are no tree sinks
+proc register_arrivals {clock scene} {
+    set found {}
+    set head  "($clock ^) r "
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {![string match {*DF*} $master]} {
+            continue
+        }
+        with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+        set at [string first $head $text]
+        if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+            error "no rising arrival of $clock at [get_full_name $pin]"
+        }
+        dict set found [get_full_name $pin] [expr {($early + $late) / 2}]
+    }
+    return $found
+}
+
+proc mean_arrival {clock scene} {
+    set arrivals [register_arrivals $clock $scene]
+    expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}
+}
+
 # ==========================================================================
 # Cell figures
 # ==========================================================================
@@ -208,6 +233,17 @@ proc cell_figures {} {
 # ==========================================================================
 # Scan enable tree
 # ==========================================================================
+
+# The functional constraints hold scan_en at 0, so its paths to the SE pins
+# get no hold repair, which scan shift needs as much as the functional mode.
+# The flow's sessions free it for hold alone: its setup belongs to scan
+# shift at 10 ns, and against the core clock's 1 ns it would only mislead
+# the repair, which once rebuilt its tree for a 5 ns input budget.
+proc free_scan_enable {} {
+    global scan_en_port
+    unset_case_analysis [get_ports $scan_en_port]
+    set_false_path -setup -from [get_ports $scan_en_port]
+}
 
 # The scan_en tree is held constant in the functional mode, so timing repair
 # sees its buffers as idle and would take them out, leaving nets of more

@@ -29,6 +29,15 @@ source $flow_dir/scan_stitch.tcl
 # scan_en is held by case analysis in the functional mode, so its fanout of
 # every scan flop gets its tree only with -case_ports
 buffer_ports
+
+# buffer_ports leaves out inputs under case analysis, so scan_en gets its
+# port buffer here, ahead of the tree that repair_design builds behind it
+insert_buffer \
+    -buffer_cell $port_buffer \
+    -net         [get_nets $scan_en_port] \
+    -buffer_name scan_en_port \
+    -net_name    scan_en_buffered
+
 estimate_parasitics -placement
 repair_design -case_ports
 global_connect

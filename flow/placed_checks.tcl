@@ -207,6 +207,35 @@ if {$widest > $scan_en_fanout} {
 puts "checks: scan_en reaches $enables scan flops and $gates clock gates, widest net $widest loads"
 
 # ==========================================================================
+# Port buffers
+# ==========================================================================
+
+# Every input port drives buffers alone and every output port is driven by
+# one, so no port meets logic directly; repairs can move a load onto a port.
+# The clock ports get the root of their tree from the tree builder.
+set bare {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [$bterm getName] in [list $core_clock $ring_clock]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master getName] in $buffers} {
+            continue
+        }
+        if {([$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]) ||
+            ([$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal])} {
+            lappend bare "[$bterm getName] at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $bare]} {
+    lappend faults "[llength $bare] ports meet logic with no buffer, such as [lindex $bare 0]"
+}
+puts "checks: [llength $bare] ports without a buffer"
+
+# ==========================================================================
 # Supplies
 # ==========================================================================
 

@@ -8,6 +8,7 @@ open_stage cts $repair_corners
 
 set ::clock_tree_built 1
 read_sdc $sdc_file
+free_scan_enable
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 
@@ -37,10 +38,11 @@ estimate_parasitics -global_routing
 lassign [slack_figures] wns_global tns_global hold_global
 puts [format "route: global routes, WNS %.1f ps, TNS %.1f ps, hold %.1f ps" $wns_global $tns_global $hold_global]
 
-# Repair on the global routes changes few cells; their routes are redone
-# incrementally before the judgement
+# Electrical and timing repair on the global routes change few cells; their
+# routes are redone incrementally before the judgement
 global_route -start_incremental
 puts "route: [keep_enable_tree] buffers of the scan_en tree kept"
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
