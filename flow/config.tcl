@@ -198,8 +198,10 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 set mesh_resistance  {M8 8.4e-3 M9 8.9e-3}
 
 # Bumps of the receiver over the block, as the sign-off's power sources: a
-# checkerboard of two mesh pitches from the second VDD crossing, VDD and VSS
-# by turns, each VSS bump on the crossing of VSS straps beside its site
+# checkerboard from the first VDD bump's centre, VDD and VSS by turns, each
+# VSS bump shifted onto the crossing of VSS straps beside its site
+set bump_origin      {26.36 26.36}
 set bump_pitch       43.2
+set bump_shift       5.4
 set bump_pad         16.0
 set supply_voltage   0.7

@@ -83,6 +83,13 @@ if {$open_area > 0.001} {
     lappend faults [format "%.3f um2 of the rows hold no cell or fill" $open_area]
 }
 
+if {[llength $faults]} {
+    foreach fault $faults {
+        puts "finish: FAIL $fault"
+    }
+    error "finish: [llength $faults] faults"
+}
+
 # ==========================================================================
 # Final views
 # ==========================================================================
@@ -91,6 +98,7 @@ save_stage final
 set physical [list $tap_master {*}$fill_cells]
 write_verilog -remove_cells $physical $build_dir/final.v
 write_sdc $build_dir/final.sdc
+free_scan_enable
 
 # ==========================================================================
 # Timing on extracted wires
@@ -115,8 +123,21 @@ set wns  [sta::worst_slack_cmd max]
 set tns  [sta::total_negative_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 
+# Electrical limits on the extracted wires
+set electrical [list \
+    slew        [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout      [sta::max_fanout_violation_count]]
+puts "finish: limits broken on extracted wires: $electrical"
+
 set check_stage final
 source $flow_dir/clock_checks.tcl
+
+dict for {limit count} $electrical {
+    if {$count} {
+        error "finish: $count pins break their $limit limit on extracted wires"
+    }
+}
 
 # ==========================================================================
 # Supply drop estimate
@@ -129,16 +150,14 @@ foreach {layer resistance} $mesh_resistance {
     set_layer_rc -layer $layer -resistance $resistance
 }
 set core     [$block getCoreArea]
-set vdd_x    [expr {[um [$core xMin]] + $mesh_offset + $mesh_pitch}]
-set vdd_y    [expr {[um [$core yMin]] + $mesh_offset + $mesh_pitch}]
-set vss_step [expr {$mesh_width + $mesh_spacing}]
+lassign $bump_origin vdd_x vdd_y
 set bumps    {VDD {} VSS {}}
 for {set i 0} {$vdd_x + $i * $bump_pitch < [um [$core xMax]]} {incr i} {
     for {set j 0} {$vdd_y + $j * $bump_pitch < [um [$core yMax]]} {incr j} {
         set x [expr {$vdd_x + $i * $bump_pitch}]
         set y [expr {$vdd_y + $j * $bump_pitch}]
         if {($i + $j) % 2} {
-            dict lappend bumps VSS [list [expr {$x + $vss_step}] [expr {$y + $vss_step}] 0.0]
+            dict lappend bumps VSS [list [expr {$x + $bump_shift}] [expr {$y + $bump_shift}] 0.0]
         } else {
             dict lappend bumps VDD [list $x $y $supply_voltage]
         }
@@ -179,10 +198,3 @@ dict for {net percent} $drops {
 puts $file [cell_figures]
 close $file
 puts "finish: [read [open $figures]]"
-
-if {[llength $faults]} {
-    foreach fault $faults {
-        puts "finish: FAIL $fault"
-    }
-    error "finish: [llength $faults] faults"
-}
