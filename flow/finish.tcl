@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] kit.tcl]
 
-open_stage route $repair_corners
+open_stage eco $repair_corners
 
 set ::clock_tree_built 1
 read_sdc $sdc_file

@@ -12,7 +12,7 @@ FLOW_NETLIST  = $(FLOW_BUILD)/placed.v
 PLACED_DEF    = $(FLOW_BUILD)/placed.def
 
 FLOW_STAGES  = floorplan macros pins pdn scan_swap slices
-FLOW_LATE    = cts route
+FLOW_LATE    = cts route eco
 FLOW_COMMON  = flow/config.tcl flow/kit.tcl
 FLOW_CHECKS  = flow/placed_checks.tcl flow/clock_checks.tcl
 
@@ -33,6 +33,7 @@ $(FLOW_BUILD)/scan_swap.odb: flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_BUILD)/pdn
 $(FLOW_BUILD)/slices.odb:    flow/slices.tcl    $(FLOW_COMMON) $(FLOW_BUILD)/scan_swap.odb
 $(FLOW_BUILD)/cts.odb:       flow/cts.tcl       $(FLOW_COMMON) $(FLOW_CHECKS) $(FLOW_SDC) $(FLOW_BUILD)/placed.odb
 $(FLOW_BUILD)/route.odb:     flow/route.tcl     $(FLOW_COMMON) $(FLOW_CHECKS) $(FLOW_SDC) $(FLOW_BUILD)/cts.odb
+$(FLOW_BUILD)/eco.odb:       flow/eco.tcl       $(FLOW_COMMON) $(FLOW_CHECKS) $(FLOW_SDC) $(FLOW_BUILD)/route.odb
 
 $(addprefix $(FLOW_BUILD)/,$(addsuffix .odb,$(FLOW_STAGES) $(FLOW_LATE))):
 	@mkdir -p $(FLOW_BUILD)
@@ -55,7 +56,7 @@ flow-place: $(FLOW_BUILD)/placed.odb
 # The finish stage saves the final database, DEF, netlist, SDC and SPEF
 FLOW_FINAL = $(addprefix $(FLOW_BUILD)/final.,odb def v sdc spef)
 
-$(FLOW_BUILD)/final.odb: flow/finish.tcl $(FLOW_COMMON) $(FLOW_CHECKS) $(FLOW_SDC) $(FLOW_BUILD)/route.odb
+$(FLOW_BUILD)/final.odb: flow/finish.tcl $(FLOW_COMMON) $(FLOW_CHECKS) $(FLOW_SDC) $(FLOW_BUILD)/eco.odb
 	@rm -f $(FLOW_FINAL)
 	/usr/bin/time -f "final: %e s, %M kB" -o $(FLOW_BUILD)/final.time \
 		$(LAYOUT) -log $(FLOW_BUILD)/final.log flow/finish.tcl > /dev/null
