@@ -7,3 +7,5 @@ run,variant,stage_reached,wns_ps,tns_ps,hold_ps,density_overflow,drc_count,cell_
 004-setup-repair,free registers seed 1,placed,42.9,0.0,11.4,0.0988,,10434.1,,after setup repair; not routed so no DRC count
 004-setup-repair,sliced registers seed 1,placed,44.1,0.0,11.5,0.0991,,10296.7,57.7,after setup repair; not routed so no DRC count
 006-select-update,select rebuilt seed 1,placed,50.1,0.0,11.5,0.0998,,10260.6,57.7,after setup repair; not routed so no DRC count
+007-record-upright,record R90 seed 1,route,27.6,0.0,10.0,0.0998,,10505.0,,global routes after repair; detailed router found no access point for the record macro's 88 pins
+007-record-upright,record R0 upright seed 1,placed,48.9,0.0,11.4,0.0989,,10231.7,48.91,after setup repair; outline 215.568 x 171.180 um; not routed in this run
