@@ -420,3 +420,52 @@ least 170.9 um tall, which at an aspect of 1.6 would leave the core at 38.7%
 utilization. The outline above keeps the pin plan of the south edge instead,
 and misses the aspect and the starting utilization of the specification. Both
 stand open in the pending list.
+
+12. Power grid and bumps
+========================
+
+12.1 Grid
+---------
+
+Every row has its rails on M1 and M2. Strap pairs run on M5 and M6 at a 5.4 um
+step, and a mesh of 1.6 um straps runs on M8 and M9 at a 10.8 um step, with
+VDD and VSS 5.4 um apart. M7 straps of 0.544 um lie under the M9 straps and
+join the M6 straps to the mesh. M8 and M9 carry power only, and the M9 straps
+are the supply pins of the block. The banks and the record macro take their
+supply from the M5 straps that cross their horizontal M4 supply pins.
+
+12.2 Bumps
+----------
+
+The receiver feeds each instance through the bumps of its power array over
+the block, and sign-off takes them as the sources of its drop analysis. The
+model follows from three choices.
+
+- A pad is 16 um across, and the array's pitch is twice that, rounded up to a
+  multiple of the mesh step, which gives 32.4 um.
+- VDD and VSS alternate along every row and column. A VDD bump sits over a
+  crossing of VDD straps on M8 and M9, and each VSS bump is shifted by 5.4 um
+  in x and in y onto the next crossing of VSS straps.
+- The array is centred on the die. VDD bumps stand at x = 15.56 + 32.4 i and
+  y = 26.36 + 32.4 j um where i + j is even, and VSS bumps at
+  x = 20.96 + 32.4 i and y = 31.76 + 32.4 j um where i + j is odd, for i from
+  0 to 6 and j from 0 to 4. That makes 18 VDD and 17 VSS bumps.
+
+Each bump feeds the M9 strap under its pad at five points 4 um apart.
+
+12.3 Drop
+---------
+
+The limit is 3% of the supply on each rail, at the power of the workload run,
+with 9 mW for each bank and 4 mW for the record macro. The following table
+gives the static drop that sign-off found on the routed layout for the model
+above and for a sparser array of 43.2 um. The worst point lies at the banks
+in the west part, where 36 mW of the 78.3 mW are drawn. The memories' power
+is an estimate, and so is the drop.
+
+==============  ================  ==========  ==========
+Pitch           Bumps, VDD + VSS  VDD drop    VSS drop
+==============  ================  ==========  ==========
+43.2 um         10 + 10           2.45%       2.98%
+32.4 um         18 + 17           1.44%       1.89%
+==============  ================  ==========  ==========
