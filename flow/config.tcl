@@ -207,8 +207,8 @@ set mesh_resistance  {M8 8.4e-3 M9 8.9e-3}
 # Bumps of the receiver over the block, as the sign-off's power sources: a
 # checkerboard from the first VDD bump's centre, VDD and VSS by turns, each
 # VSS bump shifted onto the crossing of VSS straps beside its site
-set bump_origin      {26.36 26.36}
-set bump_pitch       43.2
+set bump_origin      {15.56 26.36}
+set bump_pitch       32.4
 set bump_shift       5.4
 set bump_pad         16.0
 set supply_voltage   0.7

@@ -124,11 +124,11 @@ $(HANDOFF)/hau.sdc: $(FLOW_BUILD)/final.odb
 # to a timing view, so that no view mixes the corners' clock arrivals
 $(HANDOFF)/hau.lef: flow/views.tcl $(FLOW_COMMON) $(FLOW_BUILD)/final.odb
 	@mkdir -p $(@D)
-	FLOW_VIEW=lef FLOW_HANDOFF=$(HANDOFF) $(LAYOUT) -log $(HANDOFF)/hau_lef.log flow/views.tcl > /dev/null
+	FLOW_VIEW=lef FLOW_HANDOFF=$(HANDOFF) $(LAYOUT) -log $(FLOW_BUILD)/view_lef.log flow/views.tcl > /dev/null
 
 $(HANDOFF)/hau_%.lib: flow/views.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/final.odb
 	@mkdir -p $(@D)
-	FLOW_VIEW=$* FLOW_HANDOFF=$(HANDOFF) $(LAYOUT) -log $(HANDOFF)/hau_$*.log flow/views.tcl > /dev/null
+	FLOW_VIEW=$* FLOW_HANDOFF=$(HANDOFF) $(LAYOUT) -log $(FLOW_BUILD)/view_$*.log flow/views.tcl > /dev/null
 
 handoff: $(HANDOFF_VIEWS)
 
