@@ -31,7 +31,7 @@ and section 9 lists its pin access as a risk. This run settles it in the
 negative.
 
 2. Fix
-=====
+======
 
 The record macro now stands upright against the east edge of the core,
 turned R0, with its pins on its west edge facing the logic. Its bottom row

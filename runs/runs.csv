@@ -9,3 +9,6 @@ run,variant,stage_reached,wns_ps,tns_ps,hold_ps,density_overflow,drc_count,cell_
 006-select-update,select rebuilt seed 1,placed,50.1,0.0,11.5,0.0998,,10260.6,57.7,after setup repair; not routed so no DRC count
 007-record-upright,record R90 seed 1,route,27.6,0.0,10.0,0.0998,,10505.0,,global routes after repair; detailed router found no access point for the record macro's 88 pins
 007-record-upright,record R0 upright seed 1,placed,48.9,0.0,11.4,0.0989,,10231.7,48.91,after setup repair; outline 215.568 x 171.180 um; not routed in this run
+008-signoff-fixes,first routed layout seed 1,final,43.9,0.0,-83.4,0.0989,169,10627.0,,whole sign-off failed ir drc slack electrical record; shift hold from scan_en; DRC count on a fifth of the windows
+008-signoff-fixes,M7 straps and 10.8 um mesh; trees balanced seed 1,final,35.0,0.0,7.3,0.0989,0,10627.3,53.28,whole sign-off passed 28 checks; record open; 43.2 um bumps
+009-signoff-pass,32.4 um bumps seed 1,final,35.0,0.0,7.3,0.0989,0,10627.3,53.28,whole sign-off passed and recorded; run on a tree copy with one list of open items
