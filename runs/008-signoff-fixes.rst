@@ -108,6 +108,11 @@ Router violations           0                       0
 The second run's drop on VSS kept 0.02% from the limit with the bumps at a
 43.2 um pitch. Run 009 sets the bump model.
 
+The routed picture shows the layout of the second run, which run 009 rebuilt
+unchanged apart from the flow's own drop estimate.
+
+.. image:: img/routed.png
+
 5. Checks on bad inputs
 =======================
 
