@@ -273,4 +273,12 @@ module hau_select
     end
   end
 
+  // The decision is registered three cycles after its statistics close, so
+  // it follows both them and the left neighbour's decision within four
+  always_ff @(posedge clk) begin
+    if (reset_n && d_valid) begin
+      assert ($past(stats_valid, 2));
+    end
+  end
+
 endmodule
