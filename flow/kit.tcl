@@ -67,6 +67,29 @@ proc open_stage {name {corners {}}} {
     read_db $path
 }
 
+# ==========================================================================
+# Constraints
+# ==========================================================================
+
+# A constraint that matches nothing is only a warning of the timer, and an
+# endpoint without a check only shows in check_setup, so both are caught in
+# the session's log and stop the stage.
+proc read_constraints {stage} {
+    global build_dir sdc_file
+    set log_file $build_dir/$stage.constraints.log
+    log_begin $log_file
+    read_sdc $sdc_file
+    check_setup -unconstrained_endpoints -no_clock -generated_clocks
+    log_end
+    set log [open $log_file]
+    set lines [split [read $log] "\n"]
+    close $log
+    set faults [lsearch -all -inline -regexp $lines {not found|does nothing|[Uu]nconstrained|[Uu]nclocked|[Ww]arning: [0-9]+ }]
+    if {[llength $faults] > 0} {
+        error "constraints of stage $stage: [join $faults {; }]"
+    }
+}
+
 proc save_stage {name} {
     global build_dir
     write_db $build_dir/$name.odb

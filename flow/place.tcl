@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] kit.tcl]
 
 open_stage slices
 
-read_sdc $sdc_file
+read_constraints placed
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 
