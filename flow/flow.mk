@@ -137,9 +137,10 @@ handoff: $(HANDOFF_VIEWS)
 # ==========================================================================
 
 # From a clean checkout: synthesis, every layout stage, the GDS, then every
-# check of the sign-off in both modes
+# check of the sign-off in both modes and the project's own checks
 signoff: $(FLOW_BUILD)/final.gds
 	$(SIGNOFF) run signoff/hau.toml --out $(SIGNOFF_DIR)/full
+	$(MAKE) --no-print-directory checks
 
 # ==========================================================================
 # Pictures and clean-up
