@@ -71,22 +71,37 @@ proc open_stage {name {corners {}}} {
 # Constraints
 # ==========================================================================
 
-# A constraint that matches nothing is only a warning of the timer, and an
-# endpoint without a check only shows in check_setup, so both are caught in
-# the session's log and stop the stage.
+# A constraint that matches nothing, and an endpoint without a check, are
+# only warnings of the timer, so both are caught in the session's log and
+# stop the stage
+proc logged_faults {log_file pattern} {
+    set log [open $log_file]
+    set lines [split [read $log] "\n"]
+    close $log
+    return [lsearch -all -inline -regexp $lines $pattern]
+}
+
 proc read_constraints {stage} {
     global build_dir sdc_file
     set log_file $build_dir/$stage.constraints.log
     log_begin $log_file
     read_sdc $sdc_file
-    check_setup -unconstrained_endpoints -no_clock -generated_clocks
     log_end
-    set log [open $log_file]
-    set lines [split [read $log] "\n"]
-    close $log
-    set faults [lsearch -all -inline -regexp $lines {not found|does nothing|[Uu]nconstrained|[Uu]nclocked|[Ww]arning: [0-9]+ }]
+    set faults [logged_faults $log_file {not found|does nothing}]
     if {[llength $faults] > 0} {
         error "constraints of stage $stage: [join $faults {; }]"
+    }
+}
+
+proc check_constraints {stage} {
+    global build_dir
+    set log_file $build_dir/$stage.endpoints.log
+    log_begin $log_file
+    check_setup -unconstrained_endpoints -no_clock -generated_clocks
+    log_end
+    set faults [logged_faults $log_file {[Ww]arning}]
+    if {[llength $faults] > 0} {
+        error "endpoints of stage $stage: [join $faults {; }]"
     }
 }
 

@@ -78,6 +78,7 @@ set hold [sta::worst_slack_cmd min]
 # ==========================================================================
 
 source $flow_dir/placed_checks.tcl
+check_constraints placed
 
 # ==========================================================================
 # Figures
