@@ -34,10 +34,11 @@ set dont_use         {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHL* D
 # Floorplan
 # ==========================================================================
 
-# Cells and macros over the core. The record macro stands upright, so the
-# core is its height and the clearance tall, and the width follows.
-set utilization      0.49
-set record_clearance 4.32
+# Outline frozen at RTL freeze (run 010): 4,004 sites give the 216.216 um
+# that the south edge's pins need, and 634 rows the 171.18 um of the upright
+# record macro and its clearance
+set core_sites       4004
+set core_rows        634
 set core_margin      2.16
 set signal_layers    M1-M7
 

@@ -36,23 +36,7 @@ foreach inst [$block getInsts] {
 # Outline
 # ==========================================================================
 
-# Rows and sites are whole numbers, so the core is a little over the target
-foreach lib [[ord::get_db] getLibs] {
-    set found [$lib findSite $site_name]
-    if {$found ne "NULL"} {
-        set site $found
-    }
-}
-set site_width  [um [$site getWidth]]
-set row_height  [um [$site getHeight]]
-set record      [[ord::get_db] findMaster $record_master]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {[um [$record getHeight]] + $record_clearance}]
-set core_width  [expr {$core_target / $core_height}]
-set row_count   [expr {int(ceil($core_height / $row_height))}]
-set site_count  [expr {int(ceil($core_width / $site_width))}]
-
-initialize_floorplan -rows $row_count -sites $site_count -core_space $core_margin -site $site_name
+initialize_floorplan -rows $core_rows -sites $core_sites -core_space $core_margin -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
 align_tracks
 set_routing_layers -signal $signal_layers
@@ -75,7 +59,7 @@ puts [format "floorplan: cell area        %10.1f um2" $cell_area]
 puts [format "floorplan: macro area       %10.1f um2" $macro_area]
 puts [format "floorplan: die              %8.3f x %8.3f um, %10.1f um2" $die_w $die_h [expr {$die_w * $die_h}]]
 puts [format "floorplan: core             %8.3f x %8.3f um, %10.1f um2" $core_w $core_h $core_area]
-puts [format "floorplan: rows and sites   %8d x %8d" $row_count $site_count]
+puts [format "floorplan: rows and sites   %8d x %8d" $core_rows $core_sites]
 puts [format "floorplan: aspect           %10.3f" [expr {$core_w / $core_h}]]
 puts [format "floorplan: utilisation      %10.2f %%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 

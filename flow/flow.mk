@@ -20,20 +20,50 @@ FLOW_CHECKS  = flow/placed_checks.tcl flow/clock_checks.tcl
 .PHONY: handoff signoff
 
 # ==========================================================================
+# Content stamps
+# ==========================================================================
+
+# A stage's stamp holds the hash of its scripts, settings and constraints and
+# of the stamp of the stage before, and is rewritten only when that hash
+# changes. A stage is redone when its stamp changes, never for a date alone.
+define flow_stamp
+	@mkdir -p $(FLOW_BUILD)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+
+$(FLOW_BUILD)/floorplan.sha256: FORCE flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_SYNTH)
+$(FLOW_BUILD)/macros.sha256:    FORCE flow/macros.tcl    $(FLOW_COMMON) $(FLOW_BUILD)/floorplan.sha256
+$(FLOW_BUILD)/pins.sha256:      FORCE flow/pins.tcl      $(FLOW_COMMON) $(FLOW_BUILD)/macros.sha256
+$(FLOW_BUILD)/pdn.sha256:       FORCE flow/pdn.tcl       $(FLOW_COMMON) $(FLOW_BUILD)/pins.sha256
+$(FLOW_BUILD)/scan_swap.sha256: FORCE flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_BUILD)/pdn.sha256
+$(FLOW_BUILD)/slices.sha256:    FORCE flow/slices.tcl    $(FLOW_COMMON) $(FLOW_BUILD)/scan_swap.sha256
+$(FLOW_BUILD)/placed.sha256:    FORCE flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_CHECKS) $(FLOW_SDC) $(FLOW_BUILD)/slices.sha256
+$(FLOW_BUILD)/cts.sha256:       FORCE flow/cts.tcl       $(FLOW_COMMON) $(FLOW_CHECKS) $(FLOW_SDC) $(FLOW_BUILD)/placed.sha256
+$(FLOW_BUILD)/route.sha256:     FORCE flow/route.tcl     $(FLOW_COMMON) $(FLOW_CHECKS) $(FLOW_SDC) $(FLOW_BUILD)/cts.sha256
+$(FLOW_BUILD)/eco.sha256:       FORCE flow/eco.tcl       $(FLOW_COMMON) $(FLOW_CHECKS) $(FLOW_SDC) $(FLOW_BUILD)/route.sha256
+$(FLOW_BUILD)/final.sha256:     FORCE flow/finish.tcl    $(FLOW_COMMON) $(FLOW_CHECKS) $(FLOW_SDC) $(FLOW_BUILD)/eco.sha256
+
+$(addprefix $(FLOW_BUILD)/,$(addsuffix .sha256,$(FLOW_STAGES) placed $(FLOW_LATE) final)):
+	$(flow_stamp)
+
+# ==========================================================================
 # Stages
 # ==========================================================================
 
 # Each stage reads the database of the one before, so a run starts again
-# from the first stage whose script or input changed
-$(FLOW_BUILD)/floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_SYNTH)
-$(FLOW_BUILD)/macros.odb:    flow/macros.tcl    $(FLOW_COMMON) $(FLOW_BUILD)/floorplan.odb
-$(FLOW_BUILD)/pins.odb:      flow/pins.tcl      $(FLOW_COMMON) $(FLOW_BUILD)/macros.odb
-$(FLOW_BUILD)/pdn.odb:       flow/pdn.tcl       $(FLOW_COMMON) $(FLOW_BUILD)/pins.odb
-$(FLOW_BUILD)/scan_swap.odb: flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_BUILD)/pdn.odb
-$(FLOW_BUILD)/slices.odb:    flow/slices.tcl    $(FLOW_COMMON) $(FLOW_BUILD)/scan_swap.odb
-$(FLOW_BUILD)/cts.odb:       flow/cts.tcl       $(FLOW_COMMON) $(FLOW_CHECKS) $(FLOW_SDC) $(FLOW_BUILD)/placed.odb
-$(FLOW_BUILD)/route.odb:     flow/route.tcl     $(FLOW_COMMON) $(FLOW_CHECKS) $(FLOW_SDC) $(FLOW_BUILD)/cts.odb
-$(FLOW_BUILD)/eco.odb:       flow/eco.tcl       $(FLOW_COMMON) $(FLOW_CHECKS) $(FLOW_SDC) $(FLOW_BUILD)/route.odb
+# from the first stage whose stamp changed
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.sha256
+$(FLOW_BUILD)/macros.odb:    $(FLOW_BUILD)/macros.sha256    | $(FLOW_BUILD)/floorplan.odb
+$(FLOW_BUILD)/pins.odb:      $(FLOW_BUILD)/pins.sha256      | $(FLOW_BUILD)/macros.odb
+$(FLOW_BUILD)/pdn.odb:       $(FLOW_BUILD)/pdn.sha256       | $(FLOW_BUILD)/pins.odb
+$(FLOW_BUILD)/scan_swap.odb: $(FLOW_BUILD)/scan_swap.sha256 | $(FLOW_BUILD)/pdn.odb
+$(FLOW_BUILD)/slices.odb:    $(FLOW_BUILD)/slices.sha256    | $(FLOW_BUILD)/scan_swap.odb
+$(FLOW_BUILD)/cts.odb:       $(FLOW_BUILD)/cts.sha256       | $(FLOW_BUILD)/placed.odb
+$(FLOW_BUILD)/route.odb:     $(FLOW_BUILD)/route.sha256     | $(FLOW_BUILD)/cts.odb
+$(FLOW_BUILD)/eco.odb:       $(FLOW_BUILD)/eco.sha256       | $(FLOW_BUILD)/route.odb
 
 $(addprefix $(FLOW_BUILD)/,$(addsuffix .odb,$(FLOW_STAGES) $(FLOW_LATE))):
 	@mkdir -p $(FLOW_BUILD)
@@ -45,7 +75,7 @@ $(addprefix $(FLOW_BUILD)/,$(addsuffix .odb,$(FLOW_STAGES) $(FLOW_LATE))):
 $(addprefix flow-,$(FLOW_STAGES) $(FLOW_LATE)): flow-%: $(FLOW_BUILD)/%.odb
 
 # Placement saves its database as placed
-$(FLOW_BUILD)/placed.odb: flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_CHECKS) $(FLOW_BUILD)/slices.odb $(FLOW_SDC)
+$(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/placed.sha256 | $(FLOW_BUILD)/slices.odb
 	@rm -f $@
 	/usr/bin/time -f "placed: %e s, %M kB" -o $(FLOW_BUILD)/placed.time \
 		$(LAYOUT) -log $(FLOW_BUILD)/placed.log flow/place.tcl > /dev/null
@@ -56,7 +86,7 @@ flow-place: $(FLOW_BUILD)/placed.odb
 # The finish stage saves the final database, DEF, netlist, SDC and SPEF
 FLOW_FINAL = $(addprefix $(FLOW_BUILD)/final.,odb def v sdc spef)
 
-$(FLOW_BUILD)/final.odb: flow/finish.tcl $(FLOW_COMMON) $(FLOW_CHECKS) $(FLOW_SDC) $(FLOW_BUILD)/eco.odb
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sha256 | $(FLOW_BUILD)/eco.odb
 	@rm -f $(FLOW_FINAL)
 	/usr/bin/time -f "final: %e s, %M kB" -o $(FLOW_BUILD)/final.time \
 		$(LAYOUT) -log $(FLOW_BUILD)/final.log flow/finish.tcl > /dev/null
@@ -86,7 +116,7 @@ $(FLOW_BUILD)/klayout.lyt: $(FLOW_PLATFORM)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--lef-files $(FLOW_LEFS) --reference-dir $(FLOW_BUILD)
 
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/klayout.lyt
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.sha256 $(FLOW_BUILD)/klayout.lyt | $(FLOW_BUILD)/final.odb
 	@rm -f $@
 	cd $(FLOW_BUILD) && GDS_ALLOW_EMPTY='$(FLOW_EMPTY)' /usr/bin/time -f "gds: %e s, %M kB" -o gds.time \
 		klayout -zz -rd design_name=hau -rd in_def=final.def -rd in_files="$(FLOW_CELL_GDS)" \

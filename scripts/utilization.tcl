@@ -46,9 +46,4 @@ if {abs($core_aspect - $target_aspect) > $aspect_band} {
     lappend faults [format "core aspect %.3f, outside %.1f +- %.1f" $core_aspect $target_aspect $aspect_band]
 }
 
-# The flow's own setting must aim at the same utilization
-if {abs(100.0 * $utilization - $target_utilization) > 1e-6} {
-    lappend faults "the flow sets utilization $utilization"
-}
-
 verdict $faults [format "%.2f%% of a %.3f x %.3f um core, aspect %.3f" $measured $core_width $core_height $core_aspect]
