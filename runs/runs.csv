@@ -12,3 +12,4 @@ run,variant,stage_reached,wns_ps,tns_ps,hold_ps,density_overflow,drc_count,cell_
 008-signoff-fixes,first routed layout seed 1,final,43.9,0.0,-83.4,0.0989,169,10627.0,,whole sign-off failed ir drc slack electrical record; shift hold from scan_en; DRC count on a fifth of the windows
 008-signoff-fixes,M7 straps and 10.8 um mesh; trees balanced seed 1,final,35.0,0.0,7.3,0.0989,0,10627.3,53.28,whole sign-off passed 28 checks; record open; 43.2 um bumps
 009-signoff-pass,32.4 um bumps seed 1,final,35.0,0.0,7.3,0.0989,0,10627.3,53.28,whole sign-off passed and recorded; run on a tree copy with one list of open items
+010-rtl-freeze,frozen outline 634 rows of 4004 sites seed 1,final,35.0,0.0,7.3,0.0989,0,10627.3,53.28,whole sign-off passed and recorded on the project tree; own checks 5 passed and 2 open (utilization; targets)
