@@ -6,92 +6,106 @@ matched filter over the sum and reports the two strongest peaks of every pixel
 in a 64-bit result.
 
 The block is an ASAP7 hard macro at 1.0 GHz, with the top module and sign-off
-level `hau`. It is not signed off.
+level `hau`, built at `WINDOW` = 3 with five memory macros. The sign-off
+command gives SIGNOFF PASS on the routed layout (run 010), but the block is
+not signed off: the project's own floorplan checks miss the starting
+utilization, the aspect of the outline and the orientation of the record
+macro, for the reason given below.
 
-<img src="runs/img/placed.png" width="480" alt="Placed layout of hau">
+<img src="runs/img/routed.png" width="480" alt="Routed layout of hau">
 
-The picture shows the placed design, drawn from the placed DEF with the
-table banks and the record macro in grey and each lane's sliced registers in
-its own colour along the south edge.
+The picture shows the routed design: the four table banks in facing pairs on
+the west side, the record macro upright against the east edge, and the lane
+datapath in bit-sliced strips along the south edge under its pins.
 
 ## 1. Targets
 
-The following table sets the targets of the block implementation specification
-and of the locked sign-off limits against the measured figures. Placement
-figures are at the slow corner with wires estimated from placement.
+The following table sets the targets of the block implementation
+specification and of the locked sign-off limits against the measured figures.
+Timing, power and drop figures come from the sign-off run on the extracted
+routed layout; memory timing and power rest on typical-only views and are
+estimates.
 
-| Target                              | Limit                             | Measured                                                 | From                     |
-|-------------------------------------|-----------------------------------|----------------------------------------------------------|--------------------------|
-| Setup, `clk` and `ring_clk`         | 1000 ps and 10 ns                 | WNS +45.2 ps, TNS 0 ps after placement                   | `make flow-place`        |
-| Hold                                | at SS and FF                      | +11.5 ps at SS after placement, FF open                  | `make flow-place`        |
-| Port budgets                        | 400 ps in, 450 ps out, 5.0 ns     | Constraints pass the early sign-off                      | `make early`             |
-| Starting utilization                | 54%                               | 48.92%, missed                                           | `make check-utilization` |
-| Outline aspect                      | about 1.6                         | 1.263, missed                                            | `make check-utilization` |
-| Record macro                        | turned R90                        | R0, missed                                               | `make check-targets`     |
-| Cells                               | 100,000 (50,000 planned)          | 69,444 after placement                                   | `make flow-place`        |
-| SLVT share of cells                 | at most 35%                       | 14.2% after placement                                    | `make check-slvt`        |
-| Static IR drop                      | at most 3% per rail               | Open, not recorded yet                                   |                          |
-| Result latency                      | at most 24 cycles                 | 17 cycles                                                | `make test`              |
-| Throughput                          | one pixel every 4 cycles          | 4.0 cycles a pixel                                       | `make test`              |
-| Scale decision after left neighbour | within 4 cycles                   | Open, no figure of its own                               |                          |
-| Sliced registers after routing      | at most 2 um from their sites     | Open until routing is recorded, 0.000 um after placement | Placed checks            |
-| Routing layers                      | signals M1 to M7, M8 and M9 power | Held by the placed design, routing open                  | `make check-targets`     |
-| Scan chains                         | 16 core and 1 ring                | 16 of 681 or 682 flops and 1 of 181, all flushed         | `make check-scan`        |
-| Pin order                           | sensor interface order, south     | 148 south pins in order, 73 north pins                   | `make check-pins`        |
+| Target                              | Limit                              | Measured                                            | From                  |
+|-------------------------------------|------------------------------------|-----------------------------------------------------|-----------------------|
+| Setup, `clk` at SS                  | 1000 ps, 30 ps uncertainty         | WNS +35.0 ps, TNS 0                                 | run 010, sign-off     |
+| Hold at FF                          | 8 ps uncertainty                   | +7.3 ps, TNS 0 (both modes)                         | run 010, sign-off     |
+| Scan shift, both clocks             | 10 ns                              | setup +831.3 ps, hold +7.3 ps                       | run 010, sign-off     |
+| Port budgets                        | 400 ps in, 450 ps out, 5.0 ns ring | met at every corner                                 | run 010, sign-off     |
+| Port registers against the mean     | 5% of the period or 30 ps          | 14.8 ps                                             | run 010, sign-off     |
+| Clock pin slew at TT                | at most 60 ps                      | 25.5 ps                                             | run 010, sign-off     |
+| Static IR drop per rail             | at most 3%                         | VDD 1.44%, VSS 1.89%                                | run 010, sign-off     |
+| Power at TT, workload               | none                               | 78.33 mW, of which memories 54.76 mW                | run 010, sign-off     |
+| Cells                               | 100,000 (50,000 planned)           | 64,713 synthesized, 72,626 placed                   | run 010, sign-off     |
+| SLVT share of cells                 | at most 35%                        | 13.9%                                               | run 010, own check    |
+| Starting utilization                | 54%                                | 48.92%, missed                                      | run 010, own check    |
+| Outline aspect                      | about 1.6                          | 1.263, missed                                       | run 010, own check    |
+| Record macro                        | turned R90                         | R0, missed                                          | run 010, own check    |
+| Sliced registers after routing      | at most 2 um from their sites      | 0.000 um, 6,272 registers                           | run 010, own check    |
+| Routing                             | signals on M1 to M7                | 0 router violations, 0 judged DRC markers, LVS pass | run 010, sign-off     |
+| Result latency                      | at most 24 cycles                  | 17 cycles                                           | run 010, testbench    |
+| Throughput                          | one pixel every 4 cycles           | 4.000 cycles a pixel                                | run 010, testbench    |
+| Scale decision after left neighbour | within 4 cycles                    | 3 cycles after its statistics, asserted             | run 010, testbench    |
+| Scan chains                         | 16 core and 1 ring                 | 16 of 681 or 682 flops and 1 of 181, all flushed    | run 010, own check    |
+| Pin order                           | sensor interface order, south      | 148 south pins in order, 73 north pins              | run 010, own check    |
+| Coverage                            | 90% of lines and branches          | 100% and 100%                                       | run 010, sign-off     |
+| Mutants                             | 26 of 30, 14 of 20 control         | 28 of 30, 16 of 20                                  | run 010, sign-off     |
 
-Every figure was taken from a clean build of commit cc81a11. The latency and
-throughput come from the sustained workload run of the testbench. The scale
-decision has no figure of its own, and the testbench checks every result
-bit-exact at full rate instead.
+Every figure comes from commit 61cfabc, rebuilt from synthesis to GDS and run
+through `signoff run signoff/hau.toml --record` and `make checks`
+(runs/010-rtl-freeze.rst and runs/runs.csv). The die is 220.536 x 175.500 um
+and the core 216.216 x 171.180 um.
 
-The outline misses three floorplan targets. Turned R90, the record macro's
-pins face across the M4 direction, and no via or wire reaches them, as the
-detailed router found. The macro therefore stands upright, which
-needs a core 170.9 um tall. At 54% and an aspect of 1.6 no such core exists,
-so the outline, or the targets, wait for a decision.
+The outline misses three floorplan targets. Turned R90, the record macro's M4
+pins lie across the M4 direction, and no via or wire reaches them, as the
+detailed router found (run 007). The macro therefore stands upright, and the
+core is as tall as it and as wide as the south edge's pins need. No core that
+holds it meets both 54% and an aspect of 1.6. The misses stand in
+signoff/pending with their figures.
 
 ## 2. State
 
-The following parts are closed. The RTL matches the reference model bit for
-bit in all eleven testbench runs. The placed netlist is proved equal to the
-RTL, and the placed design passes the early sign-off of constraints and taps
-in both modes. The keep-outs, bank pairs, pins and scan chains meet their
-targets, every chain shifts a pattern through in simulation, and each reset
-alone clears every control output and valid register from an unknown start.
+The RTL is frozen at commit cce7351 (runs/010-rtl-freeze.rst), with the outline
+above. The RTL matches the reference model bit for bit in all eleven testbench
+runs and in the gate-level runs of both netlists. The routed netlist is proved
+equal to the RTL. The whole sign-off passes in both modes and at every corner.
+Six mutants that no port can show stand in the pending list with their
+reasons. The block has one level, so the sign-off's own timing is the flat
+timing.
 
-The following parts are open. The outline misses its utilization, aspect and
-record orientation, and CI fails on them until they are met or listed as
-pending. Clock tree, routing and GDS have no run record yet, so timing with
-parasitics at every corner, hold at the fast corner, static drop, DRC, LVS,
-the gate-level runs and the slice distance after routing are not reported.
-The placement stage does not yet stop on an unconstrained endpoint or on a
-constraint that matches nothing. The proof of the last netlist reads no SLVT
-sequential cells, so it refuses a placement in which repair turns a flop to
-SLVT, as one earlier clean build did with a reset synchronizer flop. The
-design is not signed off.
+The following stay open. The starting utilization, the outline aspect and the
+record macro's orientation miss the specification, as above. Global routing
+ends with 22 gcell edges one track over the 25% reserve over the banks, none
+over the real capacity, and the detailed route is clean. Hold at the fast
+corner has 7.3 ps of margin. At `WINDOW` = 3 the left neighbour's limit and the
+record's last-scale limit can never bind, so the testbench cannot exercise
+them there. The design is not signed off.
 
 ## 3. Use
 
-The installed `signoff` command is required, together with the design tools
-listed by step and version in the `tools/` folder and its README. The ASAP7
-platform is read at run time under `$FLOW_HOME`.
+The installed `signoff` command is required; it is the project's sign-off.
+The design tools behind each step, their versions and their make include are
+in the `tools/` folder and its README. The ASAP7 platform is read at run time
+under `$FLOW_HOME`.
 
-The test command runs the design and testbench checks of sign-off:
+The test command runs the design, testbench, coverage and mutant checks of
+sign-off:
 
     make test
 
-The following targets build and check the layout.
+The following targets build and check the design.
 
-| Command             | Result                                                   |
-|---------------------|----------------------------------------------------------|
-| `make synth`        | Synthesized netlist in `build/synth`                     |
-| `make flow-place`   | Floorplan to placement in `build/flow`                   |
-| `make eqcheck`      | Proof of the last netlist of the flow against the RTL    |
-| `make early`        | Early sign-off of the placed design                      |
-| `make targets`      | Floorplan and scan targets of the placed design          |
-| `make checks`       | Every own check, the slice distance on the routed design |
-| `make check-faults` | Every own check on a spoiled input, where each must fail |
+| Command             | Result                                                         |
+|---------------------|----------------------------------------------------------------|
+| `make synth`        | Synthesized netlist in `build/synth`                           |
+| `make flow-place`   | Floorplan to placement in `build/flow`                         |
+| `make flow-gds`     | Clock tree, routing, repair, finish and the GDS                |
+| `make handoff`      | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC          |
+| `make eqcheck`      | Proof of the last netlist of the flow against the RTL          |
+| `make early`        | Early sign-off of the placed design                            |
+| `make checks`       | Every own check, on the routed design where it exists          |
+| `make check-faults` | Every own check on a spoiled input, where each must fail       |
+| `make signoff`      | Everything from a clean checkout to the GDS, sign-off, checks  |
 
-CI runs `.ci/run` on a clean clone, which takes about seven minutes on four
-threads. A miss of an own check that stands in the sign-off pending list under
-the check's name is reported as open and lets CI pass.
+CI runs `.ci/run` on a clean clone. A miss of an own check that stands in the
+pending list under the check's name is reported as open and lets CI pass.
