@@ -39,8 +39,9 @@ Closing paths              S                   2          3          4
 Path latency bound L       24 - 5(S-1)         19         14         9
 =========================  ==================  =========  =========  =========
 
-The value is fixed after the first synthesis, to bring the placed cell count
-nearest 50,000. The counts behind the choice are kept in runs/.
+The first synthesis fixed ``WINDOW`` at 3, which gives 64,713 synthesized and
+72,626 placed cells, the nearest of the three to the planned 50,000.
+``WINDOW`` = 5 gives 187,273 cells, over the limit of 100,000 (run 000).
 
 2. Stream and geometry
 ======================
