@@ -7,7 +7,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 
 .DEFAULT_GOAL := synth
-.PHONY: synth eqcheck test early FORCE
+.PHONY: synth equiv test early FORCE
 
 # ==========================================================================
 # Design
@@ -19,7 +19,7 @@ RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open
 
 # Trial windows build beside the default one
 SYNTH_DIR := build/synth$(if $(filter $(WINDOW_DEFAULT),$(WINDOW)),,/window$(WINDOW))
-EQUIV_DIR := build/eqcheck$(if $(filter $(WINDOW_DEFAULT),$(WINDOW)),,/window$(WINDOW))
+EQUIV_DIR := build/equiv$(if $(filter $(WINDOW_DEFAULT),$(WINDOW)),,/window$(WINDOW))
 
 # The flow names its own netlist and placed DEF. They belong to the default
 # window, and until they exist the synthesized netlist stands in for both.
@@ -69,7 +69,7 @@ EQUIV_STAGES  = $(SYNTH_DIR)/stages
 EQUIV_WORK    = $(realpath build)/$(patsubst build/%,%,$(EQUIV_DIR))/work
 EQUIV_INPUTS  = $(EQUIV_NETLIST) $(RTL_FILES) $(EQUIV_JOB) tools/tools.mk
 
-eqcheck: $(EQUIV_DIR)/equivalent
+equiv: $(EQUIV_DIR)/equivalent
 
 $(EQUIV_DIR)/inputs.sha256: FORCE
 	$(call stamp,$(EQUIV_INPUTS),$(EQUIV_VERSION); $(SYNTH_VERSION))

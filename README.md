@@ -101,7 +101,7 @@ The following targets build and check the design.
 | `make flow-place`   | Floorplan to placement in `build/flow`                         |
 | `make flow-gds`     | Clock tree, routing, repair, finish and the GDS                |
 | `make handoff`      | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC          |
-| `make eqcheck`      | Proof of the last netlist of the flow against the RTL          |
+| `make equiv`        | Proof of the last netlist of the flow against the RTL          |
 | `make early`        | Early sign-off of the placed design                            |
 | `make checks`       | Every own check, on the routed design where it exists          |
 | `make check-faults` | Every own check on a spoiled input, where each must fail       |
