@@ -12,7 +12,7 @@ Evanso-HAU design review
 The plan was worked through for ordinary streams, for limits, errors and
 mode changes, and against its budgets. The table gives each failing case, its
 severity, the fix now in the design and the test or run that covers it. Runs
-named in the last column are testbench runs (doc/verification.rst, section 5)
+named in the last column are testbench runs (Evanso-HAU verification, section 5)
 or layout runs in runs/.
 
 .. list-table::

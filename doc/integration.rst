@@ -66,7 +66,7 @@ Clock       SS (ps)             FF (ps)
 ``clk``     214 to 257          130 to 167
 ==========  ==================  ==================
 
-The port budgets of doc/interface.rst section 5 count from the mean arrival at
+The port budgets of the Evanso-HAU interface, section 5, count from the mean arrival at
 the registers, so the receiver's launch and capture of ``hist_*`` and ``res_*``
 must allow for this latency. ``ring_clk`` is asynchronous to ``clk``, and the
 block crosses between them itself.

@@ -45,7 +45,7 @@ the sensor interface.
 The input has no back-pressure. A beat is taken at every rising edge of
 ``clk`` at which ``hist_valid`` is high and the core is out of reset. Gaps of
 any length are allowed between any two beats. Framing is defined in
-doc/plan.rst, section 2.2.
+the Evanso-HAU block specification, section 2.2.
 
 3. Result output
 ================
@@ -58,7 +58,7 @@ sub-frame. The result word is laid out as follows.
 =========  =====  ==============================================================
 Bits       Width  Field
 =========  =====  ==============================================================
-21:0       22     First peak, filter output ``Y`` (doc/plan.rst, section 3.5)
+21:0       22     First peak, filter output ``Y`` (Evanso-HAU block specification, section 3.5)
 26:22      5      First peak, bin
 48:27      22     Second peak, filter output
 53:49      5      Second peak, bin
@@ -121,7 +121,7 @@ most about 10 ``ring_clk`` cycles old when captured.
 Bits   Field
 =====  ====================================================================
 7:0    Number of complete sub-frames since the core reset, modulo 256
-8      Record-valid flag (doc/plan.rst, section 3.6)
+8      Record-valid flag (Evanso-HAU block specification, section 3.6)
 9      Drop flag: a beat was dropped since the core reset (sticky)
 10     Truncation flag: a sub-frame was truncated since the core reset (sticky)
 15:11  0
@@ -172,7 +172,7 @@ Settings transfer and ``hist_sof``             A transfer loaded by the core bef
 ``ring_shift`` and ``ring_update`` in one      The shift is taken and the update is ignored.
 cycle
 ``ring_update`` during a transfer              Ignored.
-``hist_sof`` inside a sub-frame                The old sub-frame is truncated (doc/plan.rst,
+``hist_sof`` inside a sub-frame                The old sub-frame is truncated (Evanso-HAU block specification,
                                                section 2.2).
 Beat while ``rst_n`` is low, or before the     Not taken.
 core has left reset

@@ -130,7 +130,7 @@ else ``MF``.
 ------------------
 
 The settings M (multiple, unsigned, units of 1/4) and R (ratio, unsigned,
-units of 1/16) come from the ring (doc/interface.rst, section 4). Growth from
+units of 1/16) come from the ring (Evanso-HAU interface, section 4). Growth from
 scale s-1 to scale s is allowed when all of the following hold:
 
 - ``4 * P_(s-1) < M * FC * n_(s-1)`` (the inner window's peak is below M times
@@ -188,7 +188,7 @@ copy.
 3.7 Result word
 ---------------
 
-The result word is defined in doc/interface.rst, section 3.
+The result word is defined in the Evanso-HAU interface, section 3.
 
 4. Result order, latency and throughput
 =======================================
@@ -215,7 +215,7 @@ path must therefore deliver within L = 24 - 4(S-1) - (S-1) cycles, which is
 5. Settings and sub-frames
 ==========================
 
-Settings are written over the ring (doc/interface.rst, section 4) and cross
+Settings are written over the ring (Evanso-HAU interface, section 4) and cross
 into the core with a four-phase request and acknowledge. The core keeps a
 pending copy, loaded on each rising synchronized request, and two working
 copies, one for each sub-frame number. At every ``hist_sof`` the pending copy

@@ -53,7 +53,7 @@ estimates.
 
 Every figure comes from commit 61cfabc, rebuilt from synthesis to GDS and run
 through `signoff run signoff/hau.toml --record` and `make checks`
-(runs/010-rtl-freeze.rst and runs/runs.csv). The die is 220.536 x 175.500 um
+(run 010 and the run table in runs/). The die is 220.536 x 175.500 um
 and the core 216.216 x 171.180 um.
 
 The outline misses three floorplan targets. Turned R90, the record macro's M4
@@ -65,7 +65,7 @@ signoff/pending with their figures.
 
 ## 2. State
 
-The RTL is frozen at commit cce7351 (runs/010-rtl-freeze.rst), with the outline
+The RTL is frozen at commit cce7351 (run 010), with the outline
 above. The RTL matches the reference model bit for bit in all eleven testbench
 runs and in the gate-level runs of both netlists. The routed netlist is proved
 equal to the RTL. The whole sign-off passes in both modes and at every corner.
