@@ -34,6 +34,7 @@ MASK32        = 0xFFFFFFFF
 
 SETTLE_BEATS  = 256
 RING_SPACING  = 512
+EARLY_MAX     = 2
 
 DEFAULT_WORDS = (0x0003, 0x0018, 0x0030, 0x0002, 0xEF99, 0x0005)
 
@@ -514,6 +515,8 @@ class Model:
     def core_reset(self, command):
         if command.args[0] == 0:
             raise CaseError(f"line {command.line}: CORE_RESET of 0 cycles")
+        if command.args[1] > EARLY_MAX:
+            raise CaseError(f"line {command.line}: CORE_RESET with {command.args[1]} early beats")
         if self.waiting:
             raise CaseError(f"line {command.line}: CORE_RESET between a ring command and its beat")
         self.close()
@@ -526,6 +529,9 @@ class Model:
         self.record_valid = False
         self.record_floor[:] = -1
         self.record_scale[:] = -1
+
+        # Beats sent while the reset synchronizer still holds the core are counted but never taken
+        self.beats += command.args[1]
 
     def ring_command(self, command):
         beat = command.args[0]
