@@ -229,8 +229,9 @@ def case_extremes():
     stimulus.frame(KIND_FULL, 0, FRAME_BEATS, settings=[(FRAME_BEATS // 2, EXTREME_SLOW)])
     stimulus.frame(KIND_ZERO, 0, 2048, settings=[(1024, EXTREME_NONE)])
     stimulus.frame(KIND_FULL, 0, 2048, settings=[(1024, EXTREME_EDGE)])
-    stimulus.frame(KIND_FULL, 0, 1536)
+    stimulus.frame(KIND_FULL, 0, 1536, settings=[(512, DEFAULTS)])
     stimulus.frame(KIND_ZERO, 0, 1024)
+    stimulus.frame(KIND_FULL, 0, 1536)
     stimulus.end()
     return stimulus
 
@@ -373,6 +374,7 @@ def check_goals(name, run, window):
     if name == "workload":
         require(len(frames) == 4 and all(f.complete for f in frames), "four whole sub-frames")
         require(np.count_nonzero(counts) >= min(scales, 2), f"scales {counts.tolist()}")
+        require(count(frames, "shoulders") >= 1000, "few second outputs on a shoulder")
 
     elif name == "settings":
         require(frames[0].complete and frames[1].complete, "two whole sub-frames")
@@ -417,8 +419,13 @@ def check_goals(name, run, window):
         require(np.all(full["scale"] == scales - 1), "full bins do not reach the largest scale")
         peak = 56 * model.COUNT_MAX * (2 * scales - 1) ** 2
         require(int((full["word"] & np.uint64(0x3FFFFF)).max()) == peak, "largest filter output")
-        require(np.all(frames[2].windows["floor"][frames[2].rows < 8] == 126),
+        carried = model.floor_value(model.floor_code(model.COUNT_MAX))
+        lowest = model.floor_code(model.floor_update(carried, 0, 7))
+        require(np.all(frames[2].windows["floor"][frames[2].rows < 8] == lowest),
                 "shift of the largest negative floor difference")
+        bright = frames[6].windows
+        require(np.all(~bright["measured"]) and np.all(bright["floor_bites"]),
+                "growth on a carried floor above 127 not exercised")
 
     elif name == "framing":
         require(run.drops > 0, "no dropped beat")
@@ -459,7 +466,8 @@ def summary(name, run, window, sizes):
             f"scales {' '.join(f'{c:5d}' for c in counts)}  "
             f"measured {count(frames, 'measured'):6d}  "
             f"limits cap {count(frames, 'cap_bites'):5d} left {count(frames, 'left_bites'):4d} "
-            f"record {count(frames, 'record_bites'):4d}  dropped {run.drops:4d}  bytes {sizes:7d}")
+            f"record {count(frames, 'record_bites'):4d}  floor {count(frames, 'floor_bites'):5d}  "
+            f"shoulders {count(frames, 'shoulders'):5d}  dropped {run.drops:4d}  bytes {sizes:7d}")
 
 
 def main():

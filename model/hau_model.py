@@ -28,7 +28,7 @@ BEATS         = 4
 TAPS          = 8
 FRAME_BEATS   = ROWS * COLUMNS * BEATS
 COUNT_MAX     = 1023
-FLOOR_MAX     = 127
+FLOOR_LIMIT   = 2047
 GROUP         = 4
 MASK32        = 0xFFFFFFFF
 
@@ -226,23 +226,67 @@ def window_sums(hist, scales):
 # Decision of every window of a sub-frame
 # ==========================================================================
 
+def floor_value(code):
+    """Counts per pixel of a 7-bit floor code (3-bit exponent, 4-bit mantissa)."""
+    exponent = code >> 4
+    mantissa = code & 15
+    return np.where(exponent == 0, mantissa, (16 + mantissa) << np.maximum(exponent - 1, 0))
+
+
+def floor_code(value):
+    """Largest floor code whose value does not exceed the count (0 to 2047)."""
+    value = np.asarray(value, dtype=np.int64)
+    if np.any((value < 0) | (value > FLOOR_LIMIT)):
+        raise CaseError("floor estimate outside the code's range")
+    top = np.floor(np.log2(np.maximum(value, 1))).astype(np.int64)
+    exponent = np.maximum(top - 3, 0)
+    mantissa = np.where(exponent == 0, value, (value >> np.maximum(exponent - 1, 0)) - 16)
+    return (exponent << 4) | mantissa
+
+
 def floor_update(carried, measured, shift):
     return carried + ((measured - carried) >> shift)
 
 
-def filter_peaks(chosen_sums, coefficients):
+def filter_output(chosen_sums, coefficients):
     padded = np.concatenate(
         [chosen_sums, np.zeros(chosen_sums.shape[:-1] + (TAPS - 1,), dtype=np.int64)], axis=-1)
     output = np.zeros(chosen_sums.shape, dtype=np.int64)
     for t, c in enumerate(coefficients):
         output += c * padded[..., t:t + BINS]
+    return output
 
-    first_bin = output.argmax(axis=-1)
-    first = np.take_along_axis(output, first_bin[..., None], axis=-1)[..., 0]
-    others = output.copy()
-    np.put_along_axis(others, first_bin[..., None], -1, axis=-1)
-    second_bin = others.argmax(axis=-1)
-    second = np.take_along_axis(output, second_bin[..., None], axis=-1)[..., 0]
+
+def local_maxima(output):
+    """Bins above the bin before and not below the bin after, with zero outside."""
+    edge = np.zeros(output.shape[:-1] + (1,), dtype=np.int64)
+    before = np.concatenate([edge, output[..., :-1]], axis=-1)
+    after = np.concatenate([output[..., 1:], edge], axis=-1)
+    return (output > before) & (output >= after)
+
+
+def shoulders(chosen_sums, coefficients):
+    """Windows whose second largest filter output is no local maximum."""
+    output = filter_output(chosen_sums, coefficients)
+    ranked = np.argsort(-output, axis=-1, kind="stable")[..., 1:2]
+    return ~np.take_along_axis(local_maxima(output), ranked, axis=-1)[..., 0]
+
+
+def filter_peaks(chosen_sums, coefficients):
+    output = filter_output(chosen_sums, coefficients)
+    marked = np.where(local_maxima(output), output, -1)
+
+    first_bin = marked.argmax(axis=-1)
+    first = np.take_along_axis(marked, first_bin[..., None], axis=-1)[..., 0]
+    np.put_along_axis(marked, first_bin[..., None], -1, axis=-1)
+    second_bin = marked.argmax(axis=-1)
+    second = np.take_along_axis(marked, second_bin[..., None], axis=-1)[..., 0]
+
+    # A missing peak reads 0 in bin 0
+    first_bin = np.where(first < 0, 0, first_bin)
+    first = np.maximum(first, 0)
+    second_bin = np.where(second < 0, 0, second_bin)
+    second = np.maximum(second, 0)
     return first, first_bin, second, second_bin
 
 
@@ -254,11 +298,11 @@ def decide(hist, settings, window, record_valid, record_floor, record_scale):
     floor = [total.min(axis=-1) for total in sums]
 
     # Carried floor
-    measured_floor = np.minimum(floor[0], FLOOR_MAX)
+    measured_floor = floor[0]
     usable = np.logical_and(record_valid, record_scale <= scales - 1)
     if record_valid and np.any(record_scale < 0):
         raise CaseError("record-valid flag set over records never written")
-    carried = np.where(usable, record_floor, measured_floor)
+    carried = np.where(usable, floor_value(np.maximum(record_floor, 0)), measured_floor)
 
     # Growth and candidate
     multiple = settings.multiple
@@ -291,7 +335,7 @@ def decide(hist, settings, window, record_valid, record_floor, record_scale):
     left_cap[:, 1:] = chosen[:, :-1] + 1
 
     # Floor estimate
-    new_floor = floor_update(carried, measured_floor, settings.shift)
+    new_floor = floor_code(floor_update(carried, measured_floor, settings.shift))
 
     # Matched filter
     stacked = np.stack(sums, axis=0)
@@ -317,6 +361,9 @@ def decide(hist, settings, window, record_valid, record_floor, record_scale):
         "cap_bites":    candidate > cap,
         "record_bites": usable & (record_cap < np.minimum(candidate, cap)),
         "left_bites":   left_cap < np.minimum(np.minimum(candidate, cap), record_cap),
+        "floor_bites":  (4 * peak[0] < settings.multiple * carried * counts[0])
+                        & (4 * peak[0] >= settings.multiple * np.minimum(carried, 127) * counts[0]),
+        "shoulders":    shoulders(chosen_sums, settings.coefficients),
     }
 
 
@@ -619,6 +666,14 @@ def self_test():
     assert floor_update(3, 100, 2) == 27
     assert floor_update(40, 40, 0) == 40
 
+    # Floor code
+    codes = np.arange(128)
+    assert np.array_equal(floor_code(floor_value(codes)), codes)
+    assert floor_code(15) == 0x0F and floor_code(16) == 0x10 and floor_code(33) == 0x20
+    assert floor_code(1023) == 0x6F and floor_value(0x6F) == 992
+    assert floor_code(2047) == 0x7F and floor_value(0x7F) == 1984
+    assert floor_code(1007) == 0x6F
+
     # Default coefficients
     assert Settings().coefficients == (1, 3, 6, 7, 6, 3, 1, 0)
     assert coefficient_words((1, 3, 6, 7, 6, 3, 1, 0)) == (0xEF99, 0x0005)
@@ -627,7 +682,7 @@ def self_test():
     hist = np.zeros((ROWS, COLUMNS, BINS), dtype=np.int64)
     hist[0, 0, 10] = 100
     decision = decide(hist, Settings(), 3, False, empty, empty)
-    assert decision["word"][0, 0] == 0x800C_0012_C1C0_02BC
+    assert decision["word"][0, 0] == 0x8000_0000_01C0_02BC
     assert decision["scale"][0, 0] == 0
 
     # Tie for the first peak
@@ -636,6 +691,23 @@ def self_test():
     sums[20] = 50
     first, first_bin, second, second_bin = filter_peaks(sums, Settings().coefficients)
     assert (first, first_bin, second, second_bin) == (350, 2, 350, 17)
+
+    # A shoulder is no peak
+    single = (1, 0, 0, 0, 0, 0, 0, 0)
+    sums = np.zeros(BINS, dtype=np.int64)
+    sums[9:14] = (40, 90, 100, 85, 30)
+    sums[24:27] = (20, 60, 10)
+    assert filter_peaks(sums, single) == (100, 11, 60, 25)
+
+    # Flat top, end bins and a missing second peak
+    sums = np.zeros(BINS, dtype=np.int64)
+    sums[4:6] = 9
+    assert filter_peaks(sums, single) == (9, 4, 0, 0)
+    sums = np.zeros(BINS, dtype=np.int64)
+    sums[0:2] = 4
+    sums[30:32] = (3, 5)
+    assert filter_peaks(sums, single) == (5, 31, 4, 0)
+    assert filter_peaks(np.zeros(BINS, dtype=np.int64), single) == (0, 0, 0, 0)
 
     # Flat window grows to the largest scale
     hist = np.full((ROWS, COLUMNS, BINS), 10, dtype=np.int64)

@@ -18,12 +18,13 @@ module hau_filter
 
   output logic                                filter_valid,
   output logic [1:0]                          filter_group,
-  output logic [LANES-1:0][FILTER_WIDTH-1:0]  filter_outputs
+  output logic [LANES:0][FILTER_WIDTH-1:0]    filter_outputs
 );
 
   localparam int SUM_WIDTH  = window_width(SCALE);
   localparam int HALF_WIDTH = SUM_WIDTH + 5;
   localparam int OUT_WIDTH  = SUM_WIDTH + 6;
+  localparam int OUTPUTS    = LANES + 1;
 
   // ------------------------------------------------------------------------
   // Group held for the next one
@@ -79,8 +80,10 @@ module hau_filter
     end
   end
 
-  logic [LANES-1:0][HALF_WIDTH-1:0] low_half;
-  logic [LANES-1:0][HALF_WIDTH-1:0] high_half;
+  // The ninth output is the first bin of the next group, which the peak
+  // search needs as the right neighbour of the group's last bin.
+  logic [OUTPUTS-1:0][HALF_WIDTH-1:0] low_half;
+  logic [OUTPUTS-1:0][HALF_WIDTH-1:0] high_half;
   logic                             half_valid;
   logic [1:0]                       half_group;
 
@@ -95,7 +98,7 @@ module hau_filter
   always_ff @(posedge clk) begin
     if (active) begin
       half_group <= group;
-      for (int output_bin = 0; output_bin < LANES; output_bin++) begin
+      for (int output_bin = 0; output_bin < OUTPUTS; output_bin++) begin
         low_half[output_bin] <= HALF_WIDTH'(taps[0]) * HALF_WIDTH'(samples[output_bin + 0])
                               + HALF_WIDTH'(taps[1]) * HALF_WIDTH'(samples[output_bin + 1])
                               + HALF_WIDTH'(taps[2]) * HALF_WIDTH'(samples[output_bin + 2])
@@ -112,7 +115,7 @@ module hau_filter
   // Stage 2: filter outputs
   // ------------------------------------------------------------------------
 
-  logic [LANES-1:0][OUT_WIDTH-1:0] sum_q;
+  logic [OUTPUTS-1:0][OUT_WIDTH-1:0] sum_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -125,14 +128,14 @@ module hau_filter
   always_ff @(posedge clk) begin
     if (half_valid) begin
       filter_group <= half_group;
-      for (int output_bin = 0; output_bin < LANES; output_bin++) begin
+      for (int output_bin = 0; output_bin < OUTPUTS; output_bin++) begin
         sum_q[output_bin] <= OUT_WIDTH'(low_half[output_bin]) + OUT_WIDTH'(high_half[output_bin]);
       end
     end
   end
 
   always_comb begin
-    for (int output_bin = 0; output_bin < LANES; output_bin++) begin
+    for (int output_bin = 0; output_bin < OUTPUTS; output_bin++) begin
       filter_outputs[output_bin] = FILTER_WIDTH'(sum_q[output_bin]);
     end
   end

@@ -240,7 +240,7 @@ module hau_path
   for (genvar scale = 0; scale < SCALES; scale++) begin : g_scale
     logic                               filter_valid;
     logic [1:0]                         filter_group;
-    logic [LANES-1:0][FILTER_WIDTH-1:0] filter_outputs;
+    logic [LANES:0][FILTER_WIDTH-1:0]   filter_outputs;
 
     hau_filter #(
       .SCALE (scale)
@@ -275,11 +275,35 @@ module hau_path
   // Result word
   // ------------------------------------------------------------------------
 
+  // The peaks close one cycle after the decision
+  logic        late_valid;
+  logic [1:0]  late_scale;
+  logic [6:0]  late_floor;
+  logic        late_measured;
+  logic        late_first;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      late_valid <= 1'b0;
+    end else begin
+      late_valid <= decision_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decision_valid) begin
+      late_scale    <= decision_scale;
+      late_floor    <= decision_floor;
+      late_measured <= decision_measured;
+      late_first    <= decision_first;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       result_valid <= 1'b0;
     end else begin
-      result_valid <= decision_valid;
+      result_valid <= late_valid;
     end
   end
 
@@ -294,7 +318,7 @@ module hau_path
     chosen_second_value = second_value[0];
     chosen_second_bin   = second_bin[0];
     for (int scale = 1; scale < SCALES; scale++) begin
-      if (decision_scale == 2'(scale)) begin
+      if (late_scale == 2'(scale)) begin
         chosen_first_value  = first_value[scale];
         chosen_first_bin    = first_bin[scale];
         chosen_second_value = second_value[scale];
@@ -304,11 +328,11 @@ module hau_path
   end
 
   always_ff @(posedge clk) begin
-    if (decision_valid) begin
-      result_first <= decision_first;
-      result_data  <= {decision_measured,
-                       decision_floor,
-                       decision_scale,
+    if (late_valid) begin
+      result_first <= late_first;
+      result_data  <= {late_measured,
+                       late_floor,
+                       late_scale,
                        chosen_second_bin,
                        chosen_second_value,
                        chosen_first_bin,
@@ -316,10 +340,10 @@ module hau_path
     end
   end
 
-  // The peaks of the window close in the cycle of its decision
+  // The peaks of the window close in the cycle after its decision
   always_ff @(posedge clk) begin
     if (reset_n) begin
-      assert (peak_valid == {SCALES{decision_valid}});
+      assert (peak_valid == {SCALES{late_valid}});
     end
   end
 

@@ -1,5 +1,5 @@
 // ==========================================================================
-// hau_peak.sv : top-two search over the 32 filter outputs
+// hau_peak.sv : two largest local maxima of the filter output
 // ==========================================================================
 
 module hau_peak
@@ -10,7 +10,7 @@ module hau_peak
 
   input  logic                                filter_valid,
   input  logic [1:0]                          filter_group,
-  input  logic [LANES-1:0][FILTER_WIDTH-1:0]  filter_outputs,
+  input  logic [LANES:0][FILTER_WIDTH-1:0]    filter_outputs,
 
   output logic                                peak_valid,
   output logic [FILTER_WIDTH-1:0]             first_value,
@@ -29,8 +29,9 @@ module hau_peak
     candidate_t second;
   } ranking_t;
 
-  // Every bin of the lower list lies below every bin of the upper one, so a
-  // tie goes to the lower list and the lower bin wins.
+  // Every peak of the lower list lies below every peak of the upper one, so
+  // a tie goes to the lower list and the lower bin wins. Ties between
+  // entries that are no peak all give value 0 in bin 0.
   function automatic ranking_t merge(input ranking_t lower, input ranking_t upper);
     ranking_t merged;
     if (lower.first.value >= upper.first.value) begin
@@ -56,6 +57,51 @@ module hau_peak
   endfunction
 
   // ------------------------------------------------------------------------
+  // Stage F: local maxima of the group
+  // ------------------------------------------------------------------------
+
+  // A bin is a peak when its output is above the bin before and not below
+  // the bin after, with zero outside bins 0 to 31. Bins that are no peak
+  // enter the search as value 0 in bin 0, which every real peak beats.
+  logic [FILTER_WIDTH-1:0]             group_before;
+  logic [LANES-1:0]                    is_peak;
+  logic                                marked_valid;
+  logic [1:0]                          marked_group;
+  logic [LANES-1:0]                    marked_peak;
+  logic [LANES-1:0][FILTER_WIDTH-1:0]  marked_value;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [FILTER_WIDTH-1:0] left_value;
+      if (lane == 0) begin
+        left_value = (filter_group == 2'd0) ? '0 : group_before;
+      end else begin
+        left_value = filter_outputs[lane-1];
+      end
+      is_peak[lane] = (filter_outputs[lane] > left_value) && (filter_outputs[lane] >= filter_outputs[lane+1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      marked_valid <= 1'b0;
+    end else begin
+      marked_valid <= filter_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (filter_valid) begin
+      group_before <= filter_outputs[LANES-1];
+      marked_group <= filter_group;
+      marked_peak  <= is_peak;
+      for (int lane = 0; lane < LANES; lane++) begin
+        marked_value[lane] <= is_peak[lane] ? filter_outputs[lane] : '0;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
   // Stage A: pairs and quarters of the group
   // ------------------------------------------------------------------------
 
@@ -66,8 +112,8 @@ module hau_peak
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      candidates[lane].value = filter_outputs[lane];
-      candidates[lane].bin   = {filter_group, 3'(lane)};
+      candidates[lane].value = marked_value[lane];
+      candidates[lane].bin   = marked_peak[lane] ? {marked_group, 3'(lane)} : 5'd0;
     end
   end
 
@@ -75,13 +121,13 @@ module hau_peak
     if (!reset_n) begin
       quarter_valid <= 1'b0;
     end else begin
-      quarter_valid <= filter_valid;
+      quarter_valid <= marked_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (filter_valid) begin
-      quarter_group <= filter_group;
+    if (marked_valid) begin
+      quarter_group <= marked_group;
       for (int half = 0; half < 2; half++) begin
         quarter[half] <= merge(pair(candidates[4*half+0], candidates[4*half+1]),
                                pair(candidates[4*half+2], candidates[4*half+3]));

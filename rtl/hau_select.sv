@@ -45,6 +45,28 @@ module hau_select
     return 4'(high - low + 1);
   endfunction
 
+  // Floor code, a 3-bit exponent over a 4-bit mantissa
+  function automatic logic [10:0] floor_value(input logic [6:0] code);
+    logic [2:0] exponent;
+    exponent = code[6:4];
+    if (exponent == 3'd0) begin
+      return 11'(code[3:0]);
+    end
+    return 11'({1'b1, code[3:0]}) << (exponent - 3'd1);
+  endfunction
+
+  // Largest code whose value does not exceed the count
+  function automatic logic [6:0] floor_code(input logic [10:0] value);
+    logic [6:0] code;
+    code = {3'd0, value[3:0]};
+    for (int exponent = 1; exponent < 8; exponent++) begin
+      if (value[exponent + 3]) begin
+        code = {3'(exponent), value[exponent - 1 +: 4]};
+      end
+    end
+    return code;
+  endfunction
+
   // ------------------------------------------------------------------------
   // Stage C: record fields, carried floor and products
   // ------------------------------------------------------------------------
@@ -57,8 +79,8 @@ module hau_select
   logic [6:0]                  record_floor;
   logic [1:0]                  record_scale;
   logic                        record_usable;
-  logic [6:0]                  measured_floor;
-  logic [6:0]                  carried_floor;
+  logic [9:0]                  measured_floor;
+  logic [10:0]                 carried_floor;
   logic [SCALES-1:0][5:0]      count;
 
   assign settings_c     = working_settings[stats_number];
@@ -68,8 +90,8 @@ module hau_select
   assign record_floor   = record_fields[slot][6:0];
   assign record_scale   = record_fields[slot][8:7];
   assign record_usable  = working_records_valid[stats_number] && (record_scale <= 2'(TOP_SCALE));
-  assign measured_floor = (window_floor[0] > 16'd127) ? 7'd127 : 7'(window_floor[0]);
-  assign carried_floor  = record_usable ? record_floor : measured_floor;
+  assign measured_floor = 10'(window_floor[0]);
+  assign carried_floor  = record_usable ? floor_value(record_floor) : 11'(measured_floor);
 
   always_comb begin
     for (int scale = 0; scale < SCALES; scale++) begin
@@ -83,14 +105,14 @@ module hau_select
   logic                          c_number;
   logic                          c_usable;
   logic [1:0]                    c_record_scale;
-  logic [6:0]                    c_measured;
-  logic [6:0]                    c_carried;
+  logic [9:0]                    c_measured;
+  logic [10:0]                   c_carried;
   logic [SCALES-1:0][15:0]       c_inner_peak;
   logic [SCALES-1:0][23:0]       c_ring_peak_n;
   logic [SCALES-1:0][23:0]       c_inner_peak_m;
   logic [SCALES-1:0][23:0]       c_ring_floor_n;
   logic [SCALES-1:0][23:0]       c_inner_floor_m;
-  logic [SCALES-1:0][12:0]       c_floor_n;
+  logic [SCALES-1:0][16:0]       c_floor_n;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -119,7 +141,7 @@ module hau_select
         c_inner_peak_m[scale]  <= 24'(window_peak[scale-1]) * 24'(ring_count);
         c_ring_floor_n[scale]  <= 24'(ring_floor[scale]) * 24'(inner_count);
         c_inner_floor_m[scale] <= 24'(window_floor[scale-1]) * 24'(ring_count);
-        c_floor_n[scale]       <= 13'(carried_floor) * 13'(inner_count);
+        c_floor_n[scale]       <= 17'(carried_floor) * 17'(inner_count);
       end
     end
   end
@@ -132,15 +154,15 @@ module hau_select
   logic [7:0]                  multiple;
   logic [7:0]                  ratio;
   logic [2:0]                  shift;
-  logic signed [7:0]           floor_difference;
-  logic signed [7:0]           floor_step;
+  logic signed [11:0]          floor_difference;
+  logic signed [11:0]          floor_step;
   logic [SCALES-1:0]           grow;
 
   assign settings_d       = working_settings[c_number];
   assign multiple         = settings_d[16*1 +: 8];
   assign ratio            = settings_d[16*2 +: 8];
   assign shift            = settings_d[16*3 +: 3];
-  assign floor_difference = $signed({1'b0, c_measured}) - $signed({1'b0, c_carried});
+  assign floor_difference = $signed({2'b0, c_measured}) - $signed({1'b0, c_carried});
   assign floor_step       = floor_difference >>> shift;
 
   always_comb begin
@@ -149,7 +171,7 @@ module hau_select
       logic peak_below;
       logic peaks_agree;
       logic floors_agree;
-      peak_below   = (21'(c_inner_peak[scale]) << 2) < 21'(multiple) * 21'(c_floor_n[scale]);
+      peak_below   = (25'(c_inner_peak[scale]) << 2) < 25'(multiple) * 25'(c_floor_n[scale]);
       peaks_agree  = ((32'(c_ring_peak_n[scale]) << 4) <= 32'(ratio) * 32'(c_inner_peak_m[scale]))
                   && ((32'(c_inner_peak_m[scale]) << 4) <= 32'(ratio) * 32'(c_ring_peak_n[scale]));
       floors_agree = ((32'(c_ring_floor_n[scale]) << 4) <= 32'(ratio) * 32'(c_inner_floor_m[scale]))
@@ -164,7 +186,7 @@ module hau_select
   logic                    d_number;
   logic                    d_usable;
   logic [1:0]              d_record_scale;
-  logic [6:0]              d_new_floor;
+  logic [10:0]             d_new_floor;
   logic [SCALES-1:0]       d_grow;
 
   always_ff @(posedge clk) begin
@@ -182,7 +204,7 @@ module hau_select
       d_number       <= c_number;
       d_usable       <= c_usable;
       d_record_scale <= c_record_scale;
-      d_new_floor    <= 7'($signed({1'b0, c_carried}) + floor_step);
+      d_new_floor    <= 11'($signed({1'b0, c_carried}) + floor_step);
       d_grow         <= grow;
     end
   end
@@ -198,11 +220,13 @@ module hau_select
   logic [1:0]                  chosen;
   logic [1:0]                  left_scale;
   logic [1:0]                  slot_e;
+  logic [6:0]                  new_code;
   logic [38:0]                 word_next;
 
   assign settings_e = working_settings[d_number];
   assign scale_max  = settings_e[1:0];
   assign slot_e     = d_column[1:0];
+  assign new_code   = floor_code(d_new_floor);
 
   always_comb begin
     candidate = '0;
@@ -224,7 +248,7 @@ module hau_select
     word_next = '0;
     for (int entry = 0; entry < 4; entry++) begin
       if (slot_e == 2'(entry)) begin
-        word_next[9*entry +: 9] = {chosen, d_new_floor};
+        word_next[9*entry +: 9] = {chosen, new_code};
       end else if (slot_e == 2'd0) begin
         word_next[9*entry +: 9] = record_data[9*entry +: 9];
       end else begin
@@ -246,7 +270,7 @@ module hau_select
   always_ff @(posedge clk) begin
     if (d_valid) begin
       decision_scale    <= chosen;
-      decision_floor    <= d_new_floor;
+      decision_floor    <= new_code;
       decision_measured <= !d_usable;
       decision_first    <= (d_row == 7'd0) && (d_column == 6'd0);
       left_scale        <= chosen;
