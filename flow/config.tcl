@@ -189,8 +189,10 @@ set route_gate_hold  0
 # Timing repair on extracted wires
 # ==========================================================================
 
-# Hold slack that the repair of the routed layout aims for
-set eco_hold_margin  4
+# Hold slack that the repair of the routed layout aims for. The worst hold
+# paths end at the banks, whose views are typical only, and the receiver's
+# flat timing reads a block's hold a few ps worse than the block alone.
+set eco_hold_margin  12
 
 # ==========================================================================
 # Finish
