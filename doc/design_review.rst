@@ -13,7 +13,9 @@ The plan was worked through for ordinary streams, for limits, errors and
 mode changes, and against its budgets. The table gives each failing case, its
 severity, the fix now in the design and the test or run that covers it. Runs
 named in the last column are testbench runs (Evanso-HAU verification, section 5)
-or layout runs in runs/.
+or layout runs in runs/. Rows R1 to R12 were found before the RTL, N1 to N3
+during implementation, and N4 to N8 by a second reading of the plan, each of
+them checked on the design as it then stood.
 
 .. list-table::
    :header-rows: 1
@@ -120,8 +122,11 @@ or layout runs in runs/.
      - Results of one beat leave by column, then centre row. Path p runs p
        cycles behind path 0, so the results of one slot leave on successive
        cycles and L = 24 - 5(S-1). Every scale is filtered while its window
-       streams, and the decision only selects, which gives a path latency of 12.
+       streams, and the decision only selects, which gave a path latency of 12
+       (13 since the peak marking of N8).
      - Every run's latency figure, and ``scales`` for the last row's order.
+       Every run with a whole sub-frame prints the latency of the results of
+       its last beat (18), and the ``workload`` case holds their order.
    * - N2
      - A one-beat sub-frame between two others took the second number, so the
        third sub-frame overwrote the working copy of windows still in flight.
@@ -137,3 +142,58 @@ or layout runs in runs/.
        aspect of 1.6 and the starting utilization of 54%.
      - Run 007 (detailed route of the record's nets), and the pending rows
        ``utilization`` and ``targets``.
+   * - N4
+     - A transfer moved only into the working copy of the next sub-frame
+       number left the other copy on the old settings, so the settings
+       alternated from one sub-frame to the next.
+     - Serious
+     - At every ``hist_sof`` the pending copy, which keeps the latest
+       transfer, is loaded into the working copy of the new number
+       (Evanso-HAU block specification, section 5).
+     - ``settings``: a fourth sub-frame, on the working copy of a sub-frame
+       that ran on other settings, keeps the last transfer. ``core_reset``:
+       the second sub-frame after a transfer.
+   * - N5
+     - A ``hist_sof`` beat sent in the first cycle after ``rst_n`` rises meets
+       a core still held by its reset synchronizer. Taking the later beats as
+       beat 0 would misalign every pixel.
+     - Serious
+     - No beat is taken before the third edge that samples ``rst_n`` high,
+       and beats without ``hist_sof`` before the first ``hist_sof`` are
+       dropped and set the drop flag (sections 2.2 and 6).
+     - ``framing`` and ``core_reset``: beats with ``hist_sof`` at the first
+       edge after the release, followed by stray beats or by a sub-frame.
+   * - N6
+     - At ``WINDOW`` = 5 the S paths of the last row had a record word ready
+       in one cycle behind one hold register, so a word was lost while the
+       record-valid flag reported it written.
+     - Serious
+     - Each path has its own hold register (R6), and path p runs p cycles
+       behind path 0, so reads never meet and each write waits at most 2S
+       cycles.
+     - Assertions in the record port in every run. ``random``: a whole
+       sub-frame whose last rows use the records of the one before, 95.3%
+       of them with other words without the records.
+   * - N7
+     - The 7-bit floor estimate saturated at 127 counts. Under bright ambient
+       light (floor 200, peak 300, M = 2) growth stopped, while the counts
+       reach 1023.
+     - Serious
+     - The record, the result and the update use a floor code of a 3-bit
+       exponent over a 4-bit mantissa (0 to 1984, step at most 1/16,
+       truncating). The measured floor is used at full width.
+     - The model's self-test of the code, and ``extremes``: a sub-frame of
+       full bins at M = 6 grows in all of its 320 windows only because the
+       carried floor exceeds 127.
+   * - N8
+     - The two largest filter outputs were taken as the two peaks. Outputs of
+       40, 90, 100, 85 and 30 in bins 9 to 13 gave bins 11 and 10, one return,
+       and lost a second target of 60 in bin 25.
+     - Serious
+     - A peak is a local maximum (above the bin before, not below the bin
+       after, zero outside the bins), and a missing peak reads 0 in bin 0.
+       The filter gives a ninth output per group for the right neighbour, and
+       marking takes one stage, one cycle of latency.
+     - The model's self-test with that example, and every run bit-exact. In
+       ``workload`` 31,294 of 32,768 windows have their second largest output
+       on a shoulder. The RTL before the change fails all eleven runs.

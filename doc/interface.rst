@@ -60,10 +60,10 @@ Bits       Width  Field
 =========  =====  ==============================================================
 21:0       22     First peak, filter output ``Y`` (Evanso-HAU block specification, section 3.5)
 26:22      5      First peak, bin
-48:27      22     Second peak, filter output
-53:49      5      Second peak, bin
+48:27      22     Second peak, filter output, 0 when there is no second peak
+53:49      5      Second peak, bin, 0 when there is no second peak
 55:54      2      Chosen scale
-62:56      7      New floor estimate ``FN``
+62:56      7      Floor code of the new floor estimate ``FN`` (Evanso-HAU block specification, section 3.2)
 63         1      Measured-floor flag: 1 when the record was not usable
 =========  =====  ==============================================================
 

@@ -15,7 +15,7 @@ and the receiver carries eight. For every range-gated sub-frame the stacked
 sensor die streams a 32-bin histogram of 10-bit counts for each pixel. The
 block sums each pixel's neighbourhood over a square window whose size it
 chooses adaptively, runs an 8-tap matched filter over the chosen histogram and
-reports the two strongest filter outputs in a 64-bit result. The adaptive
+reports the two strongest peaks of the filter output in a 64-bit result. The adaptive
 window follows the smart accumulation technique (A 20ch TDC/ADC Hybrid SoC for
 240x96-pixel 10%-Reflection <0.125%-Precision 200m-Range-Imaging LiDAR with
 Smart Accumulation Technique, slides 17 to 20): pixels are accumulated while
@@ -120,11 +120,25 @@ Statistic     Definition                 Use
 3.2 Record and carried floor
 ----------------------------
 
-Each pixel has a 9-bit record: a 7-bit floor estimate ``FR`` and a 2-bit last
-scale ``LR``. The measured floor is ``MF = min(F_0, 127)``. The record is
-usable (``ok``) when the record-valid flag of the window's sub-frame is set
-(section 3.6) and ``LR <= S-1``. The carried floor is ``FC = FR`` when ``ok``,
-else ``MF``.
+Each pixel has a 9-bit record: a 7-bit floor code and a 2-bit last scale
+``LR``. A floor code holds a 3-bit exponent e (bits 6 to 4) over a 4-bit
+mantissa m (bits 3 to 0), so that it spans the 10-bit counts with a step of at
+most 1/16 of the value.
+
+==========  ==============================  ====================================
+Exponent    Value of the code               Counts covered, step
+==========  ==============================  ====================================
+0           ``m``                           0 to 15, step 1
+1 to 7      ``(16 + m) << (e - 1)``         16 to 1984, step ``2^(e-1)``
+==========  ==============================  ====================================
+
+A count v from 0 to 2047 is coded by truncation, as the largest code whose
+value does not exceed v. A steady floor therefore settles at its own code.
+
+The measured floor is ``MF = F_0``, the pixel's own floor at full width. The
+record is usable (``ok``) when the record-valid flag of the window's sub-frame
+is set (section 3.6) and ``LR <= S-1``. The carried floor ``FC`` is the value
+of the record's floor code when ``ok``, else ``MF``.
 
 3.3 Scale decision
 ------------------
@@ -156,7 +170,8 @@ limited as follows:
 With ``d = MF - FC`` (signed) and the floor shift k (0 to 7), the new floor
 estimate is ``FN = FC + (d >>> k)``, where ``>>>`` is an arithmetic shift
 (rounding towards minus infinity). FN always lies between FC and MF. The
-record of the pixel becomes (FN, chosen scale).
+record of the pixel becomes (code of FN, chosen scale), and the result reports
+the same code.
 
 Records are stored four to a 39-bit word at address ``r * 16 + c / 4``,
 pixel c at bits ``9*(c%4)+8`` to ``9*(c%4)``, the floor in the low seven of
@@ -173,9 +188,13 @@ eight unsigned 3-bit coefficients c0 to c7, the filter output is
 
 ``Y[n] = sum over t = 0..7 of c_t * X[n + t]``, for n = 0 to 31,
 
-which fits in 22 bits. The first peak is the largest ``Y[n]`` (lowest n on a
-tie). The second peak is the largest ``Y[n]`` over the other 31 bins (lowest
-n on a tie).
+which fits in 22 bits. Bin n is a peak when ``Y[n] > Y[n-1]`` and
+``Y[n] >= Y[n+1]``, with ``Y[-1] = Y[32] = 0``. A flat top thus counts once,
+at its first bin, and every peak is above 0. The test looks only at the two
+neighbours, so a flat step on a rising slope also counts, at its first bin.
+The first peak is the peak with the largest ``Y[n]`` (lowest n on a tie), and
+the second is the largest of the other peaks (lowest n on a tie). A peak that
+does not exist reads value 0 in bin 0.
 
 3.6 Record-valid flag
 ---------------------
@@ -286,8 +305,8 @@ Module                   Function
 ``hau_window``           Delay lines, drain copies, window sums with edge clipping
 ``hau_stats``            Peak and floor of each window and added ring
 ``hau_select``           Record fields, growth conditions, decision, floor update
-``hau_filter``           Matched filter of one scale, two stages
-``hau_peak``             Top-two search of one scale, two stages
+``hau_filter``           Matched filter of one scale, two stages, nine outputs a group
+``hau_peak``             Peak marking and top-two search of one scale, three stages
 ``hau_record``           Record macro port, read priority, write hold registers
 ``hau_result``           Merge of the staggered paths, output register
 ``hau_ring``             Register ring in the ring clock domain
@@ -313,16 +332,19 @@ Cycle    Step
 6        Peak and floor closed, record read data registered
 7        Record fields, carried floor, products with pixel counts
 8        Growth conditions with M and R, new floor estimate
-9        Decision with the left neighbour's scale, peaks of every scale closed
-10       Result word of the path
-11       ``res_valid`` driven, sampled high at edge 12
+9        Decision with the left neighbour's scale, floor code
+10       Peaks of every scale closed, decision held
+11       Result word of the path
+12       ``res_valid`` driven, sampled high at edge 13
 =======  ===========================================================================
 
 The filter of every scale takes bin group g when group g+1 arrives and the
-last group in the cycle after the last beat, and adds two stages for the
-filter and two for the peak search, so that its peaks close in cycle 9 beside
-the decision. The interior latency is 12 cycles. The largest, at the last
-pixel of a sub-frame, is 12 + 4(S-1) + (S-1), which is 17 at ``WINDOW`` = 3.
+last group in the cycle after the last beat. It gives nine outputs for group
+g, bins 8g to 8g+8, so that the last bin's right neighbour is known with its
+group. The peak search marks the local maxima of the group in one stage and
+ranks them in two, so that the peaks close in cycle 10, one cycle after the
+decision. The interior latency is 13 cycles. The largest, at the last pixel of
+a sub-frame, is 13 + 4(S-1) + (S-1), which is 18 at ``WINDOW`` = 3.
 
 8.3 Table banks
 ---------------
