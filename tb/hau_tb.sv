@@ -19,10 +19,12 @@ module hau_tb;
   localparam int          RowBeats     = 256;
   localparam int          ErrorLimit   = 20;
   localparam int          MeasuredSofs = 3;
+  localparam int          EarlyMax     = 2;
   localparam real         RingHalf     = 5.0;
   localparam real         RingPhase    = 2.719;
   localparam real         StatusAge    = 200.0;
   localparam int unsigned GapSeed      = 32'd7919;
+  localparam int unsigned EarlySeed    = 32'd5381;
 
   localparam logic [79:0] IdleBins     = '1;
   localparam logic [15:0] MarkerWord   = 16'hFFFF;
@@ -145,6 +147,8 @@ module hau_tb;
   int               results_seen    = 0;
   int               waived          = 0;
   int               max_latency     = 0;
+  int               last_latency    = 0;
+  int               last_checked    = 0;
   int               last_result     = 0;
   logic [63:0]      last_data       = '0;
   int               sof_seen        = 0;
@@ -165,6 +169,8 @@ module hau_tb;
   bit               record_valid    = 1'b0;
   bit               drop_flag       = 1'b0;
   bit               truncation_flag = 1'b0;
+  int               whole_frames    = 0;
+  bit               frame_end       [int];
   realtime          status_time     [$];
   logic [15:0]      status_value    [$];
 
@@ -271,6 +277,8 @@ module hau_tb;
       if ((command[0] == CORE_RESET && command[1] == 0) ||
           (command[0] == RING_RESET && command[2] == 0))
         abandon($sformatf("%s line %0d: reset of zero cycles", path, number));
+      if (command[0] == CORE_RESET && command[2] > EarlyMax)
+        abandon($sformatf("%s line %0d: %0d early beats", path, number, command[2]));
 
       commands.push_back(command);
       if (command[0] == SETTINGS || command[0] == RING_RESET) begin
@@ -337,7 +345,7 @@ module hau_tb;
         STRAY      : cycles += 4.0 * commands[i][1];
         IDLE       : cycles += commands[i][1];
         GAPS       : idle = int'(commands[i][3]);
-        CORE_RESET : cycles += commands[i][1] + 3.0;
+        CORE_RESET : cycles += commands[i][1] + commands[i][2] + 3.0;
         default    : cycles += 1.0;
       endcase
     end
@@ -448,6 +456,11 @@ module hau_tb;
       latency = cycle - beat_cycle[entry.beat % HistoryDepth];
       if (latency > max_latency)
         max_latency = latency;
+      if (frame_end.exists(int'(entry.beat))) begin
+        last_checked++;
+        if (latency > last_latency)
+          last_latency = latency;
+      end
       if (latency > LatencyLimit || latency < 1)
         flag_error($sformatf("result %0d (row %0d, column %0d, beat %0d): latency %0d cycles",
                              next_expected - 1, entry.row, entry.column, entry.beat, latency));
@@ -555,7 +568,7 @@ module hau_tb;
     return 1'b0;
   endfunction
 
-  function automatic void track_beat(input bit sof);
+  function automatic void track_beat(input int beat, input bit sof);
     if (sof) begin
       if (frame_open)
         truncation_flag = 1'b1;
@@ -567,9 +580,11 @@ module hau_tb;
     else begin
       frame_position++;
       if (frame_position == FrameBeats) begin
-        complete     = (complete + 1) % 256;
-        record_valid = 1'b1;
-        frame_open   = 1'b0;
+        complete        = (complete + 1) % 256;
+        record_valid    = 1'b1;
+        frame_open      = 1'b0;
+        frame_end[beat] = 1'b1;
+        whole_frames++;
       end
     end
     note_status();
@@ -596,8 +611,19 @@ module hau_tb;
     hist_bins  = lanes;
     beat_cycle[beats_sent % HistoryDepth] = cycle;
     beats_sent++;
-    track_beat(sof);
+    track_beat(beats_sent - 1, sof);
   endtask
+
+  // A beat sent while the reset synchronizer still holds the core. It counts
+  // in the beat numbering but must not be taken, so it leaves the framing and
+  // the status word alone.
+  function automatic void send_early(input int position, inout logic [31:0] state);
+    hist_valid = 1'b1;
+    hist_sof   = (position == 0);
+    hist_bins  = scene_beat(0, position, state);
+    beat_cycle[beats_sent % HistoryDepth] = cycle;
+    beats_sent++;
+  endfunction
 
   task automatic send_frame(input int kind, input logic [31:0] seed, input int beats);
     logic [31:0] state;
@@ -629,9 +655,12 @@ module hau_tb;
     end
   endfunction
 
-  // The next beat goes in the second cycle after the release, so that the
-  // third edge that sees rst_n high takes it.
-  task automatic core_reset(input int cycles);
+  // Early beats go in with the release, so that the first and second edges
+  // that see rst_n high sample them. The next beat goes in the second cycle
+  // after the release, so that the third edge takes it.
+  task automatic core_reset(input int cycles, input int early);
+    logic [31:0] state;
+
     tick();
     rst_n           = 1'b0;
     in_reset        = 1'b1;
@@ -650,7 +679,12 @@ module hau_tb;
     in_reset    = 1'b0;
     zero_mode   = 1'b1;
     no_gap_once = 1'b1;
+    state       = EarlySeed;
+    if (early > 0)
+      send_early(0, state);
     tick();
+    if (early > 1)
+      send_early(1, state);
   endtask
 
   task automatic drain();
@@ -673,6 +707,13 @@ module hau_tb;
 
     $display("results %0d checked, %0d waived at core reset", results_seen, waived);
     $display("FIGURE latency_cycles %0d", max_latency);
+    if (whole_frames > 0) begin
+      if (last_checked == 0)
+        flag_error($sformatf("%0d whole sub-frames, but no result of their last beats checked",
+                             whole_frames));
+      else
+        $display("last-beat latency %0d", last_latency);
+    end
     if (test_name == "workload") begin
       if (sof_seen <= MeasuredSofs)
         flag_error($sformatf("pixel_cycles needs %0d sub-frames, %0d seen",
@@ -741,7 +782,7 @@ module hau_tb;
           gap_chance = int'(commands[i][2]);
           gap_idle   = int'(commands[i][3]);
         end
-        CORE_RESET : core_reset(int'(commands[i][1]));
+        CORE_RESET : core_reset(int'(commands[i][1]), int'(commands[i][2]));
         SOF_ONLY   : begin
           tick();
           hist_sof = 1'b1;
