@@ -77,8 +77,9 @@ class Stimulus:
     def gaps(self, mode, probability=0, cycles=0):
         self.add(GAPS, mode, probability, cycles)
 
-    def core_reset(self, cycles):
-        self.add(CORE_RESET, cycles)
+    def core_reset(self, cycles, early=0):
+        self.add(CORE_RESET, cycles, early)
+        self.beats += early
 
     def sof_only(self):
         self.add(SOF_ONLY)
@@ -154,11 +155,14 @@ SETTINGS_THIRD = words(scale_max=1, multiple=0x90, ratio=0x80, shift=0,
                        coefficients=(7, 6, 5, 4, 3, 2, 1, 0))
 
 
+# The fourth sub-frame has no transfer before it and takes the working copy of
+# the second, which ran on other settings.
 def case_settings():
     stimulus = Stimulus()
     stimulus.frame(KIND_SCENE, 401, FRAME_BEATS, last_row=[(LAST_ROW, SETTINGS_NEXT)])
     stimulus.frame(KIND_SCENE, 402, FRAME_BEATS, settings=[(FRAME_BEATS // 2, SETTINGS_THIRD)])
     stimulus.frame(KIND_RANDOM, 403, 2048)
+    stimulus.frame(KIND_SCENE, 404, 2048)
     stimulus.end()
     return stimulus
 
@@ -180,7 +184,7 @@ def case_core_reset():
     stimulus.frame(KIND_SCENE, 504, 3000,
                    settings=[(700, RESET_SECOND), (1400, RESET_THIRD)])
     stimulus.frame(KIND_RANDOM, 505, 6000)
-    stimulus.core_reset(3)
+    stimulus.core_reset(3, early=1)
     stimulus.frame(KIND_SCENE, 506, 2500)
     stimulus.end()
     return stimulus
@@ -268,7 +272,7 @@ def case_framing():
     stimulus.frame(KIND_SCENE, 911, PAIR_FIRST, settings=[(PAIR_FIRST // 2, FRAMING_LATER)])
     stimulus.frame(KIND_RANDOM, 912, PAIR_BEATS)
     stimulus.frame(KIND_SCENE, 913, 700)
-    stimulus.core_reset(4)
+    stimulus.core_reset(4, early=2)
     stimulus.stray(20)
     stimulus.sof_only()
     stimulus.frame(KIND_SCENE, 910, 700)
@@ -365,14 +369,83 @@ def require(condition, message):
         raise GoalError(message)
 
 
-def check_goals(name, run, window):
+def last_beat_windows(run, report):
+    """Centre pixels of the results of a sub-frame's last beat, in output order."""
+    beat = report.frame.start + FRAME_BEATS - 1
+    return [(row, column) for completing, _, _, row, column in run.results if completing == beat]
+
+
+def corner_windows(scales):
+    """Windows of the last beat, by column and then by centre row."""
+    return [(row, column) for column in range(COLUMNS - scales, COLUMNS)
+            for row in range(ROWS - scales, ROWS)]
+
+
+def last_row_records(run, window, indices):
+    """Windows of the last centre rows that use their records, and the shares of
+    them whose words change when the record-valid flag is cleared, with and
+    without the measured-floor bit."""
+    scales = (window + 1) // 2
+    used = 0
+    total = 0
+    changed = 0
+    changed_fields = 0
+    fields = np.uint64((1 << 63) - 1)
+    for index in indices:
+        report = run.frames[index]
+        edge = report.rows >= ROWS - scales
+        word = report.windows["word"][edge]
+        cleared = report.words(window, record_valid=False)[edge]
+        total += len(word)
+        used += int(np.count_nonzero(~report.windows["measured"][edge]))
+        changed += int(np.count_nonzero(word != cleared))
+        changed_fields += int(np.count_nonzero((word & fields) != (cleared & fields)))
+    return used, total, changed / max(total, 1), changed_fields / max(total, 1)
+
+
+def early_reset(commands, early):
+    """Position of the one core reset with that many early beats."""
+    found = [i for i, command in enumerate(commands)
+             if command.code == CORE_RESET and command.args[1] == early]
+    require(len(found) == 1, f"{len(found)} core resets with {early} early beats")
+    return found[0]
+
+
+def drops_through(commands, last, window):
+    """Beats dropped by the commands up to and including position last."""
+    closing = model.Command(END, (0,) * 7, commands[last].line + 1)
+    return model.run_case(commands[:last + 1] + [closing], window).drops
+
+
+# Shares of the windows of the last centre rows whose words change without
+# their records. Every such window changes in its measured-floor bit. The
+# other fields change only where the scene's floor moved between sub-frames,
+# since a record floor follows the measured one whatever the floor shift.
+RECORD_SHARE        = 0.99
+RECORD_FIELDS_SHARE = 0.02
+
+
+def check_goals(name, run, window, commands):
     scales = (window + 1) // 2
     frames = run.frames
     counts = scale_counts(frames, scales)
+    notes = []
 
     if name == "workload":
         require(len(frames) == 4 and all(f.complete for f in frames), "four whole sub-frames")
         require(np.count_nonzero(counts) >= min(scales, 2), f"scales {counts.tolist()}")
+        for report in frames:
+            last = last_beat_windows(run, report)
+            require(last == corner_windows(scales),
+                    f"last beat of the sub-frame at beat {report.frame.start} gives {last}")
+        used, total, share, fields_share = last_row_records(run, window, (1, 2, 3))
+        notes.append(f"last rows of sub-frames 1 to 3: {used} of {total} windows use records, "
+                     f"{share:.1%} change without them ({fields_share:.1%} beside the "
+                     f"measured-floor bit)")
+        require(used == total, "windows of the last rows measure their floor after a whole sub-frame")
+        require(share >= RECORD_SHARE, f"only {share:.1%} of the last rows depend on the records")
+        require(fields_share >= RECORD_FIELDS_SHARE,
+                f"only {fields_share:.1%} of the last rows take their floor or scale from the records")
 
     elif name == "settings":
         require(frames[0].complete and frames[1].complete, "two whole sub-frames")
@@ -382,9 +455,21 @@ def check_goals(name, run, window):
         require(frames[2].frame.settings.words == SETTINGS_THIRD, "mid-frame transfer not applied")
         require(difference(run, 2, window, settings=model.Settings(SETTINGS_NEXT)) > 0.5,
                 "mid-frame transfer hardly changes the next sub-frame")
+        require(len(frames) == 4, "four sub-frames")
+        require(all(command.args[0] < frames[2].frame.start for command in commands
+                    if command.code == SETTINGS), "a transfer before the fourth sub-frame")
+        require(frames[3].frame.settings.words == SETTINGS_THIRD,
+                "the fourth sub-frame lost the mid-frame transfer")
+        share = difference(run, 3, window, settings=model.Settings(SETTINGS_NEXT))
+        notes.append(f"fourth sub-frame: {share:.1%} of its words change on the second one's settings")
+        require(share > 0.5, "the fourth sub-frame hardly differs from the second one's settings")
 
     elif name == "core_reset":
         require(frames[2].frame.settings.words == RESET_FIRST, "first transfer not applied")
+        share = difference(run, 2, window, settings=model.Settings())
+        notes.append(f"second sub-frame after the first transfer: {share:.1%} of its words "
+                     f"change on the defaults")
+        require(share > 0.5, "the second sub-frame after the transfer hardly differs from the defaults")
         require(not np.any(frames[2].windows["measured"]), "records unused before the reset")
         require(frames[4].frame.settings.words == RESET_THIRD, "second pair not applied")
         for index, before in ((3, RESET_FIRST), (5, RESET_THIRD)):
@@ -392,6 +477,8 @@ def check_goals(name, run, window):
             require(np.all(frames[index].windows["measured"]), "records used after the reset")
             require(difference(run, index, window, settings=model.Settings(before)) > 0.5,
                     "reset hardly changes the next sub-frame")
+        early = early_reset(commands, 1)
+        require(commands[early + 1].code == FRAME, "the early beat is not followed by a FRAME")
 
     elif name == "ring_reset":
         for index, before in ((2, RESET_FIRST), (4, RESET_THIRD), (5, SETTINGS_NEXT)):
@@ -422,6 +509,14 @@ def check_goals(name, run, window):
 
     elif name == "framing":
         require(run.drops > 0, "no dropped beat")
+        early = early_reset(commands, 2)
+        stray = commands[early + 1]
+        require(stray.code == STRAY, "the early beats are not followed by stray beats")
+        dropped = drops_through(commands, early + 1, window) - drops_through(commands, early, window)
+        notes.append(f"stray beats after the early beats: {dropped} of {stray.args[0]} dropped")
+        require(dropped == stray.args[0], "stray beats after the early beats are taken")
+        following = [c.code for c in commands[early + 2:] if c.code in (FRAME, STRAY)]
+        require(following[:1] == [FRAME], "no hist_sof after the stray beats")
         require(sum(f.complete for f in frames) == 1, "one sub-frame completed by stray beats")
         require(any(f.frame.taken == 1 for f in frames), "no one-beat sub-frame")
         pair = [i for i, f in enumerate(frames) if f.frame.taken == PAIR_BEATS]
@@ -444,6 +539,8 @@ def check_goals(name, run, window):
 
     elif name == "random":
         require(np.count_nonzero(counts) == scales, f"scales {counts.tolist()}")
+
+    return notes
 
 
 # ==========================================================================
@@ -487,11 +584,13 @@ def main():
             commands = stimulus.text()
             case_path = folder / f"{name}.case"
             case_path.write_text(commands)
-            run = model.run_case(model.read_case(case_path), window)
+            parsed = model.read_case(case_path)
+            run = model.run_case(parsed, window)
             expected = "".join(model.format_result(r) + "\n" for r in run.results)
             (folder / f"{name}.exp").write_text(expected)
             print(summary(name, run, window, len(commands) + len(expected)))
-            check_goals(name, run, window)
+            for note in check_goals(name, run, window, parsed):
+                print(f"{'':<13}{note}")
         except (model.CaseError, GoalError) as error:
             print(f"gen_cases: {name}: {error}", file=sys.stderr)
             failures += 1
