@@ -233,8 +233,9 @@ def case_extremes():
     stimulus.frame(KIND_FULL, 0, FRAME_BEATS, settings=[(FRAME_BEATS // 2, EXTREME_SLOW)])
     stimulus.frame(KIND_ZERO, 0, 2048, settings=[(1024, EXTREME_NONE)])
     stimulus.frame(KIND_FULL, 0, 2048, settings=[(1024, EXTREME_EDGE)])
-    stimulus.frame(KIND_FULL, 0, 1536)
+    stimulus.frame(KIND_FULL, 0, 1536, settings=[(512, DEFAULTS)])
     stimulus.frame(KIND_ZERO, 0, 1024)
+    stimulus.frame(KIND_FULL, 0, 1536)
     stimulus.end()
     return stimulus
 
@@ -299,16 +300,23 @@ def case_scales():
     return stimulus
 
 
+RANDOM_WHOLE = words(shift=1)
+
+
 def case_random():
     generator = random.Random(1100)
     stimulus = Stimulus()
     beats = [generator.randrange(1280, 2560) for _ in range(8)]
     for index, count in enumerate(beats):
-        settings = []
+        settings = [(count // 2, RANDOM_WHOLE)]
         if index + 1 < len(beats):
             values = tuple(generator.randrange(1 << 16) for _ in range(6))
             settings = [(generator.randrange(512, count - 512), values)]
         stimulus.frame(KIND_RANDOM, generator.randrange(1 << 32), count, settings=settings)
+
+    # The second whole sub-frame carries the first one's records into its last rows
+    stimulus.frame(KIND_RANDOM, 1111, FRAME_BEATS)
+    stimulus.frame(KIND_RANDOM, 1112, FRAME_BEATS)
     stimulus.end()
     return stimulus
 
@@ -434,6 +442,7 @@ def check_goals(name, run, window, commands):
     if name == "workload":
         require(len(frames) == 4 and all(f.complete for f in frames), "four whole sub-frames")
         require(np.count_nonzero(counts) >= min(scales, 2), f"scales {counts.tolist()}")
+        require(count(frames, "shoulders") >= 1000, "few second outputs on a shoulder")
         for report in frames:
             last = last_beat_windows(run, report)
             require(last == corner_windows(scales),
@@ -504,8 +513,13 @@ def check_goals(name, run, window, commands):
         require(np.all(full["scale"] == scales - 1), "full bins do not reach the largest scale")
         peak = 56 * model.COUNT_MAX * (2 * scales - 1) ** 2
         require(int((full["word"] & np.uint64(0x3FFFFF)).max()) == peak, "largest filter output")
-        require(np.all(frames[2].windows["floor"][frames[2].rows < 8] == 126),
+        carried = model.floor_value(model.floor_code(model.COUNT_MAX))
+        lowest = model.floor_code(model.floor_update(carried, 0, 7))
+        require(np.all(frames[2].windows["floor"][frames[2].rows < 8] == lowest),
                 "shift of the largest negative floor difference")
+        bright = frames[6].windows
+        require(np.all(~bright["measured"]) and np.all(bright["floor_bites"]),
+                "growth on a carried floor above 127 not exercised")
 
     elif name == "framing":
         require(run.drops > 0, "no dropped beat")
@@ -539,6 +553,12 @@ def check_goals(name, run, window, commands):
 
     elif name == "random":
         require(np.count_nonzero(counts) == scales, f"scales {counts.tolist()}")
+        require(frames[-2].complete and frames[-1].complete, "two whole sub-frames at the end")
+        used, total, _, fields_share = last_row_records(run, window, (len(frames) - 1,))
+        notes.append(f"last rows of the second whole sub-frame: {used} of {total} windows use "
+                     f"records, {fields_share:.1%} change beside the measured-floor bit without them")
+        require(used == total, "the last rows of the second whole sub-frame measure their floor")
+        require(fields_share >= 0.5, f"only {fields_share:.1%} of the last rows depend on the records")
 
     return notes
 
@@ -556,7 +576,8 @@ def summary(name, run, window, sizes):
             f"scales {' '.join(f'{c:5d}' for c in counts)}  "
             f"measured {count(frames, 'measured'):6d}  "
             f"limits cap {count(frames, 'cap_bites'):5d} left {count(frames, 'left_bites'):4d} "
-            f"record {count(frames, 'record_bites'):4d}  dropped {run.drops:4d}  bytes {sizes:7d}")
+            f"record {count(frames, 'record_bites'):4d}  floor {count(frames, 'floor_bites'):5d}  "
+            f"shoulders {count(frames, 'shoulders'):5d}  dropped {run.drops:4d}  bytes {sizes:7d}")
 
 
 def main():
