@@ -11,7 +11,7 @@ Evanso-HAU integration notes
 
 The block is handed off as one flat hard macro named ``hau``. ``make handoff``
 writes the following views into build/handoff from the routed database of the
-frozen outline. Figures below come from run 010.
+frozen outline. Figures below come from run 011.
 
 ==================  ==============================================================
 View                Content
@@ -49,8 +49,8 @@ clocks, resets, ring and scan pins, with ``clk`` near the centre.
 The supply pins are the VDD and VSS straps on M9, 1.6 um wide, running north
 to south on a 10.8 um step. The drop inside the block was analysed with the
 receiver's bumps modelled as a checkerboard of 16 um pads at a 32.4 um pitch
-(Evanso-HAU block specification, section 12). At the workload's 78.3 mW it is
-1.44% on VDD and 1.89% on VSS. The 3% limit is the block's alone. A drop in
+(Evanso-HAU block specification, section 12). At the workload's 81.4 mW it is
+1.44% on VDD and 1.84% on VSS. The 3% limit is the block's alone. A drop in
 the receiver's own grid adds to it, so the receiver must budget its share of
 the supply on top of these figures.
 
@@ -58,12 +58,13 @@ the supply on top of these figures.
 ====================
 
 The following table gives the clock insertion delay of the block's registers
-as the timing views state it, from the clock pin.
+as the timing views state it, from the clock pin, for a rising clock with a
+20 ps transition.
 
 ==========  ==================  ==================
 Clock       SS (ps)             FF (ps)
 ==========  ==================  ==================
-``clk``     214 to 257          130 to 167
+``clk``     215 to 265          132 to 164
 ==========  ==================  ==================
 
 The port budgets of the Evanso-HAU interface, section 5, count from the mean arrival at
@@ -90,13 +91,13 @@ ring ports have half the ring period for the paths between instances.
 The block has sixteen core chains on ``clk`` (``scan_in[0..15]`` to
 ``scan_out[0..15]``) and one ring chain on ``ring_clk`` (index 16). Shift runs
 at 100 MHz on both clocks with ``scan_en`` high, and ``scan_en`` is timed on
-both. The following table gives the chains of run 010.
+both. The following table gives the chains of run 011.
 
 ==============  ========  ==================================================
 Chains          Length    Output against input
 ==============  ========  ==================================================
-0, 2, .. 14     681       Inverted
-1, 3, .. 15     682       True
+0 to 6, 8 to 14 750       True
+7, 15           751       Inverted
 16              181       Inverted
 ==============  ========  ==================================================
 

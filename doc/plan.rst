@@ -39,9 +39,10 @@ Closing paths              S                   2          3          4
 Path latency bound L       24 - 5(S-1)         19         14         9
 =========================  ==================  =========  =========  =========
 
-The first synthesis fixed ``WINDOW`` at 3, which gives 64,713 synthesized and
-72,626 placed cells, the nearest of the three to the planned 50,000.
-``WINDOW`` = 5 gives 187,273 cells, over the limit of 100,000 (run 000).
+The first synthesis fixed ``WINDOW`` at 3, the nearest of the three to the
+planned 50,000 cells. ``WINDOW`` = 5 gives 187,273 cells, over the limit of
+100,000 (run 000). The design of run 011 has 72,254 synthesized and 82,950
+placed cells.
 
 2. Stream and geometry
 ======================
@@ -413,8 +414,8 @@ at the 2.4 um pitch of the lane strips take 192 um, and the framing and result
 pins share the remaining 21.4 um. The height is set by the record macro, which
 must stand upright (section 11.1): 166.6 um with its halo and the row step
 gives 171.2 um. The core is therefore 215.6 x 171.2 um, and the die, with a
-margin of 2.16 um, 219.9 x 175.5 um. 9,107.7 um2 of cells and 9,004.9 um2 of
-macros fill 48.9% of it at the floorplan.
+margin of 2.16 um, 219.9 x 175.5 um. 10,163.6 um2 of cells and 9,004.9 um2 of
+macros fill 51.8% of it at the floorplan (run 011).
 
 - The south band holds the sliced lane datapath. Lane b's registers of the
   prefix, column-sum, delay-line and window-sum stages stand in a strip of 16

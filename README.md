@@ -7,7 +7,7 @@ in a 64-bit result.
 
 The block is an ASAP7 hard macro at 1.0 GHz, with the top module and sign-off
 level `hau`, built at `WINDOW` = 3 with five memory macros. The sign-off
-command gives SIGNOFF PASS on the routed layout (run 010), but the block is
+command gives SIGNOFF PASS on the routed layout (run 011), but the block is
 not signed off: the project's own floorplan checks miss the starting
 utilization, the aspect of the outline and the orientation of the record
 macro, for the reason given below.
@@ -28,32 +28,32 @@ estimates.
 
 | Target                              | Limit                              | Measured                                            | From                  |
 |-------------------------------------|------------------------------------|-----------------------------------------------------|-----------------------|
-| Setup, `clk` at SS                  | 1000 ps, 30 ps uncertainty         | WNS +35.0 ps, TNS 0                                 | run 010, sign-off     |
-| Hold at FF                          | 8 ps uncertainty                   | +7.3 ps, TNS 0 (both modes)                         | run 010, sign-off     |
-| Scan shift, both clocks             | 10 ns                              | setup +831.3 ps, hold +7.3 ps                       | run 010, sign-off     |
-| Port budgets                        | 400 ps in, 450 ps out, 5.0 ns ring | met at every corner                                 | run 010, sign-off     |
-| Port registers against the mean     | 5% of the period or 30 ps          | 14.8 ps                                             | run 010, sign-off     |
-| Clock pin slew at TT                | at most 60 ps                      | 25.5 ps                                             | run 010, sign-off     |
-| Static IR drop per rail             | at most 3%                         | VDD 1.44%, VSS 1.89%                                | run 010, sign-off     |
-| Power at TT, workload               | none                               | 78.33 mW, of which memories 54.76 mW                | run 010, sign-off     |
-| Cells                               | 100,000 (50,000 planned)           | 64,713 synthesized, 72,626 placed                   | run 010, sign-off     |
-| SLVT share of cells                 | at most 35%                        | 13.9%                                               | run 010, own check    |
-| Starting utilization                | 54%                                | 48.92%, missed                                      | run 010, own check    |
-| Outline aspect                      | about 1.6                          | 1.263, missed                                       | run 010, own check    |
-| Record macro                        | turned R90                         | R0, missed                                          | run 010, own check    |
-| Sliced registers after routing      | at most 2 um from their sites      | 0.000 um, 6,272 registers                           | run 010, own check    |
-| Routing                             | signals on M1 to M7                | 0 router violations, 0 judged DRC markers, LVS pass | run 010, sign-off     |
-| Result latency                      | at most 24 cycles                  | 17 cycles                                           | run 010, testbench    |
-| Throughput                          | one pixel every 4 cycles           | 4.000 cycles a pixel                                | run 010, testbench    |
-| Scale decision after left neighbour | within 4 cycles                    | 3 cycles after its statistics, asserted             | run 010, testbench    |
-| Scan chains                         | 16 core and 1 ring                 | 16 of 681 or 682 flops and 1 of 181, all flushed    | run 010, own check    |
-| Pin order                           | sensor interface order, south      | 148 south pins in order, 73 north pins              | run 010, own check    |
-| Coverage                            | 90% of lines and branches          | 100% and 100%                                       | run 010, sign-off     |
-| Mutants                             | 26 of 30, 14 of 20 control         | 28 of 30, 16 of 20                                  | run 010, sign-off     |
+| Setup, `clk` at SS                  | 1000 ps, 30 ps uncertainty         | WNS +50.4 ps, TNS 0                                 | run 011, sign-off     |
+| Hold at FF                          | 8 ps uncertainty                   | +13.2 ps, TNS 0 (both modes)                        | run 011, sign-off     |
+| Scan shift, both clocks             | 10 ns                              | setup +794.5 ps, hold +13.2 ps                      | run 011, sign-off     |
+| Port budgets                        | 400 ps in, 450 ps out, 5.0 ns ring | met at every corner                                 | run 011, sign-off     |
+| Port registers against the mean     | 5% of the period or 30 ps          | 16.6 ps                                             | run 011, sign-off     |
+| Clock pin slew at TT                | at most 60 ps                      | 25.2 ps                                             | run 011, sign-off     |
+| Static IR drop per rail             | at most 3%                         | VDD 1.44%, VSS 1.84%                                | run 011, sign-off     |
+| Power at TT, workload               | none                               | 81.37 mW, of which memories 54.77 mW                | run 011, sign-off     |
+| Cells                               | 100,000 (50,000 planned)           | 72,254 synthesized, 82,950 placed                   | run 011, sign-off     |
+| SLVT share of cells                 | at most 35%                        | 15.7%                                               | run 011, own check    |
+| Starting utilization                | 54%                                | 51.79%, missed                                      | run 011, own check    |
+| Outline aspect                      | about 1.6                          | 1.263, missed                                       | run 011, own check    |
+| Record macro                        | turned R90                         | R0, missed                                          | run 011, own check    |
+| Sliced registers after routing      | at most 2 um from their sites      | 0.000 um, 6,272 registers                           | run 011, own check    |
+| Routing                             | signals on M1 to M7                | 0 router violations, 0 judged DRC markers, LVS pass | run 011, sign-off     |
+| Result latency                      | at most 24 cycles                  | 18 cycles                                           | run 011, testbench    |
+| Throughput                          | one pixel every 4 cycles           | 4.000 cycles a pixel                                | run 011, testbench    |
+| Scale decision after left neighbour | within 4 cycles                    | 3 cycles after its statistics, asserted             | run 011, testbench    |
+| Scan chains                         | 16 core and 1 ring                 | 16 of 750 or 751 flops and 1 of 181, all flushed    | run 011, own check    |
+| Pin order                           | sensor interface order, south      | 148 south pins in order, 73 north pins              | run 011, own check    |
+| Coverage                            | 90% of lines and branches          | 100% and 100%                                       | run 011, sign-off     |
+| Mutants                             | 26 of 30, 14 of 20 control         | 28 of 30, 16 of 20                                  | run 011, sign-off     |
 
-Every figure comes from commit 61cfabc, rebuilt from synthesis to GDS and run
+Every figure comes from commit 4dcf28a, rebuilt from synthesis to GDS and run
 through `signoff run signoff/hau.toml --record` and `make checks`
-(run 010 and the run table in runs/). The die is 220.536 x 175.500 um
+(run 011 and the run table in runs/). The die is 220.536 x 175.500 um
 and the core 216.216 x 171.180 um.
 
 The outline misses three floorplan targets. Turned R90, the record macro's M4
@@ -65,21 +65,25 @@ signoff/pending with their figures.
 
 ## 2. State
 
-The RTL is frozen at commit cce7351 (run 010), with the outline
-above. The RTL matches the reference model bit for bit in all eleven testbench
-runs and in the gate-level runs of both netlists. The routed netlist is proved
-equal to the RTL. The whole sign-off passes in both modes and at every corner.
-Six mutants that no port can show stand in the pending list with their
-reasons. The block has one level, so the sign-off's own timing is the flat
-timing.
+The RTL was frozen at commit cce7351 (run 010), with the outline above. A
+second reading of the plan then changed it at commit b866e71: peaks are local
+maxima of the filter output, and the floor estimate is a 7-bit float code
+(run 011 and the Evanso-HAU design review, rows N4 to N8). The RTL matches the
+reference model bit for bit in all eleven testbench runs and in the gate-level
+runs of both netlists. The equivalence target proves the placed and the routed
+netlists equal to the RTL with `scan_en` at 0. The whole sign-off passes in
+both modes and at every corner. Six mutants that no port can show stand in
+the pending list with their reasons. The block has one level, so the
+sign-off's own timing is the flat timing.
 
 The following stay open. The starting utilization, the outline aspect and the
 record macro's orientation miss the specification, as above. Global routing
-ends with 22 gcell edges one track over the 25% reserve over the banks, none
-over the real capacity, and the detailed route is clean. Hold at the fast
-corner has 7.3 ps of margin. At `WINDOW` = 3 the left neighbour's limit and the
-record's last-scale limit can never bind, so the testbench cannot exercise
-them there. The design is not signed off.
+ends with 21 gcell edges one track into the 25% reserve of their layer, none
+over the real capacity, and the detailed route is clean. The sign-off's own
+comparison of the routed netlist with the RTL rests on random simulation for
+1,537 of 37,667 compare points, in the filters' half sums. At `WINDOW` = 3 the
+left neighbour's limit and the record's last-scale limit can never bind, so
+the testbench cannot exercise them there. The design is not signed off.
 
 ## 3. Use
 
