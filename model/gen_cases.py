@@ -442,7 +442,9 @@ def check_goals(name, run, window, commands):
     if name == "workload":
         require(len(frames) == 4 and all(f.complete for f in frames), "four whole sub-frames")
         require(np.count_nonzero(counts) >= min(scales, 2), f"scales {counts.tolist()}")
-        require(count(frames, "shoulders") >= 1000, "few second outputs on a shoulder")
+        shoulder_share = count(frames, "shoulders") / len(run.results)
+        notes.append(f"second largest filter output on a shoulder in {shoulder_share:.1%} of the windows")
+        require(shoulder_share >= 0.5, f"second largest output on a shoulder in only {shoulder_share:.1%}")
         for report in frames:
             last = last_beat_windows(run, report)
             require(last == corner_windows(scales),

@@ -266,10 +266,11 @@ def local_maxima(output):
 
 
 def shoulders(chosen_sums, coefficients):
-    """Windows whose second largest filter output is no local maximum."""
+    """Windows whose second largest filter output is above 0 and no local maximum."""
     output = filter_output(chosen_sums, coefficients)
     ranked = np.argsort(-output, axis=-1, kind="stable")[..., 1:2]
-    return ~np.take_along_axis(local_maxima(output), ranked, axis=-1)[..., 0]
+    second = np.take_along_axis(output, ranked, axis=-1)[..., 0]
+    return (second > 0) & ~np.take_along_axis(local_maxima(output), ranked, axis=-1)[..., 0]
 
 
 def filter_peaks(chosen_sums, coefficients):
