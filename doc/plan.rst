@@ -484,12 +484,13 @@ The limit is 3% of the supply on each rail, at the power of the workload run,
 with 9 mW for each bank and 4 mW for the record macro. The following table
 gives the static drop that sign-off found on the routed layout for the model
 above and for a sparser array of 43.2 um. The worst point lies at the banks
-in the west part, where 36 mW of the 78.3 mW are drawn. The memories' power
-is an estimate, and so is the drop.
+in the west part, where 36 mW of the workload's power are drawn. The memories'
+power is an estimate, and so is the drop.
 
-==============  ================  ==========  ==========
-Pitch           Bumps, VDD + VSS  VDD drop    VSS drop
-==============  ================  ==========  ==========
-43.2 um         10 + 10           2.45%       2.98%
-32.4 um         18 + 17           1.44%       1.89%
-==============  ================  ==========  ==========
+==============  ================  ==========  ==========  ==========================
+Pitch           Bumps, VDD + VSS  VDD drop    VSS drop    Run, workload power
+==============  ================  ==========  ==========  ==========================
+43.2 um         10 + 10           2.45%       2.98%       run 008, 78.3 mW
+32.4 um         18 + 17           1.44%       1.89%       run 009, 78.3 mW
+32.4 um         18 + 17           1.44%       1.84%       run 011, 81.4 mW
+==============  ================  ==========  ==========  ==========================
