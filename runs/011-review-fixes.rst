@@ -91,6 +91,11 @@ utilization and target checks stay open: the new netlist fills 51.79% of the
 frozen core, still short of 54%, and the aspect and the record macro's
 orientation are unchanged.
 
+A clean clone of commit cb5ad63, with an empty home folder, rebuilt with
+``make signoff`` in 30 minutes on 8 threads. The routed-layout repair made
+the same 1,972 changes, and sign-off passed 28 checks with all 17 recorded
+figures matched. CI passed 7 of 7 steps in 840 s at commit 835c53f.
+
 4. Not checked
 ==============
 
