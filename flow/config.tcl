@@ -34,10 +34,9 @@ set dont_use         {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHL* D
 # Floorplan
 # ==========================================================================
 
-# Outline frozen at RTL freeze (run 010): 4,004 sites give the 216.216 um
-# that the south edge's pins need, and 634 rows the 171.18 um of the upright
-# record macro and its clearance
-set core_sites       4004
+# 634 rows give the 171.18 um of the upright record macro and its clearance,
+# and 3,840 sites the 207.36 um at which the frozen netlist starts at 54%
+set core_sites       3840
 set core_rows        634
 set core_margin      2.16
 set signal_layers    M1-M7
@@ -58,8 +57,10 @@ set row_min_width    14
 # Pins
 # ==========================================================================
 
+# Eight lane strips end west of the record macro's halo, and a bin pitch of
+# 48 M5 tracks keeps every hist_bins pin on a track
 set pin_layer        M5
-set lane_pitch       24.0
+set lane_pitch       23.04
 set north_pitch      1.2
 
 # ==========================================================================
@@ -154,8 +155,12 @@ set clock_vt         L
 set clock_max_skew   25
 set clock_sink_slew  55
 set macro_clock_pin  clk
-set setup_margin     10
 set hold_margin      10
+
+# Setup repair on estimated wires stops at this slack. At 10 ps the long
+# paths of the filters and the ranking kept their LVT cells and ended 35 ps
+# from the limit after extraction in the 54% outline (run 012).
+set setup_margin     30
 
 # Electrical repair keeps this share of each slew and load limit in hand,
 # percent, for the step from estimated to extracted wires

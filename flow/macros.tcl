@@ -134,6 +134,37 @@ tapcell -distance $tap_distance \
     -halo_width_y $macro_halo \
     -row_min_width $row_min_width
 
+# In the lane band the taps move to the lane edges, one in every row, so
+# that no tap splits a strip of sliced registers
+set tap_db      [[ord::get_db] findMaster $tap_master]
+set tap_width   [$tap_db getWidth]
+set band_top    [dbu [expr {$bank_y - $macro_halo}]]
+set lane_west   [dbu $core_lx]
+set lane_east   [dbu $lane_end]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst getMaster] eq $tap_db && [$box yMax] <= $band_top
+        && [$box xMin] > $lane_west && [$box xMax] < $lane_east} {
+        odb::dbInst_destroy $inst
+    }
+}
+set band_taps 0
+foreach db_row [$block getRows] {
+    set box [$db_row getBBox]
+    if {[$box yMax] > $band_top || [$box xMin] > $lane_west} {
+        continue
+    }
+    set site [[$db_row getSite] getWidth]
+    for {set lane 1} {$lane <= $slice_lanes} {incr lane} {
+        set edge [expr {$lane_west + $lane * [dbu $lane_pitch] - $tap_width / 2}]
+        set x    [expr {[$box xMin] + ($edge - [$box xMin]) / $site * $site}]
+        set tap  [odb::dbInst_create $block $tap_db "LANE_TAP_[incr band_taps]"]
+        $tap setOrient [$db_row getOrient]
+        $tap setLocation $x [$box yMin]
+        $tap setPlacementStatus FIRM
+    }
+}
+
 # Every place in a row lies within the tap limit of a tap on each of its two
 # wells: one shared with the row below, one with the row above
 set rows_by_y {}

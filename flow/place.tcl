@@ -40,6 +40,58 @@ insert_buffer \
 
 estimate_parasitics -placement
 repair_design -case_ports
+
+# ==========================================================================
+# Scan enable fanout
+# ==========================================================================
+
+# repair_design sizes the scan_en tree for slew and load alone, so a net of
+# the tree can keep more loads than the tree's limit. Such a net is split
+# west to east into groups, each behind a buffer of its own.
+set split_master [[ord::get_db] findMaster $port_buffer]
+set split_count  0
+set nets [list [[$block findBTerm $scan_en_port] getNet]]
+while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend nets [[$inst findITerm Y] getNet]
+        }
+        lappend loads [list [lindex [$iterm getAvgXY] 1] $iterm]
+    }
+    if {[llength $loads] <= $scan_en_fanout} {
+        continue
+    }
+    set groups [expr {([llength $loads] + $scan_en_fanout - 1) / $scan_en_fanout}]
+    set size   [expr {([llength $loads] + $groups - 1) / $groups}]
+    set loads  [lmap item [lsort -integer -index 0 $loads] {lindex $item 1}]
+    for {set first $size} {$first < [llength $loads]} {incr first $size} {
+        set group  [lrange $loads $first [expr {$first + $size - 1}]]
+        set name   scan_en_split_[incr split_count]
+        set buffer [odb::dbInst_create $block $split_master $name]
+        set branch [odb::dbNet_create $block $name]
+        set x 0
+        set y 0
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] found load_x load_y
+            set x [expr {$x + $load_x / [llength $group]}]
+            set y [expr {$y + $load_y / [llength $group]}]
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $branch
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+    }
+}
+puts "place: scan_en nets split behind $split_count buffers"
 global_connect
 
 # ==========================================================================

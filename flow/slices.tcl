@@ -89,14 +89,14 @@ if {$row_count > [llength $row_ys]} {
     error "slices: [llength $slice_rows] register rows do not fit in [llength $row_ys] rows of the lane band"
 }
 
-# Columns are one site wider than the widest sliced flop
+# Columns are as wide as the widest sliced flop, which abuts its neighbours
 set widest 0
 foreach slice_row $slice_rows {
     foreach inst [join [lmap {lane bits} [lindex $slice_row 4] {dict values $bits}]] {
         set widest [expr {max($widest, [[$inst getMaster] getWidth])}]
     }
 }
-set column     [expr {$widest + $site_width}]
+set column     $widest
 set max_width  0
 foreach slice_row $slice_rows {
     set max_width [expr {max($max_width, [lindex $slice_row 3])}]

@@ -78,3 +78,10 @@ max = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+# Outline frozen at RTL freeze: 54% starting utilization of the frozen
+# netlist's cells and macros (19,168 um2), in a core 171.18 um tall for the
+# upright record macro, with 2.16 um core margins
+[[goal]]
+figure = "die_area_um2"
+max = 37150
