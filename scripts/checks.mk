@@ -19,7 +19,7 @@ CHECK_LAYOUT_DB  = $(firstword $(wildcard $(FINAL_DB)) $(FLOW_BUILD)/placed.odb)
 CHECK_CHAINS     = $(if $(wildcard $(FINAL_NETLIST)),$(FLOW_BUILD)/route.log,$(FLOW_BUILD)/placed.log)
 CHECK_DB_CHAINS  = $(if $(wildcard $(FINAL_DB)),$(FLOW_BUILD)/route.log,$(FLOW_BUILD)/placed.log)
 
-.PHONY: checks targets check-scan check-reset check-utilization check-slvt check-slices check-pins check-targets check-faults
+.PHONY: checks targets check-scan check-reset check-utilization check-aspect check-slvt check-slices check-pins check-targets check-faults
 
 # ==========================================================================
 # Simulations
@@ -39,6 +39,9 @@ check-reset:
 
 check-utilization:
 	CHECK_DB=$(FLOW_BUILD)/floorplan.odb scripts/layout_check scripts/utilization.tcl $(CHECK_DIR)/utilization.log
+
+check-aspect:
+	CHECK_DB=$(FLOW_BUILD)/floorplan.odb scripts/layout_check scripts/aspect.tcl $(CHECK_DIR)/aspect.log
 
 check-slvt:
 	CHECK_DB=$(CHECK_LAYOUT_DB) scripts/layout_check scripts/slvt_share.tcl $(CHECK_DIR)/slvt_share.log
@@ -61,10 +64,10 @@ check-targets:
 
 # Floorplan and scan targets, on the placed design in CI
 targets:
-	scripts/run_checks utilization pins targets
+	scripts/run_checks utilization aspect pins targets
 
 checks:
-	scripts/run_checks scan reset utilization slvt slices pins targets
+	scripts/run_checks scan reset utilization aspect slvt slices pins targets
 
 # Each check once on a spoiled input, where it must fail
 check-faults:

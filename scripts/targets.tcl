@@ -23,9 +23,29 @@ foreach inst [$block getInsts] {
 if {[llength $records] != 1} {
     lappend faults "[llength $records] record macros, not one"
 }
+# The record stands upright against the east edge of the core, with its
+# pins on its west edge facing the logic. Turned R90, no router reaches them.
+set core      [$block getCoreArea]
+set pin_reach [dbu 1.0]
 foreach record $records {
-    if {[$record getOrient] ne "R90"} {
-        lappend faults "record macro [$record getName] is turned [$record getOrient], not R90"
+    set box [$record getBBox]
+    if {[$record getOrient] ne "R0"} {
+        lappend faults "record macro [$record getName] is turned [$record getOrient], not R0"
+    }
+    if {[$core xMax] - [$box xMax] > [dbu $macro_halo]} {
+        lappend faults [format "record macro stands %.3f um from the east edge of the core" [um [expr {[$core xMax] - [$box xMax]}]]]
+    }
+    set away 0
+    foreach iterm [$record getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[[$iterm getBBox] xMax] - [$box xMin] > $pin_reach} {
+            incr away
+        }
+    }
+    if {$away} {
+        lappend faults "$away pins of the record macro do not lie on its west edge"
     }
 }
 if {[llength $banks] == 0 || [llength $banks] % 2} {
@@ -210,6 +230,6 @@ if {$scan_chains != $target_core_chains} {
     lappend faults "the flow sets $scan_chains core chains"
 }
 
-verdict $faults [format "%d bank pairs with blocked channels, record R90, %d routed nets up to %s, %d+%d chains of %s and %s flops" \
+verdict $faults [format "%d bank pairs with blocked channels, record upright on the east edge, %d routed nets up to %s, %d+%d chains of %s and %s flops" \
     $pairs $routed [lindex $target_signal_layers 1] [llength $core_lengths] [llength $ring_lengths] \
     [join [lsort -unique -integer $core_lengths] /] [join $ring_lengths /]]

@@ -1,5 +1,5 @@
 # ==========================================================================
-# utilization.tcl : starting utilization and outline of the floorplan
+# utilization.tcl : starting utilization of the floorplan
 # ==========================================================================
 
 set check_name "utilization"
@@ -33,7 +33,6 @@ if {$core_area <= 0} {
     stop "the core has no area"
 }
 set measured    [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set core_aspect [expr {$core_width / $core_height}]
 
 # ==========================================================================
 # Targets
@@ -42,8 +41,4 @@ set core_aspect [expr {$core_width / $core_height}]
 if {abs($measured - $target_utilization) > $utilization_band} {
     lappend faults [format "utilization %.2f%%, outside %.1f%% +- %.1f" $measured $target_utilization $utilization_band]
 }
-if {abs($core_aspect - $target_aspect) > $aspect_band} {
-    lappend faults [format "core aspect %.3f, outside %.1f +- %.1f" $core_aspect $target_aspect $aspect_band]
-}
-
-verdict $faults [format "%.2f%% of a %.3f x %.3f um core, aspect %.3f" $measured $core_width $core_height $core_aspect]
+verdict $faults [format "%.2f%% of a %.3f x %.3f um core" $measured $core_width $core_height]

@@ -1,5 +1,5 @@
 # ==========================================================================
-# targets.tcl : bank turned, channel open, signal wire on M8
+# targets.tcl : bank and record turned, channel open, wire on M8
 # ==========================================================================
 
 read_db $::env(FAULT_IN)
@@ -8,6 +8,14 @@ set block [ord::get_db_block]
 # Second bank of the first pair mirrored like the first
 foreach inst [$block getInsts] {
     if {[$inst getName] eq {u_prefix.g_bank\[1\].u_bank.u_macro}} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient MY
+    }
+}
+
+# Record macro turned over, pins to the east
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_2048x39"} {
         $inst setPlacementStatus PLACED
         $inst setOrient MY
     }
