@@ -1,11 +1,11 @@
 # ==========================================================================
-# aspect.tcl : floorplan with the north half of its rows removed
+# aspect.tcl : floorplan with the north half of its core cut off
 # ==========================================================================
 
 read_db $::env(FAULT_IN)
 set block [ord::get_db_block]
-set rows  [lsort -integer -index 0 [lmap row [$block getRows] {list [[$row getBBox] yMin] $row}]]
-foreach item [lrange $rows [expr {[llength $rows] / 2}] end] {
-    odb::dbRow_destroy [lindex $item 1]
-}
+set core  [$block getCoreArea]
+set half  [odb::Rect]
+$half init [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + [$core dy] / 2}]
+$block setCoreArea $half
 write_db $::env(FAULT_OUT)
