@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 -include scripts/checks.mk
 
 .DEFAULT_GOAL := synth

@@ -1,5 +1,5 @@
 # ==========================================================================
-# flow.mk : layout stages from floorplan to the hand-off views
+# flow.mk : layout stages from floorplan to the GDS
 # ==========================================================================
 
 FLOW_BUILD   ?= build/flow
@@ -17,7 +17,7 @@ FLOW_COMMON  = flow/config.tcl flow/kit.tcl
 FLOW_CHECKS  = flow/placed_checks.tcl flow/clock_checks.tcl
 
 .PHONY: $(addprefix flow-,$(FLOW_STAGES) $(FLOW_LATE)) flow-place flow-finish flow-gds flow-picture flow-clean
-.PHONY: handoff signoff
+.PHONY: signoff
 
 # ==========================================================================
 # Content stamps
@@ -126,41 +126,6 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.sha256 $(FLOW_BUILD)/klayout.lyt | 
 	@cat $(FLOW_BUILD)/gds.time
 
 flow-gds: $(FLOW_BUILD)/final.gds
-
-# ==========================================================================
-# Hand-off views
-# ==========================================================================
-
-HANDOFF       = build/handoff
-HANDOFF_VIEWS = $(addprefix $(HANDOFF)/hau,.gds .lef _ss.lib _ff.lib .v .spef .sdc)
-
-$(HANDOFF)/hau.gds: $(FLOW_BUILD)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/hau.v: $(FLOW_BUILD)/final.odb
-	@mkdir -p $(@D)
-	cp $(FLOW_BUILD)/final.v $@
-
-$(HANDOFF)/hau.spef: $(FLOW_BUILD)/final.odb
-	@mkdir -p $(@D)
-	cp $(FLOW_BUILD)/final.spef $@
-
-$(HANDOFF)/hau.sdc: $(FLOW_BUILD)/final.odb
-	@mkdir -p $(@D)
-	cp $(FLOW_BUILD)/final.sdc $@
-
-# Abstract and timing views each take a session of their own, one corner
-# to a timing view, so that no view mixes the corners' clock arrivals
-$(HANDOFF)/hau.lef: flow/views.tcl $(FLOW_COMMON) $(FLOW_BUILD)/final.odb
-	@mkdir -p $(@D)
-	FLOW_VIEW=lef FLOW_HANDOFF=$(HANDOFF) $(LAYOUT) -log $(FLOW_BUILD)/view_lef.log flow/views.tcl > /dev/null
-
-$(HANDOFF)/hau_%.lib: flow/views.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/final.odb
-	@mkdir -p $(@D)
-	FLOW_VIEW=$* FLOW_HANDOFF=$(HANDOFF) $(LAYOUT) -log $(FLOW_BUILD)/view_$*.log flow/views.tcl > /dev/null
-
-handoff: $(HANDOFF_VIEWS)
 
 # ==========================================================================
 # Sign-off
