@@ -14,3 +14,4 @@ run,variant,stage_reached,wns_ps,tns_ps,hold_ps,density_overflow,drc_count,cell_
 009-signoff-pass,32.4 um bumps seed 1,final,35.0,0.0,7.3,0.0989,0,10627.3,53.28,whole sign-off passed and recorded; run on a tree copy with one list of open items
 010-rtl-freeze,frozen outline 634 rows of 4004 sites seed 1,final,35.0,0.0,7.3,0.0989,0,10627.3,53.28,whole sign-off passed and recorded on the project tree; own checks 5 passed and 2 open (utilization; targets)
 011-review-fixes,local-maximum peaks and floor code; routed repair aims for 12 ps of hold; seed 1,final,50.4,0.0,13.2,0.0998,0,12005.9,57.01,whole sign-off passed and recorded on commit 4dcf28a; own checks 5 passed and 2 open (utilization 51.79%; targets)
+012-handoff,rebuild of commit 2b542d9 for the hand-off views seed 1,final,42.1,0.0,13.8,0.0998,0,12005.9,,finish-stage timing and router markers; no sign-off run; views read back 10 of 10 and 5 spoiled views caught
