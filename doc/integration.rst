@@ -17,7 +17,7 @@ budgets are defined in the Evanso-HAU interface, and the function in the
 Evanso-HAU block specification.
 
 Every figure below names the run that gave it. Figures of run 011 come from
-its recorded sign-off, and figures of run 012 from the hand-off views of a
+its recorded sign-off, and figures of run 013 from the hand-off views of a
 rebuild of the same design. Both will be replaced by the figures of the
 closed layout. Figures that rest on the memories' typical-only views are
 marked as estimates.
@@ -56,7 +56,7 @@ but not their spacing. The following rules follow from the views.
 
 The following table gives the insertion delay from each clock pin to the
 block's registers, as the timing models state it for a rising clock without
-transition (run 012). The models' spread is wider than that of the
+transition (run 013). The models' spread is wider than that of the
 registers alone, which is given below.
 
 ============  ==================  ==================
@@ -68,7 +68,7 @@ Clock         SS (ps)             FF (ps)
 
 Measured at the registers alone, with the interface's ``BUFx4_ASAP7_75t_L``
 driving the pin, ``clk`` reaches its 12,004 registers at a mean of 246.1 ps
-at SS, from 235.6 to 262.1 ps, and at 146.8 ps at FF (run 012). Every
+at SS, from 235.6 to 262.1 ps, and at 146.8 ps at FF (run 013). Every
 register at a port lies within 16.6 ps of the mean at every corner, against
 the limit of 30 ps (run 011). The slowest clock pin slew is 25.2 ps at TT
 (run 011).
@@ -81,7 +81,7 @@ clock arrival at the block's registers. Counted from the clock at the pin
 instead, the block's insertion delay falls into them, and the result outputs
 would miss 450 ps by 43.6 ps at SS. The receiver's tree must therefore clock
 the registers that face each instance's ports later than that instance's
-clock pin, within the following windows (run 012). They follow from the
+clock pin, within the following windows (run 013). They follow from the
 timing models with the budgets of section 4 at the ports.
 
 ============  ==================  ==================
@@ -104,7 +104,7 @@ instances exchange no data in its domain.
 
 The following table gives the budgets of each interface and the least
 margin that the timing models leave in them, counted from the mean arrival
-(run 012). Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs drive
+(run 013). Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs drive
 10 fF.
 
 =========================  =========  ==========  ===================  ===================
@@ -143,7 +143,7 @@ Hold binds instead: the shortest clock-to-output (203.7 ps at FF) less the
 hold arc (109.8 ps) and the 8 ps hold uncertainty leaves 85.9 ps. The
 receiver must therefore clock each instance's ``ring_clk`` pin at most
 85.9 ps after that of the instance before it in the chain (177.4 ps at SS),
-wire delay aside (run 012).
+wire delay aside (run 013).
 
 5. Resets
 =========
@@ -182,7 +182,7 @@ The block has full scan with the kit's scan flops, in sixteen core chains on
 four reset synchronizer flops are in no chain. In shift, ``scan_en`` is
 high, both clocks run at 100 MHz, and every scan port has half the period as
 its budget. The resets must be held high. The following table gives the
-chains (run 011, unchanged in run 012).
+chains (run 011, unchanged in run 013).
 
 ================  ========  ==================================================
 Chains            Length    Output against input
@@ -194,7 +194,7 @@ Chains            Length    Output against input
 
 The kit's scan flop has only an inverting output, so a chain of odd length
 returns its input inverted. A shift of 512 bits through every chain of the
-hand-off's placed netlist gave no error (run 012). The chains are stitched
+hand-off's placed netlist gave no error (run 013). The chains are stitched
 by location after placement, so a new layout can change their lengths, and
 the chain report of the placement stage is the reference.
 
@@ -207,7 +207,7 @@ the chain report of the placement stage is the reference.
 Every row has its rails on M1 and M2. Strap pairs run on M5 and M6 at a
 5.4 um step, and a mesh of 1.6 um straps on M8 and M9 at a 10.8 um step, with
 VDD and VSS 5.4 um apart. The following table gives the supply pins of the
-abstract, which are the mesh straps (run 012).
+abstract, which are the mesh straps (run 013).
 
 =======  ===================  ===================
 Net      M9, north to south   M8, east to west
@@ -295,7 +295,7 @@ model's clock-to-output is the shorter. It links both netlists with the
 kit's views and the abstract, runs the scan shift through all 17 chains of
 the placed netlist, and reads each flat SDC on the routed netlist and SPEF
 without the sign-off's helper. ``make handoff-faults`` runs it on five
-spoiled views, each of which must fail (run 012).
+spoiled views, each of which must fail (run 013).
 
 10. Pin and slice scripts
 =========================

@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. 012-handoff.rst : hand-off views and their read-back
+.. 013-handoff.rst : hand-off views and their read-back
 .. ==========================================================================
 
 =====================================
-Run 012: Hand-off views and read-back
+Run 013: Hand-off views and read-back
 =====================================
 
 1. Cause
