@@ -127,7 +127,7 @@ def case_gaps():
     stimulus.gaps(3, 128, 5)
     stimulus.frame(KIND_SCENE, 203, 1400)
     stimulus.gaps(1, 256)
-    stimulus.frame(KIND_RANDOM, 0, 900)
+    stimulus.frame(KIND_RANDOM, 0, FRAME_BEATS)
     stimulus.gaps(0)
     stimulus.end()
     return stimulus
@@ -457,6 +457,10 @@ def check_goals(name, run, window, commands):
         require(share >= RECORD_SHARE, f"only {share:.1%} of the last rows depend on the records")
         require(fields_share >= RECORD_FIELDS_SHARE,
                 f"only {fields_share:.1%} of the last rows take their floor or scale from the records")
+
+    elif name == "gaps":
+        # Only the last row reaches the extra closing path, so the gaps must last into it
+        require(frames[-1].complete, "the last sub-frame with gaps is not whole")
 
     elif name == "settings":
         require(frames[0].complete and frames[1].complete, "two whole sub-frames")
