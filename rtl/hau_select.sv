@@ -305,4 +305,14 @@ module hau_select
     end
   end
 
+  // Decisions at least four cycles apart
+  assert property (@(posedge clk) disable iff (!reset_n)
+                   d_valid |-> !$past(d_valid, 1) && !$past(d_valid, 2) && !$past(d_valid, 3))
+    else $error("hau_select: two decisions less than four cycles apart");
+
+  // The next window reads the record word, so it changes only with a decision
+  assert property (@(posedge clk) disable iff (!reset_n)
+                   !$past(d_valid) |-> record_word === $past(record_word))
+    else $error("hau_select: record word changed without a decision");
+
 endmodule

@@ -166,15 +166,23 @@ module hau_settings_sync
                    !(update_strobe && busy))
     else $error("hau_settings_sync: update during a transfer");
 
-  // Shadow held while the core may read it. The reset term is sampled at
-  // the previous edge, since the synchronized reset releases on an edge.
+  // The held-data windows come from the request and acknowledge flops, not
+  // from busy or status_idle, so that a fault in a load enable cannot move
+  // them together with the load.
+
+  // Shadow held from the update until the acknowledge has returned and
+  // fallen. The reset term is sampled at the previous edge, since the
+  // synchronized reset releases on an edge.
   assert property (@(posedge ring_clk) disable iff (!ring_reset_n)
-                   $past(busy && ring_reset_n) -> shadow === $past(shadow))
+                   $past((settings_request || settings_acknowledge_synced) && ring_reset_n)
+                   |-> shadow === $past(shadow))
     else $error("hau_settings_sync: shadow changed during a transfer");
 
-  // Snapshot held while the ring may read it, through a core reset too
+  // Snapshot held from the rise of its request until the acknowledge has
+  // returned and fallen, and through a core reset
   assert property (@(posedge clk)
-                   $past(!status_idle || !core_reset_n) -> snapshot === $past(snapshot))
+                   $past(status_request || status_acknowledge_synced || !core_reset_n)
+                   |-> snapshot === $past(snapshot))
     else $error("hau_settings_sync: snapshot changed during a transfer");
 
 endmodule
