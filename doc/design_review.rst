@@ -67,7 +67,8 @@ them checked on the design as it then stood.
      - Four-phase request and acknowledge. A reset lowers its side, and a
        request already high after a core reset is not taken as an edge.
      - ``core_reset`` and ``ring_reset``, each after one and two transfers,
-       with an access in the first cycle after the reset.
+       with an access in the first cycle after the reset. Assertions of the
+       held-data rule of both handshakes in every run.
    * - R6
      - A record read and a record write met after a short input pause.
      - Serious

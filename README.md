@@ -72,8 +72,9 @@ maxima of the filter output, and the floor estimate is a 7-bit float code
 reference model bit for bit in all eleven testbench runs and in the gate-level
 runs of both netlists. The equivalence target proves the placed and the routed
 netlists equal to the RTL with `scan_en` at 0. The whole sign-off passes in
-both modes and at every corner. Six mutants that no port can show stand in
-the pending list with their reasons. The block has one level, so the
+both modes and at every corner. Five mutants that no port can show stand in
+the pending list with their reasons. Three of them, applied to the RTL by
+hand, fail its assertions in the testbench runs. The block has one level, so the
 sign-off's own timing is the flat timing.
 
 The following stay open. The starting utilization, the outline aspect and the
