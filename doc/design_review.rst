@@ -14,8 +14,9 @@ mode changes, and against its budgets. The table gives each failing case, its
 severity, the fix now in the design and the test or run that covers it. Runs
 named in the last column are testbench runs (Evanso-HAU verification, section 5)
 or layout runs in runs/. Rows R1 to R12 were found before the RTL, N1 to N3
-during implementation, and N4 to N8 by a second reading of the plan, each of
-them checked on the design as it then stood.
+during implementation, N4 to N8 by a second reading of the plan, each of
+them checked on the design as it then stood, and N9 by an assertion of the
+status handshake's held-data rule.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +199,17 @@ them checked on the design as it then stood.
      - The model's self-test with that example, and every run bit-exact. In
        ``workload`` 31,294 of 32,768 windows have their second largest output
        on a shoulder. The RTL before the change fails all eleven runs.
+   * - N9
+     - A core reset that begins after the ring's synchronizer has seen a
+       status request, and ends before the ring takes it, clears the
+       acknowledge synchronizer. The core then loads a new snapshot in the
+       first cycle after the reset, while the ring still takes the old
+       request, so the ring can capture a word that mixes old and new bits
+       and read it out at the next update. In ``framing`` a reset of five
+       cycles moves the snapshot 0.2 ns before the capturing ring edge.
+     - Minor
+     - Open. The core could hold the snapshot after a reset until it has
+       seen the ring's synchronized request low, for example with an
+       acknowledge synchronizer that the core reset does not clear.
+     - The assertion that the ring takes an unmoved snapshot fails in
+       ``framing``, which stands in the pending list.

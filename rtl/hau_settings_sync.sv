@@ -185,4 +185,11 @@ module hau_settings_sync
                    |-> snapshot === $past(snapshot))
     else $error("hau_settings_sync: snapshot changed during a transfer");
 
+  // The ring takes the snapshot two edges after its first synchronizer
+  // stage saw the request, and the word must not move in between
+  assert property (@(posedge ring_clk) disable iff (!ring_reset_n)
+                   status_request_synced && !$past(status_request_synced)
+                   |-> snapshot === $past(snapshot, 2))
+    else $error("hau_settings_sync: ring took a snapshot that moved after its request");
+
 endmodule

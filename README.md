@@ -84,7 +84,10 @@ over the real capacity, and the detailed route is clean. The sign-off's own
 comparison of the routed netlist with the RTL rests on random simulation for
 1,537 of 37,667 compare points, in the filters' half sums. At `WINDOW` = 3 the
 left neighbour's limit and the record's last-scale limit can never bind, so
-the testbench cannot exercise them there. The design is not signed off.
+the testbench cannot exercise them there. The assertion that the ring takes
+an unmoved status snapshot fails in the `framing` run after a short core
+reset (Evanso-HAU design review, row N9), so that run and the coverage check
+stand in the pending list. The design is not signed off.
 
 ## 3. Use
 
