@@ -72,8 +72,9 @@ maxima of the filter output, and the floor estimate is a 7-bit float code
 reference model bit for bit in all eleven testbench runs and in the gate-level
 runs of both netlists. The equivalence target proves the placed and the routed
 netlists equal to the RTL with `scan_en` at 0. The whole sign-off passes in
-both modes and at every corner. Six mutants that no port can show stand in
-the pending list with their reasons. The block has one level, so the
+both modes and at every corner. Five mutants that no port can show stand in
+the pending list with their reasons. Three of them, applied to the RTL by
+hand, fail its assertions in the testbench runs. The block has one level, so the
 sign-off's own timing is the flat timing.
 
 The following stay open. The starting utilization, the outline aspect and the
@@ -83,7 +84,10 @@ over the real capacity, and the detailed route is clean. The sign-off's own
 comparison of the routed netlist with the RTL rests on random simulation for
 1,537 of 37,667 compare points, in the filters' half sums. At `WINDOW` = 3 the
 left neighbour's limit and the record's last-scale limit can never bind, so
-the testbench cannot exercise them there. The design is not signed off.
+the testbench cannot exercise them there. The assertion that the ring takes
+an unmoved status snapshot fails in the `framing` run after a short core
+reset (Evanso-HAU design review, row N9), so that run and the coverage check
+stand in the pending list. The design is not signed off.
 
 ## 3. Use
 
