@@ -73,9 +73,9 @@ while {[llength $nets]} {
     set loads  [lmap item [lsort -integer -index 0 $loads] {lindex $item 1}]
     for {set first $size} {$first < [llength $loads]} {incr first $size} {
         set group  [lrange $loads $first [expr {$first + $size - 1}]]
-        set name   scan_en_split_[incr split_count]
-        set buffer [odb::dbInst_create $block $split_master $name]
-        set branch [odb::dbNet_create $block $name]
+        incr split_count
+        set buffer [odb::dbInst_create $block $split_master scan_en_split_$split_count]
+        set branch [odb::dbNet_create $block scan_en_branch_$split_count]
         set x 0
         set y 0
         foreach iterm $group {
