@@ -208,8 +208,12 @@ status handshake's held-data rule.
        and read it out at the next update. In ``framing`` a reset of five
        cycles moves the snapshot 0.2 ns before the capturing ring edge.
      - Minor
-     - Open. The core could hold the snapshot after a reset until it has
-       seen the ring's synchronized request low, for example with an
-       acknowledge synchronizer that the core reset does not clear.
-     - The assertion that the ring takes an unmoved snapshot fails in
-       ``framing``, which stands in the pending list.
+     - Fixed. After a core reset the core waits 16 ``clk`` cycles before it
+       loads a snapshot and raises the request. A ring edge can take the old
+       request at most one ring period (10 ns) after the reset cleared it,
+       and by then that request shows in the acknowledge, so the core waits
+       for the handshake to end. The settings shadow has no such case: the
+       core loads it within three ``clk`` cycles of the request, and a ring
+       reset can change it only at a later ring edge.
+     - The assertion that the ring takes an unmoved snapshot. It failed in
+       ``framing`` on the RTL before the fix and passes in all runs now.

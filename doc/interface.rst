@@ -115,7 +115,9 @@ defaults after a core reset.
 
 The status word holds the state of the core as last sent to the ring domain.
 The core sends it continuously over its own four-phase handshake, so it is at
-most about 10 ``ring_clk`` cycles old when captured.
+most about 10 ``ring_clk`` cycles old when captured. After a core reset the
+first transfer starts 16 ``clk`` cycles after the reset ends, so that a
+transfer cut by the reset cannot meet a new snapshot.
 
 =====  ====================================================================
 Bits   Field

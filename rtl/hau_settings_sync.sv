@@ -133,7 +133,8 @@ module hau_settings_sync
   end
 
   // Status snapshot and request
-  logic status_idle;
+  logic       status_idle;
+  logic [4:0] status_wait;
 
   hau_sync u_status_acknowledge_sync (
     .clk      (clk),
@@ -142,7 +143,19 @@ module hau_settings_sync
     .data_out (status_acknowledge_synced)
   );
 
-  assign status_idle = !status_request && !status_acknowledge_synced;
+  // A ring edge can still take the request of before a core reset, up to one
+  // ring period after the reset cleared it. The first snapshot after a reset
+  // waits until that request would show in the acknowledge: 16 cycles cover
+  // the 10 ns ring period and the synchronizer.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      status_wait <= '0;
+    end else if (!status_wait[4]) begin
+      status_wait <= status_wait + 5'd1;
+    end
+  end
+
+  assign status_idle = status_wait[4] && !status_request && !status_acknowledge_synced;
 
   // The snapshot has no reset and holds through a core reset, since the ring
   // may still be capturing it when the request falls.
@@ -185,11 +198,11 @@ module hau_settings_sync
                    |-> snapshot === $past(snapshot))
     else $error("hau_settings_sync: snapshot changed during a transfer");
 
-  // The ring takes the snapshot two edges after its first synchronizer
+  // The ring takes the snapshot one edge after its first synchronizer
   // stage saw the request, and the word must not move in between
   assert property (@(posedge ring_clk) disable iff (!ring_reset_n)
                    status_request_synced && !$past(status_request_synced)
-                   |-> snapshot === $past(snapshot, 2))
+                   |-> snapshot === $past(snapshot))
     else $error("hau_settings_sync: ring took a snapshot that moved after its request");
 
 endmodule
