@@ -409,24 +409,24 @@ drain sequencer. The gate's test enable is ``scan_en``.
 =============
 
 The floorplan follows the data flow from the south edge upwards (runs 001 to
-007). The width of the core is set by the south edge: 80 ``hist_bins`` pins
-at the 2.4 um pitch of the lane strips take 192 um, and the framing and result
-pins share the remaining 21.4 um. The height is set by the record macro, which
-must stand upright (section 11.1): 166.6 um with its halo and the row step
-gives 171.2 um. The core is therefore 215.6 x 171.2 um, and the die, with a
-margin of 2.16 um, 219.9 x 175.5 um. 10,163.6 um2 of cells and 9,004.9 um2 of
-macros fill 51.8% of it at the floorplan (run 011).
+012). The height of the core is set by the record macro, which must stand
+upright (section 11.1): 166.6 um with its halo and the 2.16 um row step give
+634 rows, 171.18 um. The width is set by the starting utilization of 54%:
+10,163.4 um2 of cells and 9,004.9 um2 of macros fill 54.00% of a core of
+3,840 sites, 207.36 um. With core margins of 2.16 um the die is
+211.68 x 175.50 um, 37,149.8 um2, within the limit of 37,150 um2 (run 012).
 
 - The south band holds the sliced lane datapath. Lane b's registers of the
   prefix, column-sum, delay-line and window-sum stages stand in a strip of 16
-  bit columns of 1.458 um under its ten ``hist_bins`` pins.
+  bit columns under its ten ``hist_bins`` pins (section 11.2).
 - The four banks stand above the band in the west part, in two facing pairs
   (MY and R0), each pair sharing an 8.64 um pin channel under a placement
   blockage. The band under them is 34.56 um tall.
 - The record macro stands upright against the east edge, with its pins on
   its west edge facing the selectors.
-- The statistics, selectors, filters and peak searches fill the middle,
-  between the banks, the lane band and the record macro.
+- The statistics, selectors, filters and peak searches fill the middle and
+  the north-west part above the banks, between the banks, the lane band and
+  the record macro.
 - Ring, settings and crossing logic sit near the north pins.
 
 Signals route on M1 to M7. M8 and M9 carry power only.
@@ -438,12 +438,52 @@ The plan turned the record macro R90 along the north edge, which would have
 kept the core at 1.6 times as wide as tall and at 54% utilization. Its signal
 pins are 24 nm squares on M4, and the macro obstructs M4 over its whole area.
 Turned by 90 degrees, the pins lie across the M4 direction, where neither a
-V4 via pad nor a wrong-way M4 stub fits, and the detailed router found no
-access point for any of them (run 007). Upright, the macro needs a core at
-least 170.9 um tall, which at an aspect of 1.6 would leave the core at 38.7%
-utilization. The outline above keeps the pin plan of the south edge instead,
-and misses the aspect and the starting utilization of the specification. Both
-stand open in the pending list.
+V4 via pad nor a wrong-way M4 stub fits, and neither router found an access
+point for any of them (run 007). The macro therefore stands upright, and the
+core is at least 170.9 um tall. The following table sets the three outlines
+side by side. The orientation is a choice of the plan, so only the aspect of
+1.6 stays open in the pending list.
+
+==========================  ============  ===========  ==========================================
+Outline                     Aspect        Utilization  Result
+==========================  ============  ===========  ==========================================
+Record R90, north edge      1.60          54%          no pin access (run 007)
+Record upright, 1.6 wide    1.60          38.7%        die over the 37,150 um2 limit
+Record upright, 54%         1.21          54.0%        built (run 012)
+==========================  ============  ===========  ==========================================
+
+11.2 South edge and lane strips
+-------------------------------
+
+The south edge carries the 80 ``hist_bins`` pins, then ``hist_valid``,
+``hist_sof``, the 64 ``res_data`` pins, ``res_valid`` and ``res_sof``, in
+this order from the west corner. The lane strips must end west of the record
+macro's halo, and every ``hist_bins`` pin must lie on an M5 track. The
+following table derives the edge from the core width.
+
+==============================  ==========================================  ==========
+Figure                          Derivation                                  Value
+==============================  ==========================================  ==========
+Record macro, west edge         core east edge 209.52 less 20.33, on sites  189.162 um
+Halo, west edge                 less 2.16 um                                187.002 um
+Lane pitch, at most             (187.002 - 2.160) / 8                       23.105 um
+Bin pitch                       a tenth of the lane pitch, 48 M5 tracks     2.304 um
+Lane pitch                      10 bin pitches                              23.04 um
+Lanes, east end                 2.160 + 8 x 23.04                           186.48 um
+Bit column                      widest sliced flop (SDFHx2), 26 sites       1.404 um
+Strip width                     16 columns                                  22.464 um
+Gap between strips              23.04 - 22.464, holds the lane taps         0.576 um
+Strip height                    core edge to the banks' halo                34.56 um
+Framing and result pins         68 pins over 209.52 - 186.48 um             0.339 um
+==============================  ==========================================  ==========
+
+The 66 datapath rows of a strip spread over the 116 rows of the band, bit i
+of lane b in column i of strip b. In the band, the taps stand at the lane
+edges in every row, so that no tap splits a strip, and every register sits
+exactly on its column. The flow takes the lane pitch and the band height from
+its settings and derives the columns, the strips and the pin places from
+them. The framing and result pins under the record macro reach the logic
+through the 4.32 um of rows below it.
 
 12. Power grid and bumps
 ========================
@@ -452,7 +492,7 @@ stand open in the pending list.
 ---------
 
 Every row has its rails on M1 and M2. Strap pairs run on M5 and M6 at a 5.4 um
-step, and a mesh of 1.6 um straps runs on M8 and M9 at a 10.8 um step, with
+step, and a mesh of 2.0 um straps runs on M8 and M9 at a 10.8 um step, with
 VDD and VSS 5.4 um apart. M7 straps of 0.544 um lie under the M9 straps and
 join the M6 straps to the mesh. M8 and M9 carry power only, and the M9 straps
 are the supply pins of the block. The banks and the record macro take their
@@ -470,10 +510,13 @@ model follows from three choices.
 - VDD and VSS alternate along every row and column. A VDD bump sits over a
   crossing of VDD straps on M8 and M9, and each VSS bump is shifted by 5.4 um
   in x and in y onto the next crossing of VSS straps.
-- The array is centred on the die. VDD bumps stand at x = 15.56 + 32.4 i and
-  y = 26.36 + 32.4 j um where i + j is even, and VSS bumps at
-  x = 20.96 + 32.4 i and y = 31.76 + 32.4 j um where i + j is odd, for i from
-  0 to 6 and j from 0 to 4. That makes 18 VDD and 17 VSS bumps.
+- VDD bumps stand at x = 15.56 + 32.4 i and y = 26.36 + 32.4 j um where
+  i + j is even, and VSS bumps at x = 20.96 + 32.4 i and y = 31.76 + 32.4 j um
+  where i + j is odd, for every i and j whose VDD place lies inside the core:
+  i from 0 to 5 and j from 0 to 4 in the outline of run 012. That makes 15
+  VDD and 15 VSS bumps. The first column stands over the banks, which draw
+  most of the memories' power. Shifted east to centre it on the die, the
+  array dropped 1.93% on VDD and 2.41% on VSS at the banks (run 012).
 
 Each bump feeds the M9 strap under its pad at five points 4 um apart.
 

@@ -78,8 +78,11 @@ set m6_width         0.288
 set m6_spacing       0.096
 set m6_pitch         5.4
 set m6_offset        0.513
-set mesh_width       1.6
-set mesh_spacing     3.8
+
+# The mesh straps take the widest M8 and M9 allow. At 1.6 um, the south-west
+# corner, furthest from a VSS bump in the 54% outline, dropped 1.91% (run 012).
+set mesh_width       2.0
+set mesh_spacing     3.4
 set mesh_pitch       10.8
 set mesh_offset      2.6
 

@@ -17,8 +17,9 @@ gds   = "build/flow/final.gds"
 
 # The receiver's bumps over the block: a 32.4 um checkerboard, VDD and VSS by
 # turns, each bump a 16 um pad over a crossing of its own rail's M8 and M9
-# straps; five feed points along the M9 strap under each pad
+# straps, five feed points along the M9 strap under each pad
 [power]
+# Written by scripts/bump_sources from the flow's bump lists
 sources.VDD = [
     ["M9",  15.56,  18.36], ["M9",  15.56,  22.36], ["M9",  15.56,  26.36], ["M9",  15.56,  30.36], ["M9",  15.56,  34.36],
     ["M9",  15.56,  83.16], ["M9",  15.56,  87.16], ["M9",  15.56,  91.16], ["M9",  15.56,  95.16], ["M9",  15.56,  99.16],
@@ -35,9 +36,6 @@ sources.VDD = [
     ["M9", 145.16, 147.96], ["M9", 145.16, 151.96], ["M9", 145.16, 155.96], ["M9", 145.16, 159.96], ["M9", 145.16, 163.96],
     ["M9", 177.56,  50.76], ["M9", 177.56,  54.76], ["M9", 177.56,  58.76], ["M9", 177.56,  62.76], ["M9", 177.56,  66.76],
     ["M9", 177.56, 115.56], ["M9", 177.56, 119.56], ["M9", 177.56, 123.56], ["M9", 177.56, 127.56], ["M9", 177.56, 131.56],
-    ["M9", 209.96,  18.36], ["M9", 209.96,  22.36], ["M9", 209.96,  26.36], ["M9", 209.96,  30.36], ["M9", 209.96,  34.36],
-    ["M9", 209.96,  83.16], ["M9", 209.96,  87.16], ["M9", 209.96,  91.16], ["M9", 209.96,  95.16], ["M9", 209.96,  99.16],
-    ["M9", 209.96, 147.96], ["M9", 209.96, 151.96], ["M9", 209.96, 155.96], ["M9", 209.96, 159.96], ["M9", 209.96, 163.96],
 ]
 sources.VSS = [
     ["M9",  20.96,  56.16], ["M9",  20.96,  60.16], ["M9",  20.96,  64.16], ["M9",  20.96,  68.16], ["M9",  20.96,  72.16],
@@ -55,8 +53,6 @@ sources.VSS = [
     ["M9", 182.96,  23.76], ["M9", 182.96,  27.76], ["M9", 182.96,  31.76], ["M9", 182.96,  35.76], ["M9", 182.96,  39.76],
     ["M9", 182.96,  88.56], ["M9", 182.96,  92.56], ["M9", 182.96,  96.56], ["M9", 182.96, 100.56], ["M9", 182.96, 104.56],
     ["M9", 182.96, 153.36], ["M9", 182.96, 157.36], ["M9", 182.96, 161.36], ["M9", 182.96, 165.36], ["M9", 182.96, 169.36],
-    ["M9", 215.36,  56.16], ["M9", 215.36,  60.16], ["M9", 215.36,  64.16], ["M9", 215.36,  68.16], ["M9", 215.36,  72.16],
-    ["M9", 215.36, 120.96], ["M9", 215.36, 124.96], ["M9", 215.36, 128.96], ["M9", 215.36, 132.96], ["M9", 215.36, 136.96],
 ]
 
 # ==========================================================================
