@@ -141,9 +141,11 @@ signoff: $(FLOW_BUILD)/final.gds
 # Pictures and clean-up
 # ==========================================================================
 
-# The run records keep pictures of the placed and the routed design
+# The run records keep pictures of the placed design, with the gcells that
+# global routing left in the reserve, and of the routed design
 flow-picture: $(FLOW_BUILD)/placed.odb $(FLOW_BUILD)/final.gds
-	python3 scripts/pictures $(FLOW_BUILD)/placed.def runs/img/placed.png --slices $(FLOW_BUILD)/slices.tsv --width 800
+	python3 scripts/pictures $(FLOW_BUILD)/placed.def runs/img/placed.png --slices $(FLOW_BUILD)/slices.tsv \
+		--congestion $(FLOW_BUILD)/route_congestion.rpt --width 800
 	python3 scripts/pictures $(FLOW_BUILD)/final.def runs/img/routed.png --gds $(FLOW_BUILD)/final.gds --width 800
 
 flow-clean:
