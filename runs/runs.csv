@@ -15,3 +15,8 @@ run,variant,stage_reached,wns_ps,tns_ps,hold_ps,density_overflow,gr_overflow_tra
 010-rtl-freeze,frozen outline 634 rows of 4004 sites seed 1,final,35.0,0.0,7.3,0.0989,0,22,0,10627.3,53.28,whole sign-off passed and recorded on the project tree; own checks 5 passed and 2 open (utilization; targets); global-route figures from a rebuild of commit 7b3c1d7
 011-review-fixes,local-maximum peaks and floor code; routed repair aims for 12 ps of hold; seed 1,final,50.4,0.0,13.2,0.0998,0,21,0,12005.9,57.01,whole sign-off passed and recorded on commit 4dcf28a; own checks 5 passed and 2 open (utilization 51.79%; targets)
 013-handoff,rebuild of commit 2b542d9 for the hand-off views seed 1,final,42.1,0.0,13.8,0.0998,0,21,0,12005.9,,finish-stage timing and router markers; no sign-off run; views read back 10 of 10 and 5 spoiled views caught
+012-outline,54% outline; setup repair aims for 10 ps; seed 1,final,34.7,0.0,14.6,,0,24,0,11940.9,,flow figures after extraction and repair; no sign-off run
+012-outline,54% outline; SLVT clock buffers; seed 1,final,32.7,0.0,14.5,,,,0,,,flow figures after extraction and repair; dropped; no sign-off run
+012-outline,54% outline; setup aim 30 ps; tree skew target 10 ps; seed 1,final,34.1,0.0,14.5,0.0987,,,0,,,flow figures after extraction and repair on the N9 netlist; dropped; no sign-off run
+012-outline,54% outline; setup repair aims for 30 ps; 1.6 um mesh; seed 1,final,57.6,0.0,14.6,,0,37,0,11954.4,,flow figures before the N9 fix; sign-off drop 1.45% VDD and 1.91% VSS; bumps centred on the die 1.93% and 2.41%
+012-outline,54% outline; 2.0 um mesh; N9 fix; seed 1,final,53.2,0.0,14.4,0.0987,0,38,0,11973.1,59.38,whole sign-off passed and recorded on commit 13c0ab9; own checks 7 passed and 1 open (aspect 1.211)
