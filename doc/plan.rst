@@ -412,7 +412,7 @@ The floorplan follows the data flow from the south edge upwards (runs 001 to
 012). The height of the core is set by the record macro, which must stand
 upright (section 11.1): 166.6 um with its halo and the 2.16 um row step give
 634 rows, 171.18 um. The width is set by the starting utilization of 54%:
-10,163.4 um2 of cells and 9,004.9 um2 of macros fill 54.00% of a core of
+10,162.6 um2 of cells and 9,004.9 um2 of macros fill 54.00% of a core of
 3,840 sites, 207.36 um. With core margins of 2.16 um the die is
 211.68 x 175.50 um, 37,149.8 um2, within the limit of 37,150 um2 (run 012).
 
@@ -525,15 +525,19 @@ Each bump feeds the M9 strap under its pad at five points 4 um apart.
 
 The limit is 3% of the supply on each rail, at the power of the workload run,
 with 9 mW for each bank and 4 mW for the record macro. The following table
-gives the static drop that sign-off found on the routed layout for the model
-above and for a sparser array of 43.2 um. The worst point lies at the banks
-in the west part, where 36 mW of the workload's power are drawn. The memories'
-power is an estimate, and so is the drop.
+gives the static drop that sign-off found on the routed layout for each
+array and mesh that was tried. The worst points lie at the banks in the west
+part, where 36 mW of the workload's power are drawn, and in the 54% outline
+also in the south-west corner, furthest from a VSS bump. The memories' power
+is an estimate, and so is the drop.
 
-==============  ================  ==========  ==========  ==========================
-Pitch           Bumps, VDD + VSS  VDD drop    VSS drop    Run, workload power
-==============  ================  ==========  ==========  ==========================
-43.2 um         10 + 10           2.45%       2.98%       run 008, 78.3 mW
-32.4 um         18 + 17           1.44%       1.89%       run 009, 78.3 mW
-32.4 um         18 + 17           1.44%       1.84%       run 011, 81.4 mW
-==============  ================  ==========  ==========  ==========================
+==============  ================  ==========  ==========  ==========  ==========================
+Pitch           Bumps, VDD + VSS  Straps      VDD drop    VSS drop    Run, workload power
+==============  ================  ==========  ==========  ==========  ==========================
+43.2 um         10 + 10           1.6 um      2.45%       2.98%       run 008, 78.3 mW
+32.4 um         18 + 17           1.6 um      1.44%       1.89%       run 009, 78.3 mW
+32.4 um         18 + 17           1.6 um      1.44%       1.84%       run 011, 81.4 mW
+32.4 um         15 + 15           1.6 um      1.45%       1.91%       run 012, 81.2 mW
+32.4 um, east   15 + 15           1.6 um      1.93%       2.41%       run 012, 81.2 mW
+32.4 um         15 + 15           2.0 um      1.25%       1.60%       run 012, 81.2 mW
+==============  ================  ==========  ==========  ==========  ==========================
