@@ -54,6 +54,10 @@ now aims for 30 ps, and the peak path ends at +54.8 ps in the flow (it was
 SLVT clock buffers (+32.7 ps after extraction) and a tighter skew target of
 10 or 15 ps for the tree builder (+34.1 ps).
 
+In the recorded sign-off the peak-marking path is no longer among the five
+worst paths of ``clk``, the fifth of which has +55.7 ps, where run 011 had it
+worst at +50.4 ps.
+
 4. Power grid
 =============
 
