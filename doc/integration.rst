@@ -10,17 +10,17 @@ Evanso-HAU integration notes
 ========
 
 Evanso-HAU is delivered as one flat ASAP7 hard macro, ``hau``, of
-220.536 x 175.500 um. It runs its core at 1.0 GHz on ``clk`` and its register
-ring at 100 MHz on ``ring_clk``. Signals route inside it on M1 to M7, and M8
-and M9 carry only its power mesh. The ports, the register ring and the port
+211.680 x 175.500 um (37,149.8 um2), with a core of 207.360 x 171.180 um.
+It runs its core at 1.0 GHz on ``clk`` and its register ring at 100 MHz on
+``ring_clk``. Signals route inside it on M1 to M7, and M8 and M9 carry only
+its power mesh. The ports, the register ring and the port
 budgets are defined in the Evanso-HAU interface, and the function in the
 Evanso-HAU block specification.
 
-Every figure below names the run that gave it. Figures of run 011 come from
-its recorded sign-off, and figures of run 013 from the hand-off views of a
-rebuild of the same design. Both will be replaced by the figures of the
-closed layout. Figures that rest on the memories' typical-only views are
-marked as estimates.
+Every figure below names the run that gave it. Figures of run 012 come from
+the layout's recorded sign-off on commit 13c0ab9, and figures of run 013 from
+the hand-off views of the same layout as the read-back found them. Figures
+that rest on the memories' typical-only views are marked as estimates.
 
 2. Placement in the receiver
 ============================
@@ -42,11 +42,18 @@ but not their spacing. The following rules follow from the views.
   face one channel along the north edges.
 - Pins lie only on the south and north edges, and the abstract obstructs M1
   to M7 over the whole block, so instances may abut east to west.
-- A pitch of 226.8 um (7 bump pitches of 32.4 um and 21 mesh steps of
-  10.8 um) is recommended. Every instance then sees the same bump array
-  that its drop was analysed with (section 7), and the M8 and M9 straps of
-  neighbouring instances stay in step. The row is then 1,808.1 um long, with
-  6.264 um between instances.
+- A pitch of 226.8 um is recommended. The pitch must be a whole number of
+  bump pitches of 32.4 um, so that every instance sees the bump array that
+  its drop was analysed with (section 7). A bump pitch is 3 mesh steps of
+  10.8 um, so the M8 and M9 straps of neighbouring instances then stay in
+  step as well. The pitch must also hold the die's 211.68 um. Six bump
+  pitches (194.4 um) do not, so seven (226.8 um) are the least. The row is
+  then 7 x 226.8 + 211.68 = 1,799.3 um long, with 15.12 um between
+  instances.
+- At this pitch the seventh bump column of each pitch stands 209.96 um (VDD)
+  and 215.36 um (VSS) east of an instance's west edge, beyond its last M9
+  straps at 199.16 and 204.56 um. The block draws nothing from these bumps,
+  as in its drop analysis.
 
 3. Clocks
 =========
@@ -62,16 +69,20 @@ registers alone, which is given below.
 ============  ==================  ==================
 Clock         SS (ps)             FF (ps)
 ============  ==================  ==================
-``clk``       209.2 to 259.8      128.5 to 161.3
-``ring_clk``  230.2 to 239.9      139.8 to 145.8
+``clk``       209.3 to 247.3      127.4 to 152.9
+``ring_clk``  235.1 to 243.8      142.5 to 147.9
 ============  ==================  ==================
 
 Measured at the registers alone, with the interface's ``BUFx4_ASAP7_75t_L``
-driving the pin, ``clk`` reaches its 12,004 registers at a mean of 246.1 ps
-at SS, from 235.6 to 262.1 ps, and at 146.8 ps at FF (run 013). Every
-register at a port lies within 16.6 ps of the mean at every corner, against
-the limit of 30 ps (run 011). The slowest clock pin slew is 25.2 ps at TT
-(run 011).
+driving the pin, ``clk`` reaches its 12,009 registers at a mean of 244.0 ps
+at SS, from 236.0 to 254.6 ps, and at a mean of 146.0 ps at FF, from 139.1 to
+155.0 ps, in the flow's clock check of the routed layout (run 012). Sign-off
+gives mean arrivals of 245.0 ps at SS, 182.6 ps at TT and 147.5 ps at FF for
+``clk``, and 244.6, 182.8 and 147.8 ps for ``ring_clk``. In the functional
+mode of the sign-off every register at a port lies within 8.4 ps of its
+clock's mean at every corner, against a limit of 50 ps there and of 30 ps
+in the flow's own check. The slowest clock pin slew is 23.9 ps at TT
+(run 012).
 
 3.2 Budget of the receiver's tree
 ---------------------------------
@@ -79,7 +90,7 @@ the limit of 30 ps (run 011). The slowest clock pin slew is 25.2 ps at TT
 The port budgets of the Evanso-HAU interface, section 5, count from the mean
 clock arrival at the block's registers. Counted from the clock at the pin
 instead, the block's insertion delay falls into them, and the result outputs
-would miss 450 ps by 43.6 ps at SS. The receiver's tree must therefore clock
+would miss 450 ps by 35.1 ps at SS. The receiver's tree must therefore clock
 the registers that face each instance's ports later than that instance's
 clock pin, within the following windows (run 013). They follow from the
 timing models with the budgets of section 4 at the ports.
@@ -87,14 +98,15 @@ timing models with the budgets of section 4 at the ports.
 ============  ==================  ==================
 Clock         SS (ps after pin)   FF (ps after pin)
 ============  ==================  ==================
-``clk``       146.4 to 404.8      101.0 to 232.2
-``ring_clk``  165.5 to 350.9      109.8 to 203.7
+``clk``       139.8 to 373.3      99.5 to 220.2
+``ring_clk``  170.1 to 356.1      112.8 to 205.9
 ============  ==================  ==================
 
 A tree that clocks the receiver's interface registers at the block's own
-mean insertion delay (234.5 ps at SS and 144.9 ps at FF for ``clk``) lies
-inside every window. Skew between instances is free on ``clk``, because the
-instances exchange no data in its domain.
+mean insertion delay lies inside every window. The models give it as
+228.3 ps at SS and 140.1 ps at FF for ``clk``, and 239.4 and 145.2 ps for
+``ring_clk`` (run 013). Skew between instances is free on ``clk``, because
+the instances exchange no data in its domain.
 
 4. Port timing
 ==============
@@ -110,14 +122,14 @@ margin that the timing models leave in them, counted from the mean arrival
 =========================  =========  ==========  ===================  ===================
 Ports                      Clock      Budget      Margin at SS (ps)    Margin at FF (ps)
 =========================  =========  ==========  ===================  ===================
-``hist_*`` inputs          ``clk``    400 ps      +185.8 setup,        +355.9 setup,
-                                                  +88.1 hold           +43.9 hold
-``res_*`` outputs          ``clk``    450 ps      +190.9 setup,        +367.9 setup,
-                                                  +170.3 hold          +87.3 hold
-``ring_*`` inputs          ring       5.0 ns      +4440.1 setup,       +4692.2 setup,
-                                                  +69.6 hold           +33.0 hold
-``ring_out``               ring       5.0 ns      +4846.0 setup,       +4922.9 setup,
-                                                  +115.9 hold          +60.9 hold
+``hist_*`` inputs          ``clk``    400 ps      +163.3 setup,        +354.8 setup,
+                                                  +88.6 hold           +40.6 hold
+``res_*`` outputs          ``clk``    450 ps      +193.2 setup,        +370.8 setup,
+                                                  +145.0 hold          +80.1 hold
+``ring_*`` inputs          ring       5.0 ns      +4438.5 setup,       +4695.2 setup,
+                                                  +69.3 hold           +32.5 hold
+``ring_out``               ring       5.0 ns      +4839.3 setup,       +4919.5 setup,
+                                                  +116.7 hold          +60.6 hold
 ``scan_*``                 both       50%         sign-off only        sign-off only
 =========================  =========  ==========  ===================  ===================
 
@@ -137,13 +149,14 @@ chain is 56 words long, and a complete write takes 56 shifts and one update
 
 Between two instances the path runs from the first instance's ring register
 to the second's, through both models' arcs and the receiver's wire. At SS
-the arcs take at most 389.1 ps out and 324.8 ps in, so with the 300 ps
-setup uncertainty the wire and the skew have 8.99 ns of the 10 ns period.
-Hold binds instead: the shortest clock-to-output (203.7 ps at FF) less the
-hold arc (109.8 ps) and the 8 ps hold uncertainty leaves 85.9 ps. The
-receiver must therefore clock each instance's ``ring_clk`` pin at most
-85.9 ps after that of the instance before it in the chain (177.4 ps at SS),
-wire delay aside (run 013).
+the arcs take at most 400.2 ps out and 322.0 ps in, so with the 300 ps
+setup uncertainty the wire and the skew have
+10,000 - 400.2 - 322.0 - 300 = 8,977.8 ps of the 10 ns period. Hold binds
+instead. The shortest clock-to-output at FF less the hold arc and the 8 ps
+hold uncertainty leaves 205.9 - 112.8 - 8 = 85.1 ps, and at SS
+356.1 - 170.1 - 8 = 178.0 ps. The receiver must therefore clock each
+instance's ``ring_clk`` pin at most 85.1 ps after that of the instance
+before it in the chain, wire delay aside (run 013).
 
 5. Resets
 =========
@@ -172,7 +185,11 @@ alone               Ring words and the settings shadow     before the next ``rin
 
 A beat sent while ``rst_n`` is low, or before the core has left reset, is not
 taken. A taken beat without ``hist_sof`` after a core reset is dropped and
-sets the sticky drop flag of the status word.
+sets the sticky drop flag of the status word. After a core reset the status
+word is sent to the ring again only 16 ``clk`` cycles after the reset ends,
+so that a transfer cut by the reset cannot meet a new snapshot (Evanso-HAU
+design review, row N9). A status read in that time returns the word of before
+the reset.
 
 6. Scan
 =======
@@ -182,15 +199,16 @@ The block has full scan with the kit's scan flops, in sixteen core chains on
 four reset synchronizer flops are in no chain. In shift, ``scan_en`` is
 high, both clocks run at 100 MHz, and every scan port has half the period as
 its budget. The resets must be held high. The following table gives the
-chains (run 011, unchanged in run 013).
+chains of the placement stage (run 012), which the hand-off's placed netlist
+carries unchanged (run 013).
 
-================  ========  ==================================================
-Chains            Length    Output against input
-================  ========  ==================================================
-0 to 6, 8 to 14   750       True
-7, 15             751       Inverted
-16                181       Inverted
-================  ========  ==================================================
+==============================  ========  ========================================
+Chains                          Length    Output against input
+==============================  ========  ========================================
+0, 1, 3, 5, 7, 8, 10, 12, 14    750       True
+2, 4, 6, 9, 11, 13, 15          751       Inverted
+16                              181       Inverted
+==============================  ========  ========================================
 
 The kit's scan flop has only an inverting output, so a chain of odd length
 returns its input inverted. A shift of 512 bits through every chain of the
@@ -205,15 +223,15 @@ the chain report of the placement stage is the reference.
 ------------------------
 
 Every row has its rails on M1 and M2. Strap pairs run on M5 and M6 at a
-5.4 um step, and a mesh of 1.6 um straps on M8 and M9 at a 10.8 um step, with
+5.4 um step, and a mesh of 2.0 um straps on M8 and M9 at a 10.8 um step, with
 VDD and VSS 5.4 um apart. The following table gives the supply pins of the
 abstract, which are the mesh straps (run 013).
 
 =======  ===================  ===================
 Net      M9, north to south   M8, east to west
 =======  ===================  ===================
-VDD      20 straps            16 straps
-VSS      20 straps            16 straps
+VDD      19 straps            16 straps
+VSS      19 straps            16 straps
 =======  ===================  ===================
 
 7.2 Bumps and drop
@@ -222,26 +240,28 @@ VSS      20 straps            16 straps
 Sign-off fed the block from a model of the receiver's bumps: 16 um pads in a
 32.4 um checkerboard, VDD at x = 15.56 + 32.4 i and y = 26.36 + 32.4 j um
 where i + j is even, and VSS at x = 20.96 + 32.4 i and y = 31.76 + 32.4 j um
-where i + j is odd, for i from 0 to 6 and j from 0 to 4. That makes 18 VDD and
-17 VSS bumps over each instance, each feeding its M9 strap at five points
+where i + j is odd, for i from 0 to 5 and j from 0 to 4. That makes 15 VDD and
+15 VSS bumps over each instance, each feeding its M9 strap at five points
 4 um apart. The derivation is in the Evanso-HAU block specification,
-section 12.
+section 12.2.
 
 The static drop from the bumps to the cells adds to the drop in the
 receiver's grid up to the bumps, and the 3% limit holds for their sum. The
-following table gives the block's share at the workload's power of 81.37 mW
-at TT, and what it leaves to the receiver at the 0.7 V supply (run 011).
+following table gives the block's share at the workload's power of 81.24 mW
+at TT, and what it leaves to the receiver at the 0.7 V supply (run 012).
 
 =======  ===========  ====================  ================================
 Rail     Block drop   Left to the receiver  Left to the receiver (mV)
 =======  ===========  ====================  ================================
-VDD      1.44%        1.56%                 10.9
-VSS      1.84%        1.16%                 8.1
+VDD      1.245%       1.755%                12.3
+VSS      1.605%       1.395%                9.8
 =======  ===========  ====================  ================================
 
-The worst drop lies over the banks in the west part of the block. A sparser
-bump array raises it, so the receiver must keep the array above or budget
-more of the limit to the block.
+The worst drop lies over the banks in the west part of the block, at bank 1
+for VDD (8.71 mV) and at bank 0 for VSS (11.2 mV). It rests on the
+memories' estimated power, so it is an estimate too. A sparser bump array
+raises it, so the receiver must keep the array above or budget more of the
+limit to the block.
 
 8. Memories
 ===========
@@ -249,13 +269,16 @@ more of the limit to the block.
 The block contains four ``fakeram_256x128`` banks and one
 ``fakeram7_2048x39`` record macro of the ASAP7 platform. Their timing views
 are typical only and carry a 10% derate at every corner. Every timing figure
-through them is an estimate, as is their share of the power, 54.77 of the
-81.37 mW (run 011). The specification estimates 9 mW for each bank and
+through them is an estimate, as is their share of the power, 54.76 of the
+81.24 mW (run 012). The specification estimates 9 mW for each bank and
 4 mW for the record macro, and the sign-off is configured with these
-figures. The worst hold paths end at the banks, and the repair of the routed
-layout aims for 12 ps of hold slack on that account (run 011). The kit has no layout of these macros, so the GDS holds them as empty
-cells of their own names, to be filled with the memory views of the
-receiver's process.
+figures. The repair of the routed layout aims for 12 ps of hold slack,
+because the paths into the banks rest on these views and a receiver's flat
+timing reads the block's hold a few ps worse than the block alone. The
+worst hold path at FF runs between flops of a delay line's drain copy, with
+14.4 ps (run 012). The kit has no layout of these macros, so the GDS holds
+them as empty cells of their own names, to be filled with the memory views
+of the receiver's process.
 
 9. Hand-off views
 =================
@@ -295,7 +318,7 @@ model's clock-to-output is the shorter. It links both netlists with the
 kit's views and the abstract, runs the scan shift through all 17 chains of
 the placed netlist, and reads each flat SDC on the routed netlist and SPEF
 without the sign-off's helper. ``make handoff-faults`` runs it on five
-spoiled views, each of which must fail (run 013).
+spoiled views, each of which must fail, and all five did (run 013).
 
 10. Pin and slice scripts
 =========================
@@ -319,14 +342,16 @@ scripts/slice_distance.tcl      A database or DEF and the       Its log         
                                 site table (``CHECK_SLICES``)                                   2 um of its site
 ==============================  ==============================  ==============================  ==================================
 
-pins.tcl takes the outline from the database. It sets the ten ``hist_bins``
-pins of each lane 2.4 um apart over the lane's 24 um strip from the core's
-west edge, spreads the framing and result pins over the rest of the south
-edge, and places the ring pins west of the centre of the north edge, then
-``rst_n`` and ``clk``, then the scan pins, 1.2 um apart. A new outline needs
-at least 192 um of core width for the lanes. slices.tcl finds the registers
-of the lane datapath by the name patterns of its register groups, so a new
-netlist must keep those register names. Note that a group whose pattern
+pins.tcl takes the outline from the database and the lane pitch of 23.04 um
+from the layout settings. It sets the ten ``hist_bins`` pins of each lane a
+tenth of that apart (2.304 um) from the core's west edge, spreads the
+framing and result pins over the rest of the south edge (0.339 um apart in
+run 012), and places the ring pins west of the centre of the north edge,
+then ``rst_n`` and ``clk``, then the scan pins, 1.2 um apart. The eight
+lanes take 184.32 um of core width and must end west of the record macro's
+halo (Evanso-HAU block specification, section 11.2). slices.tcl finds the
+registers of the lane datapath by the name patterns of its register groups,
+so a new netlist must keep those register names. Note that a group whose pattern
 matches no register is left out without an error, and only an empty
 selection as a whole stops the stage. Its site table feeds the distance
 check.
@@ -340,18 +365,38 @@ likewise with ``CHECK_SLICES`` for the distance check.
 11. Open at release
 ===================
 
-The block is not signed off. The following stay open, each with its reason.
+Sign-off passes on the closed layout in both modes and at every corner, with
+28 checks passed, +53.2 ps of setup at SS, +14.4 ps of hold at FF and
++790.1 ps of setup in ``shift`` at SS (run 012). The block is not signed off
+as a whole. The following stay open, each with its reason.
 
-- The starting utilization is 51.79% against 54%, and the outline's aspect
-  1.263 against 1.6 (run 011). The record macro must stand upright because
-  the router found no access to its pins when it was turned, so the core is
-  as tall as the macro.
-- The record macro is placed R0, not R90 as planned, for the same reason.
-- Global routing leaves 21 gcell edges one track into the 25% reserve of
-  their layer, none over the real capacity (run 011).
+- The core's aspect is 1.211 against 1.6, and stands in the pending list.
+  The record macro must stand upright because no router found access to its
+  pins when it was turned, so the core is as tall as the macro. At 54% that
+  gives 1.211, and at 1.6 the die would exceed its area limit.
+- Five mutants survive the sign-off's mutant check (29 of 30 caught, 16 of
+  20 control mutants). The sign-off's mutant runs leave the RTL's
+  assertions out, so a mutant that only an assertion shows survives there.
+  One of them, in the status snapshot (hau_settings_sync, line 165), lets
+  the ring capture a word of mixed bits at a real crossing, and the
+  snapshot hold assertion fails on it in every RTL run. Assertions also
+  fail on the survivors in the filter (hau_filter, line 69) and the record
+  word (hau_select, line 271). The reasons of all five are in the pending
+  list and the Evanso-HAU verification, section 6.
 - The sign-off's comparison of the routed netlist with the RTL rests on
-  random simulation for 1,537 of 37,667 compare points. The project's own
-  equivalence target proves both netlists equal with ``scan_en`` at 0.
+  random simulation for 1,549 of 37,682 compare points, in the filters'
+  half sums. The sign-off proves the routed netlist equal to the
+  synthesized one at every register, and the project's own equivalence
+  target proves the placed netlist equal to the RTL, both with ``scan_en``
+  at 0.
+- The memories have no layout in the kit and typical-only timing views, so
+  memory timing, the memories' power and the drop at the banks are
+  estimates.
+- Counted from the clock at the pin rather than from the mean arrival, as
+  the interface defines the budgets, the result outputs miss 450 ps by
+  35.1 ps at SS (run 013). Section 3.2 gives the tree that the receiver
+  needs on that account.
+- Global routing leaves 38 gcell edges one track into the 25% reserve of
+  their layer, none over the real capacity (run 012).
 - At ``WINDOW`` = 3 the left neighbour's limit and the record's last-scale
   limit can never bind, so no test exercises them.
-- The memories have no layout in the kit and typical-only timing views.
