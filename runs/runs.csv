@@ -20,3 +20,4 @@ run,variant,stage_reached,wns_ps,tns_ps,hold_ps,density_overflow,gr_overflow_tra
 012-outline,54% outline; setup aim 30 ps; tree skew target 10 ps; seed 1,final,34.1,0.0,14.5,0.0987,,,0,,,flow figures after extraction and repair on the N9 netlist; dropped; no sign-off run
 012-outline,54% outline; setup repair aims for 30 ps; 1.6 um mesh; seed 1,final,57.6,0.0,14.6,,0,37,0,11954.4,,flow figures before the N9 fix; sign-off drop 1.45% VDD and 1.91% VSS; bumps centred on the die 1.93% and 2.41%
 012-outline,54% outline; 2.0 um mesh; N9 fix; seed 1,final,53.2,0.0,14.4,0.0987,0,38,0,11973.1,59.38,whole sign-off passed and recorded on commit 13c0ab9; own checks 7 passed and 1 open (aspect 1.211)
+014-release,clean clone of commit d037464 with make signoff and the release run; seed 1,final,53.2,0.0,14.4,0.0987,0,38,0,11973.1,59.38,make signoff and signoff run --release both SIGNOFF PASS with 28 checks; 17 recorded figures equal; own checks 7 passed and 1 open (aspect 1.211)

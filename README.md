@@ -6,11 +6,12 @@ matched filter over the sum and reports the two strongest peaks of every pixel
 in a 64-bit result.
 
 The block is an ASAP7 hard macro at 1.0 GHz, with the top module and sign-off
-level `hau`, built at `WINDOW` = 3 with five memory macros. The sign-off
-command gives SIGNOFF PASS on the routed layout in the outline of the locked
-limits (run 012, commit 13c0ab9). The block is not signed off as a whole: the
-core's aspect of 1.211 misses the specification's 1.6, for the reason given
-below, and stands open in the pending list.
+level `hau`, built at `WINDOW` = 3 with five memory macros. This is release
+1.0 (tag `v1.0`). The sign-off command gives SIGNOFF PASS on the routed
+layout in the outline of the locked limits (run 012, commit 13c0ab9), and so
+does its release run on a clean clone (run 014). The block is not signed off
+against its whole specification: the core's aspect of 1.211 misses 1.6, for
+the reason given below, and stands open in the pending list.
 
 <img src="runs/img/routed.png" width="480" alt="Routed layout of hau">
 
