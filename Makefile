@@ -2,6 +2,21 @@
 # Makefile : synthesis, equivalence and sign-off runs of hau
 # ==========================================================================
 
+# ==========================================================================
+# Speed grade
+# ==========================================================================
+
+# Each grade is a sign-off configuration with its own design description and
+# build folder: hau is the 1.0 GHz block, hau_1200 the 1.2 GHz grade. The
+# core clock's period comes from the grade's design description, and the
+# constraints read it as CORE_PERIOD_PS.
+GRADE        ?= hau
+GRADE_CONFIG  = signoff/$(GRADE).toml
+GRADE_DESIGN := $(shell sed -n 's/^design *= *"\(.*\)"/\1/p' $(GRADE_CONFIG))
+BUILD_ROOT   := build$(if $(filter hau,$(GRADE)),,/$(GRADE))
+CORE_PERIOD_PS := $(shell python3 -c 'import json; print(round(json.load(open("$(GRADE_DESIGN)"))["clocks"][0]["period_ns"] * 1000))')
+export GRADE CORE_PERIOD_PS
+
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/handoff.mk
@@ -16,11 +31,11 @@ include tools/tools.mk
 
 WINDOW         ?= 3
 WINDOW_DEFAULT := 3
-RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["files"]))')
 
 # Trial windows build beside the default one
-SYNTH_DIR := build/synth$(if $(filter $(WINDOW_DEFAULT),$(WINDOW)),,/window$(WINDOW))
-EQUIV_DIR := build/equiv$(if $(filter $(WINDOW_DEFAULT),$(WINDOW)),,/window$(WINDOW))
+SYNTH_DIR := $(BUILD_ROOT)/synth$(if $(filter $(WINDOW_DEFAULT),$(WINDOW)),,/window$(WINDOW))
+EQUIV_DIR := $(BUILD_ROOT)/equiv$(if $(filter $(WINDOW_DEFAULT),$(WINDOW)),,/window$(WINDOW))
 
 # The flow names its own netlist and placed DEF. They belong to the default
 # window, and until they exist the synthesized netlist stands in for both.
@@ -44,7 +59,7 @@ endef
 # Synthesis
 # ==========================================================================
 
-SYNTH_INPUTS = design.json $(RTL_FILES) constraints/func.sdc /opt/signoff/sdc.tcl tools/synth.tcl
+SYNTH_INPUTS = $(GRADE_DESIGN) $(RTL_FILES) constraints/func.sdc /opt/signoff/sdc.tcl tools/synth.tcl
 
 synth: $(SYNTH_DIR)/hau.v
 
@@ -86,17 +101,17 @@ $(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sha256 $(filter $(SYNTH_DIR)/hau.v,
 # ==========================================================================
 
 SIGNOFF     ?= signoff
-SIGNOFF_DIR  = build/signoff
+SIGNOFF_DIR  = $(BUILD_ROOT)/signoff
 
 # Bench, design, coverage and mutant checks, as run on every landing
 TEST_CHECKS  = lock,design,bench,coverage,mutants
 TEST_THREADS = 4
 
 test:
-	$(SIGNOFF) run signoff/hau.toml --only $(TEST_CHECKS) -j $(TEST_THREADS) --out $(SIGNOFF_DIR)/test
+	$(SIGNOFF) run $(GRADE_CONFIG) --only $(TEST_CHECKS) -j $(TEST_THREADS) --out $(SIGNOFF_DIR)/test
 
 # Constraints before routing, on the placed layout once there is one
 EARLY_INPUT = $(firstword $(if $(FLOW_WINDOW),$(wildcard $(PLACED_DEF))) $(SYNTH_DIR)/hau.v)
 
 early: $(filter $(SYNTH_DIR)/hau.v,$(EARLY_INPUT))
-	$(SIGNOFF) run signoff/hau.toml --early $(EARLY_INPUT) --out $(SIGNOFF_DIR)/early
+	$(SIGNOFF) run $(GRADE_CONFIG) --early $(EARLY_INPUT) --out $(SIGNOFF_DIR)/early

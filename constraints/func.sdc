@@ -6,7 +6,14 @@
 # Clocks
 # ==========================================================================
 
-set core_period 1000
+# The speed grade gives the core clock's period in ps as CORE_PERIOD_PS: the
+# make files take it from the grade's design description, and the sign-off
+# configuration sets it for the mode. Without it, the 1.0 GHz block's period.
+if {[info exists ::env(CORE_PERIOD_PS)] && $::env(CORE_PERIOD_PS) ne ""} {
+    set core_period $::env(CORE_PERIOD_PS)
+} else {
+    set core_period 1000
+}
 set ring_period 10000
 
 create_clock -name clk      -period $core_period [get_ports clk]
@@ -47,10 +54,15 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
-set_input_delay  {*}$core_outside -max 400 [get_ports {hist_bins[*] hist_valid hist_sof}]
-set_input_delay  {*}$core_outside -min 0   [get_ports {hist_bins[*] hist_valid hist_sof}]
-set_output_delay {*}$core_outside -max 450 [get_ports {res_data[*] res_valid res_sof}]
-set_output_delay {*}$core_outside -min 0   [get_ports {res_data[*] res_valid res_sof}]
+# The sensor interface's shares of the period: 40% outside the block for the
+# histogram and 45% for the result (400 and 450 ps at 1.0 GHz)
+set hist_outside [expr {$core_period * 40 / 100.0}]
+set res_outside  [expr {$core_period * 45 / 100.0}]
+
+set_input_delay  {*}$core_outside -max $hist_outside [get_ports {hist_bins[*] hist_valid hist_sof}]
+set_input_delay  {*}$core_outside -min 0             [get_ports {hist_bins[*] hist_valid hist_sof}]
+set_output_delay {*}$core_outside -max $res_outside  [get_ports {res_data[*] res_valid res_sof}]
+set_output_delay {*}$core_outside -min 0             [get_ports {res_data[*] res_valid res_sof}]
 
 # ==========================================================================
 # Ring clock ports

@@ -2,8 +2,8 @@
 # flow.mk : layout stages from floorplan to the GDS
 # ==========================================================================
 
-FLOW_BUILD   ?= build/flow
-FLOW_SYNTH   ?= build/synth/hau.v
+FLOW_BUILD   ?= $(BUILD_ROOT)/flow
+FLOW_SYNTH   ?= $(BUILD_ROOT)/synth/hau.v
 FLOW_SDC     ?= constraints/func.sdc
 export FLOW_BUILD FLOW_SYNTH FLOW_SDC
 
@@ -13,7 +13,7 @@ PLACED_DEF    = $(FLOW_BUILD)/placed.def
 
 FLOW_STAGES  = floorplan macros pins pdn scan_swap slices
 FLOW_LATE    = cts route eco
-FLOW_COMMON  = flow/config.tcl flow/kit.tcl
+FLOW_COMMON  = flow/config.tcl flow/kit.tcl $(GRADE_DESIGN)
 FLOW_CHECKS  = flow/placed_checks.tcl flow/clock_checks.tcl
 
 .PHONY: $(addprefix flow-,$(FLOW_STAGES) $(FLOW_LATE)) flow-place flow-finish flow-gds flow-picture flow-clean
@@ -134,7 +134,7 @@ flow-gds: $(FLOW_BUILD)/final.gds
 # From a clean checkout: synthesis, every layout stage, the GDS, then every
 # check of the sign-off in both modes and the project's own checks
 signoff: $(FLOW_BUILD)/final.gds
-	$(SIGNOFF) run signoff/hau.toml --out $(SIGNOFF_DIR)/full
+	$(SIGNOFF) run $(GRADE_CONFIG) --out $(SIGNOFF_DIR)/full
 	$(MAKE) --no-print-directory checks
 
 # ==========================================================================
@@ -143,10 +143,12 @@ signoff: $(FLOW_BUILD)/final.gds
 
 # The run records keep pictures of the placed design, with the gcells that
 # global routing left in the reserve, and of the routed design
+PICTURE_PREFIX = $(if $(filter hau,$(GRADE)),,$(GRADE)_)
+
 flow-picture: $(FLOW_BUILD)/placed.odb $(FLOW_BUILD)/final.gds
-	python3 scripts/pictures $(FLOW_BUILD)/placed.def runs/img/placed.png --slices $(FLOW_BUILD)/slices.tsv \
+	python3 scripts/pictures $(FLOW_BUILD)/placed.def runs/img/$(PICTURE_PREFIX)placed.png --slices $(FLOW_BUILD)/slices.tsv \
 		--congestion $(FLOW_BUILD)/route_congestion.rpt --width 800
-	python3 scripts/pictures $(FLOW_BUILD)/final.def runs/img/routed.png --gds $(FLOW_BUILD)/final.gds --width 800
+	python3 scripts/pictures $(FLOW_BUILD)/final.def runs/img/$(PICTURE_PREFIX)routed.png --gds $(FLOW_BUILD)/final.gds --width 800
 
 flow-clean:
 	rm -f $(addprefix $(FLOW_BUILD)/,*.odb *.def *.v *.log *.time *.rpt *.tsv *.gds *.spef *.sdc *.guide klayout.lyt)

@@ -2,7 +2,7 @@
 # handoff.mk : hand-off views of the routed block and their read-back
 # ==========================================================================
 
-HANDOFF        = build/handoff
+HANDOFF        = $(BUILD_ROOT)/handoff
 HANDOFF_MODES  = func shift
 HANDOFF_VIEWS  = $(addprefix $(HANDOFF)/hau,.gds .lef _ss.lib _ff.lib .v _placed.v .spef) \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/hau_$(mode).sdc)
@@ -64,7 +64,7 @@ handoff: $(HANDOFF_VIEWS)
 # Read-back
 # ==========================================================================
 
-HANDOFF_CHECK = build/checks/handoff
+HANDOFF_CHECK = $(BUILD_ROOT)/checks/handoff
 
 # The chain lengths come from the placement's chain report
 handoff-check: $(HANDOFF_VIEWS)

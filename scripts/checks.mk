@@ -4,10 +4,10 @@
 
 include tools/checks.mk
 
-CHECK_DIR        = build/checks
-CHECK_SYNTH      = build/synth/hau.v
-FLOW_BUILD      ?= build/flow
-export FLOW_BUILD
+CHECK_DIR        = $(BUILD_ROOT)/checks
+CHECK_SYNTH      = $(BUILD_ROOT)/synth/hau.v
+FLOW_BUILD      ?= $(BUILD_ROOT)/flow
+export FLOW_BUILD CHECK_SYNTH
 
 # The routed design, once the flow writes it, takes over from the placed one
 FINAL_NETLIST    = $(FLOW_BUILD)/final.v
