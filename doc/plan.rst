@@ -306,7 +306,7 @@ Module                   Function
 ``hau_window``           Delay lines, drain copies, window sums with edge clipping
 ``hau_stats``            Peak and floor of each window and added ring
 ``hau_select``           Record fields, growth conditions, decision, floor update
-``hau_filter``           Matched filter of one scale, two stages, nine outputs a group
+``hau_filter``           Matched filter of one scale, three stages, nine outputs a group
 ``hau_peak``             Peak marking and top-two search of one scale, three stages
 ``hau_record``           Record macro port, read priority, write hold registers
 ``hau_result``           Merge of the staggered paths, output register
@@ -334,18 +334,22 @@ Cycle    Step
 7        Record fields, carried floor, products with pixel counts
 8        Growth conditions with M and R, new floor estimate
 9        Decision with the left neighbour's scale, floor code
-10       Peaks of every scale closed, decision held
-11       Result word of the path
-12       ``res_valid`` driven, sampled high at edge 13
+10       Decision held for the peaks
+11       Peaks of every scale closed, decision held again
+12       Result word of the path
+13       ``res_valid`` driven, sampled high at edge 14
 =======  ===========================================================================
 
 The filter of every scale takes bin group g when group g+1 arrives and the
 last group in the cycle after the last beat. It gives nine outputs for group
 g, bins 8g to 8g+8, so that the last bin's right neighbour is known with its
-group. The peak search marks the local maxima of the group in one stage and
-ranks them in two, so that the peaks close in cycle 10, one cycle after the
-decision. The interior latency is 13 cycles. The largest, at the last pixel of
-a sub-frame, is 13 + 4(S-1) + (S-1), which is 18 at ``WINDOW`` = 3.
+group. Its first stage only registers the selected samples and taps, so that
+the fanout of the window's control registers stays off the adder trees, the
+second forms two half sums of four taps, and the third adds them. The peak
+search marks the local maxima of the group in one stage and ranks them in
+two, so that the peaks close in cycle 11, two cycles after the decision. The
+interior latency is 14 cycles. The largest, at the last pixel of a
+sub-frame, is 14 + 4(S-1) + (S-1), which is 19 at ``WINDOW`` = 3.
 
 8.3 Table banks
 ---------------

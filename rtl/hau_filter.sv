@@ -57,12 +57,16 @@ module hau_filter
   end
 
   // ------------------------------------------------------------------------
-  // Stage 1: two half sums of four taps
+  // Stage 1: operands of the group
   // ------------------------------------------------------------------------
 
+  // The taps and samples are selected a cycle ahead of the products, which
+  // keeps the fanout of the control registers off the adder trees.
   logic                            active;
   logic [1:0]                      group;
   logic                            number;
+  logic                            operand_valid;
+  logic [1:0]                      operand_group;
   logic [15:0][SUM_WIDTH-1:0]      samples;
   logic [7:0][2:0]                 taps;
 
@@ -70,15 +74,30 @@ module hau_filter
   assign group  = flush ? 2'd3 : window_index - 2'd1;
   assign number = flush ? flush_number : window_number;
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      samples[lane]         = held[lane];
-      samples[LANES + lane] = flush ? '0 : SUM_WIDTH'(window_sums[lane]);
-    end
-    for (int tap = 0; tap < 8; tap++) begin
-      taps[tap] = coefficients[number][3*tap +: 3];
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= active;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (active) begin
+      operand_group <= group;
+      for (int lane = 0; lane < LANES; lane++) begin
+        samples[lane]         <= held[lane];
+        samples[LANES + lane] <= flush ? '0 : SUM_WIDTH'(window_sums[lane]);
+      end
+      for (int tap = 0; tap < 8; tap++) begin
+        taps[tap] <= coefficients[number][3*tap +: 3];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Stage 2: two half sums of four taps
+  // ------------------------------------------------------------------------
 
   // The ninth output is the first bin of the next group, which the peak
   // search needs as the right neighbour of the group's last bin.
@@ -91,13 +110,13 @@ module hau_filter
     if (!reset_n) begin
       half_valid <= 1'b0;
     end else begin
-      half_valid <= active;
+      half_valid <= operand_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (active) begin
-      half_group <= group;
+    if (operand_valid) begin
+      half_group <= operand_group;
       for (int output_bin = 0; output_bin < OUTPUTS; output_bin++) begin
         low_half[output_bin] <= HALF_WIDTH'(taps[0]) * HALF_WIDTH'(samples[output_bin + 0])
                               + HALF_WIDTH'(taps[1]) * HALF_WIDTH'(samples[output_bin + 1])
@@ -112,7 +131,7 @@ module hau_filter
   end
 
   // ------------------------------------------------------------------------
-  // Stage 2: filter outputs
+  // Stage 3: filter outputs
   // ------------------------------------------------------------------------
 
   logic [OUTPUTS-1:0][OUT_WIDTH-1:0] sum_q;

@@ -275,7 +275,12 @@ module hau_path
   // Result word
   // ------------------------------------------------------------------------
 
-  // The peaks close one cycle after the decision
+  // The peaks close two cycles after the decision
+  logic        waiting_valid;
+  logic [1:0]  waiting_scale;
+  logic [6:0]  waiting_floor;
+  logic        waiting_measured;
+  logic        waiting_first;
   logic        late_valid;
   logic [1:0]  late_scale;
   logic [6:0]  late_floor;
@@ -284,18 +289,29 @@ module hau_path
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      late_valid <= 1'b0;
+      waiting_valid <= 1'b0;
+      late_valid    <= 1'b0;
     end else begin
-      late_valid <= decision_valid;
+      waiting_valid <= decision_valid;
+      late_valid    <= waiting_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (decision_valid) begin
-      late_scale    <= decision_scale;
-      late_floor    <= decision_floor;
-      late_measured <= decision_measured;
-      late_first    <= decision_first;
+      waiting_scale    <= decision_scale;
+      waiting_floor    <= decision_floor;
+      waiting_measured <= decision_measured;
+      waiting_first    <= decision_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (waiting_valid) begin
+      late_scale    <= waiting_scale;
+      late_floor    <= waiting_floor;
+      late_measured <= waiting_measured;
+      late_first    <= waiting_first;
     end
   end
 
@@ -340,7 +356,7 @@ module hau_path
     end
   end
 
-  // The peaks of the window close in the cycle after its decision
+  // The peaks of the window close two cycles after its decision
   always_ff @(posedge clk) begin
     if (reset_n) begin
       assert (peak_valid == {SCALES{late_valid}});
