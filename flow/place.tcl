@@ -42,12 +42,25 @@ estimate_parasitics -placement
 repair_design -case_ports
 
 # ==========================================================================
+# Legal placement and setup repair
+# ==========================================================================
+
+detailed_placement
+
+# Setup repair sizes the single-drive flops on long, wide register nets,
+# which repair_design leaves alone as long as their slews pass
+estimate_parasitics -placement
+repair_timing -setup
+
+# ==========================================================================
 # Scan enable fanout
 # ==========================================================================
 
-# repair_design sizes the scan_en tree for slew and load alone, so a net of
+# repair_design sizes the scan_en tree for slew and load alone, and setup
+# repair may take out buffers of that tree and join their loads, so a net of
 # the tree can keep more loads than the tree's limit. Such a net is split
-# west to east into groups, each behind a buffer of its own.
+# west to east into groups, each behind a buffer of its own, once repair is
+# done.
 set split_master [[ord::get_db] findMaster $port_buffer]
 set split_count  0
 set nets [list [[$block findBTerm $scan_en_port] getNet]]
@@ -94,18 +107,9 @@ while {[llength $nets]} {
 puts "place: scan_en nets split behind $split_count buffers"
 global_connect
 
-# ==========================================================================
-# Legal placement
-# ==========================================================================
-
-detailed_placement
-
-# Setup repair sizes the single-drive flops on long, wide register nets,
-# which repair_design leaves alone as long as their slews pass
-estimate_parasitics -placement
-repair_timing -setup
 detailed_placement
 check_placement -verbose
+
 
 # ==========================================================================
 # Timing at the slow corner
