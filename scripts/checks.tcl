@@ -8,8 +8,15 @@ source [file join [file dirname [info script]] .. flow kit.tcl]
 # Targets
 # ==========================================================================
 
+set grade                [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? $::env(GRADE) : "hau"}]
 set target_utilization   54.0
 set utilization_band     1.0
+
+# The 1.2 GHz grade keeps the 1.0 GHz block's outline, so its larger netlist
+# may start above the band, by up to two points
+set utilization_floor    [expr {$target_utilization - $utilization_band}]
+set utilization_ceiling  [expr {$target_utilization + ($grade eq "hau_1200" ? 2.0 : $utilization_band)}]
+
 set target_aspect        1.6
 set aspect_band          0.1
 set slvt_limit           35.0

@@ -38,8 +38,12 @@ puts "timing $corner: model [get_name $cell] with [llength [get_lib_pins -quiet 
 # ==========================================================================
 
 # Times in ps and loads in fF, the model's units
-set core_period 1000
+# The grade's core period comes as CORE_PERIOD_PS, as in the constraints, and
+# the sensor interface keeps 40% of it outside for inputs and 45% for outputs
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] && $::env(CORE_PERIOD_PS) ne "" ? $::env(CORE_PERIOD_PS) : 1000}]
 set ring_period 10000
+set hist_budget [expr {$core_period * 40 / 100.0}]
+set res_budget  [expr {$core_period * 45 / 100.0}]
 
 create_clock -name clk      -period $core_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
@@ -52,10 +56,10 @@ set result_ports   [get_ports {res_data[*] res_valid res_sof}]
 set ring_inputs    [get_ports {ring_in[*] ring_shift ring_update}]
 set ring_outputs   [get_ports {ring_out[*]}]
 
-set_input_delay  -clock clk      -max 400  $hist_ports
-set_input_delay  -clock clk      -min 0    $hist_ports
-set_output_delay -clock clk      -max 450  $result_ports
-set_output_delay -clock clk      -min 0    $result_ports
+set_input_delay  -clock clk      -max $hist_budget $hist_ports
+set_input_delay  -clock clk      -min 0            $hist_ports
+set_output_delay -clock clk      -max $res_budget  $result_ports
+set_output_delay -clock clk      -min 0            $result_ports
 set_input_delay  -clock ring_clk -max 5000 $ring_inputs
 set_input_delay  -clock ring_clk -min 0    $ring_inputs
 set_output_delay -clock ring_clk -max 5000 $ring_outputs
@@ -105,7 +109,7 @@ proc worst_slack {side args} {
 # the block's clock pin
 set faults {}
 foreach {clock period inputs input_budget outputs output_budget} [list \
-    clk      $core_period $hist_ports  400  $result_ports 450 \
+    clk      $core_period $hist_ports  $hist_budget $result_ports $res_budget \
     ring_clk $ring_period $ring_inputs 5000 $ring_outputs 5000] {
     lassign [insertion $clock] shortest longest
     set mean [expr {($shortest + $longest) / 2}]
@@ -125,10 +129,10 @@ foreach {clock period inputs input_budget outputs output_budget} [list \
     set earliest_out $output_hold
 
     set label [expr {$clock eq "clk" ? "hist_*" : "ring_*"}]
-    puts [format "timing %s: %-8s inputs  setup %6.1f ps, hold %6.1f ps; at the pin %6.1f + %4d <= %5d, margin %7.1f ps" \
+    puts [format "timing %s: %-8s inputs  setup %6.1f ps, hold %6.1f ps; at the pin %6.1f + %6.1f <= %5d, margin %7.1f ps" \
         $corner $label $setup_arc $hold_arc $setup_arc $input_budget $period $input_setup]
     set label [expr {$clock eq "clk" ? "res_*" : "ring_out"}]
-    puts [format "timing %s: %-8s outputs clock to output %6.1f to %6.1f ps; at the pin %6.1f + %4d <= %5d, margin %7.1f ps" \
+    puts [format "timing %s: %-8s outputs clock to output %6.1f to %6.1f ps; at the pin %6.1f + %6.1f <= %5d, margin %7.1f ps" \
         $corner $label $earliest_out $latest_out $latest_out $output_budget $period $output_setup]
     puts [format "timing %s: clock_to_output %s %.1f" $corner $clock $latest_out]
 

@@ -38,7 +38,7 @@ set measured    [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 # Targets
 # ==========================================================================
 
-if {abs($measured - $target_utilization) > $utilization_band} {
-    lappend faults [format "utilization %.2f%%, outside %.1f%% +- %.1f" $measured $target_utilization $utilization_band]
+if {$measured < $utilization_floor || $measured > $utilization_ceiling} {
+    lappend faults [format "utilization %.2f%%, outside %.1f%% to %.1f%%" $measured $utilization_floor $utilization_ceiling]
 }
 verdict $faults [format "%.2f%% of a %.3f x %.3f um core" $measured $core_width $core_height]
