@@ -15,7 +15,7 @@ all outputs are driven on the rising edge of the clock named in the table.
 =================  ====  =====  ============  =====  ===========================================
 Port               Dir   Width  Clock         Edge   Function
 =================  ====  =====  ============  =====  ===========================================
-``clk``            in    1                    north  Core clock, 1.0 GHz
+``clk``            in    1                    north  Core clock, 1.0 GHz (1.2 GHz in ``hau_1200``)
 ``rst_n``          in    1      async         north  Core reset, active low
 ``hist_bins``      in    80     ``clk``       south  Lane b (bits 10b+9 to 10b) is bin 8k+b of beat k
 ``hist_valid``     in    1      ``clk``       south  Beat valid
@@ -132,15 +132,17 @@ Bits   Field
 5. Timing
 =========
 
-The following table gives the port budgets, in the functional mode, from the
-mean clock arrival at the registers.
+The following table gives the time outside the block that each port's
+budget leaves, in the functional mode, from the mean clock arrival at the
+registers. The sensor interface's budgets are shares of the core period, so
+they are 0.40 and 0.45 ns at 1.0 GHz and 0.3332 and 0.37485 ns at 1.2 GHz.
 
 ============  ============  ==========  ===========
-Ports         Clock         Input (ns)  Output (ns)
+Ports         Clock         Input       Output
 ============  ============  ==========  ===========
-``hist_*``    ``clk``       0.40
-``res_*``     ``clk``                   0.45
-``ring_*``    ``ring_clk``  5.0         5.0
+``hist_*``    ``clk``       40 %
+``res_*``     ``clk``                   45 %
+``ring_*``    ``ring_clk``  5.0 ns      5.0 ns
 ``scan_*``    both          50 %        50 %
 ============  ============  ==========  ===========
 

@@ -21,8 +21,10 @@ window follows the smart accumulation technique (A 20ch TDC/ADC Hybrid SoC for
 Smart Accumulation Technique, slides 17 to 20): pixels are accumulated while
 their peak and floor levels agree with those of the measuring pixel.
 
-The block is a flat hard macro in ASAP7 at 1.0 GHz. The top module and the
-sign-off level are both named ``hau``. All arithmetic is integer and
+The block is a flat hard macro in ASAP7 at 1.0 GHz, and a second speed
+grade, ``hau_1200``, runs the same RTL at 1.2 GHz in the same outline
+(section 10.1). The top module and the sign-off level are both named
+``hau``. All arithmetic is integer and
 truncating, and the RTL is bit-exact against the reference model in
 ``model/``.
 
@@ -387,8 +389,9 @@ behind path 0 and slots are at least four cycles apart.
 10. Clocks and resets
 =====================
 
-The following table gives the clocks. Clock names in the constraints are the
-port names.
+The following table gives the clocks of the 1.0 GHz block. Clock names in
+the constraints are the port names. The 1.2 GHz grade runs ``clk`` at
+833 ps with the same uncertainties (section 10.1).
 
 ============  ============  =======================  ===================  =================================
 Clock         Port          Period                   Uncertainty          Registers
@@ -404,6 +407,31 @@ ring to the core and status from the core to the ring. Each request and
 acknowledge passes a two-flop synchronizer, and the shadow and snapshot are
 held while their request is high. The crossings are bounded by a maximum delay
 without clock latency and are false paths for hold.
+
+10.1 Speed grades
+-----------------
+
+The 1.2 GHz grade serves a sensor die that reads out at 1.2 GHz. It has the
+RTL, die, pins, pin order, sliced placement, ring, scan, throughput and
+latency in cycles of the 1.0 GHz block, and no parameter of the RTL differs.
+Only the core clock and the sensor interface's budgets change, and the
+interface keeps its shares of the period. The grade's design description
+differs from the block's in the core clock's period alone, and the
+constraints take the period from it.
+
+=============  ==========  ==================  ==================  ============================
+Grade          ``clk``     ``hist_*`` outside  ``res_*`` outside   Configuration
+=============  ==========  ==================  ==================  ============================
+1.0 GHz        1000 ps     400 ps (40%)        450 ps (45%)        ``hau``
+1.2 GHz        833 ps      333.2 ps (40%)      374.85 ps (45%)     ``hau_1200``
+=============  ==========  ==================  ==================  ============================
+
+Each grade is synthesized, placed and routed on its own from the same
+floorplan, and the grade's netlist starts at 55.18% of the core against
+54.17% at 1.0 GHz (runs 015 and 016).
+
+10.2 Gated clocks
+-----------------
 
 The delay lines and drain copies of each path run on gated clocks through
 ``hau_clock_gate``, enabled by the valid of the beat at that stage or by the

@@ -21,3 +21,10 @@ run,variant,stage_reached,wns_ps,tns_ps,hold_ps,density_overflow,gr_overflow_tra
 012-outline,54% outline; setup repair aims for 30 ps; 1.6 um mesh; seed 1,final,57.6,0.0,14.6,,0,37,0,11954.4,,flow figures before the N9 fix; sign-off drop 1.45% VDD and 1.91% VSS; bumps centred on the die 1.93% and 2.41%
 012-outline,54% outline; 2.0 um mesh; N9 fix; seed 1,final,53.2,0.0,14.4,0.0987,0,38,0,11973.1,59.38,whole sign-off passed and recorded on commit 13c0ab9; own checks 7 passed and 1 open (aspect 1.211)
 014-release,clean clone of commit d037464 with make signoff and the release run; seed 1,final,53.2,0.0,14.4,0.0987,0,38,0,11973.1,59.38,make signoff and signoff run --release both SIGNOFF PASS with 28 checks; 17 recorded figures equal; own checks 7 passed and 1 open (aspect 1.211)
+015-grade-trial,release RTL at 833 ps; density 0.62; seed 1,final,43.1,0.0,13.1,0.0989,0,51,0,13006.3,,flow figures after extraction and repair; SLVT 44.3% over the 35% limit; no sign-off run
+015-grade-trial,registered filter operands at 833 ps; density 0.62; scan_en split before setup repair; seed 1,final,40.6,0.0,14.5,0.0993,0,67,0,12618.2,,flow figures; SLVT 32.7%; sign-off of this layout passed 28 checks and failed only the record before the grade was recorded (setup +49.9 ps; 100.91 mW)
+015-grade-trial,registered filter operands at 1.0 GHz; density 0.62; scan_en split before setup repair; seed 1,final,48.8,0.0,14.5,0.0993,0,63,0,12241.8,,flow figures; SLVT 19.5%; sign-off of this layout passed 28 checks and failed only the record against run 012 (setup +61.3 ps; 84.31 mW)
+016-grade-floorplan,833 ps; density 0.50; seed 1,final,45.8,0.0,14.5,0.0997,0,30,0,12669.8,,flow figures; SLVT 34.6% within 0.4 points of the limit; wire length +7%; not adopted
+016-grade-floorplan,1.0 GHz; density 0.50; seed 1,final,47.8,0.0,13.2,0.0988,0,32,0,12214.2,,flow figures; SLVT 14.5%; wire length +4.6%; not adopted
+017-grade-closure,1.2 GHz grade hau_1200; density 0.62; scan_en split after setup repair; seed 1,final,42.5,0.0,14.3,0.0993,0,28,0,12697.3,61.42,whole sign-off passed and recorded on commit a1ae8dd; flow WNS +36.6 ps; SLVT 32.63%; own checks 7 passed and 1 open (aspect 1.211)
+017-grade-closure,1.0 GHz block hau on the same RTL; density 0.62; scan_en split after setup repair; seed 1,final,52.5,0.0,14.3,0.0993,0,63,0,12193.0,60.00,whole sign-off passed and recorded on commit a1ae8dd; flow WNS +39.8 ps; SLVT 18.96%; own checks 7 passed and 1 open (aspect 1.211)
