@@ -103,6 +103,10 @@ $(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sha256 $(filter $(SYNTH_DIR)/hau.v,
 SIGNOFF     ?= signoff
 SIGNOFF_DIR  = $(BUILD_ROOT)/signoff
 
+# A whole sign-off on all cores took over half the memory, so two grades
+# signed off side by side ran out of it; each run takes this many cores
+SIGNOFF_JOBS ?= 6
+
 # Bench, design, coverage and mutant checks, as run on every landing
 TEST_CHECKS  = lock,design,bench,coverage,mutants
 TEST_THREADS = 4

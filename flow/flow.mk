@@ -134,7 +134,7 @@ flow-gds: $(FLOW_BUILD)/final.gds
 # From a clean checkout: synthesis, every layout stage, the GDS, then every
 # check of the sign-off in both modes and the project's own checks
 signoff: $(FLOW_BUILD)/final.gds
-	$(SIGNOFF) run $(GRADE_CONFIG) --out $(SIGNOFF_DIR)/full
+	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/full
 	$(MAKE) --no-print-directory checks
 
 # ==========================================================================
