@@ -28,3 +28,5 @@ run,variant,stage_reached,wns_ps,tns_ps,hold_ps,density_overflow,gr_overflow_tra
 016-grade-floorplan,1.0 GHz; density 0.50; seed 1,final,47.8,0.0,13.2,0.0988,0,32,0,12214.2,,flow figures; SLVT 14.5%; wire length +4.6%; not adopted
 017-grade-closure,1.2 GHz grade hau_1200; density 0.62; scan_en split after setup repair; seed 1,final,42.5,0.0,14.3,0.0993,0,28,0,12697.3,61.42,whole sign-off passed and recorded on commit a1ae8dd; flow WNS +36.6 ps; SLVT 32.63%; own checks 7 passed and 1 open (aspect 1.211)
 017-grade-closure,1.0 GHz block hau on the same RTL; density 0.62; scan_en split after setup repair; seed 1,final,52.5,0.0,14.3,0.0993,0,63,0,12193.0,60.00,whole sign-off passed and recorded on commit a1ae8dd; flow WNS +39.8 ps; SLVT 18.96%; own checks 7 passed and 1 open (aspect 1.211)
+019-release,1.2 GHz grade; clean checkout of commit 6d4b989 beside the locked files; make signoff and the release run; seed 1,final,42.5,0.0,14.3,0.0993,0,28,0,12697.3,61.42,make signoff and signoff run --release both SIGNOFF PASS with 29 checks; lock 3 of 3 and record 17 of 17 passed; routed DEF equal to run 017; own checks 7 passed and 1 open (aspect 1.211)
+019-release,1.0 GHz block; clean checkout of commit 6d4b989 beside the locked files; make signoff and the release run; seed 1,final,52.5,0.0,14.3,0.0993,0,63,0,12193.0,60.00,make signoff and signoff run --release both SIGNOFF PASS with 29 checks; lock 3 of 3 and record 17 of 17 passed; routed DEF equal to run 017; own checks 7 passed and 1 open (aspect 1.211)

@@ -8,12 +8,13 @@ in a 64-bit result.
 The block is an ASAP7 hard macro with the top module and sign-off level
 `hau`, built at `WINDOW` = 3 with five memory macros. It comes in two speed
 grades from one RTL, in one outline with the same pins: `hau` at 1.0 GHz and
-`hau_1200` at 1.2 GHz. This is release 1.1, whose commit run 019 names. The
-sign-off command gives SIGNOFF PASS for both grades on their routed layouts
-(run 017, recorded on commit a1ae8dd), and so do their release runs from a
-clean checkout with the locked limits beside it (run 019). Neither grade is
-signed off against its whole specification: the core's aspect of 1.211
-misses 1.6, for the reason given below, and stands open in the pending list.
+`hau_1200` at 1.2 GHz. This is release 1.1, commit 6d4b989. Release 1.0 was
+commit b571e78, with the 1.0 GHz block alone. The sign-off command gives
+SIGNOFF PASS for both grades on their routed layouts (run 017, recorded on
+commit a1ae8dd), and so do their release runs from a clean checkout with the
+locked limits beside it (run 019). Neither grade is signed off against its
+whole specification, because the core's aspect of 1.211 misses 1.6 for the
+reason given below and stands open in the pending list.
 
 <img src="runs/img/routed.png" width="480" alt="Routed layout of hau">
 
