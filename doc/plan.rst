@@ -43,8 +43,8 @@ Path latency bound L       24 - 5(S-1)         19         14         9
 
 The first synthesis fixed ``WINDOW`` at 3, the nearest of the three to the
 planned 50,000 cells. ``WINDOW`` = 5 gives 187,273 cells, over the limit of
-100,000 (run 000). The design of run 011 has 72,254 synthesized and 82,950
-placed cells.
+100,000 (run 000). The design of run 017 has 69,942 synthesized and 81,412
+placed cells at 1.0 GHz, and 73,589 and 86,620 in the 1.2 GHz grade.
 
 2. Stream and geometry
 ======================
@@ -556,7 +556,8 @@ Each bump feeds the M9 strap under its pad at five points 4 um apart.
 ---------
 
 The limit is 3% of the supply on each rail, at the power of the workload run,
-with 9 mW for each bank and 4 mW for the record macro. The following table
+with 9 mW for each bank and 4 mW for the record macro (10.8 and 4.8 mW in
+the 1.2 GHz grade). The following table
 gives the static drop that sign-off found on the routed layout for each
 array and mesh that was tried. The worst points lie at the banks in the west
 part, where 36 mW of the workload's power are drawn, and in the 54% outline
@@ -572,4 +573,6 @@ Pitch           Bumps, VDD + VSS  Straps      VDD drop    VSS drop    Run, workl
 32.4 um         15 + 15           1.6 um      1.45%       1.91%       run 012, 81.2 mW
 32.4 um, east   15 + 15           1.6 um      1.93%       2.41%       run 012, 81.2 mW
 32.4 um         15 + 15           2.0 um      1.25%       1.60%       run 012, 81.2 mW
+32.4 um         15 + 15           2.0 um      1.25%       1.61%       run 017, 84.0 mW
+32.4 um         15 + 15           2.0 um      1.50%       1.96%       run 017, 101.1 mW (1.2 GHz)
 ==============  ================  ==========  ==========  ==========  ==========================
