@@ -144,6 +144,7 @@ module hau
   ) u_prefix (
     .clk          (clk),
     .reset_n      (core_reset_n),
+    .test_enable  (scan_en),
     .beat_valid   (beat_valid),
     .beat_bins    (beat_bins),
     .beat_row     (beat_row),
@@ -173,6 +174,7 @@ module hau
   ) u_colsum (
     .clk               (clk),
     .reset_n           (core_reset_n),
+    .test_enable       (scan_en),
     .table_valid       (table_valid),
     .table_row         (table_row),
     .table_column      (table_column),
@@ -235,6 +237,7 @@ module hau
   ) u_record (
     .clk           (clk),
     .reset_n       (core_reset_n),
+    .test_enable   (scan_en),
     .read_request  (read_request),
     .read_address  (read_address),
     .record_data   (record_data),

@@ -10,6 +10,7 @@ module hau_colsum
 ) (
   input  logic                                         clk,
   input  logic                                         reset_n,
+  input  logic                                         test_enable,
 
   input  logic                                         table_valid,
   input  logic [6:0]                                   table_row,
@@ -30,17 +31,23 @@ module hau_colsum
   // Path p closes centre row r-(S-1)+p. Path 0 serves every row that completes
   // a centre row, the others only the last row, where the window is clipped
   // below and its lowest row is row 127.
+  logic [SCALES-1:0] column_next;
+
+  always_comb begin
+    for (int path = 0; path < SCALES; path++) begin
+      if (path == 0) begin
+        column_next[path] = table_valid && (table_row >= 7'(SCALES - 1));
+      end else begin
+        column_next[path] = table_valid && (table_row == 7'd127);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       column_valid <= '0;
     end else begin
-      for (int path = 0; path < SCALES; path++) begin
-        if (path == 0) begin
-          column_valid[path] <= table_valid && (table_row >= 7'(SCALES - 1));
-        end else begin
-          column_valid[path] <= table_valid && (table_row == 7'd127);
-        end
-      end
+      column_valid <= column_next;
     end
   end
 
@@ -77,11 +84,18 @@ module hau_colsum
       end
 
       logic [LANES-1:0][WIDTH-1:0] sum_q;
+      logic                        sum_clock;
 
-      always_ff @(posedge clk) begin
-        if (table_valid) begin
-          sum_q <= sum;
-        end
+      // A path takes its sums only with its own column valid
+      hau_clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (column_next[path]),
+        .test_enable (test_enable),
+        .gated_clk   (sum_clock)
+      );
+
+      always_ff @(posedge sum_clock) begin
+        sum_q <= sum;
       end
 
       always_comb begin

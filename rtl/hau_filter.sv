@@ -9,6 +9,7 @@ module hau_filter
 ) (
   input  logic                                clk,
   input  logic                                reset_n,
+  input  logic                                test_enable,
 
   input  logic                                window_valid,
   input  logic [1:0]                          window_index,
@@ -27,6 +28,46 @@ module hau_filter
   localparam int OUTPUTS    = LANES + 1;
 
   // ------------------------------------------------------------------------
+  // Clock gates
+  // ------------------------------------------------------------------------
+
+  logic active;
+  logic operand_valid;
+  logic half_valid;
+  logic held_clock;
+  logic operand_clock;
+  logic half_clock;
+  logic sum_clock;
+
+  hau_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (window_valid),
+    .test_enable (test_enable),
+    .gated_clk   (held_clock)
+  );
+
+  hau_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (test_enable),
+    .gated_clk   (operand_clock)
+  );
+
+  hau_clock_gate u_half_gate (
+    .clk         (clk),
+    .enable      (operand_valid),
+    .test_enable (test_enable),
+    .gated_clk   (half_clock)
+  );
+
+  hau_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (half_valid),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clock)
+  );
+
+  // ------------------------------------------------------------------------
   // Group held for the next one
   // ------------------------------------------------------------------------
 
@@ -36,11 +77,9 @@ module hau_filter
   logic                            flush;
   logic                            flush_number;
 
-  always_ff @(posedge clk) begin
-    if (window_valid) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        held[lane] <= SUM_WIDTH'(window_sums[lane]);
-      end
+  always_ff @(posedge held_clock) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      held[lane] <= SUM_WIDTH'(window_sums[lane]);
     end
   end
 
@@ -62,10 +101,8 @@ module hau_filter
 
   // The taps and samples are selected a cycle ahead of the products, which
   // keeps the fanout of the control registers off the adder trees.
-  logic                            active;
   logic [1:0]                      group;
   logic                            number;
-  logic                            operand_valid;
   logic [1:0]                      operand_group;
   logic [15:0][SUM_WIDTH-1:0]      samples;
   logic [7:0][2:0]                 taps;
@@ -82,16 +119,14 @@ module hau_filter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (active) begin
-      operand_group <= group;
-      for (int lane = 0; lane < LANES; lane++) begin
-        samples[lane]         <= held[lane];
-        samples[LANES + lane] <= flush ? '0 : SUM_WIDTH'(window_sums[lane]);
-      end
-      for (int tap = 0; tap < 8; tap++) begin
-        taps[tap] <= coefficients[number][3*tap +: 3];
-      end
+  always_ff @(posedge operand_clock) begin
+    operand_group <= group;
+    for (int lane = 0; lane < LANES; lane++) begin
+      samples[lane]         <= held[lane];
+      samples[LANES + lane] <= flush ? '0 : SUM_WIDTH'(window_sums[lane]);
+    end
+    for (int tap = 0; tap < 8; tap++) begin
+      taps[tap] <= coefficients[number][3*tap +: 3];
     end
   end
 
@@ -103,7 +138,6 @@ module hau_filter
   // search needs as the right neighbour of the group's last bin.
   logic [OUTPUTS-1:0][HALF_WIDTH-1:0] low_half;
   logic [OUTPUTS-1:0][HALF_WIDTH-1:0] high_half;
-  logic                             half_valid;
   logic [1:0]                       half_group;
 
   always_ff @(posedge clk) begin
@@ -114,19 +148,17 @@ module hau_filter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (operand_valid) begin
-      half_group <= operand_group;
-      for (int output_bin = 0; output_bin < OUTPUTS; output_bin++) begin
-        low_half[output_bin] <= HALF_WIDTH'(taps[0]) * HALF_WIDTH'(samples[output_bin + 0])
-                              + HALF_WIDTH'(taps[1]) * HALF_WIDTH'(samples[output_bin + 1])
-                              + HALF_WIDTH'(taps[2]) * HALF_WIDTH'(samples[output_bin + 2])
-                              + HALF_WIDTH'(taps[3]) * HALF_WIDTH'(samples[output_bin + 3]);
-        high_half[output_bin] <= HALF_WIDTH'(taps[4]) * HALF_WIDTH'(samples[output_bin + 4])
-                               + HALF_WIDTH'(taps[5]) * HALF_WIDTH'(samples[output_bin + 5])
-                               + HALF_WIDTH'(taps[6]) * HALF_WIDTH'(samples[output_bin + 6])
-                               + HALF_WIDTH'(taps[7]) * HALF_WIDTH'(samples[output_bin + 7]);
-      end
+  always_ff @(posedge half_clock) begin
+    half_group <= operand_group;
+    for (int output_bin = 0; output_bin < OUTPUTS; output_bin++) begin
+      low_half[output_bin] <= HALF_WIDTH'(taps[0]) * HALF_WIDTH'(samples[output_bin + 0])
+                            + HALF_WIDTH'(taps[1]) * HALF_WIDTH'(samples[output_bin + 1])
+                            + HALF_WIDTH'(taps[2]) * HALF_WIDTH'(samples[output_bin + 2])
+                            + HALF_WIDTH'(taps[3]) * HALF_WIDTH'(samples[output_bin + 3]);
+      high_half[output_bin] <= HALF_WIDTH'(taps[4]) * HALF_WIDTH'(samples[output_bin + 4])
+                             + HALF_WIDTH'(taps[5]) * HALF_WIDTH'(samples[output_bin + 5])
+                             + HALF_WIDTH'(taps[6]) * HALF_WIDTH'(samples[output_bin + 6])
+                             + HALF_WIDTH'(taps[7]) * HALF_WIDTH'(samples[output_bin + 7]);
     end
   end
 
@@ -144,12 +176,10 @@ module hau_filter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (half_valid) begin
-      filter_group <= half_group;
-      for (int output_bin = 0; output_bin < OUTPUTS; output_bin++) begin
-        sum_q[output_bin] <= OUT_WIDTH'(low_half[output_bin]) + OUT_WIDTH'(high_half[output_bin]);
-      end
+  always_ff @(posedge sum_clock) begin
+    filter_group <= half_group;
+    for (int output_bin = 0; output_bin < OUTPUTS; output_bin++) begin
+      sum_q[output_bin] <= OUT_WIDTH'(low_half[output_bin]) + OUT_WIDTH'(high_half[output_bin]);
     end
   end
 

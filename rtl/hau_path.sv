@@ -72,7 +72,23 @@ module hau_path
       end
     end
 
-    always_ff @(posedge clk) begin
+    // A stage loads only when the one before holds a column of this path,
+    // since the window takes the staggered column only while it is valid
+    logic [DELAY:0] line_valid;
+    logic           line_enable;
+    logic           line_clock;
+
+    assign line_valid  = {valid_line, column_valid};
+    assign line_enable = |line_valid[DELAY-1:0];
+
+    hau_clock_gate u_line_gate (
+      .clk         (clk),
+      .enable      (line_enable),
+      .test_enable (test_enable),
+      .gated_clk   (line_clock)
+    );
+
+    always_ff @(posedge line_clock) begin
       for (int stage = 0; stage < DELAY; stage++) begin
         if (stage == 0) begin
           row_line[stage]    <= column_centre_row;
@@ -93,7 +109,7 @@ module hau_path
 
       logic [DELAY-1:0][LANES-1:0][WIDTH-1:0] line;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge line_clock) begin
         for (int stage = 0; stage < DELAY; stage++) begin
           for (int lane = 0; lane < LANES; lane++) begin
             if (stage == 0) begin
@@ -172,6 +188,7 @@ module hau_path
   ) u_stats (
     .clk           (clk),
     .reset_n       (reset_n),
+    .test_enable           (test_enable),
     .window_valid  (window_valid),
     .window_index  (window_index),
     .window_row    (window_row),
@@ -199,6 +216,7 @@ module hau_path
   ) u_select (
     .clk                   (clk),
     .reset_n               (reset_n),
+    .test_enable           (test_enable),
     .stats_valid           (stats_valid),
     .stats_row             (stats_row),
     .stats_column          (stats_column),
@@ -247,6 +265,7 @@ module hau_path
     ) u_filter (
       .clk            (clk),
       .reset_n        (reset_n),
+      .test_enable    (test_enable),
       .window_valid   (window_valid),
       .window_index   (window_index),
       .window_number  (window_number),
@@ -260,6 +279,7 @@ module hau_path
     hau_peak u_peak (
       .clk            (clk),
       .reset_n        (reset_n),
+      .test_enable    (test_enable),
       .filter_valid   (filter_valid),
       .filter_group   (filter_group),
       .filter_outputs (filter_outputs),
@@ -276,6 +296,9 @@ module hau_path
   // ------------------------------------------------------------------------
 
   // The peaks close two cycles after the decision
+  logic        waiting_clock;
+  logic        late_clock;
+  logic        result_clock;
   logic        waiting_valid;
   logic [1:0]  waiting_scale;
   logic [6:0]  waiting_floor;
@@ -297,22 +320,39 @@ module hau_path
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decision_valid) begin
-      waiting_scale    <= decision_scale;
-      waiting_floor    <= decision_floor;
-      waiting_measured <= decision_measured;
-      waiting_first    <= decision_first;
-    end
+  hau_clock_gate u_waiting_gate (
+    .clk         (clk),
+    .enable      (decision_valid),
+    .test_enable (test_enable),
+    .gated_clk   (waiting_clock)
+  );
+
+  hau_clock_gate u_late_gate (
+    .clk         (clk),
+    .enable      (waiting_valid),
+    .test_enable (test_enable),
+    .gated_clk   (late_clock)
+  );
+
+  hau_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (late_valid),
+    .test_enable (test_enable),
+    .gated_clk   (result_clock)
+  );
+
+  always_ff @(posedge waiting_clock) begin
+    waiting_scale    <= decision_scale;
+    waiting_floor    <= decision_floor;
+    waiting_measured <= decision_measured;
+    waiting_first    <= decision_first;
   end
 
-  always_ff @(posedge clk) begin
-    if (waiting_valid) begin
-      late_scale    <= waiting_scale;
-      late_floor    <= waiting_floor;
-      late_measured <= waiting_measured;
-      late_first    <= waiting_first;
-    end
+  always_ff @(posedge late_clock) begin
+    late_scale    <= waiting_scale;
+    late_floor    <= waiting_floor;
+    late_measured <= waiting_measured;
+    late_first    <= waiting_first;
   end
 
   always_ff @(posedge clk) begin
@@ -343,17 +383,15 @@ module hau_path
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (late_valid) begin
-      result_first <= late_first;
-      result_data  <= {late_measured,
-                       late_floor,
-                       late_scale,
-                       chosen_second_bin,
-                       chosen_second_value,
-                       chosen_first_bin,
-                       chosen_first_value};
-    end
+  always_ff @(posedge result_clock) begin
+    result_first <= late_first;
+    result_data  <= {late_measured,
+                     late_floor,
+                     late_scale,
+                     chosen_second_bin,
+                     chosen_second_value,
+                     chosen_first_bin,
+                     chosen_first_value};
   end
 
   // The peaks of the window close two cycles after its decision

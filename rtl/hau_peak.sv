@@ -7,6 +7,7 @@ module hau_peak
 (
   input  logic                                clk,
   input  logic                                reset_n,
+  input  logic                                test_enable,
 
   input  logic                                filter_valid,
   input  logic [1:0]                          filter_group,
@@ -57,6 +58,37 @@ module hau_peak
   endfunction
 
   // ------------------------------------------------------------------------
+  // Clock gates
+  // ------------------------------------------------------------------------
+
+  logic marked_valid;
+  logic quarter_valid;
+  logic marked_clock;
+  logic quarter_clock;
+  logic running_clock;
+
+  hau_clock_gate u_marked_gate (
+    .clk         (clk),
+    .enable      (filter_valid),
+    .test_enable (test_enable),
+    .gated_clk   (marked_clock)
+  );
+
+  hau_clock_gate u_quarter_gate (
+    .clk         (clk),
+    .enable      (marked_valid),
+    .test_enable (test_enable),
+    .gated_clk   (quarter_clock)
+  );
+
+  hau_clock_gate u_running_gate (
+    .clk         (clk),
+    .enable      (quarter_valid),
+    .test_enable (test_enable),
+    .gated_clk   (running_clock)
+  );
+
+  // ------------------------------------------------------------------------
   // Stage F: local maxima of the group
   // ------------------------------------------------------------------------
 
@@ -65,7 +97,6 @@ module hau_peak
   // enter the search as value 0 in bin 0, which every real peak beats.
   logic [FILTER_WIDTH-1:0]             group_before;
   logic [LANES-1:0]                    is_peak;
-  logic                                marked_valid;
   logic [1:0]                          marked_group;
   logic [LANES-1:0]                    marked_peak;
   logic [LANES-1:0][FILTER_WIDTH-1:0]  marked_value;
@@ -90,14 +121,12 @@ module hau_peak
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (filter_valid) begin
-      group_before <= filter_outputs[LANES-1];
-      marked_group <= filter_group;
-      marked_peak  <= is_peak;
-      for (int lane = 0; lane < LANES; lane++) begin
-        marked_value[lane] <= is_peak[lane] ? filter_outputs[lane] : '0;
-      end
+  always_ff @(posedge marked_clock) begin
+    group_before <= filter_outputs[LANES-1];
+    marked_group <= filter_group;
+    marked_peak  <= is_peak;
+    for (int lane = 0; lane < LANES; lane++) begin
+      marked_value[lane] <= is_peak[lane] ? filter_outputs[lane] : '0;
     end
   end
 
@@ -107,7 +136,6 @@ module hau_peak
 
   candidate_t [LANES-1:0] candidates;
   ranking_t   [1:0]       quarter;
-  logic                   quarter_valid;
   logic [1:0]             quarter_group;
 
   always_comb begin
@@ -125,13 +153,11 @@ module hau_peak
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (marked_valid) begin
-      quarter_group <= marked_group;
-      for (int half = 0; half < 2; half++) begin
-        quarter[half] <= merge(pair(candidates[4*half+0], candidates[4*half+1]),
-                               pair(candidates[4*half+2], candidates[4*half+3]));
-      end
+  always_ff @(posedge quarter_clock) begin
+    quarter_group <= marked_group;
+    for (int half = 0; half < 2; half++) begin
+      quarter[half] <= merge(pair(candidates[4*half+0], candidates[4*half+1]),
+                             pair(candidates[4*half+2], candidates[4*half+3]));
     end
   end
 
@@ -144,13 +170,11 @@ module hau_peak
 
   assign group_ranking = merge(quarter[0], quarter[1]);
 
-  always_ff @(posedge clk) begin
-    if (quarter_valid) begin
-      if (quarter_group == 2'd0) begin
-        running <= group_ranking;
-      end else begin
-        running <= merge(running, group_ranking);
-      end
+  always_ff @(posedge running_clock) begin
+    if (quarter_group == 2'd0) begin
+      running <= group_ranking;
+    end else begin
+      running <= merge(running, group_ranking);
     end
   end
 

@@ -10,6 +10,7 @@ module hau_prefix
 ) (
   input  logic                                   clk,
   input  logic                                   reset_n,
+  input  logic                                   test_enable,
 
   input  logic                                   beat_valid,
   input  logic [LANES*COUNT_WIDTH-1:0]           beat_bins,
@@ -199,11 +200,18 @@ module hau_prefix
     write_data    <= prefix_sum;
   end
 
-  always_ff @(posedge clk) begin
-    for (int word = 0; word < FORWARD_WORDS; word++) begin
-      if (stage2_valid && stage2_forward && stage2_index == 2'(word)) begin
-        forward[word] <= prefix_sum;
-      end
+  for (genvar word = 0; word < FORWARD_WORDS; word++) begin : g_forward
+    logic forward_clock;
+
+    hau_clock_gate u_forward_gate (
+      .clk         (clk),
+      .enable      (stage2_valid && stage2_forward && stage2_index == 2'(word)),
+      .test_enable (test_enable),
+      .gated_clk   (forward_clock)
+    );
+
+    always_ff @(posedge forward_clock) begin
+      forward[word] <= prefix_sum;
     end
   end
 

@@ -7,6 +7,7 @@ module hau_record #(
 ) (
   input  logic                        clk,
   input  logic                        reset_n,
+  input  logic                        test_enable,
 
   input  logic [PATHS-1:0]            read_request,
   input  logic [PATHS-1:0][10:0]      read_address,
@@ -49,12 +50,19 @@ module hau_record #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int path = 0; path < PATHS; path++) begin
-      if (write_request[path]) begin
-        hold_address[path] <= write_address[path];
-        hold_data[path]    <= write_data[path];
-      end
+  for (genvar path = 0; path < PATHS; path++) begin : g_hold
+    logic hold_clock;
+
+    hau_clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (write_request[path]),
+      .test_enable (test_enable),
+      .gated_clk   (hold_clock)
+    );
+
+    always_ff @(posedge hold_clock) begin
+      hold_address[path] <= write_address[path];
+      hold_data[path]    <= write_data[path];
     end
   end
 
@@ -102,11 +110,18 @@ module hau_record #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int path = 0; path < PATHS; path++) begin
-      if (read_pending[path]) begin
-        record_data[path] <= macro_read_data;
-      end
+  for (genvar path = 0; path < PATHS; path++) begin : g_read
+    logic read_clock;
+
+    hau_clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (read_pending[path]),
+      .test_enable (test_enable),
+      .gated_clk   (read_clock)
+    );
+
+    always_ff @(posedge read_clock) begin
+      record_data[path] <= macro_read_data;
     end
   end
 

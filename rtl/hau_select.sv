@@ -9,6 +9,7 @@ module hau_select
 ) (
   input  logic                                   clk,
   input  logic                                   reset_n,
+  input  logic                                   test_enable,
 
   input  logic                                   stats_valid,
   input  logic [6:0]                             stats_row,
@@ -68,6 +69,37 @@ module hau_select
   endfunction
 
   // ------------------------------------------------------------------------
+  // Clock gates
+  // ------------------------------------------------------------------------
+
+  logic c_valid;
+  logic d_valid;
+  logic compare_clock;
+  logic step_clock;
+  logic decision_clock;
+
+  hau_clock_gate u_compare_gate (
+    .clk         (clk),
+    .enable      (stats_valid),
+    .test_enable (test_enable),
+    .gated_clk   (compare_clock)
+  );
+
+  hau_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (c_valid),
+    .test_enable (test_enable),
+    .gated_clk   (step_clock)
+  );
+
+  hau_clock_gate u_decision_gate (
+    .clk         (clk),
+    .enable      (d_valid),
+    .test_enable (test_enable),
+    .gated_clk   (decision_clock)
+  );
+
+  // ------------------------------------------------------------------------
   // Stage C: record fields, carried floor and products
   // ------------------------------------------------------------------------
 
@@ -99,7 +131,6 @@ module hau_select
     end
   end
 
-  logic                          c_valid;
   logic [6:0]                    c_row;
   logic [5:0]                    c_column;
   logic                          c_number;
@@ -122,27 +153,25 @@ module hau_select
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stats_valid) begin
-      c_row          <= stats_row;
-      c_column       <= stats_column;
-      c_number       <= stats_number;
-      c_usable       <= record_usable;
-      c_record_scale <= record_scale;
-      c_measured     <= measured_floor;
-      c_carried      <= carried_floor;
-      for (int scale = 1; scale < SCALES; scale++) begin
-        logic [5:0] inner_count;
-        logic [5:0] ring_count;
-        inner_count = count[scale-1];
-        ring_count  = count[scale] - count[scale-1];
-        c_inner_peak[scale]    <= window_peak[scale-1];
-        c_ring_peak_n[scale]   <= 24'(ring_peak[scale]) * 24'(inner_count);
-        c_inner_peak_m[scale]  <= 24'(window_peak[scale-1]) * 24'(ring_count);
-        c_ring_floor_n[scale]  <= 24'(ring_floor[scale]) * 24'(inner_count);
-        c_inner_floor_m[scale] <= 24'(window_floor[scale-1]) * 24'(ring_count);
-        c_floor_n[scale]       <= 17'(carried_floor) * 17'(inner_count);
-      end
+  always_ff @(posedge compare_clock) begin
+    c_row          <= stats_row;
+    c_column       <= stats_column;
+    c_number       <= stats_number;
+    c_usable       <= record_usable;
+    c_record_scale <= record_scale;
+    c_measured     <= measured_floor;
+    c_carried      <= carried_floor;
+    for (int scale = 1; scale < SCALES; scale++) begin
+      logic [5:0] inner_count;
+      logic [5:0] ring_count;
+      inner_count = count[scale-1];
+      ring_count  = count[scale] - count[scale-1];
+      c_inner_peak[scale]    <= window_peak[scale-1];
+      c_ring_peak_n[scale]   <= 24'(ring_peak[scale]) * 24'(inner_count);
+      c_inner_peak_m[scale]  <= 24'(window_peak[scale-1]) * 24'(ring_count);
+      c_ring_floor_n[scale]  <= 24'(ring_floor[scale]) * 24'(inner_count);
+      c_inner_floor_m[scale] <= 24'(window_floor[scale-1]) * 24'(ring_count);
+      c_floor_n[scale]       <= 17'(carried_floor) * 17'(inner_count);
     end
   end
 
@@ -180,7 +209,6 @@ module hau_select
     end
   end
 
-  logic                    d_valid;
   logic [6:0]              d_row;
   logic [5:0]              d_column;
   logic                    d_number;
@@ -197,16 +225,14 @@ module hau_select
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (c_valid) begin
-      d_row          <= c_row;
-      d_column       <= c_column;
-      d_number       <= c_number;
-      d_usable       <= c_usable;
-      d_record_scale <= c_record_scale;
-      d_new_floor    <= 11'($signed({1'b0, c_carried}) + floor_step);
-      d_grow         <= grow;
-    end
+  always_ff @(posedge step_clock) begin
+    d_row          <= c_row;
+    d_column       <= c_column;
+    d_number       <= c_number;
+    d_usable       <= c_usable;
+    d_record_scale <= c_record_scale;
+    d_new_floor    <= 11'($signed({1'b0, c_carried}) + floor_step);
+    d_grow         <= grow;
   end
 
   // ------------------------------------------------------------------------
@@ -267,28 +293,24 @@ module hau_select
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (d_valid) begin
-      decision_scale    <= chosen;
-      decision_floor    <= new_code;
-      decision_measured <= !d_usable;
-      decision_first    <= (d_row == 7'd0) && (d_column == 6'd0);
-      left_scale        <= chosen;
-      record_word       <= word_next;
-      write_address     <= {d_row, d_column[5:2]};
-      write_data        <= word_next;
-    end
+  always_ff @(posedge decision_clock) begin
+    decision_scale    <= chosen;
+    decision_floor    <= new_code;
+    decision_measured <= !d_usable;
+    decision_first    <= (d_row == 7'd0) && (d_column == 6'd0);
+    left_scale        <= chosen;
+    record_word       <= word_next;
+    write_address     <= {d_row, d_column[5:2]};
+    write_data        <= word_next;
   end
 
   // Each decision follows its left neighbour's by at least one slot
   logic [6:0] left_row;
   logic [5:0] left_column;
 
-  always_ff @(posedge clk) begin
-    if (d_valid) begin
-      left_row    <= d_row;
-      left_column <= d_column;
-    end
+  always_ff @(posedge decision_clock) begin
+    left_row    <= d_row;
+    left_column <= d_column;
   end
 
   always_ff @(posedge clk) begin

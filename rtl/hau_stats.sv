@@ -9,6 +9,7 @@ module hau_stats
 ) (
   input  logic                                clk,
   input  logic                                reset_n,
+  input  logic                                test_enable,
 
   input  logic                                window_valid,
   input  logic [1:0]                          window_index,
@@ -28,10 +29,31 @@ module hau_stats
 );
 
   // ------------------------------------------------------------------------
+  // Clock gates
+  // ------------------------------------------------------------------------
+
+  logic stage_valid;
+  logic group_clock;
+  logic merge_clock;
+
+  hau_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (window_valid),
+    .test_enable (test_enable),
+    .gated_clk   (group_clock)
+  );
+
+  hau_clock_gate u_merge_gate (
+    .clk         (clk),
+    .enable      (stage_valid),
+    .test_enable (test_enable),
+    .gated_clk   (merge_clock)
+  );
+
+  // ------------------------------------------------------------------------
   // Stage A: ring sums and the first two compare levels
   // ------------------------------------------------------------------------
 
-  logic        stage_valid;
   logic [1:0]  stage_index;
   logic [6:0]  stage_row;
   logic [5:0]  stage_column;
@@ -45,13 +67,11 @@ module hau_stats
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (window_valid) begin
-      stage_index  <= window_index;
-      stage_row    <= window_row;
-      stage_column <= window_column;
-      stage_number <= window_number;
-    end
+  always_ff @(posedge group_clock) begin
+    stage_index  <= window_index;
+    stage_row    <= window_row;
+    stage_column <= window_column;
+    stage_number <= window_number;
   end
 
   // Closing stage
@@ -83,29 +103,27 @@ module hau_stats
     logic [1:0][SUM_WIDTH-1:0] sum_high;
     logic [1:0][SUM_WIDTH-1:0] sum_low;
 
-    always_ff @(posedge clk) begin
-      if (window_valid) begin
-        for (int half = 0; half < 2; half++) begin
-          logic [SUM_WIDTH-1:0] high_a;
-          logic [SUM_WIDTH-1:0] high_b;
-          logic [SUM_WIDTH-1:0] low_a;
-          logic [SUM_WIDTH-1:0] low_b;
-          logic [SUM_WIDTH-1:0] v0;
-          logic [SUM_WIDTH-1:0] v1;
-          logic [SUM_WIDTH-1:0] v2;
-          logic [SUM_WIDTH-1:0] v3;
+    always_ff @(posedge group_clock) begin
+      for (int half = 0; half < 2; half++) begin
+        logic [SUM_WIDTH-1:0] high_a;
+        logic [SUM_WIDTH-1:0] high_b;
+        logic [SUM_WIDTH-1:0] low_a;
+        logic [SUM_WIDTH-1:0] low_b;
+        logic [SUM_WIDTH-1:0] v0;
+        logic [SUM_WIDTH-1:0] v1;
+        logic [SUM_WIDTH-1:0] v2;
+        logic [SUM_WIDTH-1:0] v3;
 
-          v0 = SUM_WIDTH'(window_sums[scale][4*half+0]);
-          v1 = SUM_WIDTH'(window_sums[scale][4*half+1]);
-          v2 = SUM_WIDTH'(window_sums[scale][4*half+2]);
-          v3 = SUM_WIDTH'(window_sums[scale][4*half+3]);
-          high_a = (v0 > v1) ? v0 : v1;
-          high_b = (v2 > v3) ? v2 : v3;
-          low_a  = (v0 < v1) ? v0 : v1;
-          low_b  = (v2 < v3) ? v2 : v3;
-          sum_high[half] <= (high_a > high_b) ? high_a : high_b;
-          sum_low[half]  <= (low_a < low_b) ? low_a : low_b;
-        end
+        v0 = SUM_WIDTH'(window_sums[scale][4*half+0]);
+        v1 = SUM_WIDTH'(window_sums[scale][4*half+1]);
+        v2 = SUM_WIDTH'(window_sums[scale][4*half+2]);
+        v3 = SUM_WIDTH'(window_sums[scale][4*half+3]);
+        high_a = (v0 > v1) ? v0 : v1;
+        high_b = (v2 > v3) ? v2 : v3;
+        low_a  = (v0 < v1) ? v0 : v1;
+        low_b  = (v2 < v3) ? v2 : v3;
+        sum_high[half] <= (high_a > high_b) ? high_a : high_b;
+        sum_low[half]  <= (low_a < low_b) ? low_a : low_b;
       end
     end
 
@@ -118,15 +136,13 @@ module hau_stats
     assign group_high = (sum_high[0] > sum_high[1]) ? sum_high[0] : sum_high[1];
     assign group_low  = (sum_low[0] < sum_low[1]) ? sum_low[0] : sum_low[1];
 
-    always_ff @(posedge clk) begin
-      if (stage_valid) begin
-        if (stage_index == 2'd0) begin
-          peak_q  <= group_high;
-          floor_q <= group_low;
-        end else begin
-          peak_q  <= (group_high > peak_q) ? group_high : peak_q;
-          floor_q <= (group_low < floor_q) ? group_low : floor_q;
-        end
+    always_ff @(posedge merge_clock) begin
+      if (stage_index == 2'd0) begin
+        peak_q  <= group_high;
+        floor_q <= group_low;
+      end else begin
+        peak_q  <= (group_high > peak_q) ? group_high : peak_q;
+        floor_q <= (group_low < floor_q) ? group_low : floor_q;
       end
     end
 
@@ -148,21 +164,19 @@ module hau_stats
         end
       end
 
-      always_ff @(posedge clk) begin
-        if (window_valid) begin
-          for (int half = 0; half < 2; half++) begin
-            logic [RING_WIDTH-1:0] high_a;
-            logic [RING_WIDTH-1:0] high_b;
-            logic [RING_WIDTH-1:0] low_a;
-            logic [RING_WIDTH-1:0] low_b;
+      always_ff @(posedge group_clock) begin
+        for (int half = 0; half < 2; half++) begin
+          logic [RING_WIDTH-1:0] high_a;
+          logic [RING_WIDTH-1:0] high_b;
+          logic [RING_WIDTH-1:0] low_a;
+          logic [RING_WIDTH-1:0] low_b;
 
-            high_a = (ring[4*half+0] > ring[4*half+1]) ? ring[4*half+0] : ring[4*half+1];
-            high_b = (ring[4*half+2] > ring[4*half+3]) ? ring[4*half+2] : ring[4*half+3];
-            low_a  = (ring[4*half+0] < ring[4*half+1]) ? ring[4*half+0] : ring[4*half+1];
-            low_b  = (ring[4*half+2] < ring[4*half+3]) ? ring[4*half+2] : ring[4*half+3];
-            ring_high[half] <= (high_a > high_b) ? high_a : high_b;
-            ring_low[half]  <= (low_a < low_b) ? low_a : low_b;
-          end
+          high_a = (ring[4*half+0] > ring[4*half+1]) ? ring[4*half+0] : ring[4*half+1];
+          high_b = (ring[4*half+2] > ring[4*half+3]) ? ring[4*half+2] : ring[4*half+3];
+          low_a  = (ring[4*half+0] < ring[4*half+1]) ? ring[4*half+0] : ring[4*half+1];
+          low_b  = (ring[4*half+2] < ring[4*half+3]) ? ring[4*half+2] : ring[4*half+3];
+          ring_high[half] <= (high_a > high_b) ? high_a : high_b;
+          ring_low[half]  <= (low_a < low_b) ? low_a : low_b;
         end
       end
 
@@ -174,15 +188,13 @@ module hau_stats
       assign group_ring_high = (ring_high[0] > ring_high[1]) ? ring_high[0] : ring_high[1];
       assign group_ring_low  = (ring_low[0] < ring_low[1]) ? ring_low[0] : ring_low[1];
 
-      always_ff @(posedge clk) begin
-        if (stage_valid) begin
-          if (stage_index == 2'd0) begin
-            ring_peak_q  <= group_ring_high;
-            ring_floor_q <= group_ring_low;
-          end else begin
-            ring_peak_q  <= (group_ring_high > ring_peak_q) ? group_ring_high : ring_peak_q;
-            ring_floor_q <= (group_ring_low < ring_floor_q) ? group_ring_low : ring_floor_q;
-          end
+      always_ff @(posedge merge_clock) begin
+        if (stage_index == 2'd0) begin
+          ring_peak_q  <= group_ring_high;
+          ring_floor_q <= group_ring_low;
+        end else begin
+          ring_peak_q  <= (group_ring_high > ring_peak_q) ? group_ring_high : ring_peak_q;
+          ring_floor_q <= (group_ring_low < ring_floor_q) ? group_ring_low : ring_floor_q;
         end
       end
 

@@ -72,6 +72,8 @@ module hau_window
 
   logic line_clock;
   logic drain_clock;
+  logic sum_clock;
+  logic normal_live;
 
   hau_clock_gate u_line_gate (
     .clk         (clk),
@@ -87,11 +89,17 @@ module hau_window
     .gated_clk   (drain_clock)
   );
 
+  hau_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (normal_live || drain_active),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clock)
+  );
+
   // ------------------------------------------------------------------------
   // Delay lines, drain copies and window sums per scale
   // ------------------------------------------------------------------------
 
-  logic                                 normal_live;
   logic [1:0]                           drain_index;
   logic [5:0]                           drain_column;
 
@@ -172,10 +180,10 @@ module hau_window
     // Window sum register
     logic [LANES-1:0][SUM_WIDTH-1:0] sum_q;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sum_clock) begin
       if (drain_active) begin
         sum_q <= drain_sum;
-      end else if (normal_live) begin
+      end else begin
         sum_q <= normal_sum;
       end
     end
@@ -199,13 +207,13 @@ module hau_window
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clock) begin
     if (drain_active) begin
       window_index  <= drain_index;
       window_row    <= drain_row;
       window_column <= drain_column;
       window_number <= drain_number;
-    end else if (normal_live) begin
+    end else begin
       window_index  <= column_index;
       window_row    <= column_centre_row;
       window_column <= column_column - 6'(SCALES - 1);
