@@ -25,6 +25,10 @@ SYNTH_VERSION  = $(SYNTH_TOOL) --version
 
 SIM ?= $(SIM_TOOL)
 
+# RTL runs with probes bound in; scripts/load_counts fills in @TOP@ and @FILES@
+SIM_RTL ?= $(SIM) sim --threads 1 --top @TOP@ -f @FILES@
+export SIM_RTL
+
 # ==========================================================================
 # Equivalence
 # ==========================================================================
