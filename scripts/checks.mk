@@ -72,3 +72,15 @@ checks:
 # Each check once on a spoiled input, where it must fail
 check-faults:
 	tests/faults/run $(CHECK_DIR)/faults
+
+# ==========================================================================
+# Register loads on the workload
+# ==========================================================================
+
+.PHONY: load-counts
+
+# Register loads, clocked cycles and memory accesses of the RTL on the
+# workload, at the grade's period
+load-counts:
+	scripts/load_counts --design $(GRADE_DESIGN) $(CHECK_DIR)/load_counts.tsv
+
