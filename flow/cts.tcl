@@ -74,7 +74,34 @@ proc centre_of {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Leaf nets: outputs of new tree cells that reach register clock pins
+# A memory must never hang behind a clock gate, where it would be clocked
+# only with that gate's registers
+proc behind_gate {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return 1
+        }
+        set net "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    return 0
+}
+
+# Leaf nets: outputs of new tree cells that reach register clock pins ahead
+# of every clock gate
 set leaves {}
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]]} {
@@ -92,7 +119,7 @@ foreach inst [$block getInsts] {
             set input [$iterm getNet]
         }
     }
-    if {$output eq "" || $input eq ""} {
+    if {$output eq "" || $input eq "" || [behind_gate $input]} {
         continue
     }
     foreach iterm [$output getITerms] {
@@ -189,8 +216,10 @@ report_worst_slack -min                                                      >> 
 # ==========================================================================
 
 puts "cts: [keep_enable_tree] buffers of the scan_en tree kept"
+# Setup repair after placement sizes and buffers only. With threshold swaps
+# it took the 1.2 GHz grade from 30% SLVT placed to 37% routed (run 021).
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -42,8 +42,10 @@ puts [format "route: global routes, WNS %.1f ps, TNS %.1f ps, hold %.1f ps" $wns
 # routes are redone incrementally before the judgement
 global_route -start_incremental
 puts "route: [keep_enable_tree] buffers of the scan_en tree kept"
+# Setup repair after placement sizes and buffers only. With threshold swaps
+# it took the 1.2 GHz grade from 30% SLVT placed to 37% routed (run 021).
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
