@@ -85,10 +85,33 @@ foreach inst $core_flops {
 set by_x   [lmap item [lsort -index 0 -integer $by_x] {lindex $item 1}]
 set count  [llength $by_x]
 set chains {}
+# Within a strip the flops of one clock gate follow each other, since a hop
+# between two gates' branches meets their skew and took hold buffers that
+# switch with the data (finding H1)
+proc by_gate {insts band} {
+    set groups {}
+    foreach inst $insts {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set keyed {}
+    dict for {net members} $groups {
+        set sum_y 0
+        foreach inst $members {
+            incr sum_y [lindex [centre $inst] 1]
+        }
+        lappend keyed [list [expr {-($sum_y / [llength $members])}] $net]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 $keyed] {
+        lappend ordered {*}[snake [dict get $groups [lindex $item 1]] $band]
+    }
+    return $ordered
+}
+
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set first [expr {$chain * $count / $scan_chains}]
     set last  [expr {($chain + 1) * $count / $scan_chains - 1}]
-    lappend chains [snake [lrange $by_x $first $last] $band]
+    lappend chains [by_gate [lrange $by_x $first $last] $band]
 }
 lappend chains [snake $ring_flops $band]
 
