@@ -84,3 +84,25 @@ check-faults:
 load-counts:
 	scripts/load_counts --design $(GRADE_DESIGN) $(CHECK_DIR)/load_counts.tsv
 
+
+# ==========================================================================
+# Power breakdown
+# ==========================================================================
+
+.PHONY: power-breakdown
+
+# The routed layout's power by group, unit and register group, on the
+# sign-off's workload activity; TT is compared with the sign-off's figure
+POWER_SIGNOFF ?= $(SIGNOFF_DIR)/full
+POWER_CORNERS  = TT SS
+
+power-breakdown:
+	@for corner in $(POWER_CORNERS); do \
+	    POWER_ODB=$(FINAL_DB) POWER_SPEF=$(FLOW_BUILD)/final.spef \
+	    POWER_ACTIVITY=$(POWER_SIGNOFF)/activity/activity.tcl POWER_PERIOD_PS=$(CORE_PERIOD_PS) \
+	    POWER_CORNER=$$corner POWER_OUT=$(CHECK_DIR)/power/$$corner \
+	    $(CHECK_LAYOUT) scripts/power_breakdown.tcl > $(CHECK_DIR)/power_$$corner.log 2>&1 \
+	        || { tail -5 $(CHECK_DIR)/power_$$corner.log; exit 1; }; \
+	done
+	scripts/power_breakdown $(CHECK_DIR)/power/TT --limits signoff/$(GRADE).limits.toml --signoff $(POWER_SIGNOFF)/report.json
+	scripts/power_breakdown $(CHECK_DIR)/power/SS --limits signoff/$(GRADE).limits.toml
