@@ -133,6 +133,15 @@ module hau_path
     assign stagger_column = column_line[DELAY-1];
     assign stagger_index  = index_line[DELAY-1];
     assign stagger_number = number_line[DELAY-1];
+
+    // The gated lines hand on every valid column unchanged
+    assert property (@(posedge clk) disable iff (!reset_n)
+                     stagger_valid |-> stagger_sums == $past(column_sums, DELAY)
+                                       && stagger_row == $past(column_centre_row, DELAY)
+                                       && stagger_column == $past(column_column, DELAY)
+                                       && stagger_index == $past(column_index, DELAY)
+                                       && stagger_number == $past(column_number, DELAY))
+      else $error("hau_path: staggered column differs from the column it delays");
   end
 
   // ------------------------------------------------------------------------
