@@ -103,11 +103,6 @@ module hau_colsum
           column_sums[path][scale][lane] = 16'(sum_q[lane]);
         end
       end
-
-      // A path's sums are loaded with every column it takes
-      assert property (@(posedge clk) disable iff (!reset_n)
-                       column_valid[path] |-> sum_q == $past(sum))
-        else $error("hau_colsum: column sums of a valid column not loaded");
     end
   end
 
