@@ -11,6 +11,41 @@ source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 
 # ==========================================================================
+# Result registers
+# ==========================================================================
+
+# The result registers are held to the rows under the record macro, where
+# their pins are. Placed by timing alone they stood 108 to 176 um north of
+# them, which cost the outputs up to 26 ps of their budget counted from the
+# clock pin (run 023).
+set record ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $record_master} {
+        set record $inst
+    }
+}
+if {$record eq ""} {
+    error "place: no record macro"
+}
+set record_box [$record getBBox]
+set core       [$block getCoreArea]
+set region     [odb::dbRegion_create $block result_registers]
+odb::dbBox_create $region \
+    [expr {[$record_box xMin] - [dbu $macro_halo]}] [$core yMin] \
+    [$core xMax] [expr {[$record_box yMin] - [dbu $macro_halo]}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region result_registers]
+set held  0
+foreach inst [$block getInsts] {
+    if {[string match {u_result.res_*} [string map {\\ {}} [$inst getName]]]
+        && [string match SDFH* [[$inst getMaster] getName]]} {
+        $group addInst $inst
+        incr held
+    }
+}
+puts "place: $held result registers held under the record macro"
+
+# ==========================================================================
 # Global placement
 # ==========================================================================
 
