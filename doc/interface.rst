@@ -183,3 +183,29 @@ core has left reset
 Ring shift or update while ``ring_rst_n`` is   Not taken.
 low, or before the ring has left reset
 =============================================  =====================================================
+
+7. Clock gates and scan
+=======================
+
+The block holds 62 clock gates, each the kit's ``ICGx1_ASAP7_75t_L`` through
+``hau_clock_gate``. Every gate's enable is the load enable of the registers
+behind it, and its test enable is ``scan_en``, so that every register takes
+the clock while ``scan_en`` is high and the chains shift through gated and
+free registers alike. The following table gives the gates by unit. The
+Evanso-HAU block specification, section 10.2, lists them with their registers.
+
+================================  ======  ==============================================
+Unit                              Gates   Enables
+================================  ======  ==============================================
+Window, each path                 3       column valid, drain, window sum load
+Filter, each path and scale       4       held group, operands, half sums, outputs
+Peak search, each path and scale  3       marked group, quarters, running ranking
+Statistics, each path             2       group valid, stage valid
+Selector, each path               3       stage C, D and E valid
+Path, each path                   3       decision, held decision, late decision
+Stagger lines, path 1             1       valid column in the stage before
+Column sums                       4       column valid of each path
+Prefix forwarding                 3       forwarded word w in stage 2
+Record                            4       each path's write request and read
+================================  ======  ==============================================
+

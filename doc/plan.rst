@@ -433,9 +433,59 @@ floorplan, and the grade's netlist starts at 55.18% of the core against
 10.2 Gated clocks
 -----------------
 
-The delay lines and drain copies of each path run on gated clocks through
-``hau_clock_gate``, enabled by the valid of the beat at that stage or by the
-drain sequencer. The gate's test enable is ``scan_en``.
+Every register group of 16 bits or more that loads under an enable runs on
+a gated clock through ``hau_clock_gate``, with the group's load enable as
+the gate's enable and ``scan_en`` as its test enable, so that every gated
+register takes the clock in the ``shift`` mode. A gated group loads exactly
+in the cycles in which its enable flops did, so no cycle of the pipeline
+changes. The following table lists the gates. The reason column gives the
+line of the release 1.1 breakdown (run 020) that the gate answers, and the
+load share is that of the workload on path 0 and path 1.
+
+==================  ===========================  ======================================  ===================  =========================
+Module              Gate                         Enable                                  Registers            Loads (path 0 / 1)
+==================  ===========================  ======================================  ===================  =========================
+``hau_window``      ``u_line_gate``              ``column_valid``                        Delay lines          98.99% / 0.78%
+``hau_window``      ``u_drain_gate``             ``row_end_beat || drain_active``        Drain copies         3.09% / 0.02%
+``hau_window``      ``u_sum_gate``               ``normal_live || drain_active``         Window sums          98.99% / 0.78%
+``hau_filter``      ``u_held_gate``              ``window_valid``                        Held group           98.99% / 0.78%
+``hau_filter``      ``u_operand_gate``           ``active``                              Samples and taps     98.99% / 0.78%
+``hau_filter``      ``u_half_gate``              ``operand_valid``                       Half sums            98.99% / 0.78%
+``hau_filter``      ``u_sum_gate``               ``half_valid``                          Filter outputs       98.99% / 0.78%
+``hau_peak``        ``u_marked_gate``            ``filter_valid``                        Marked peaks         98.99% / 0.78%
+``hau_peak``        ``u_quarter_gate``           ``marked_valid``                        Quarter rankings     98.99% / 0.78%
+``hau_peak``        ``u_running_gate``           ``quarter_valid``                       Running ranking      98.99% / 0.78%
+``hau_stats``       ``u_group_gate``             ``window_valid``                        Stage A              98.99% / 0.78%
+``hau_stats``       ``u_merge_gate``             ``stage_valid``                         Running peak, floor  98.99% / 0.78%
+``hau_select``      ``u_compare_gate``           ``stats_valid``                         Stage C              24.75% / 0.19%
+``hau_select``      ``u_step_gate``              ``c_valid``                             Stage D              24.75% / 0.19%
+``hau_select``      ``u_decision_gate``          ``d_valid``                             Stage E              24.75% / 0.19%
+``hau_path``        ``u_waiting_gate``           ``decision_valid``                      Decision held        24.75% / 0.19%
+``hau_path``        ``u_late_gate``              ``waiting_valid``                       Decision held again  24.75% / 0.19%
+``hau_path``        ``u_result_gate``            ``late_valid``                          Result word          24.75% / 0.19%
+``hau_path``        ``g_delayed.u_line_gate``    a valid column in the stage before      Stagger lines        - / 0.78%
+``hau_colsum``      ``g_path[p]...u_sum_gate``   ``column_next[p]``                      Column sums of p     98.99% / 0.78%
+``hau_prefix``      ``g_forward[w]...``          ``stage2_valid``, forwarded word w      Forwarded words      0.39% each
+``hau_record``      ``g_hold[p].u_hold_gate``    ``write_request[p]``                    Hold registers       6.19% / 0.05%
+``hau_record``      ``g_read[p].u_read_gate``    ``read_pending[p]``                     Read data            6.19% / 0.05%
+==================  ===========================  ======================================  ===================  =========================
+
+The first two gates predate release 1.2. The reason for the others is the
+breakdown's first cause (run 020, section 7): path 1 loads in 0.78% of the
+cycles but drew 4.21 mW of register power at 1.0 GHz, and the per-pixel,
+forwarding and record registers load in a quarter of the cycles or fewer.
+On path 0 the datapath gates save little on the workload, whose beats are
+valid in 99.77% of the cycles, but they serve path 1 from the same modules
+and take the enable multiplexers out of the datapath. The column sums of
+path p load only with that path's own column valid, and the stagger lines
+of path 1 only with a valid column, where both loaded on every beat before.
+Groups under 16 bits (the statistics' closing registers, the drain
+position, the working settings and the crossings) stay enable flops.
+
+The block holds 62 gates at ``WINDOW`` = 3. A gate adds a stage to the
+clock tree, so the tree places the gates' clock pins ahead of the free
+registers' leaves, and each gate's enable must arrive before that earlier
+edge. The memories hang on the free tree only.
 
 11. Floorplan
 =============
