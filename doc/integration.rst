@@ -19,9 +19,9 @@ Evanso-HAU block specification. A second speed grade, ``hau_1200``, runs
 the same RTL at 1.2 GHz in the same outline. Sections 2 to 8 describe the
 1.0 GHz block, and section 9 gives what differs in the 1.2 GHz grade.
 
-Every figure below names the run that gave it. Figures of run 017 come from
-the recorded sign-off of both grades on commit a1ae8dd, and figures of run
-018 from the hand-off views of the same layouts as the read-back found them
+Every figure below names the run that gave it. Figures of run 023 come from
+the recorded sign-off of both grades on commit d929eb3, and figures of run
+024 from the hand-off views of the same layouts as the read-back found them
 and from the flow's reports of those layouts. Figures that rest on the
 memories' typical-only views are marked as estimates.
 
@@ -66,49 +66,55 @@ but not their spacing. The following rules follow from the views.
 
 The following table gives the insertion delay from each clock pin to the
 block's registers, as the timing models state it for a rising clock without
-transition (run 018). The models' spread is wider than that of the
+transition (run 024). The models' spread is wider than that of the
 registers alone, which is given below.
 
 ============  ==================  ==================
 Clock         SS (ps)             FF (ps)
 ============  ==================  ==================
-``clk``       211.9 to 253.6      129.9 to 156.2
-``ring_clk``  229.6 to 239.7      139.1 to 145.6
+``clk``       242.2 to 293.2      150.4 to 180.8
+``ring_clk``  277.4 to 286.1      168.6 to 173.5
 ============  ==================  ==================
 
 Measured at the registers alone, with the interface's ``BUFx4_ASAP7_75t_L``
-driving the pin, ``clk`` reaches its 12,909 registers at a mean of 249.4 ps
-at SS, from 239.0 to 262.5 ps, and at a mean of 148.2 ps at FF, from 142.0 to
-156.9 ps, in the flow's clock check of the routed layout (run 018). Sign-off
-gives mean arrivals of 251.1 ps at SS, 186.2 ps at TT and 150.0 ps at FF for
-``clk``, and 240.2, 179.4 and 145.3 ps for ``ring_clk``. In the functional
-mode of the sign-off every register at a port lies within 13.2 ps of its
+driving the pin, ``clk`` reaches its 12,909 registers at a mean of 284.0 ps
+at SS, from 272.9 to 298.9 ps, and at a mean of 167.3 ps at FF, from 162.6 to
+178.3 ps, in the flow's clock check of the routed layout (run 024). Sign-off
+gives mean arrivals of 285.4 ps at SS, 211.0 ps at TT and 168.6 ps at FF for
+``clk``, and 287.3, 214.7 and 173.8 ps for ``ring_clk``. In the functional
+mode of the sign-off every register at a port lies within 15.4 ps of its
 clock's mean at every corner, against a limit of 50 ps there and of 30 ps
-in the flow's own check. The slowest clock pin slew is 25.0 ps at TT
-(run 017).
+in the flow's own check. The slowest clock pin slew is 22.8 ps at TT
+(run 023).
+
+The 62 clock gates each add a stage ahead of their registers, and the tree
+delays the free registers to match, so every register is clocked about
+35 ps later at SS than in release 1.1 (249.4 ps, run 018). The ring tree is
+delayed at its root to the core tree's mean, so it moved with it.
 
 3.2 Budget of the receiver's tree
 ---------------------------------
 
 The port budgets of the Evanso-HAU interface, section 5, count from the mean
 clock arrival at the block's registers. Counted from the clock at the pin
-instead, the block's insertion delay falls into them, and the result outputs
-would miss 450 ps by 51.2 ps at SS. The receiver's tree must therefore clock
-the registers that face each instance's ports later than that instance's
-clock pin, within the following windows (run 018). They follow from the
-timing models with the budgets of section 4 at the ports.
+instead, the block's insertion delay falls into them. The result registers
+stand next to their pins, so the result outputs still meet 450 ps by
+97.8 ps at SS counted so. The receiver's tree must clock the registers that
+face each instance's ports later than that instance's clock pin, within the
+following windows (run 024). They follow from the timing models with the
+budgets of section 4 at the ports.
 
 ============  ==================  ==================
 Clock         SS (ps after pin)   FF (ps after pin)
 ============  ==================  ==================
-``clk``       156.6 to 410.1      106.7 to 234.7
-``ring_clk``  164.9 to 350.5      109.1 to 203.2
+``clk``       171.0 to 383.6      115.5 to 226.1
+``ring_clk``  212.3 to 404.6      135.8 to 234.9
 ============  ==================  ==================
 
 A tree that clocks the receiver's interface registers at the block's own
 mean insertion delay lies inside every window. The models give it as
-232.8 ps at SS and 143.1 ps at FF for ``clk``, and 234.6 and 142.4 ps for
-``ring_clk`` (run 018). Skew between instances is free on ``clk``, because
+267.7 ps at SS and 165.6 ps at FF for ``clk``, and 281.8 and 171.1 ps for
+``ring_clk`` (run 024). Skew between instances is free on ``clk``, because
 the instances exchange no data in its domain.
 
 4. Port timing
@@ -119,20 +125,20 @@ the instances exchange no data in its domain.
 
 The following table gives the budgets of each interface and the least
 margin that the timing models leave in them, counted from the mean arrival
-(run 018). Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs drive
+(run 024). Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs drive
 10 fF.
 
 =========================  =========  ==========  ===================  ===================
 Ports                      Clock      Budget      Margin at SS (ps)    Margin at FF (ps)
 =========================  =========  ==========  ===================  ===================
-``hist_*`` inputs          ``clk``    400 ps      +215.2 setup,        +367.9 setup,
-                                                  +76.1 hold           +36.4 hold
-``res_*`` outputs          ``clk``    450 ps      +181.6 setup,        +363.3 setup,
-                                                  +177.3 hold          +91.6 hold
-``ring_*`` inputs          ring       5.0 ns      +4406.6 setup,       +4679.5 setup,
-                                                  +69.7 hold           +33.3 hold
-``ring_out``               ring       5.0 ns      +4843.1 setup,       +4922.0 setup,
-                                                  +115.9 hold          +60.8 hold
+``hist_*`` inputs          ``clk``    400 ps      +261.1 setup,        +394.6 setup,
+                                                  +96.7 hold           +50.1 hold
+``res_*`` outputs          ``clk``    450 ps      +365.5 setup,        +457.2 setup,
+                                                  +115.9 hold          +60.5 hold
+``ring_*`` inputs          ring       5.0 ns      +4419.6 setup,       +4682.0 setup,
+                                                  +69.4 hold           +35.2 hold
+``ring_out``               ring       5.0 ns      +4843.9 setup,       +4922.2 setup,
+                                                  +122.8 hold          +63.9 hold
 ``scan_*``                 both       50%         sign-off only        sign-off only
 =========================  =========  ==========  ===================  ===================
 
@@ -152,14 +158,14 @@ chain is 56 words long, and a complete write takes 56 shifts and one update
 
 Between two instances the path runs from the first instance's ring register
 to the second's, through both models' arcs and the receiver's wire. At SS
-the arcs take at most 391.5 ps out and 358.7 ps in, so with the 300 ps
+the arcs take at most 437.9 ps out and 298.6 ps in, so with the 300 ps
 setup uncertainty the wire and the skew have
-10,000 - 391.5 - 358.7 - 300 = 8,949.8 ps of the 10 ns period. Hold binds
+10,000 - 437.9 - 298.6 - 300 = 8,963.5 ps of the 10 ns period. Hold binds
 instead. The shortest clock-to-output at FF less the hold arc and the 8 ps
-hold uncertainty leaves 203.2 - 109.1 - 8 = 86.1 ps, and at SS
-350.5 - 164.9 - 8 = 177.6 ps. The receiver must therefore clock each
-instance's ``ring_clk`` pin at most 86.1 ps after that of the instance
-before it in the chain, wire delay aside (run 018).
+hold uncertainty leaves 234.9 - 135.8 - 8 = 91.1 ps, and at SS
+404.6 - 212.3 - 8 = 184.3 ps. The receiver must therefore clock each
+instance's ``ring_clk`` pin at most 91.1 ps after that of the instance
+before it in the chain, wire delay aside (run 024).
 
 5. Resets
 =========
@@ -203,7 +209,9 @@ four reset synchronizer flops are in no chain. In shift, ``scan_en`` is
 high, both clocks run at 100 MHz, and every scan port has half the period as
 its budget. The resets must be held high. The following table gives the
 chains of the placement stage, 13,088 scan flops in all, which the
-hand-off's placed netlist carries unchanged (run 018).
+hand-off's placed netlist carries unchanged (run 024). The chains walk
+the flops of one clock gate after another, so that few hops cross between
+gate branches (run 022).
 
 =========================================  ========  ========================================
 Chains                                     Length    Output against input
@@ -215,7 +223,8 @@ Chains                                     Length    Output against input
 
 The kit's scan flop has only an inverting output, so a chain of odd length
 returns its input inverted. A shift of 512 bits through every chain of the
-hand-off's placed netlist gave no error (run 018). The chains are stitched
+hand-off's placed netlist gave no error (run 024). Every clock gate's test
+enable is ``scan_en``, so every register takes the clock in shift. The chains are stitched
 by location after placement, so a new layout can change their lengths, and
 the chain report of the placement stage is the reference.
 
@@ -228,7 +237,7 @@ the chain report of the placement stage is the reference.
 Every row has its rails on M1 and M2. Strap pairs run on M5 and M6 at a
 5.4 um step, and a mesh of 2.0 um straps on M8 and M9 at a 10.8 um step, with
 VDD and VSS 5.4 um apart. The following table gives the supply pins of the
-abstract, which are the mesh straps (run 018).
+abstract, which are the mesh straps (run 024).
 
 =======  ===================  ===================
 Net      M9, north to south   M8, east to west
@@ -250,19 +259,18 @@ section 12.2.
 
 The static drop from the bumps to the cells adds to the drop in the
 receiver's grid up to the bumps, and the 3% limit holds for their sum. The
-following table gives the block's share at the workload's power of 83.98 mW
-at TT, and what it leaves to the receiver at the 0.7 V supply (run 017).
+following table gives the block's share at the workload's power of 75.13 mW
+at TT, and what it leaves to the receiver at the 0.7 V supply (run 023).
 
 =======  ===========  ====================  ================================
 Rail     Block drop   Left to the receiver  Left to the receiver (mV)
 =======  ===========  ====================  ================================
-VDD      1.248%       1.752%                12.3
-VSS      1.614%       1.386%                9.7
+VDD      1.234%       1.766%                12.4
+VSS      1.587%       1.413%                9.9
 =======  ===========  ====================  ================================
 
 The worst drop lies in the west part of the block, over bank 1 for VDD
-(8.74 mV) and at a clock buffer in the south-west corner, below bank 0, for
-VSS (11.3 mV). It rests on the memories' estimated power, so it is an
+(8.64 mV) and over bank 0 for VSS (11.1 mV). It rests on the memories' estimated power, so it is an
 estimate too. A sparser bump array raises it, so the receiver must keep the
 array above or budget more of the limit to the block.
 
@@ -272,14 +280,16 @@ array above or budget more of the limit to the block.
 The block contains four ``fakeram_256x128`` banks and one
 ``fakeram7_2048x39`` record macro of the ASAP7 platform. Their timing views
 are typical only and carry a 10% derate at every corner. Every timing figure
-through them is an estimate, as is their share of the power, 54.76 of the
-83.98 mW (run 017). The specification estimates 9 mW for each bank and
+through them is an estimate, as is their share of the power, 54.72 of the
+75.13 mW (run 023). The rest of the block draws 20.41 mW on the workload,
+against 29.22 mW in release 1.1, since its clock gates stop the registers
+that do not load (run 023). The specification estimates 9 mW for each bank and
 4 mW for the record macro, and the sign-off is configured with these
 figures. The repair of the routed layout aims for 12 ps of hold slack,
 because the paths into the banks rest on these views and a receiver's flat
 timing reads the block's hold a few ps worse than the block alone. The
-worst hold path at FF runs along the scan chain between two flops of a delay
-line, with 14.3 ps (run 017). The kit has no layout of these macros, so the
+worst hold path at FF runs from a prefix write register into bank 0, with
+11.1 ps (run 023). The kit has no layout of these macros, so the
 GDS holds them as empty cells of their own names, to be filled with the
 memory views of the receiver's process.
 
@@ -289,8 +299,9 @@ memory views of the receiver's process.
 The 1.2 GHz grade, ``hau_1200``, is built from the same RTL and floorplan as
 the 1.0 GHz block with ``clk`` at 833 ps, and drops into the same place in
 the receiver. Its die, signal pins, pin order, M8 and M9 supply straps, scan
-chains and register ring are those of the 1.0 GHz block (run 018), as are
-its bump array and its latency of 19 cycles (run 017), so sections 2, 5 and
+chains and register ring are those of the 1.0 GHz block (run 024), as are
+its bump array, its 62 clock gates and its latency of 19 cycles (run 023),
+so sections 2, 5 and
 6 apply to it unchanged. Its views carry the same macro name, ``hau``, and
 the same file names. The sensor interface keeps its shares of the period,
 so the budgets of ``hist_*`` and ``res_*`` are 333.2 ps and 374.85 ps
@@ -303,53 +314,53 @@ so the budgets of ``hist_*`` and ``res_*`` are 333.2 ps and 374.85 ps
 The following table gives the grade's insertion delay, as its timing models
 state it for a rising clock without transition, and the windows in which
 the receiver's tree must clock the registers that face each instance's ports
-(run 018). They are derived as in section 3.
+(run 024). They are derived as in section 3.
 
 ============  ================  ================  ================  ================
 Clock         Insertion, SS     Insertion, FF     Window, SS        Window, FF
               (ps)              (ps)              (ps after pin)    (ps after pin)
 ============  ================  ================  ================  ================
-``clk``       209.9 to 251.4    129.5 to 153.5    155.8 to 405.6    107.6 to 235.6
-``ring_clk``  234.5 to 243.0    142.4 to 147.3    169.1 to 378.9    112.3 to 217.6
+``clk``       246.8 to 293.5    150.7 to 178.7    186.5 to 384.2    116.7 to 226.9
+``ring_clk``  295.5 to 304.1    179.1 to 183.8    222.9 to 424.7    145.5 to 246.6
 ============  ================  ================  ================  ================
 
 A tree at the grade's own mean insertion delay lies inside every window. The
-models give it as 230.7 ps at SS and 141.5 ps at FF for ``clk``, and 238.7
-and 144.8 ps for ``ring_clk`` (run 018). Sign-off gives mean arrivals of
-249.1 ps at SS, 184.5 ps at TT and 148.5 ps at FF for ``clk``. In the
-functional mode every register at a port lies within 10.4 ps of its clock's
+models give it as 270.1 ps at SS and 164.7 ps at FF for ``clk``, and 299.8
+and 181.5 ps for ``ring_clk`` (run 024). Sign-off gives mean arrivals of
+287.1 ps at SS, 212.2 ps at TT and 169.6 ps at FF for ``clk``. In the
+functional mode every register at a port lies within 13.2 ps of its clock's
 mean, against the grade's limit of 41.65 ps, and the slowest clock pin slew
-is 24.0 ps at TT (run 017).
+is 23.2 ps at TT (run 023).
 
 In the ring chain of a receiver built from the grade, hold leaves
-217.6 - 112.3 - 8 = 97.3 ps at FF and 378.9 - 169.1 - 8 = 201.8 ps at SS,
-so each instance's ``ring_clk`` pin must be clocked at most 97.3 ps after
+246.6 - 145.5 - 8 = 93.1 ps at FF and 424.7 - 222.9 - 8 = 193.8 ps at SS,
+so each instance's ``ring_clk`` pin must be clocked at most 93.1 ps after
 that of the instance before it, wire delay aside. Setup leaves
-10,000 - 423.4 - 282.9 - 300 = 8,993.7 ps of the period (run 018).
+10,000 - 473.2 - 342.9 - 300 = 8,883.9 ps of the period (run 024).
 
 9.2 Port timing
 ---------------
 
 The following table gives the least margins that the grade's timing models
 leave in its budgets, counted from the mean arrival, with the driver and
-load of section 4.1 (run 018).
+load of section 4.1 (run 024).
 
 =========================  =========  ==========  ===================  ===================
 Ports                      Clock      Budget      Margin at SS (ps)    Margin at FF (ps)
 =========================  =========  ==========  ===================  ===================
-``hist_*`` inputs          ``clk``    333.2 ps    +175.0 setup,        +305.6 setup,
-                                                  +74.9 hold           +33.9 hold
-``res_*`` outputs          ``clk``    374.85 ps   +152.7 setup,        +292.2 setup,
-                                                  +179.9 hold          +94.1 hold
-``ring_*`` inputs          ring       5.0 ns      +4478.3 setup,       +4716.9 setup,
-                                                  +69.6 hold           +32.5 hold
-``ring_out``               ring       5.0 ns      +4815.3 setup,       +4908.6 setup,
-                                                  +140.2 hold          +72.8 hold
+``hist_*`` inputs          ``clk``    333.2 ps    +170.3 setup,        +302.8 setup,
+                                                  +83.6 hold           +48.0 hold
+``res_*`` outputs          ``clk``    374.85 ps   +259.0 setup,        +355.6 setup,
+                                                  +114.1 hold          +62.3 hold
+``ring_*`` inputs          ring       5.0 ns      +4357.3 setup,       +4653.0 setup,
+                                                  +76.9 hold           +36.0 hold
+``ring_out``               ring       5.0 ns      +4826.6 setup,       +4913.4 setup,
+                                                  +124.9 hold          +65.2 hold
 =========================  =========  ==========  ===================  ===================
 
-Counted from the clock at the pin, the result outputs reach 536.1 ps after
-the clock at SS and miss 374.85 ps by 78.0 ps, against 51.2 ps at 1.0 GHz.
-At FF they meet it by 150.7 ps (run 018). The windows of section 9.1 take
+Counted from the clock at the pin, the result outputs reach 469.2 ps after
+the clock at SS and miss 374.85 ps by 11.1 ps, where the 1.0 GHz block
+meets 450 ps by 97.8 ps. At FF they meet it by 190.9 ps (run 024). The windows of section 9.1 take
 this into account, as in section 3.2, and the receiver's own uncertainty
 comes off these margins as it does at 1.0 GHz.
 
@@ -360,40 +371,40 @@ The grade's sign-off takes 10.8 mW for each bank and 4.8 mW for the record
 macro, the 1.0 GHz estimates of 9 and 4 mW scaled with the clock. The
 following table compares the grade's power on the workload at TT and its
 static drop with those of the 1.0 GHz block, both fed from the bump array of
-section 7.2 (run 017).
+section 7.2 (run 023). Release 1.1 drew 83.98 and 101.12 mW (run 017).
 
 ==============================  ====================  ====================
 Figure                          1.0 GHz               1.2 GHz
 ==============================  ====================  ====================
-Power at TT                     83.98 mW              101.12 mW
-Memories, estimated             54.76 mW              65.57 mW
-VDD drop                        1.248% (8.74 mV)      1.502% (10.5 mV)
-VSS drop                        1.614% (11.3 mV)      1.963% (13.7 mV)
-VDD left to the receiver        1.752% (12.3 mV)      1.498% (10.5 mV)
-VSS left to the receiver        1.386% (9.7 mV)       1.037% (7.3 mV)
+Power at TT                     75.13 mW              91.77 mW
+Memories, estimated             54.72 mW              65.53 mW
+Outside the memories            20.41 mW              26.23 mW
+Power at SS, own breakdown      73.10 mW              89.76 mW
+VDD drop                        1.234% (8.64 mV)      1.476% (10.3 mV)
+VSS drop                        1.587% (11.1 mV)      1.903% (13.3 mV)
+VDD left to the receiver        1.766% (12.4 mV)      1.524% (10.7 mV)
+VSS left to the receiver        1.413% (9.9 mV)       1.097% (7.7 mV)
 ==============================  ====================  ====================
 
 The worst drop lies in the same places as at 1.0 GHz, over bank 1 for VDD
-and at a clock buffer in the south-west corner for VSS. The grade leaves the
-receiver 7.3 mV of the VSS limit for its own grid, so the rule of section 7.2
-on the bump array binds it more closely.
+and over bank 0 for VSS. The grade leaves the receiver 7.7 mV of the VSS
+limit for its own grid, so the rule of section 7.2 on the bump array binds
+it more closely.
 
 9.4 Cells
 ---------
 
-The grade's routed layout holds 86,620 cells, of which 32.6% are SLVT,
-against 81,412 cells and 19.0% at 1.0 GHz and the limit of 35% (run 017).
+The grade's routed layout holds 80,291 cells, of which 21.7% are SLVT,
+against 74,213 cells and 10.6% at 1.0 GHz and the limit of 35% (run 023).
 
 9.5 Open for the grade
 ----------------------
 
 The grade shares every open item of section 12 with the 1.0 GHz block. Its
-own share of them is the larger miss of the result outputs counted from the
-clock pin (78.0 ps), the smaller part of the drop limit left to the
-receiver, and memory power estimates that are the 1.0 GHz ones scaled with
-the clock rather than figures of the memories. Its SLVT share stands 2.4
-points under the limit, so a later change that costs setup at 833 ps has
-little room for faster cells.
+own share of them is the miss of the result outputs counted from the clock
+pin (11.1 ps), the smaller part of the drop limit left to the receiver, and
+memory power estimates that are the 1.0 GHz ones scaled with the clock
+rather than figures of the memories.
 
 10. Hand-off views
 ==================
@@ -435,7 +446,7 @@ kit's views and the abstract, runs the scan shift through all 17 chains of
 the placed netlist, and reads each flat SDC on the routed netlist and SPEF
 without the sign-off's helper. The views of both grades passed 10 of 10
 parts. ``make handoff-faults`` runs it on five spoiled views, each of which
-must fail, and all five did for each grade (run 018).
+must fail, and all five did for each grade (run 024).
 
 11. Pin and slice scripts
 =========================
@@ -483,27 +494,32 @@ likewise with ``CHECK_SLICES`` for the distance check.
 ===================
 
 Sign-off passes on the closed layouts of both grades in both modes and at
-every corner, with 28 checks passed in each. The 1.0 GHz block has +52.5 ps
-of setup at SS, +14.3 ps of hold at FF and +820.8 ps of setup in ``shift``
-at SS, and the 1.2 GHz grade +42.5, +14.3 and +779.4 ps (run 017). Neither
-grade is signed off as a whole. The following stay open in both grades,
-each with its reason.
+every corner, with 28 checks passed in each. The 1.0 GHz block has +59.5 ps
+of setup at SS, +11.1 ps of hold at FF and +813.6 ps of setup in ``shift``
+at SS, and the 1.2 GHz grade +37.7, +14.0 and +820.2 ps (run 023). Neither
+grade is signed off as a whole. The following stay open, each with its
+reason.
 
-- The core's aspect is 1.211 against 1.6, and stands in the pending list.
-  The record macro must stand upright because no router found access to its
-  pins when it was turned, so the core is as tall as the macro. At 54% that
-  gives 1.211, and at 1.6 the die would exceed its area limit.
-- Four mutants survive the sign-off's mutant check (29 of 30 caught, 17 of
-  20 control mutants, run 017). The sign-off's mutant runs leave the RTL's
+- The core's aspect is 1.211 against 1.6 in both grades, and stands in the
+  pending list. The record macro must stand upright because no router found
+  access to its pins when it was turned, so the core is as tall as the
+  macro. At 54% that gives 1.211, and at 1.6 the die would exceed its area
+  limit.
+- The 1.0 GHz block starts at 52.08% of its core against 54%. The clock
+  gates took the enable multiplexers out of its netlist, and the outline is
+  the released one. The grade starts at 53.23%.
+- Five mutants survive the sign-off's mutant check (29 of 30 caught, 16 of
+  20 control mutants, run 023). The sign-off's mutant runs leave the RTL's
   assertions out, so a mutant that only an assertion shows survives there.
   One of them, in the status snapshot (hau_settings_sync, line 165), lets
   the ring capture a word of mixed bits at a real crossing, and the
-  snapshot hold assertion fails on it in every RTL run. Assertions also
-  fail on the survivors in the filter (hau_filter, line 73) and the record
-  word (hau_select, line 271). The fourth, in the drain bound of the window
-  (hau_window, line 165), leaves the drain sum unchanged at ``WINDOW`` = 3.
-  The reasons of all four are in the pending list and the Evanso-HAU
-  verification, section 6.
+  snapshot hold assertion fails on it in every RTL run. An assertion also
+  fails on the survivor in the filter (hau_filter, line 110). The drain
+  bound of the window (hau_window, line 173) leaves the drain sum unchanged
+  at ``WINDOW`` = 3, and the closing registers of the statistics
+  (hau_stats, line 91) and the cap on ``SCALE_MAX`` (hau_select, line 265)
+  are equivalent in function. The reasons of all five are in the pending
+  list and the Evanso-HAU verification, section 7.
 - The memories have no layout in the kit and typical-only timing views, so
   every timing path through them, the power and the drop are estimates.
   The memories' power is an estimate of the specification at 1.0 GHz and
@@ -511,14 +527,14 @@ each with its reason.
   glitches, because its activity comes from a simulation without cell
   delays.
 - Counted from the clock at the pin rather than from the mean arrival, as
-  the interface defines the budgets, the result outputs miss their budget
-  at SS by 51.2 ps at 1.0 GHz and by 78.0 ps at 1.2 GHz (run 018). Sections
-  3.2 and 9.1 give the trees that the receiver needs on that account.
+  the interface defines the budgets, the 1.2 GHz grade's result outputs
+  miss their budget at SS by 11.1 ps (run 024). The 1.0 GHz block meets it
+  by 97.8 ps. Sections 3.2 and 9.1 give the trees that the receiver needs.
 - The sign-off's comparison of the routed netlist with the RTL rests on
-  random simulation for 1,565 of 40,384 compare points at 1.0 GHz and for
-  1,580 at 1.2 GHz, in the filters' half sums. The sign-off proves the
+  random simulation for 1,599 of 40,384 compare points at 1.0 GHz and for
+  1,637 at 1.2 GHz, in the filters' half sums. The sign-off proves the
   routed netlist equal to the synthesized one at every register, and the
   project's own equivalence target proves the placed netlist of each grade
-  equal to the RTL, both with ``scan_en`` at 0 (run 017).
+  equal to the RTL, both with ``scan_en`` at 0.
 - At ``WINDOW`` = 3 the left neighbour's limit and the record's last-scale
   limit can never bind, so no test exercises them.

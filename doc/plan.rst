@@ -43,8 +43,8 @@ Path latency bound L       24 - 5(S-1)         19         14         9
 
 The first synthesis fixed ``WINDOW`` at 3, the nearest of the three to the
 planned 50,000 cells. ``WINDOW`` = 5 gives 187,273 cells, over the limit of
-100,000 (run 000). The design of run 017 has 69,942 synthesized and 81,412
-placed cells at 1.0 GHz, and 73,589 and 86,620 in the 1.2 GHz grade.
+100,000 (run 000). The design of run 023 has 62,854 synthesized and 74,213
+placed cells at 1.0 GHz, and 67,112 and 80,291 in the 1.2 GHz grade.
 
 2. Stream and geometry
 ======================
@@ -427,8 +427,10 @@ Grade          ``clk``     ``hist_*`` outside  ``res_*`` outside   Configuration
 =============  ==========  ==================  ==================  ============================
 
 Each grade is synthesized, placed and routed on its own from the same
-floorplan, and the grade's netlist starts at 55.18% of the core against
-54.17% at 1.0 GHz (runs 015 and 016).
+floorplan. With the clock gates of section 10.2 the grade's netlist starts
+at 53.23% of the core and the 1.0 GHz block's at 52.08%, under the 54% that
+set the outline, because the enable multiplexers are gone and the outline
+stays the released one (run 023).
 
 10.2 Gated clocks
 -----------------
@@ -625,4 +627,6 @@ Pitch           Bumps, VDD + VSS  Straps      VDD drop    VSS drop    Run, workl
 32.4 um         15 + 15           2.0 um      1.25%       1.60%       run 012, 81.2 mW
 32.4 um         15 + 15           2.0 um      1.25%       1.61%       run 017, 84.0 mW
 32.4 um         15 + 15           2.0 um      1.50%       1.96%       run 017, 101.1 mW (1.2 GHz)
+32.4 um         15 + 15           2.0 um      1.23%       1.59%       run 023, 75.1 mW
+32.4 um         15 + 15           2.0 um      1.48%       1.90%       run 023, 91.8 mW (1.2 GHz)
 ==============  ================  ==========  ==========  ==========  ==========================

@@ -30,3 +30,15 @@ run,variant,stage_reached,wns_ps,tns_ps,hold_ps,density_overflow,gr_overflow_tra
 017-grade-closure,1.0 GHz block hau on the same RTL; density 0.62; scan_en split after setup repair; seed 1,final,52.5,0.0,14.3,0.0993,0,63,0,12193.0,60.00,whole sign-off passed and recorded on commit a1ae8dd; flow WNS +39.8 ps; SLVT 18.96%; own checks 7 passed and 1 open (aspect 1.211)
 019-release,1.2 GHz grade; clean checkout of commit 6d4b989 beside the locked files; make signoff and the release run; seed 1,final,42.5,0.0,14.3,0.0993,0,28,0,12697.3,61.42,make signoff and signoff run --release both SIGNOFF PASS with 29 checks; lock 3 of 3 and record 17 of 17 passed; routed DEF equal to run 017; own checks 7 passed and 1 open (aspect 1.211)
 019-release,1.0 GHz block; clean checkout of commit 6d4b989 beside the locked files; make signoff and the release run; seed 1,final,52.5,0.0,14.3,0.0993,0,63,0,12193.0,60.00,make signoff and signoff run --release both SIGNOFF PASS with 29 checks; lock 3 of 3 and record 17 of 17 passed; routed DEF equal to run 017; own checks 7 passed and 1 open (aspect 1.211)
+020-power-breakdown,release 1.1 layouts of run 017 at 1.0 GHz; own power breakdown with the sign-off's workload activity,final,52.5,0.0,14.3,0.0993,0,63,0,12193.0,60.00,no new layout; own figure 84.42 mW against the sign-off's 83.98 (+0.53%); registers 14.75 mW; path 1 4.46 mW at 0.78% of loads; 3189 of 4025 hold buffers on scan inputs only
+020-power-breakdown,release 1.1 layouts of run 017 at 1.2 GHz; own power breakdown with the sign-off's workload activity,final,42.5,0.0,14.3,0.0993,0,28,0,12697.3,61.42,no new layout; own figure 101.69 mW against the sign-off's 101.12 (+0.56%); registers 17.58 mW; 3100 of 3968 hold buffers on scan inputs only
+021-clock-gates,1.0 GHz; 62 clock gates on the load enables; density 0.62; seed 1,final,50.9,0.0,12.6,,,,0,11757.3,,flow figures; SLVT 21.4%; 7233 hold buffers; gate-level workload failed at result 8192 (record memory behind a clock gate); placement and routing overflow not kept
+021-clock-gates,1.2 GHz; 62 clock gates on the load enables; density 0.62; seed 1,final,43.7,0.0,12.9,,,,0,12381.1,,flow figures; SLVT 36.9% over the 35% limit (29.95% placed); 7079 hold buffers; not adopted; placement and routing overflow not kept
+021-clock-gates,1.0 GHz; gates; memories on ungated leaves; setup repair after placement without threshold swaps; seed 1,final,68.0,0.0,12.9,,,,0,12068.9,,flow figures; SLVT 13.6%; sign-off power check 76.86 mW (22.11 mW outside the memories); placement and routing overflow not kept
+021-clock-gates,1.2 GHz; gates; memories on ungated leaves; setup repair after placement without threshold swaps; seed 1,final,43.1,0.0,12.9,,,,0,12734.0,,flow figures; SLVT 23.7%; sign-off power check 92.63 mW (27.08 mW outside the memories); placement and routing overflow not kept
+022-scan-order,1.0 GHz; scan chains keep each gate's flops together in a strip; seed 1,final,59.1,0.0,14.6,,,,0,11555.9,,flow figures; hold buffers 7170 to 4274 (1644 on scan inputs only); SLVT 12.7%; whole sign-off passed on commit 41d1769 (75.41 mW); placement and routing overflow not kept
+022-scan-order,1.2 GHz; scan chains keep each gate's flops together in a strip; seed 1,final,36.2,0.0,13.0,,,,0,12667.4,,flow figures; hold buffers 7048 to 4084 (1702 on scan inputs only); SLVT 15.8%; whole sign-off passed on commit 41d1769 (91.17 mW); placement and routing overflow not kept
+023-power-closure,1.0 GHz block hau; gates; scan order by gate; result registers under the record macro; density 0.62; seed 1,final,59.5,0.0,11.1,0.0999,0,2,0,11556.5,58.20,whole sign-off passed and recorded on commit d929eb3; 75.13 mW (20.41 mW outside the memories); flow WNS +49.9 ps; SLVT 10.62%; own checks 6 passed and 2 open (aspect and utilization 52.08%)
+023-power-closure,1.2 GHz grade hau_1200; gates; scan order by gate; result registers under the record macro; density 0.62; seed 1,final,37.7,0.0,14.0,0.0990,0,3,0,12267.5,60.21,whole sign-off passed and recorded on commit d929eb3; 91.77 mW (26.23 mW outside the memories); flow WNS +27.5 ps; SLVT 21.66%; own checks 7 passed and 1 open (aspect)
+024-handoff,1.0 GHz; views of the run 023 layout,final,59.5,0.0,11.1,0.0999,0,2,0,11556.5,58.20,handoff-check 10 of 10; handoff-faults 5 of 5; clk insertion 242.2 to 293.2 ps at SS; result outputs +97.8 ps from the clock pin at SS
+024-handoff,1.2 GHz; views of the run 023 layout,final,37.7,0.0,14.0,0.0990,0,3,0,12267.5,60.21,handoff-check 10 of 10; handoff-faults 5 of 5; clk insertion 246.8 to 293.5 ps at SS; result outputs -11.1 ps from the clock pin at SS
