@@ -106,7 +106,28 @@ At 1.2 GHz the result registers' region cost the tree 130 buffers and about
 0.9 mW against the layout of run 022 (5.64 to 6.52 mW), while the 1.0 GHz
 tree did not grow. The grade still meets its target by 2.2 mW.
 
-5. Own checks
+5. Candidates left out
+======================
+
+The breakdowns of runs 020 and 023 judged the other candidates of the job
+as follows, and none went into the flow.
+
+- Memory enables only in cycles whose data is used: the banks are read or
+  written in 97 to 99% of the cycles on the workload, and the record in
+  12.5%. The memories' Liberty power does not follow their enables, and
+  their fixed estimates do not either, so no figure would move.
+- Operand isolation of the adder trees: the filters' operands are held in
+  registers that load only with a group (now behind their gates), so the
+  trees see no new data on idle beats. Path 1's filters draw 0.09 mW in
+  all, and path 0's take a group in 98.99% of the cycles.
+- Threshold and size recovery on the routed database: leakage is 0.82 mW
+  at 1.0 GHz and 0.95 mW at 1.2 GHz at TT, 1.1% and 1.0% of the totals, and
+  only 10.6% and 21.7% of the cells are SLVT. The router's power recovery
+  swapped no threshold in run 016. The rest of the saving would come from
+  smaller cells on paths with slack, which the routed repair does not
+  resize. It was not tried.
+
+6. Own checks
 =============
 
 Both layouts pass the SLVT share (10.62% and 21.66%), the slice distance
@@ -117,7 +138,7 @@ against 54%, since the gates took the enable multiplexers out and the
 outline is the released one, and that row is open too. The grade starts at
 53.23% and passes.
 
-6. Not checked
+7. Not checked
 ==============
 
 The memory figures are estimates. The sign-off's comparison of the routed
