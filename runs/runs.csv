@@ -42,3 +42,5 @@ run,variant,stage_reached,wns_ps,tns_ps,hold_ps,density_overflow,gr_overflow_tra
 023-power-closure,1.2 GHz grade hau_1200; gates; scan order by gate; result registers under the record macro; density 0.62; seed 1,final,37.7,0.0,14.0,0.0990,0,3,0,12267.5,60.21,whole sign-off passed and recorded on commit d929eb3; 91.77 mW (26.23 mW outside the memories); flow WNS +27.5 ps; SLVT 21.66%; own checks 7 passed and 1 open (aspect)
 024-handoff,1.0 GHz; views of the run 023 layout,final,59.5,0.0,11.1,0.0999,0,2,0,11556.5,58.20,handoff-check 10 of 10; handoff-faults 5 of 5; clk insertion 242.2 to 293.2 ps at SS; result outputs +97.8 ps from the clock pin at SS
 024-handoff,1.2 GHz; views of the run 023 layout,final,37.7,0.0,14.0,0.0990,0,3,0,12267.5,60.21,handoff-check 10 of 10; handoff-faults 5 of 5; clk insertion 246.8 to 293.5 ps at SS; result outputs -11.1 ps from the clock pin at SS
+025-release,1.0 GHz block; clean checkout of commit 5d234c3 beside the locked files; make signoff and the release run; seed 1,final,59.5,0.0,11.1,0.0999,0,2,0,11556.5,58.20,make signoff and signoff run --release both SIGNOFF PASS with 29 checks; lock 3 of 3 and record 17 of 17 passed; routed DEF equal to run 023; own checks 6 passed and 2 open (aspect and utilization)
+025-release,1.2 GHz grade; clean checkout of commit 5d234c3 beside the locked files; make signoff and the release run; seed 1,final,37.7,0.0,14.0,0.0990,0,3,0,12267.5,60.21,make signoff and signoff run --release both SIGNOFF PASS with 29 checks; lock 3 of 3 and record 17 of 17 passed; routed DEF equal to run 023; own checks 7 passed and 1 open (aspect)
