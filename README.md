@@ -10,10 +10,10 @@ The block is an ASAP7 hard macro with the top module and sign-off level
 grades from one RTL, in one outline with the same pins: `hau` at 1.0 GHz and
 `hau_1200` at 1.2 GHz. This is release 1.2, commit 5d234c3. It puts clock
 gates on the registers that load under an enable and cuts the power outside
-the memories by 30% at 1.0 GHz and 26% at 1.2 GHz. The sign-off command gives SIGNOFF PASS for both
-grades on their routed layouts (run 023, recorded on commit d929eb3), and so
-do their release runs from a clean checkout with the locked limits beside it
-(run 025). Release 1.1 was commit 6d4b989 and release 1.0 commit b571e78.
+the memories by 30% at 1.0 GHz and 26% at 1.2 GHz. The sign-off command
+gives SIGNOFF PASS for both grades on their routed layouts (run 023,
+recorded on commit d929eb3), and so do their release runs from a clean
+checkout with the locked limits beside it (run 025). Release 1.1 was commit 6d4b989 and release 1.0 commit b571e78.
 Neither grade is signed off against its whole specification, because the
 core's aspect of 1.211 misses 1.6 for the reason given below, and the
 1.0 GHz block now starts under the specified utilization. Both stand open in
