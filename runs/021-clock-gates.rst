@@ -96,3 +96,6 @@ of different gate branches. Run 022 takes that on.
 
 This run's layouts were not signed off in full. Their power figures come
 from the sign-off's power check alone (``--only power``).
+
+The layouts of this run were rebuilt over by the next one, so no picture of
+them was kept. Run 023's pictures show the layout that followed.

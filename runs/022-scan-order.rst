@@ -63,3 +63,6 @@ branch, at the same count as in release 1.1.
 
 The power saved by the stitching alone was not measured apart. It is part
 of run 023's figures.
+
+The layouts of this run were rebuilt over by run 023, so no picture of them
+was kept.
