@@ -81,6 +81,13 @@ breakdown agrees with the sign-off within +0.39% and +0.42%. At SS it gives
 the same 54.7 and 65.5 mW in both releases, 72.8% and 71.4% of the totals
 now, and they rest on the fixed estimates and the typical-only views.
 
+The pictures runs/img/023-placed.png and runs/img/023-routed.png show the
+1.0 GHz block, and runs/img/023-hau_1200_placed.png and
+runs/img/023-hau_1200_routed.png the grade. The placed pictures mark the
+gcells that global routing left in the reserve, 2 and 3 of them. The
+logic fills less of the area above the banks than in release 1.1, since the
+netlists are about 10% smaller.
+
 4. Where the power went
 =======================
 
