@@ -114,21 +114,22 @@ set scan_out_port    scan_out
 # ==========================================================================
 
 # Register groups of the lane datapath, south to north, with their bit
-# widths (the package's colsum_width and window_width of each scale)
+# widths (the package's colsum_width and window_width of each scale) and the
+# number of registers that each must match
 set slice_groups {
-    {^u_prefix\.stage1_bins$}                                  10
-    {^u_prefix\.stage2_bins$}                                  10
-    {^u_prefix\.read_data$}                                    16
-    {^u_prefix\.forward$}                                      16
-    {^u_prefix\.write_data$}                                   16
-    {^u_colsum\.g_path\[\d+\]\.g_scale\[0\]\.sum_q$}           10
-    {^u_colsum\.g_path\[\d+\]\.g_scale\[1\]\.sum_q$}           12
-    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[0\]\.line$}    10
-    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[1\]\.line$}    12
-    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[0\]\.copy$}    10
-    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[1\]\.copy$}    12
-    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[0\]\.sum_q$}   10
-    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[1\]\.sum_q$}   14
+    {^u_prefix\.stage1_bins$}                                  10     80
+    {^u_prefix\.stage2_bins$}                                  10     80
+    {^u_prefix\.read_data$}                                    16    512
+    {^u_prefix\.forward$}                                      16    384
+    {^u_prefix\.write_data$}                                   16    128
+    {^u_colsum\.g_path\[\d+\]\.g_scale\[0\]\.sum_q$}           10    160
+    {^u_colsum\.g_path\[\d+\]\.g_scale\[1\]\.sum_q$}           12    192
+    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[0\]\.line$}    10    640
+    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[1\]\.line$}    12   1536
+    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[0\]\.copy$}    10    640
+    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[1\]\.copy$}    12   1536
+    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[0\]\.sum_q$}   10    160
+    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[1\]\.sum_q$}   14    224
 }
 set slice_lanes      8
 set slice_margin     1.08

@@ -20,20 +20,36 @@ set row_height [[$row getSite] getHeight]
 # then lane, then entry: index = (entry * lanes + lane) * width + bit
 set groups  {}
 set members {}
+set found   [lrepeat [expr {[llength $slice_groups] / 3}] 0]
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {![regexp {^(.*)\[(\d+)\]\$[^.]*$} $name -> key index]} {
         continue
     }
     set order 0
-    foreach {pattern width} $slice_groups {
+    foreach {pattern width count} $slice_groups {
         if {[regexp $pattern $key]} {
             dict lappend members $key [list $index $inst]
             dict set groups $key [list $order $width]
+            lset found $order [expr {[lindex $found $order] + 1}]
             break
         }
         incr order
     }
+}
+
+# A group that matches fewer or more registers than it should, such as one
+# renamed in the RTL, stops the stage
+set short {}
+set order 0
+foreach {pattern width count} $slice_groups {
+    if {[lindex $found $order] != $count} {
+        lappend short "$pattern matches [lindex $found $order] registers, not $count"
+    }
+    incr order
+}
+if {[llength $short]} {
+    error "slices: [join $short {; }]"
 }
 
 set slice_rows {}
