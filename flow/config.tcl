@@ -146,6 +146,35 @@ set place_density    0.62
 set place_seed       1
 
 # ==========================================================================
+# Spare cells
+# ==========================================================================
+
+# Kind, cell and number in each cluster. The kit has no 2:1 multiplexer, so
+# an AO22 with a spare inverter on its select stands in for one.
+set spare_kinds {
+    inv    INVx1    4
+    buf    BUFx2    2
+    nand2  NAND2x1  4
+    nor2   NOR2x1   4
+    aoi21  AOI21x1  3
+    oai21  OAI21x1  3
+    xor2   XOR2x1   2
+    xnor2  XNOR2x1  2
+    ao22   AO22x1   3
+    dff    SDFHx1   2
+    tiehi  TIEHIx1  1
+    tielo  TIELOx1  2
+}
+set spare_vt         L
+
+# Clusters are chosen so that every lattice point of the rows lies within the
+# cover radius of one; the rest of the 30 um reach is left for the lattice
+# step and legalization
+set spare_lattice    4.32
+set spare_cover      20.0
+set spare_file       $build_dir/spares.tsv
+
+# ==========================================================================
 # Clock tree
 # ==========================================================================
 

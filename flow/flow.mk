@@ -40,7 +40,7 @@ $(FLOW_BUILD)/pins.sha256:      FORCE flow/pins.tcl      $(FLOW_COMMON) $(FLOW_B
 $(FLOW_BUILD)/pdn.sha256:       FORCE flow/pdn.tcl       $(FLOW_COMMON) $(FLOW_BUILD)/pins.sha256
 $(FLOW_BUILD)/scan_swap.sha256: FORCE flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_BUILD)/pdn.sha256
 $(FLOW_BUILD)/slices.sha256:    FORCE flow/slices.tcl    $(FLOW_COMMON) $(FLOW_BUILD)/scan_swap.sha256
-$(FLOW_BUILD)/placed.sha256:    FORCE flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_CHECKS) $(FLOW_SDC) $(FLOW_BUILD)/slices.sha256
+$(FLOW_BUILD)/placed.sha256:    FORCE flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_COMMON) $(FLOW_CHECKS) $(FLOW_SDC) $(FLOW_BUILD)/slices.sha256
 $(FLOW_BUILD)/cts.sha256:       FORCE flow/cts.tcl       $(FLOW_COMMON) $(FLOW_CHECKS) $(FLOW_SDC) $(FLOW_BUILD)/placed.sha256
 $(FLOW_BUILD)/route.sha256:     FORCE flow/route.tcl     $(FLOW_COMMON) $(FLOW_CHECKS) $(FLOW_SDC) $(FLOW_BUILD)/cts.sha256
 $(FLOW_BUILD)/eco.sha256:       FORCE flow/eco.tcl       $(FLOW_COMMON) $(FLOW_CHECKS) $(FLOW_SDC) $(FLOW_BUILD)/route.sha256

@@ -58,6 +58,12 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 source $flow_dir/scan_stitch.tcl
 
 # ==========================================================================
+# Spare cells
+# ==========================================================================
+
+source $flow_dir/spares.tcl
+
+# ==========================================================================
 # Port buffers and electrical repair
 # ==========================================================================
 
@@ -144,6 +150,20 @@ global_connect
 
 detailed_placement
 check_placement -verbose
+
+# Spares keep their legal places from here on, and their list goes to the
+# patch of a metal-only change
+set file [open $spare_file w]
+puts $file "instance\tkind\tcluster\tx_um\ty_um\tmaster"
+foreach entry $spares {
+    lassign $entry inst kind cluster
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    puts $file [format "%s\t%s\t%d\t%.3f\t%.3f\t%s" [$inst getName] $kind $cluster \
+        [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]] \
+        [[$inst getMaster] getName]]
+}
+close $file
 
 
 # ==========================================================================

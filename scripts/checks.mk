@@ -19,7 +19,7 @@ CHECK_LAYOUT_DB  = $(firstword $(wildcard $(FINAL_DB)) $(FLOW_BUILD)/placed.odb)
 CHECK_CHAINS     = $(if $(wildcard $(FINAL_NETLIST)),$(FLOW_BUILD)/route.log,$(FLOW_BUILD)/placed.log)
 CHECK_DB_CHAINS  = $(if $(wildcard $(FINAL_DB)),$(FLOW_BUILD)/route.log,$(FLOW_BUILD)/placed.log)
 
-.PHONY: checks targets check-scan check-reset check-utilization check-aspect check-slvt check-slices check-pins check-targets check-faults
+.PHONY: checks targets check-scan check-reset check-utilization check-aspect check-slvt check-slices check-spares check-pins check-targets check-faults
 
 # ==========================================================================
 # Simulations
@@ -51,6 +51,10 @@ check-slices:
 	CHECK_DB=$(FINAL_DB) CHECK_SLICES=$(FLOW_BUILD)/slices.tsv \
 	    scripts/layout_check scripts/slice_distance.tcl $(CHECK_DIR)/slice_distance.log
 
+# Every cell against the spares of each kind, on the flow's last layout
+check-spares:
+	CHECK_DB=$(CHECK_LAYOUT_DB) scripts/layout_check scripts/spare_reach.tcl $(CHECK_DIR)/spare_reach.log
+
 check-pins:
 	CHECK_DB=$(CHECK_LAYOUT_DB) scripts/layout_check scripts/pin_order.tcl $(CHECK_DIR)/pin_order.log
 
@@ -64,10 +68,10 @@ check-targets:
 
 # Floorplan and scan targets, on the placed design in CI
 targets:
-	scripts/run_checks utilization aspect pins targets
+	scripts/run_checks utilization aspect pins targets spares
 
 checks:
-	scripts/run_checks scan reset utilization aspect slvt slices pins targets
+	scripts/run_checks scan reset utilization aspect slvt slices spares pins targets
 
 # Each check once on a spoiled input, where it must fail
 check-faults:

@@ -21,6 +21,7 @@ set target_aspect        1.6
 set aspect_band          0.1
 set slvt_limit           35.0
 set slice_limit          2.0
+set spare_limit          30.0
 set target_signal_layers {M1 M7}
 set supply_layers        {M8 M9}
 set supply_nets          {VDD VSS}

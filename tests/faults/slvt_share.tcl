@@ -10,6 +10,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin] && $swapped % 2 == 0} {
         set master [$db findMaster $twin]
         if {$master ne "NULL"} {
+            $inst setDoNotTouch 0
             $inst swapMaster $master
         }
     }
