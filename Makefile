@@ -19,6 +19,7 @@ export GRADE CORE_PERIOD_PS
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/patch.mk
 -include flow/handoff.mk
 -include scripts/checks.mk
 

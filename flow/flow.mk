@@ -116,14 +116,19 @@ $(FLOW_BUILD)/klayout.lyt: $(FLOW_PLATFORM)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--lef-files $(FLOW_LEFS) --reference-dir $(FLOW_BUILD)
 
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.sha256 $(FLOW_BUILD)/klayout.lyt | $(FLOW_BUILD)/final.odb
-	@rm -f $@
-	cd $(FLOW_BUILD) && GDS_ALLOW_EMPTY='$(FLOW_EMPTY)' /usr/bin/time -f "gds: %e s, %M kB" -o gds.time \
+# The final DEF of a folder, streamed there with its own technology file
+define def_to_gds
+	@rm -f $(1)/final.gds
+	cd $(1) && GDS_ALLOW_EMPTY='$(FLOW_EMPTY)' /usr/bin/time -f "gds: %e s, %M kB" -o gds.time \
 		klayout -zz -rd design_name=hau -rd in_def=final.def -rd in_files="$(FLOW_CELL_GDS)" \
 		-rd seal_file= -rd layer_map= -rd out_file=final.gds -rd tech_file=klayout.lyt \
 		-r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 || { tail -20 gds.log; exit 1; }
-	@! grep -q 'ERROR' $(FLOW_BUILD)/gds.log || { grep 'ERROR' $(FLOW_BUILD)/gds.log; rm -f $@; exit 1; }
-	@cat $(FLOW_BUILD)/gds.time
+	@! grep -q 'ERROR' $(1)/gds.log || { grep 'ERROR' $(1)/gds.log; rm -f $(1)/final.gds; exit 1; }
+	@cat $(1)/gds.time
+endef
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.sha256 $(FLOW_BUILD)/klayout.lyt | $(FLOW_BUILD)/final.odb
+	$(call def_to_gds,$(FLOW_BUILD))
 
 flow-gds: $(FLOW_BUILD)/final.gds
 
