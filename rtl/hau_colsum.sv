@@ -28,6 +28,9 @@ module hau_colsum
   output logic [SCALES-1:0][SCALES-1:0][LANES-1:0][15:0] column_sums
 );
 
+  // Sums that the gated registers take at the next edge, for the load rule
+  logic [SCALES-1:0][SCALES-1:0][LANES-1:0][15:0] column_next_sums;
+
   // Path p closes centre row r-(S-1)+p. Path 0 serves every row that completes
   // a centre row, the others only the last row, where the window is clipped
   // below and its lowest row is row 127.
@@ -100,9 +103,18 @@ module hau_colsum
 
       always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
-          column_sums[path][scale][lane] = 16'(sum_q[lane]);
+          column_sums[path][scale][lane]      = 16'(sum_q[lane]);
+          column_next_sums[path][scale][lane] = 16'(sum[lane]);
         end
       end
+
+      // A path's sums are loaded with every column it takes. The rule reads
+      // them at module level, because Verilator 5.046 takes $past of a net
+      // declared in a generate loop from the loop's first iteration.
+      assert property (@(posedge clk) disable iff (!reset_n)
+                       column_valid[path]
+                       |-> column_sums[path][scale] == $past(column_next_sums[path][scale]))
+        else $error("hau_colsum: column sums of a valid column not loaded");
     end
   end
 

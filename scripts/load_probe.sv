@@ -457,17 +457,6 @@ module load_probe_colsum #(
                      .ENABLE(GATED ? $sformatf("column_next[%0d]", path) : "table_valid"))
         u_sum_q (.bits($bits(hau_colsum.g_path[path].g_scale[scale].sum_q)), .clk, .active,
                  .clocked, .loaded(GATED || hau_colsum.table_valid));
-
-      // Every column that the path takes must be loaded. The rule is checked
-      // here rather than in the RTL, because the sign-off's simulator sampled
-      // the combinational sum for $past apart from the registers (run 023).
-      if (GATED) begin : g_loads
-        assert property (@(posedge clk) disable iff (!active)
-                         hau_colsum.column_valid[path]
-                         |-> hau_colsum.g_path[path].g_scale[scale].sum_q
-                             == $past(hau_colsum.g_path[path].g_scale[scale].sum))
-          else $error("hau_colsum: column sums of a valid column not loaded");
-      end
     end
   end
 
