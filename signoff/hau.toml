@@ -27,3 +27,17 @@ vars = { CORE_PERIOD_PS = "1000" }
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# ==========================================================================
+# Hand-off views
+# ==========================================================================
+
+# The committed abstract and timing models against those that make handoff
+# builds from this layout
+[[rebuilt]]
+committed = "views/hau/*.lef"
+built     = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/hau/*.lib"
+built     = "build/handoff/*.lib"

@@ -27,3 +27,17 @@ vars = { CORE_PERIOD_PS = "833" }
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# ==========================================================================
+# Hand-off views
+# ==========================================================================
+
+# The committed abstract and timing models against those that make handoff
+# builds from this layout
+[[rebuilt]]
+committed = "views/hau_1200/*.lef"
+built     = "build/hau_1200/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/hau_1200/*.lib"
+built     = "build/hau_1200/handoff/*.lib"
