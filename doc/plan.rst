@@ -499,6 +499,11 @@ upright (section 11.1): 166.6 um with its halo and the 2.16 um row step give
 10,162.6 um2 of cells and 9,004.9 um2 of macros fill 54.00% of a core of
 3,840 sites, 207.36 um. With core margins of 2.16 um the die is
 211.68 x 175.50 um, 37,149.8 um2, within the limit of 37,150 um2 (run 012).
+Since release 1.2 the 1.0 GHz netlist has 9,481.1 um2 of cells and starts at
+52.08% of that core. No core at 54% exists for it within the floorplan's
+bounds, as the pending list derives: the strips of 16 SDFHx2 columns with
+their taps need a lane pitch of at least 22.572 um, and with the pins on
+tracks 23.04 um, where 54% would need 22.19 um.
 
 - The south band holds the sliced lane datapath. Lane b's registers of the
   prefix, column-sum, delay-line and window-sum stages stand in a strip of 16
@@ -568,6 +573,50 @@ exactly on its column. The flow takes the lane pitch and the band height from
 its settings and derives the columns, the strips and the pin places from
 them. The framing and result pins under the record macro reach the logic
 through the 4.32 um of rows below it.
+
+11.3 Spare cells
+----------------
+
+The block carries clusters of spare cells, so that a late change of function
+can be made in metal alone (Evanso-HAU integration notes, section 12). Each
+cluster holds the cells that small patches of next-state logic are mapped
+to, in the following numbers.
+
+=========  ==============  ======  ======================================================
+Kind       Cell            Count   Use
+=========  ==============  ======  ======================================================
+inv        INVx1           4       Inversions, and the select of a multiplexer
+buf        BUFx2           2       Isolation of a reused net, or a delay on a hold path
+nand2      NAND2x1         4       Most of a mapped cone
+nor2       NOR2x1          4       Most of a mapped cone
+aoi21      AOI21x1         3       Enables, set and clear terms
+oai21      OAI21x1         3       Enables, set and clear terms
+xor2       XOR2x1          2       Counters and parity
+xnor2      XNOR2x1         2       Counters and comparisons
+ao22       AO22x1          3       2:1 multiplexer with an inverter on its select
+dff        SDFHx1          2       A new register
+tiehi      TIEHIx1         1       Constants of a patch
+tielo      TIELOx1         2       The spares' inputs, and constants of a patch
+=========  ==============  ======  ======================================================
+
+The kit has no 2:1 multiplexer cell, so the AO22 stands in for one. Every
+spare input is tied to one of the cluster's two tie-low cells, the outputs
+stay unloaded, and the combinational spares and the tie nets are
+dont_touch. The spare flops hang on ungated leaves of the ``clk`` tree with
+D, SE and SI tied low. A flop of a patch is then already clocked and
+balanced with its neighbours, where a flop with a tied clock pin would need
+an edit of the tree's wiring with each patch. The 78 spare flops take no
+scan chain, and the chain lengths stay 806 or 807 flops.
+
+Cluster sites are a greedy cover of a lattice of points on the rows, 4.32 um
+apart: each new cluster takes the point that reaches the most points not yet
+within 20 um of a cluster. The margin up to the reach of 30 um allows for
+the lattice step and for legalization. The cover put 39 clusters over the
+middle, the area above the banks, the lane band and the rows under the
+record macro beside the result registers (run 026). The 1,248 cells take
+143.3 um2, 1.33% of the other placed cells. The starting utilization is
+measured on the floorplan, before the spares are added, and their area is
+reported on its own line by the reach check.
 
 12. Power grid and bumps
 ========================
