@@ -22,6 +22,8 @@ include tools/tools.mk
 -include flow/patch.mk
 -include flow/handoff.mk
 -include scripts/checks.mk
+-include scripts/eco.mk
+-include drill/drill.mk
 
 .DEFAULT_GOAL := synth
 .PHONY: synth equiv test early FORCE

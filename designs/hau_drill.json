@@ -1,0 +1,61 @@
+{
+  "top": "hau",
+  "files": [
+    "build/drill/rtl/hau_pkg.sv",
+    "build/drill/rtl/hau_reset_sync.sv",
+    "build/drill/rtl/hau_sync.sv",
+    "build/drill/rtl/hau_clock_gate.sv",
+    "build/drill/rtl/hau_sram_bank.sv",
+    "build/drill/rtl/hau_sram_record.sv",
+    "build/drill/rtl/hau_ring.sv",
+    "build/drill/rtl/hau_settings_sync.sv",
+    "build/drill/rtl/hau_input.sv",
+    "build/drill/rtl/hau_prefix.sv",
+    "build/drill/rtl/hau_colsum.sv",
+    "build/drill/rtl/hau_window.sv",
+    "build/drill/rtl/hau_stats.sv",
+    "build/drill/rtl/hau_select.sv",
+    "build/drill/rtl/hau_filter.sv",
+    "build/drill/rtl/hau_peak.sv",
+    "build/drill/rtl/hau_path.sv",
+    "build/drill/rtl/hau_record.sv",
+    "build/drill/rtl/hau_result.sv",
+    "build/drill/rtl/hau.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "hau_tb",
+    "files": ["tb/hau_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=gaps",
+      "+test=idle",
+      "+test=settings",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=short_first",
+      "+test=extremes",
+      "+test=framing",
+      "+test=scales",
+      "+test=random",
+      "+test=drill"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/drill/model/hau_model.py",
+  "macros": ["fakeram_256x128", "fakeram7_2048x39"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_pixel_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
