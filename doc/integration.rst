@@ -412,7 +412,11 @@ rather than figures of the memories.
 ``make handoff`` writes the following views into build/handoff from the
 routed database of the finish stage, and ``make GRADE=hau_1200 handoff``
 writes those of the 1.2 GHz grade, under the same names, into
-build/hau_1200/handoff. None of them is kept in the repository.
+build/hau_1200/handoff. The abstract and the two timing models of each grade
+are also kept in the repository, in views/hau and views/hau_1200, each with
+a header that names its generator and its run (run 026). The sign-off
+compares them with the views that ``make handoff`` has just built, the LEF
+byte for byte and the models entry by entry.
 
 =====================  ==================================================================
 View                   Content
@@ -461,9 +465,9 @@ Script                          Reads                           Writes          
 flow/pins.tcl                   Macro stage database, pin       Pins stage database and DEF     Every port has a pin
                                 layer and pitches of the
                                 layout settings
-flow/slices.tcl                 Scan-swap stage database,       Slices stage database, DEF      Each register group holds whole
-                                register groups, lanes and      and the site table              lanes of its width
-                                margin of the layout settings   slices.tsv
+flow/slices.tcl                 Scan-swap stage database,       Slices stage database, DEF      Each register group matches its
+                                register groups, lanes and      and the site table              register count and holds whole
+                                margin of the layout settings   slices.tsv                      lanes of its width
 scripts/pin_order.tcl           A database or DEF               Its log                         South order of the interface,
                                 (``CHECK_DB``)                                                  north set, no other ports
 scripts/slice_distance.tcl      A database or DEF and the       Its log                         Every sliced register within
@@ -479,10 +483,12 @@ north edge, then ``rst_n`` and ``clk``, then the scan pins, 1.2 um apart.
 The eight lanes take 184.32 um of core width and must end west of the record
 macro's halo (Evanso-HAU block specification, section 11.2). slices.tcl finds the
 registers of the lane datapath by the name patterns of its register groups,
-so a new netlist must keep those register names. Note that a group whose pattern
-matches no register is left out without an error, and only an empty
-selection as a whole stops the stage. Its site table feeds the distance
-check.
+so a new netlist must keep those register names. Each group also gives the
+number of registers that it must match (6,272 in all), and a group that
+matches more or fewer stops the stage. With ``u_prefix.forward`` renamed in
+a scratch copy of the settings, the stage stopped with
+"^u_prefix\\.forwarded$ matches 0 registers, not 384" (run 026). Its site
+table feeds the distance check.
 
 The stages run from make (``make flow-pins``, ``make flow-slices``). Each
 check runs on the routed design with ``make check-pins`` and
@@ -490,7 +496,121 @@ check runs on the routed design with ``make check-pins`` and
 ``CHECK_DB=FILE scripts/layout_check scripts/pin_order.tcl LOG``, and
 likewise with ``CHECK_SLICES`` for the distance check.
 
-12. Open at release
+12. Spare cells and metal-only changes
+======================================
+
+12.1 Spare cells
+----------------
+
+Both grades carry 39 clusters of 32 spare cells, 1,248 cells in all
+(Evanso-HAU block specification, section 11.3). The flow lists each with
+its kind, cluster and centre in build/flow/spares.tsv (and under
+build/hau_1200 for the grade). A spare is named ``spare_CC_KIND_N``, with
+the cluster CC, a kind of the following table and an index N.
+
+=========  ==============  =============================================
+Kind       Cell            Connections as placed
+=========  ==============  =============================================
+inv        INVx1           A tied low, Y open
+buf        BUFx2           A tied low, Y open
+nand2      NAND2x1         A and B tied low, Y open
+nor2       NOR2x1          A and B tied low, Y open
+aoi21      AOI21x1         A1, A2 and B tied low, Y open
+oai21      OAI21x1         A1, A2 and B tied low, Y open
+xor2       XOR2x1          A and B tied low, Y open
+xnor2      XNOR2x1         A and B tied low, Y open
+ao22       AO22x1          A1, A2, B1 and B2 tied low, Y open
+dff        SDFHx1          CLK on a free leaf of ``clk``; D, SE, SI tied
+                           low; QN open; in no scan chain
+tiehi      TIEHIx1         H open, for constants of a patch
+tielo      TIELOx1         L drives the cluster's other inputs
+=========  ==============  =============================================
+
+Every standard cell lies within 26.3 um of a spare of each kind (run 026).
+The combinational spares and the tie nets are dont_touch. A spare flop that
+a patch takes is already clocked and balanced with the registers around it,
+but it has no reset of its own, so a reset value is part of its next-state
+logic.
+
+12.2 Deriving a patch
+---------------------
+
+The changed RTL is synthesized twice: as for sign-off, which gives the
+reference for the equivalence, and from the spare kinds alone, which gives
+the cones to build. ``scripts/eco_patch`` then compares both with the
+routed netlist, register by register:
+
+- A register's next state, a clock gate's enable or an output counts as
+  changed when any of 16,384 random vectors gives it another value. New
+  registers are taken by name.
+- The fan-in cone of each changed point is followed back until it meets a
+  register output, a port, a memory output, or a net of the routed netlist
+  that carries the same function. A net of the routed netlist is reused
+  only where it is a copy of a register, memory or port, or where it is
+  proved equal over every combination of the inputs of both cones (up to
+  20 inputs).
+- Each remaining gate goes onto the nearest free spare of its kind and each
+  new register onto the nearest free spare flop. A gate that finds no spare
+  is reported, and the script stops.
+
+Equal random signatures alone do not prove two nets equal. In the drill, a
+counter's terminal count, which 15 register bits select, never came true in
+the random vectors, and a first patch took the reset for it (run 027). The
+proof of every reused net was added for that reason. The script's own
+check of the patched netlist against the reference also rests on random
+vectors, so the proof of a patch is the sign-off's equivalence.
+
+The patch is a text file with one statement a line: ``net NAME`` for a new
+net, ``cell SPARE PIN=NET ...`` for the used pins of a spare, output
+included, and ``pin INSTANCE PIN NET`` for an existing input that moves to
+another net. ``patch_report.txt`` beside it gives the changed points, the
+spares used by kind and distance, the reused nets and how each was judged.
+
+12.3 Applying a patch
+---------------------
+
+The patch stage starts from a grade's routed and filled database. It
+unties and connects the spares, destroys the wires of every net that gained
+or lost a pin, routes those nets again incrementally, globally and in
+detail, and writes the DEF, the netlist, the SPEF and the GDS into a folder
+of its own. It stops when any cell is new or has moved, fill included, when
+the router leaves a violation, or when a signal net has no wires. The
+commands, with the changed RTL listed in a design description of its own as
+for the drill, are these:
+
+::
+
+    make eco-synth eco-patch GRADE=NAME ECO_DIR=DIR ECO_OLD=build/flow/final.v \
+        ECO_DEF=build/flow/final.def ECO_SPARES=build/flow/spares.tsv
+    make eco-apply GRADE=NAME ECO_FROM=build/flow ECO_BUILD=DIR ECO_PATCH=DIR/hau.patch
+
+The patched layout is signed off in a configuration of its own, whose
+``[frozen]`` section starts from the released routed DEF and keeps
+``base_layers``, ``pins``, ``pin_order`` and ``outline``, and whose
+synthesized netlist is the changed RTL resynthesized. signoff/hau_drill.toml
+is such a configuration.
+
+12.4 Drill
+----------
+
+The drill proves the path on a real change of function and is never a
+release. It limits the use of old records to eight sub-frames after a
+whole one: a new 3-bit age counter in ``u_input``, which resets to 7, and
+the next state of the two working record-valid flags. The change stands in
+drill/change.diff and is applied to copies of the RTL and the model in
+build/drill. ``make drill`` runs the changed RTL's testbench runs, derives
+and applies the patch on the 1.0 GHz block, runs the drill's case on the
+released and the patched netlists, and signs the patched layout off.
+
+The drill changed two registers' next state and added three registers. The
+patch took 20 gates and 3 flops on 23 spares of four clusters, up to
+28.6 um from their anchors, and the patch stage moved 79 pins onto 23 new
+nets and routed 45 nets again in 9.4 s. The drill's case fails on the
+released netlist and passes on the patched one at gate level. The patched
+layout's own sign-off passed in full, with 0 cells added or moved and setup
++24.2 ps on the patch's own path against +61.2 ps of the release (run 027).
+
+13. Open at release
 ===================
 
 Sign-off passes on the closed layouts of both grades in both modes and at
@@ -509,7 +629,7 @@ reason.
   gates took the enable multiplexers out of its netlist, and the outline is
   the released one. The grade starts at 53.23%.
 - Five mutants survive the sign-off's mutant check (29 of 30 caught, 16 of
-  20 control mutants, run 023). The sign-off's mutant runs leave the RTL's
+  20 control mutants, run 026). The sign-off's mutant runs leave the RTL's
   assertions out, so a mutant that only an assertion shows survives there.
   One of them, in the status snapshot (hau_settings_sync, line 165), lets
   the ring capture a word of mixed bits at a real crossing, and the
@@ -528,13 +648,18 @@ reason.
   delays.
 - Counted from the clock at the pin rather than from the mean arrival, as
   the interface defines the budgets, the 1.2 GHz grade's result outputs
-  miss their budget at SS by 11.1 ps (run 024). The 1.0 GHz block meets it
-  by 97.8 ps. Sections 3.2 and 9.1 give the trees that the receiver needs.
+  miss their budget at SS by 11.7 ps (run 026). The 1.0 GHz block meets it
+  by 90.0 ps. Sections 3.2 and 9.1 give the trees that the receiver needs.
 - The sign-off's comparison of the routed netlist with the RTL rests on
-  random simulation for 1,599 of 40,384 compare points at 1.0 GHz and for
-  1,637 at 1.2 GHz, in the filters' half sums. The sign-off proves the
+  random simulation for 1,601 of 40,384 compare points at 1.0 GHz and for
+  1,636 at 1.2 GHz, in the filters' half sums. The sign-off proves the
   routed netlist equal to the synthesized one at every register, and the
   project's own equivalence target proves the placed netlist of each grade
   equal to the RTL, both with ``scan_en`` at 0.
 - At ``WINDOW`` = 3 the left neighbour's limit and the record's last-scale
   limit can never bind, so no test exercises them.
+- The spare flops hang on the clock tree, and the spares draw 0.10 mW at
+  1.0 GHz and 0.12 mW at 1.2 GHz (run 026). A patch's changed points are
+  found by random simulation, so the proof of a patch is the sign-off's
+  equivalence of the patched layout. Only the 1.0 GHz block was patched in
+  the drill.

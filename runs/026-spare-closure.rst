@@ -135,10 +135,13 @@ sign-off's ``rebuilt`` check compares them with those just built::
             pass views/hau/hau_ff.lib: 0 entries differ from build/handoff/hau_ff.lib
             pass views/hau/hau_ss.lib: 0 entries differ from build/handoff/hau_ss.lib
 
-``make handoff-check`` passed 10 of 10 parts for each grade.
+``make handoff-check`` passed 10 of 10 parts for each grade, and ``make
+handoff-faults`` caught 5 of 5 spoiled views for each.
 
-6. Not run
-==========
+6. Proofs and spoiled inputs
+============================
 
-``make equiv``, ``make check-faults`` for the grade and ``make
-handoff-faults`` were not repeated in this run.
+``make equiv`` proves the placed netlist of each grade, spares included,
+equal to the RTL with ``scan_en`` at 0 (EQUIVALENT, exit 0). ``make
+check-faults`` catches 10 of 10 spoiled inputs in each grade, the removed
+spare cluster among them.

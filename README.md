@@ -8,23 +8,28 @@ in a 64-bit result.
 The block is an ASAP7 hard macro with the top module and sign-off level
 `hau`, built at `WINDOW` = 3 with five memory macros. It comes in two speed
 grades from one RTL, in one outline with the same pins: `hau` at 1.0 GHz and
-`hau_1200` at 1.2 GHz. This is release 1.2, commit 5d234c3. It puts clock
-gates on the registers that load under an enable and cuts the power outside
-the memories by 30% at 1.0 GHz and 26% at 1.2 GHz. The sign-off command
-gives SIGNOFF PASS for both grades on their routed layouts (run 023,
-recorded on commit d929eb3), and so do their release runs from a clean
-checkout with the locked limits beside it (run 025). Release 1.1 was commit 6d4b989 and release 1.0 commit b571e78.
-Neither grade is signed off against its whole specification, because the
-core's aspect of 1.211 misses 1.6 for the reason given below, and the
-1.0 GHz block now starts under the specified utilization. Both stand open in
-the pending list.
+`hau_1200` at 1.2 GHz. This is release 1.3. It readies both
+grades for metal-only changes: each carries 39 clusters of spare cells, the
+flow has a stage that patches a routed layout on them in metal alone, and a
+drill proved that path on a real change of function, with SIGNOFF PASS on
+the patched layout (run 027). The
+abstract and timing models of both grades are kept under views/ and
+compared with each rebuild. The sign-off command gives SIGNOFF PASS for both
+grades on their routed layouts (run 026, recorded on commit 57b9c42), and so
+do their release runs from a clean checkout with the locked limits beside it
+(run 028). Release 1.2 was commit 5d234c3, release 1.1 commit 6d4b989 and
+release 1.0 commit b571e78. Neither grade is signed off against its whole
+specification, because the core's aspect of 1.211 misses 1.6 for the reason
+given below, and the 1.0 GHz block starts under the specified utilization.
+Both stand open in the pending list.
 
-<img src="runs/img/023-routed.png" width="480" alt="Routed layout of hau">
+<img src="runs/img/026-routed.png" width="480" alt="Routed layout of hau">
 
 The picture shows the routed 1.0 GHz design: the four table banks in facing
 pairs on the west side, the record macro upright against the east edge, and
 the lane datapath in bit-sliced strips along the south edge under its pins.
-The 1.2 GHz grade's layout is in runs/img/023-hau_1200_routed.png.
+The spare clusters are drawn in magenta. The 1.2 GHz grade's layout is in
+runs/img/026-hau_1200_routed.png.
 
 ## 1. Targets
 
@@ -37,27 +42,29 @@ GHz grade's is given second.
 
 | Target                              | Limit                                  | `hau`, 1.0 GHz                          | `hau_1200`, 1.2 GHz                     |
 |-------------------------------------|----------------------------------------|-----------------------------------------|-----------------------------------------|
-| Setup, `clk` at SS                  | 1000 or 833 ps, 30 ps uncertainty      | WNS +59.5 ps, TNS 0                     | WNS +37.7 ps, TNS 0                     |
-| Hold at FF                          | 8 ps uncertainty                       | +11.1 ps, TNS 0 (both modes)            | +14.0 ps, TNS 0 (both modes)            |
-| Scan shift, both clocks             | 10 ns                                  | setup +813.6 ps, hold +11.1 ps          | setup +820.2 ps, hold +14.0 ps          |
+| Setup, `clk` at SS                  | 1000 or 833 ps, 30 ps uncertainty      | WNS +61.2 ps, TNS 0 (1.2: +59.5 ps)     | WNS +49.3 ps, TNS 0 (1.2: +37.7 ps)     |
+| Hold at FF                          | 8 ps uncertainty                       | +13.9 ps, both modes (1.2: +11.1 ps)    | +11.9 ps, both modes (1.2: +14.0 ps)    |
+| Scan shift, both clocks             | 10 ns                                  | setup +827.5 ps (1.2: +813.6 ps)        | setup +809.4 ps (1.2: +820.2 ps)        |
 | Port budgets                        | 40% of the period in, 45% out, 5.0 ns ring | met at every corner                 | met at every corner                     |
-| Result outputs from the clock pin   | none; the budget counts from the mean  | +97.8 ps at SS                          | -11.1 ps at SS                          |
-| Port registers against the mean     | 5% of the period or 30 ps              | 15.4 ps                                 | 13.2 ps                                 |
-| Clock pin slew at TT                | at most 60 ps                          | 22.8 ps                                 | 23.2 ps                                 |
-| Static IR drop per rail             | at most 3%                             | VDD 1.23%, VSS 1.59%                    | VDD 1.48%, VSS 1.90%                    |
-| Power at TT, workload               | none                                   | 75.13 mW (release 1.1: 83.98 mW)        | 91.77 mW (release 1.1: 101.12 mW)       |
-| Memories, estimated, at TT          | none                                   | 54.72 mW (release 1.1: 54.76 mW)        | 65.53 mW (release 1.1: 65.57 mW)        |
-| Power outside the memories, TT      | at most 23.4 or 28.4 mW (this job)     | 20.41 mW (release 1.1: 29.22 mW)        | 26.23 mW (release 1.1: 35.55 mW)        |
-| Power at SS, own breakdown          | none                                   | 73.10 mW (release 1.1: 81.08 mW)        | 89.76 mW (release 1.1: 98.38 mW)        |
-| Leakage at TT and SS                | none                                   | 0.82 and 2.07 mW                        | 0.95 and 2.85 mW                        |
-| Cells                               | 100,000 (50,000 planned)               | 62,854 synthesized, 74,213 placed       | 67,112 synthesized, 80,291 placed       |
+| Result outputs from the clock pin   | none; the budget counts from the mean  | +90.0 ps at SS (1.2: +97.8 ps)          | -11.7 ps at SS (1.2: -11.1 ps)          |
+| Port registers against the mean     | 5% of the period or 30 ps              | 9.4 ps (1.2: 15.4 ps)                   | 8.5 ps (1.2: 13.2 ps)                   |
+| Clock pin slew at TT                | at most 60 ps                          | 24.9 ps (1.2: 22.8 ps)                  | 26.2 ps (1.2: 23.2 ps)                  |
+| Static IR drop per rail             | at most 3%                             | VDD 1.24%, VSS 1.59% (1.2: 1.23, 1.59)  | VDD 1.48%, VSS 1.90% (1.2: 1.48, 1.90)  |
+| Power at TT, workload               | none                                   | 75.95 mW (1.2: 75.13 mW)                | 92.02 mW (1.2: 91.77 mW)                |
+| Power outside the memories, TT      | at most 23.4 or 28.4 mW (release 1.2)  | 21.19 mW (1.2: 20.41 mW)                | 26.41 mW (1.2: 26.23 mW)                |
+| Spare cells' power at TT            | none                                   | 0.10 mW                                 | 0.12 mW                                 |
+| Hold buffers                        | none                                   | 4,283 (1.2: 4,274)                      | 4,232 (1.2: 4,084)                      |
+| Cells                               | 100,000 (50,000 planned)               | 62,854 synthesized, 74,872 placed       | 67,112 synthesized, 82,658 placed       |
+| Spare cells (this release)          | clusters within 30 um of every cell    | 1,248 in 39 clusters, 1.24% of the other cells; farthest cell 26.0 um | 1,248 in 39 clusters, 1.15%; farthest cell 26.3 um |
+| Metal-only patch (this release)     | base layers, pins and outline frozen   | drill SIGNOFF PASS: 20 gates and 3 flops on spares, 0 cells added or moved, setup +24.2 ps (run 027) | stage runs on either grade              |
 | Clock gates                         | a test enable for scan                 | 62, all on `scan_en`                    | 62, all on `scan_en`                    |
 | Die area                            | at most 37,150 um2                     | 37,149.8 um2 (211.680 x 175.500 um)     | 37,149.8 um2 (211.680 x 175.500 um)     |
-| Starting utilization                | 54%; the grade may start above it      | 52.08%, missed                          | 53.23%                                  |
+| Starting utilization                | 54%; the grade may start above it      | 52.08%, missed; no 54% core fits        | 53.23%                                  |
 | Outline aspect                      | about 1.6                              | 1.211, missed                           | 1.211, missed                           |
-| SLVT share of cells                 | at most 35%                            | 10.62%                                  | 21.66%                                  |
+| SLVT share of cells                 | at most 35%                            | 12.72% (1.2: 10.62%)                    | 23.89% (1.2: 21.66%)                    |
 | Sliced registers after routing      | at most 2 um from their sites          | 0.000 um, 6,272 registers               | 0.000 um, 6,272 registers               |
 | Routing                             | signals on M1 to M7                    | 0 router violations, DRC and LVS pass   | 0 router violations, DRC and LVS pass   |
+| Hand-off views                      | rebuilt equal to the committed ones    | LEF, SS and FF models, 3 of 3 equal     | LEF, SS and FF models, 3 of 3 equal     |
 | Result latency                      | at most 24 cycles                      | 19 cycles                               | 19 cycles                               |
 | Throughput                          | one pixel every 4 cycles               | 4.000 cycles a pixel                    | 4.000 cycles a pixel                    |
 | Scale decision after left neighbour | within 4 cycles                        | 3 cycles after its statistics, asserted | 3 cycles after its statistics, asserted |
@@ -66,13 +73,16 @@ GHz grade's is given second.
 | Coverage                            | 90% of lines and branches              | 100% and 100%                           | 100% and 100%                           |
 | Mutants                             | 26 of 30, 14 of 20 control             | 29 of 30, 16 of 20                      | 29 of 30, 16 of 20                      |
 
-Every figure comes from commit d929eb3, rebuilt from synthesis to GDS for
-each grade and run through `signoff run signoff/hau.toml --record`,
-`signoff run signoff/hau_1200.toml --record`, `make checks` and `make
-power-breakdown` with `GRADE=hau` and `GRADE=hau_1200` (run 023), and from
-the hand-off views (run 024). The power targets are this release's own and
-not among the locked limits. The die is 211.680 x 175.500 um and the core
-207.360 x 171.180 um in both grades.
+Every figure of release 1.3 comes from commit 57b9c42, rebuilt from
+synthesis to GDS for each grade and run through `signoff run
+signoff/hau.toml --record`, `signoff run signoff/hau_1200.toml --record`,
+`make checks`, `make power-breakdown` and `make handoff-check` with
+`GRADE=hau` and `GRADE=hau_1200` (run 026). The figures in parentheses are
+release 1.2's (runs 023 and 024). The power, spare and patch targets are
+the releases' own and not among the locked limits. The spares' area is
+reported on its own line and is not counted in the starting utilization,
+which is measured on the floorplan before they are placed. The die is
+211.680 x 175.500 um and the core 207.360 x 171.180 um in both grades.
 
 The aspect is missed because of the record macro. Its signal pins are M4
 squares on its long west edge, and turned R90 no router reaches them
@@ -83,7 +93,16 @@ orientation is a choice of the plan (Evanso-HAU block specification, section
 11.1), and the floorplan check holds it upright on the east edge with its
 pins facing the logic. The starting utilization of the 1.0 GHz block fell
 to 52.08% because the clock gates took the enable multiplexers out of the
-netlist while the outline stayed the released one (run 021).
+netlist while the outline stayed the released one (run 021). No core at 54%
+exists for that netlist within the floorplan's bounds. The upright record
+macro sets 634 rows, 171.18 um, and the 18,486.0 um2 of cells and macros
+fill 54% of a core 199.99 um wide (aspect 1.168). The eight lanes and the
+record macro with its halo take eight lane pitches and 22.49 um, and a strip
+of 16 SDFHx2 columns with its lane tap needs a pitch of at least 22.572 um.
+That gives a core at least 203.07 um wide (53.18%, aspect 1.186), and with
+every `hist_bins` pin on an M5 track (a lane pitch of 23.04 um) one at least
+206.82 um wide (52.22%, aspect 1.208). 54% would need a lane pitch of
+22.19 um.
 
 ## 2. State
 
@@ -100,8 +119,23 @@ reference model bit for bit in all eleven testbench runs at both periods and
 in the gate-level runs of both netlists of each grade. The equivalence
 target proves the placed netlist of each grade equal to the RTL with
 `scan_en` at 0. The whole sign-off passes in both modes and at every corner
-for both grades (run 023). The block has one level, so the sign-off's own
+for both grades (run 026). The block has one level, so the sign-off's own
 timing is the flat timing.
+
+Release 1.3 changes no function. Placement adds 39 clusters of spare cells
+after the scan chains are stitched, chosen so that every standard cell lies
+within 30 um of a spare of each kind, and the own check `spares` measures
+that distance (run 026). `make eco-synth eco-patch` derives a patch from a
+changed RTL and `make eco-apply` applies it to a grade's routed layout in
+metal alone (Evanso-HAU integration notes, section 12). The drill, `make
+drill`, limits the use of old records to eight sub-frames on copies of the
+RTL and the model, patches the 1.0 GHz block with 20 gates and 3 flops on
+the spares, and signs the patched layout off (run 027, SIGNOFF PASS with 0 cells added or moved). The
+column-sum load rule is back in the RTL: the sign-off's simulator had taken
+`$past` of a net in a generate loop from the loop's first iteration, and
+the rule now reads a module-level net (Evanso-HAU verification, section 7).
+The slices stage stops on a register group that matches another number of
+registers than it should.
 
 Release 1.2 came from a breakdown of release 1.1's power (run 020): the
 registers drew half of the power outside the memories, mostly at their clock
@@ -115,7 +149,8 @@ load-counts`) are the project's own measurements.
 The following stay open.
 
 - The aspect of 1.211 against 1.6, as above, in both grades.
-- The 1.0 GHz block's starting utilization of 52.08% against 54%, as above.
+- The 1.0 GHz block's starting utilization of 52.08% against 54%, as above;
+  no core at 54% fits this netlist within the floorplan's bounds.
 - Five mutants that no port can show stand in the pending list with their
   reasons. Two are equivalent in function, one leaves the drain sum
   unchanged at `WINDOW` = 3, and RTL assertions fail on the other two in
@@ -123,7 +158,7 @@ The following stay open.
   The released testbench cannot show the status snapshot's mutant with a
   new case either, for the reason given in its row.
 - The sign-off's own comparison of the routed netlist with the RTL rests on
-  random simulation for 1,599 of 40,384 compare points (1,637 for the
+  random simulation for 1,601 of 40,384 compare points (1,636 for the
   grade), in the filters' half sums.
 - At `WINDOW` = 3 the left neighbour's limit and the record's last-scale
   limit can never bind, so the testbench cannot exercise them.
@@ -131,14 +166,17 @@ The following stay open.
   so is the drop at the banks.
 - The 1.2 GHz grade's result outputs meet their budget only counted from the
   mean clock arrival, as the interface defines it. Counted from the clock
-  pin they miss by 11.1 ps at SS (run 024), against 78.0 ps in release 1.1.
-- The rule that each path's column sums load with every column it takes
-  runs in the load probe and not in the RTL, because the sign-off's
-  simulator sampled it apart from the registers (Evanso-HAU verification,
-  section 7).
+  pin they miss by 11.7 ps at SS (run 026), against 78.0 ps in release 1.1.
+- The spare flops hang on the clock tree, and the spares draw 0.10 and
+  0.12 mW. A patch's changed points are found by random simulation, and the
+  proof of a patch is the sign-off's equivalence of the patched layout.
+- In the drill, the only reset value that changes is that of the new age
+  counter. Every existing register's reset value that a case could see is
+  checked by the testbench against the released values, so changing one
+  would have failed the released cases.
 
 The hand-off views and their read-back are described in the Evanso-HAU
-integration notes (runs 023 and 024).
+integration notes (runs 024 and 026).
 
 ## 3. Use
 
@@ -171,17 +209,23 @@ The following targets build and check the design. Each takes `GRADE=hau`
 | `make signoff`        | Everything from a clean checkout to the GDS, sign-off, checks |
 | `make load-counts`    | Register loads and memory accesses of the RTL on the workload |
 | `make power-breakdown` | Power of the routed layout by group and unit, TT and SS      |
+| `make eco-synth`      | A changed RTL synthesized as for sign-off and onto the spares |
+| `make eco-patch`      | Patch of the routed netlist on the spares, with its report    |
+| `make eco-apply`      | The patch applied to a routed layout in metal alone, and GDS  |
+| `make drill-bench`    | The drill's changed RTL on all twelve cases, and its case on the released RTL |
+| `make drill`          | The whole drill: bench, patch, gate-level case and sign-off   |
 
 CI runs `.ci/run` on a clean clone. A miss of an own check that stands in the
 pending list under the check's name, or under NAME@GRADE for one grade, is
 reported as open and lets CI pass. For the 1.0 GHz block CI runs the test
 command, the register load counts, synthesis, placement, equivalence, early
-sign-off and the own checks of the netlists and the floorplan. For the
+sign-off, the own checks of the netlists and the floorplan (spare reach
+included) and the drill's bench runs. For the
 1.2 GHz grade it runs the bench at 833 ps and the same steps up to
 placement. Within its time limit CI leaves out, for both grades, the clock
 tree, routing, the sign-off of the routed layout, the routed-layout own
-checks, the power breakdown and the hand-off views; for the grade it also
-leaves out coverage, mutants and the load counts, which run on the same RTL
-in the 1.0 GHz steps. Those are run by `make signoff`, `make
-power-breakdown` and `make handoff-check` with each grade (runs 023 to
-025).
+checks, the power breakdown, the hand-off views and the drill's patch,
+gate-level runs and sign-off, which need the routed block; for the grade it
+also leaves out coverage, mutants and the load counts, which run on the
+same RTL in the 1.0 GHz steps. Those are run by `make signoff`, `make
+power-breakdown`, `make handoff-check` and `make drill` (runs 026 to 028).
