@@ -19,10 +19,10 @@ Evanso-HAU block specification. A second speed grade, ``hau_1200``, runs
 the same RTL at 1.2 GHz in the same outline. Sections 2 to 8 describe the
 1.0 GHz block, and section 9 gives what differs in the 1.2 GHz grade.
 
-Every figure below names the run that gave it. Figures of run 023 come from
-the recorded sign-off of both grades on commit d929eb3, and figures of run
-024 from the hand-off views of the same layouts as the read-back found them
-and from the flow's reports of those layouts. Figures that rest on the
+Every figure below names the run that gave it. Figures of run 026 come from
+the recorded sign-off of both grades on commit 57b9c42, from the hand-off
+views of the same layouts as the read-back found them, and from the flow's
+reports and the own checks of those layouts. Figures that rest on the
 memories' typical-only views are marked as estimates.
 
 2. Placement in the receiver
@@ -66,31 +66,33 @@ but not their spacing. The following rules follow from the views.
 
 The following table gives the insertion delay from each clock pin to the
 block's registers, as the timing models state it for a rising clock without
-transition (run 024). The models' spread is wider than that of the
+transition (run 026). The models' spread is wider than that of the
 registers alone, which is given below.
 
 ============  ==================  ==================
 Clock         SS (ps)             FF (ps)
 ============  ==================  ==================
-``clk``       242.2 to 293.2      150.4 to 180.8
-``ring_clk``  277.4 to 286.1      168.6 to 173.5
+``clk``       259.3 to 296.6      158.6 to 184.2
+``ring_clk``  299.1 to 308.4      181.5 to 186.5
 ============  ==================  ==================
 
 Measured at the registers alone, with the interface's ``BUFx4_ASAP7_75t_L``
-driving the pin, ``clk`` reaches its 12,909 registers at a mean of 284.0 ps
-at SS, from 272.9 to 298.9 ps, and at a mean of 167.3 ps at FF, from 162.6 to
-178.3 ps, in the flow's clock check of the routed layout (run 024). Sign-off
-gives mean arrivals of 285.4 ps at SS, 211.0 ps at TT and 168.6 ps at FF for
-``clk``, and 287.3, 214.7 and 173.8 ps for ``ring_clk``. In the functional
-mode of the sign-off every register at a port lies within 15.4 ps of its
-clock's mean at every corner, against a limit of 50 ps there and of 30 ps
-in the flow's own check. The slowest clock pin slew is 22.8 ps at TT
-(run 023).
+driving the pin, ``clk`` reaches its 12,987 registers, the 78 spare flops
+included, at a mean of 299.3 ps at SS, from 289.2 to 309.7 ps, and at a mean
+of 176.8 ps at FF, from 171.6 to 186.0 ps, in the flow's clock check of the
+routed layout (run 026). Sign-off gives mean arrivals of 299.0 ps at SS,
+221.2 ps at TT and 177.3 ps at FF for ``clk``, and 309.0, 230.8 and 186.7 ps
+for ``ring_clk``. In the functional mode of the sign-off every register at a
+port lies within 9.4 ps of its clock's mean at every corner, against a limit
+of 50 ps there and of 30 ps in the flow's own check. The slowest clock pin
+slew is 24.9 ps at TT (run 026).
 
 The 62 clock gates each add a stage ahead of their registers, and the tree
-delays the free registers to match, so every register is clocked about
-35 ps later at SS than in release 1.1 (249.4 ps, run 018). The ring tree is
-delayed at its root to the core tree's mean, so it moved with it.
+delays the free registers to match. For that reason release 1.2 clocked
+every register about 35 ps later at SS than release 1.1 (284.0 against
+249.4 ps, runs 024 and 018). Release 1.3 clocks them another 15 ps later
+(299.3 ps, run 026). The ring tree is delayed at its root to the core tree's
+mean, so it moved with it.
 
 3.2 Budget of the receiver's tree
 ---------------------------------
@@ -99,22 +101,22 @@ The port budgets of the Evanso-HAU interface, section 5, count from the mean
 clock arrival at the block's registers. Counted from the clock at the pin
 instead, the block's insertion delay falls into them. The result registers
 stand next to their pins, so the result outputs still meet 450 ps by
-97.8 ps at SS counted so. The receiver's tree must clock the registers that
+90.0 ps at SS counted so. The receiver's tree must clock the registers that
 face each instance's ports later than that instance's clock pin, within the
-following windows (run 024). They follow from the timing models with the
+following windows (run 026). They follow from the timing models with the
 budgets of section 4 at the ports.
 
 ============  ==================  ==================
 Clock         SS (ps after pin)   FF (ps after pin)
 ============  ==================  ==================
-``clk``       171.0 to 383.6      115.5 to 226.1
-``ring_clk``  212.3 to 404.6      135.8 to 234.9
+``clk``       190.2 to 393.3      128.2 to 232.8
+``ring_clk``  230.4 to 426.8      148.2 to 248.1
 ============  ==================  ==================
 
 A tree that clocks the receiver's interface registers at the block's own
 mean insertion delay lies inside every window. The models give it as
-267.7 ps at SS and 165.6 ps at FF for ``clk``, and 281.8 and 171.1 ps for
-``ring_clk`` (run 024). Skew between instances is free on ``clk``, because
+278.0 ps at SS and 171.4 ps at FF for ``clk``, and 303.7 and 184.0 ps for
+``ring_clk`` (run 026). Skew between instances is free on ``clk``, because
 the instances exchange no data in its domain.
 
 4. Port timing
@@ -125,20 +127,20 @@ the instances exchange no data in its domain.
 
 The following table gives the budgets of each interface and the least
 margin that the timing models leave in them, counted from the mean arrival
-(run 024). Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs drive
+(run 026). Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs drive
 10 fF.
 
 =========================  =========  ==========  ===================  ===================
 Ports                      Clock      Budget      Margin at SS (ps)    Margin at FF (ps)
 =========================  =========  ==========  ===================  ===================
-``hist_*`` inputs          ``clk``    400 ps      +261.1 setup,        +394.6 setup,
-                                                  +96.7 hold           +50.1 hold
-``res_*`` outputs          ``clk``    450 ps      +365.5 setup,        +457.2 setup,
-                                                  +115.9 hold          +60.5 hold
-``ring_*`` inputs          ring       5.0 ns      +4419.6 setup,       +4682.0 setup,
-                                                  +69.4 hold           +35.2 hold
-``ring_out``               ring       5.0 ns      +4843.9 setup,       +4922.2 setup,
-                                                  +122.8 hold          +63.9 hold
+``hist_*`` inputs          ``clk``    400 ps      +250.2 setup,        +390.9 setup,
+                                                  +87.8 hold           +43.2 hold
+``res_*`` outputs          ``clk``    450 ps      +368.0 setup,        +456.3 setup,
+                                                  +115.3 hold          +61.5 hold
+``ring_*`` inputs          ring       5.0 ns      +4415.3 setup,       +4679.1 setup,
+                                                  +73.4 hold           +35.8 hold
+``ring_out``               ring       5.0 ns      +4841.5 setup,       +4921.1 setup,
+                                                  +123.1 hold          +64.1 hold
 ``scan_*``                 both       50%         sign-off only        sign-off only
 =========================  =========  ==========  ===================  ===================
 
@@ -158,14 +160,14 @@ chain is 56 words long, and a complete write takes 56 shifts and one update
 
 Between two instances the path runs from the first instance's ring register
 to the second's, through both models' arcs and the receiver's wire. At SS
-the arcs take at most 437.9 ps out and 298.6 ps in, so with the 300 ps
+the arcs take at most 462.3 ps out and 280.9 ps in, so with the 300 ps
 setup uncertainty the wire and the skew have
-10,000 - 437.9 - 298.6 - 300 = 8,963.5 ps of the 10 ns period. Hold binds
+10,000 - 462.3 - 280.9 - 300 = 8,956.8 ps of the 10 ns period. Hold binds
 instead. The shortest clock-to-output at FF less the hold arc and the 8 ps
-hold uncertainty leaves 234.9 - 135.8 - 8 = 91.1 ps, and at SS
-404.6 - 212.3 - 8 = 184.3 ps. The receiver must therefore clock each
-instance's ``ring_clk`` pin at most 91.1 ps after that of the instance
-before it in the chain, wire delay aside (run 024).
+hold uncertainty leaves 248.1 - 148.2 - 8 = 91.9 ps, and at SS
+426.8 - 230.4 - 8 = 188.4 ps. The receiver must therefore clock each
+instance's ``ring_clk`` pin at most 91.9 ps after that of the instance
+before it in the chain, wire delay aside (run 026).
 
 5. Resets
 =========
@@ -209,9 +211,10 @@ four reset synchronizer flops are in no chain. In shift, ``scan_en`` is
 high, both clocks run at 100 MHz, and every scan port has half the period as
 its budget. The resets must be held high. The following table gives the
 chains of the placement stage, 13,088 scan flops in all, which the
-hand-off's placed netlist carries unchanged (run 024). The chains walk
-the flops of one clock gate after another, so that few hops cross between
-gate branches (run 022).
+hand-off's placed netlist carries unchanged (run 026). The 78 spare flops
+are scan flops too, but stand in no chain. The chains walk the flops of one
+clock gate after another, so that few hops cross between gate branches
+(run 022).
 
 =========================================  ========  ========================================
 Chains                                     Length    Output against input
@@ -223,7 +226,7 @@ Chains                                     Length    Output against input
 
 The kit's scan flop has only an inverting output, so a chain of odd length
 returns its input inverted. A shift of 512 bits through every chain of the
-hand-off's placed netlist gave no error (run 024). Every clock gate's test
+hand-off's placed netlist gave no error (run 026). Every clock gate's test
 enable is ``scan_en``, so every register takes the clock in shift. The chains are stitched
 by location after placement, so a new layout can change their lengths, and
 the chain report of the placement stage is the reference.
@@ -237,7 +240,7 @@ the chain report of the placement stage is the reference.
 Every row has its rails on M1 and M2. Strap pairs run on M5 and M6 at a
 5.4 um step, and a mesh of 2.0 um straps on M8 and M9 at a 10.8 um step, with
 VDD and VSS 5.4 um apart. The following table gives the supply pins of the
-abstract, which are the mesh straps (run 024).
+abstract, which are the mesh straps (run 026).
 
 =======  ===================  ===================
 Net      M9, north to south   M8, east to west
@@ -259,20 +262,21 @@ section 12.2.
 
 The static drop from the bumps to the cells adds to the drop in the
 receiver's grid up to the bumps, and the 3% limit holds for their sum. The
-following table gives the block's share at the workload's power of 75.13 mW
-at TT, and what it leaves to the receiver at the 0.7 V supply (run 023).
+following table gives the block's share at the workload's power of 75.94 mW
+at TT, and what it leaves to the receiver at the 0.7 V supply (run 026).
 
 =======  ===========  ====================  ================================
 Rail     Block drop   Left to the receiver  Left to the receiver (mV)
 =======  ===========  ====================  ================================
-VDD      1.234%       1.766%                12.4
-VSS      1.587%       1.413%                9.9
+VDD      1.236%       1.764%                12.4
+VSS      1.589%       1.411%                9.9
 =======  ===========  ====================  ================================
 
 The worst drop lies in the west part of the block, over bank 1 for VDD
-(8.64 mV) and over bank 0 for VSS (11.1 mV). It rests on the memories' estimated power, so it is an
-estimate too. A sparser bump array raises it, so the receiver must keep the
-array above or budget more of the limit to the block.
+(8.65 mV) and over bank 0 for VSS (11.1 mV). It rests on the memories'
+estimated power, so it is an estimate too. A sparser bump array raises it,
+so the receiver must keep the array above or budget more of the limit to
+the block.
 
 8. Memories
 ===========
@@ -281,17 +285,17 @@ The block contains four ``fakeram_256x128`` banks and one
 ``fakeram7_2048x39`` record macro of the ASAP7 platform. Their timing views
 are typical only and carry a 10% derate at every corner. Every timing figure
 through them is an estimate, as is their share of the power, 54.72 of the
-75.13 mW (run 023). The rest of the block draws 20.41 mW on the workload,
+75.94 mW (run 026). The rest of the block draws 21.22 mW on the workload,
 against 29.22 mW in release 1.1, since its clock gates stop the registers
-that do not load (run 023). The specification estimates 9 mW for each bank and
-4 mW for the record macro, and the sign-off is configured with these
-figures. The repair of the routed layout aims for 12 ps of hold slack,
+that do not load (runs 026 and 017). The specification estimates 9 mW for
+each bank and 4 mW for the record macro, and the sign-off is configured with
+these figures. The repair of the routed layout aims for 12 ps of hold slack,
 because the paths into the banks rest on these views and a receiver's flat
 timing reads the block's hold a few ps worse than the block alone. The
-worst hold path at FF runs from a prefix write register into bank 0, with
-11.1 ps (run 023). The kit has no layout of these macros, so the
-GDS holds them as empty cells of their own names, to be filled with the
-memory views of the receiver's process.
+worst hold path at FF runs from a prefix write register into bank 1, with
+13.9 ps (run 026). The kit has no layout of these macros, so the GDS holds
+them as empty cells of their own names, to be filled with the memory views
+of the receiver's process.
 
 9. The 1.2 GHz grade
 ====================
@@ -299,14 +303,13 @@ memory views of the receiver's process.
 The 1.2 GHz grade, ``hau_1200``, is built from the same RTL and floorplan as
 the 1.0 GHz block with ``clk`` at 833 ps, and drops into the same place in
 the receiver. Its die, signal pins, pin order, M8 and M9 supply straps, scan
-chains and register ring are those of the 1.0 GHz block (run 024), as are
-its bump array, its 62 clock gates and its latency of 19 cycles (run 023),
-so sections 2, 5 and
-6 apply to it unchanged. Its views carry the same macro name, ``hau``, and
-the same file names. The sensor interface keeps its shares of the period,
-so the budgets of ``hist_*`` and ``res_*`` are 333.2 ps and 374.85 ps
-(Evanso-HAU interface, section 5). The clock uncertainties are those of the
-1.0 GHz block.
+chains and register ring are those of the 1.0 GHz block, as are its bump
+array, its 62 clock gates and its latency of 19 cycles (run 026), so
+sections 2, 5 and 6 apply to it unchanged. Its views carry the same macro
+name, ``hau``, and the same file names. The sensor interface keeps its
+shares of the period, so the budgets of ``hist_*`` and ``res_*`` are
+333.2 ps and 374.85 ps (Evanso-HAU interface, section 5). The clock
+uncertainties are those of the 1.0 GHz block.
 
 9.1 Clocks
 ----------
@@ -314,55 +317,55 @@ so the budgets of ``hist_*`` and ``res_*`` are 333.2 ps and 374.85 ps
 The following table gives the grade's insertion delay, as its timing models
 state it for a rising clock without transition, and the windows in which
 the receiver's tree must clock the registers that face each instance's ports
-(run 024). They are derived as in section 3.
+(run 026). They are derived as in section 3.
 
 ============  ================  ================  ================  ================
 Clock         Insertion, SS     Insertion, FF     Window, SS        Window, FF
               (ps)              (ps)              (ps after pin)    (ps after pin)
 ============  ================  ================  ================  ================
-``clk``       246.8 to 293.5    150.7 to 178.7    186.5 to 384.2    116.7 to 226.9
-``ring_clk``  295.5 to 304.1    179.1 to 183.8    222.9 to 424.7    145.5 to 246.6
+``clk``       255.6 to 290.6    155.7 to 178.1    192.2 to 389.6    125.3 to 229.3
+``ring_clk``  294.9 to 303.9    178.7 to 183.8    228.8 to 424.8    148.8 to 246.7
 ============  ================  ================  ================  ================
 
 A tree at the grade's own mean insertion delay lies inside every window. The
-models give it as 270.1 ps at SS and 164.7 ps at FF for ``clk``, and 299.8
-and 181.5 ps for ``ring_clk`` (run 024). Sign-off gives mean arrivals of
-287.1 ps at SS, 212.2 ps at TT and 169.6 ps at FF for ``clk``. In the
-functional mode every register at a port lies within 13.2 ps of its clock's
-mean, against the grade's limit of 41.65 ps, and the slowest clock pin slew
-is 23.2 ps at TT (run 023).
+models give it as 273.1 ps at SS and 166.9 ps at FF for ``clk``, and 299.4
+and 181.2 ps for ``ring_clk``. Sign-off gives mean arrivals of 293.3 ps at
+SS, 216.7 ps at TT and 173.5 ps at FF for ``clk``. In the functional mode
+every register at a port lies within 8.5 ps of its clock's mean, against
+the grade's limit of 41.65 ps, and the slowest clock pin slew is 26.2 ps at
+TT (run 026).
 
 In the ring chain of a receiver built from the grade, hold leaves
-246.6 - 145.5 - 8 = 93.1 ps at FF and 424.7 - 222.9 - 8 = 193.8 ps at SS,
-so each instance's ``ring_clk`` pin must be clocked at most 93.1 ps after
+246.7 - 148.8 - 8 = 89.9 ps at FF and 424.8 - 228.8 - 8 = 188.0 ps at SS,
+so each instance's ``ring_clk`` pin must be clocked at most 89.9 ps after
 that of the instance before it, wire delay aside. Setup leaves
-10,000 - 473.2 - 342.9 - 300 = 8,883.9 ps of the period (run 024).
+10,000 - 471.5 - 335.1 - 300 = 8,893.4 ps of the period (run 026).
 
 9.2 Port timing
 ---------------
 
 The following table gives the least margins that the grade's timing models
 leave in its budgets, counted from the mean arrival, with the driver and
-load of section 4.1 (run 024).
+load of section 4.1 (run 026).
 
 =========================  =========  ==========  ===================  ===================
 Ports                      Clock      Budget      Margin at SS (ps)    Margin at FF (ps)
 =========================  =========  ==========  ===================  ===================
-``hist_*`` inputs          ``clk``    333.2 ps    +170.3 setup,        +302.8 setup,
-                                                  +83.6 hold           +48.0 hold
-``res_*`` outputs          ``clk``    374.85 ps   +259.0 setup,        +355.6 setup,
-                                                  +114.1 hold          +62.3 hold
-``ring_*`` inputs          ring       5.0 ns      +4357.3 setup,       +4653.0 setup,
-                                                  +76.9 hold           +36.0 hold
-``ring_out``               ring       5.0 ns      +4826.6 setup,       +4913.4 setup,
-                                                  +124.9 hold          +65.2 hold
+``hist_*`` inputs          ``clk``    333.2 ps    +171.3 setup,        +301.9 setup,
+                                                  +80.9 hold           +41.6 hold
+``res_*`` outputs          ``clk``    374.85 ps   +261.4 setup,        +355.5 setup,
+                                                  +116.6 hold          +62.4 hold
+``ring_*`` inputs          ring       5.0 ns      +4365.5 setup,       +4650.8 setup,
+                                                  +70.6 hold           +32.4 hold
+``ring_out``               ring       5.0 ns      +4827.9 setup,       +4915.0 setup,
+                                                  +125.4 hold          +65.5 hold
 =========================  =========  ==========  ===================  ===================
 
-Counted from the clock at the pin, the result outputs reach 469.2 ps after
-the clock at SS and miss 374.85 ps by 11.1 ps, where the 1.0 GHz block
-meets 450 ps by 97.8 ps. At FF they meet it by 190.9 ps (run 024). The windows of section 9.1 take
-this into account, as in section 3.2, and the receiver's own uncertainty
-comes off these margins as it does at 1.0 GHz.
+Counted from the clock at the pin, the result outputs reach 469.8 ps after
+the clock at SS and miss 374.85 ps by 11.7 ps, where the 1.0 GHz block
+meets 450 ps by 90.0 ps. At FF they meet it by 188.6 ps (run 026). The
+windows of section 9.1 take this into account, as in section 3.2, and the
+receiver's own uncertainty comes off these margins as it does at 1.0 GHz.
 
 9.3 Power and drop
 ------------------
@@ -371,19 +374,19 @@ The grade's sign-off takes 10.8 mW for each bank and 4.8 mW for the record
 macro, the 1.0 GHz estimates of 9 and 4 mW scaled with the clock. The
 following table compares the grade's power on the workload at TT and its
 static drop with those of the 1.0 GHz block, both fed from the bump array of
-section 7.2 (run 023). Release 1.1 drew 83.98 and 101.12 mW (run 017).
+section 7.2 (run 026). Release 1.1 drew 83.98 and 101.12 mW (run 017).
 
 ==============================  ====================  ====================
 Figure                          1.0 GHz               1.2 GHz
 ==============================  ====================  ====================
-Power at TT                     75.13 mW              91.77 mW
-Memories, estimated             54.72 mW              65.53 mW
-Outside the memories            20.41 mW              26.23 mW
-Power at SS, own breakdown      73.10 mW              89.76 mW
-VDD drop                        1.234% (8.64 mV)      1.476% (10.3 mV)
-VSS drop                        1.587% (11.1 mV)      1.903% (13.3 mV)
-VDD left to the receiver        1.766% (12.4 mV)      1.524% (10.7 mV)
-VSS left to the receiver        1.413% (9.9 mV)       1.097% (7.7 mV)
+Power at TT                     75.94 mW              92.02 mW
+Memories, estimated             54.72 mW              65.54 mW
+Outside the memories            21.22 mW              26.47 mW
+Power at SS, own breakdown      73.93 mW              90.16 mW
+VDD drop                        1.236% (8.65 mV)      1.477% (10.3 mV)
+VSS drop                        1.589% (11.1 mV)      1.902% (13.3 mV)
+VDD left to the receiver        1.764% (12.4 mV)      1.523% (10.7 mV)
+VSS left to the receiver        1.411% (9.9 mV)       1.098% (7.7 mV)
 ==============================  ====================  ====================
 
 The worst drop lies in the same places as at 1.0 GHz, over bank 1 for VDD
@@ -394,15 +397,16 @@ it more closely.
 9.4 Cells
 ---------
 
-The grade's routed layout holds 80,291 cells, of which 21.7% are SLVT,
-against 74,213 cells and 10.6% at 1.0 GHz and the limit of 35% (run 023).
+The grade's routed layout holds 82,658 cells, the 1,248 spares included, of
+which 23.9% are SLVT, against 74,872 cells and 12.7% at 1.0 GHz and the
+limit of 35% (run 026).
 
 9.5 Open for the grade
 ----------------------
 
 The grade shares every open item of section 12 with the 1.0 GHz block. Its
 own share of them is the miss of the result outputs counted from the clock
-pin (11.1 ps), the smaller part of the drop limit left to the receiver, and
+pin (11.7 ps), the smaller part of the drop limit left to the receiver, and
 memory power estimates that are the 1.0 GHz ones scaled with the clock
 rather than figures of the memories.
 
@@ -450,7 +454,7 @@ kit's views and the abstract, runs the scan shift through all 17 chains of
 the placed netlist, and reads each flat SDC on the routed netlist and SPEF
 without the sign-off's helper. The views of both grades passed 10 of 10
 parts. ``make handoff-faults`` runs it on five spoiled views, each of which
-must fail, and all five did for each grade (run 024).
+must fail, and all five did for each grade (run 026).
 
 11. Pin and slice scripts
 =========================
@@ -614,9 +618,9 @@ layout's own sign-off passed in full, with 0 cells added or moved and setup
 ===================
 
 Sign-off passes on the closed layouts of both grades in both modes and at
-every corner, with 28 checks passed in each. The 1.0 GHz block has +59.5 ps
-of setup at SS, +11.1 ps of hold at FF and +813.6 ps of setup in ``shift``
-at SS, and the 1.2 GHz grade +37.7, +14.0 and +820.2 ps (run 023). Neither
+every corner, with 29 checks passed in each. The 1.0 GHz block has +61.2 ps
+of setup at SS, +13.9 ps of hold at FF and +827.5 ps of setup in ``shift``
+at SS, and the 1.2 GHz grade +49.3, +11.9 and +809.3 ps (run 026). Neither
 grade is signed off as a whole. The following stay open, each with its
 reason.
 

@@ -62,8 +62,9 @@ PASS, and ``rebuilt`` now applies (section 5)::
     SIGNOFF PASS hau_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 The following table sets the figures beside run 023's. Power is the
-sign-off's, at TT on its workload; the memories' share comes from the own
-breakdown, which agrees with the sign-off within +0.39% and +0.43%.
+sign-off's, at TT on its workload, and the power outside the memories is
+its total less its memories' figure, as in run 023. The own breakdown
+agrees with the sign-off's total within +0.39% and +0.43%.
 
 ==================================  ===========  ===========  ===========  ===========
 Figure                              1.0 GHz,     1.0 GHz,     1.2 GHz,     1.2 GHz,
@@ -71,10 +72,10 @@ Figure                              1.0 GHz,     1.0 GHz,     1.2 GHz,     1.2 G
 ==================================  ===========  ===========  ===========  ===========
 Setup, func, SS                     +59.5 ps     +61.2 ps     +37.7 ps     +49.3 ps
 Hold, FF                            +11.1 ps     +13.9 ps     +14.0 ps     +11.9 ps
-Shift setup, SS                     +813.6 ps    +827.5 ps    +820.2 ps    +809.4 ps
+Shift setup, SS                     +813.6 ps    +827.5 ps    +820.2 ps    +809.3 ps
 IR drop, VDD / VSS                  1.23/1.59%   1.24/1.59%   1.48/1.90%   1.48/1.90%
-Power at TT                         75.13 mW     75.95 mW     91.77 mW     92.02 mW
-Outside the memories at TT          20.41 mW     21.19 mW     26.23 mW     26.41 mW
+Power at TT                         75.13 mW     75.94 mW     91.77 mW     92.02 mW
+Outside the memories at TT          20.41 mW     21.22 mW     26.23 mW     26.47 mW
 Spare cells at TT                   -            0.10 mW      -            0.12 mW
 Hold buffers                        4,274        4,283        4,084        4,232
 Cells placed, spares included       74,213       74,872       80,291       82,658
@@ -90,7 +91,11 @@ since the combinational spares only leak. The rest of the difference comes
 from the placement that the clusters moved: at 1.0 GHz the clock tree drew
 5.47 mW against 4.83 mW in run 023, while at 1.2 GHz it drew less than in
 run 023. Both grades stay within the power targets of release 1.2 (23.4
-and 28.4 mW outside the memories). The SLVT share counts the 1,248 LVT
+and 28.4 mW outside the memories). The mean ``clk`` insertion at SS rose
+from 284.0 to 299.3 ps at 1.0 GHz in the flow's clock check. The likely
+cause is that the tree now also reaches the spare flops above the banks,
+where no other register stands, and balances the rest to them; it was not
+tried with the flops' clock pins tied. The SLVT share counts the 1,248 LVT
 spares among its cells; on the other cells it is 12.9% and 24.3%.
 
 Both layouts pass the own checks, with the sliced registers at 0.000 um

@@ -111,7 +111,7 @@ slack, hold func FF         +13.8 ps                         +13.9 ps
 routing                     pass, 0 violations               pass, 0 violations
 drc                         pass                             pass
 lvs                         pass                             pass
-Power at TT                 75.95 mW                         75.95 mW
+Power at TT                 75.94 mW                         75.94 mW
 ==========================  ===============================  ===============================
 
 The worst setup path of the drill is the patch's own: ``hist_sof`` to the

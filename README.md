@@ -44,14 +44,14 @@ GHz grade's is given second.
 |-------------------------------------|----------------------------------------|-----------------------------------------|-----------------------------------------|
 | Setup, `clk` at SS                  | 1000 or 833 ps, 30 ps uncertainty      | WNS +61.2 ps, TNS 0 (1.2: +59.5 ps)     | WNS +49.3 ps, TNS 0 (1.2: +37.7 ps)     |
 | Hold at FF                          | 8 ps uncertainty                       | +13.9 ps, both modes (1.2: +11.1 ps)    | +11.9 ps, both modes (1.2: +14.0 ps)    |
-| Scan shift, both clocks             | 10 ns                                  | setup +827.5 ps (1.2: +813.6 ps)        | setup +809.4 ps (1.2: +820.2 ps)        |
+| Scan shift, both clocks             | 10 ns                                  | setup +827.5 ps (1.2: +813.6 ps)        | setup +809.3 ps (1.2: +820.2 ps)        |
 | Port budgets                        | 40% of the period in, 45% out, 5.0 ns ring | met at every corner                 | met at every corner                     |
 | Result outputs from the clock pin   | none; the budget counts from the mean  | +90.0 ps at SS (1.2: +97.8 ps)          | -11.7 ps at SS (1.2: -11.1 ps)          |
 | Port registers against the mean     | 5% of the period or 30 ps              | 9.4 ps (1.2: 15.4 ps)                   | 8.5 ps (1.2: 13.2 ps)                   |
 | Clock pin slew at TT                | at most 60 ps                          | 24.9 ps (1.2: 22.8 ps)                  | 26.2 ps (1.2: 23.2 ps)                  |
 | Static IR drop per rail             | at most 3%                             | VDD 1.24%, VSS 1.59% (1.2: 1.23, 1.59)  | VDD 1.48%, VSS 1.90% (1.2: 1.48, 1.90)  |
-| Power at TT, workload               | none                                   | 75.95 mW (1.2: 75.13 mW)                | 92.02 mW (1.2: 91.77 mW)                |
-| Power outside the memories, TT      | at most 23.4 or 28.4 mW (release 1.2)  | 21.19 mW (1.2: 20.41 mW)                | 26.41 mW (1.2: 26.23 mW)                |
+| Power at TT, workload               | none                                   | 75.94 mW (1.2: 75.13 mW)                | 92.02 mW (1.2: 91.77 mW)                |
+| Power outside the memories, TT      | at most 23.4 or 28.4 mW (release 1.2)  | 21.22 mW (1.2: 20.41 mW)                | 26.47 mW (1.2: 26.23 mW)                |
 | Spare cells' power at TT            | none                                   | 0.10 mW                                 | 0.12 mW                                 |
 | Hold buffers                        | none                                   | 4,283 (1.2: 4,274)                      | 4,232 (1.2: 4,084)                      |
 | Cells                               | 100,000 (50,000 planned)               | 62,854 synthesized, 74,872 placed       | 67,112 synthesized, 82,658 placed       |
@@ -168,7 +168,8 @@ The following stay open.
   mean clock arrival, as the interface defines it. Counted from the clock
   pin they miss by 11.7 ps at SS (run 026), against 78.0 ps in release 1.1.
 - The spare flops hang on the clock tree, and the spares draw 0.10 and
-  0.12 mW. A patch's changed points are found by random simulation, and the
+  0.12 mW. The mean `clk` insertion at SS rose by 15 ps at 1.0 GHz, most
+  likely because the tree reaches the spare flops above the banks. A patch's changed points are found by random simulation, and the
   proof of a patch is the sign-off's equivalence of the patched layout.
 - In the drill, the only reset value that changes is that of the new age
   counter. Every existing register's reset value that a case could see is
