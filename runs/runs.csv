@@ -47,3 +47,5 @@ run,variant,stage_reached,wns_ps,tns_ps,hold_ps,density_overflow,gr_overflow_tra
 026-spare-closure,1.0 GHz block; 39 spare clusters of 32 cells after the chains; density 0.62; seed 1,final,61.2,0.0,13.9,0.0999,0,3,0,11676.2,58.54,whole sign-off passed and recorded on commit 57b9c42; 75.94 mW (21.22 mW outside the memories; spares 0.10 mW); 1248 spares 1.24% of the other cells; farthest cell 26.0 um from a spare; SLVT 12.72%; 4283 hold buffers; own checks 7 passed and 2 open (aspect and utilization)
 026-spare-closure,1.2 GHz grade hau_1200; 39 spare clusters of 32 cells after the chains; density 0.62; seed 1,final,49.3,0.0,11.9,0.0990,0,3,0,12582.1,61.09,whole sign-off passed and recorded on commit 57b9c42; 92.02 mW (26.47 mW outside the memories; spares 0.12 mW); 1248 spares 1.15% of the other cells; farthest cell 26.3 um from a spare; SLVT 23.89%; 4232 hold buffers; own checks 8 passed and 1 open (aspect)
 027-eco-drill,1.0 GHz block of run 026 patched on its spares; record age limit in u_input (drill/change.diff); seed 1,final,24.2,0.0,13.8,0.0999,0,3,0,11676.2,58.54,whole sign-off of the patched layout passed and recorded (hau_drill); frozen base layers pins pin order outline: 0 cells added or moved and 45 nets rerouted; 20 gates and 3 flops on 23 spares (ao22 5 aoi21 2 dff 3 inv 5 nand2 2 nor2 2 oai21 4); patch stage 9.4 s; drill case fails on the released netlist and passes on the patched one at gate level; worst setup on the patch's path hist_sof to spare_28_dff_0
+028-release,1.0 GHz block; clean checkout of commit f9d7c39 beside the locked files; make signoff and the release run; seed 1,final,61.2,0.0,13.9,0.0999,0,3,0,11676.2,58.54,make signoff and signoff run --release both SIGNOFF PASS with 30 checks; lock 3 of 3 rebuilt 3 of 3 and record 17 of 17 passed; routed DEF and views equal to run 026; own checks 7 passed and 2 open (aspect and utilization)
+028-release,1.2 GHz grade; clean checkout of commit f9d7c39 beside the locked files; make signoff and the release run; seed 1,final,49.3,0.0,11.9,0.0990,0,3,0,12582.1,61.09,make signoff and signoff run --release both SIGNOFF PASS with 30 checks; lock 3 of 3 rebuilt 3 of 3 and record 17 of 17 passed; routed DEF and views equal to run 026; own checks 8 passed and 1 open (aspect)

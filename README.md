@@ -8,7 +8,7 @@ in a 64-bit result.
 The block is an ASAP7 hard macro with the top module and sign-off level
 `hau`, built at `WINDOW` = 3 with five memory macros. It comes in two speed
 grades from one RTL, in one outline with the same pins: `hau` at 1.0 GHz and
-`hau_1200` at 1.2 GHz. This is release 1.3. It readies both
+`hau_1200` at 1.2 GHz. This is release 1.3, commit f9d7c39. It readies both
 grades for metal-only changes: each carries 39 clusters of spare cells, the
 flow has a stage that patches a routed layout on them in metal alone, and a
 drill proved that path on a real change of function, with SIGNOFF PASS on
@@ -78,7 +78,11 @@ synthesis to GDS for each grade and run through `signoff run
 signoff/hau.toml --record`, `signoff run signoff/hau_1200.toml --record`,
 `make checks`, `make power-breakdown` and `make handoff-check` with
 `GRADE=hau` and `GRADE=hau_1200` (run 026). The figures in parentheses are
-release 1.2's (runs 023 and 024). The power, spare and patch targets are
+release 1.2's (runs 023 and 024). From a clean checkout of the release
+commit, `make signoff` and `signoff run signoff/NAME.toml --release` gave
+SIGNOFF PASS with 30 checks for each grade, lock, rebuilt and record
+included, on layouts byte for byte those of run 026 (run 028). The commits
+after f9d7c39 change documents only. The power, spare and patch targets are
 the releases' own and not among the locked limits. The spares' area is
 reported on its own line and is not counted in the starting utilization,
 which is measured on the floorplan before they are placed. The die is
