@@ -49,3 +49,5 @@ run,variant,stage_reached,wns_ps,tns_ps,hold_ps,density_overflow,gr_overflow_tra
 027-eco-drill,1.0 GHz block of run 026 patched on its spares; record age limit in u_input (drill/change.diff); seed 1,final,24.2,0.0,13.8,0.0999,0,3,0,11676.2,58.54,whole sign-off of the patched layout passed and recorded (hau_drill); frozen base layers pins pin order outline: 0 cells added or moved and 45 nets rerouted; 20 gates and 3 flops on 23 spares (ao22 5 aoi21 2 dff 3 inv 5 nand2 2 nor2 2 oai21 4); patch stage 9.4 s; drill case fails on the released netlist and passes on the patched one at gate level; worst setup on the patch's path hist_sof to spare_28_dff_0
 028-release,1.0 GHz block; clean checkout of commit f9d7c39 beside the locked files; make signoff and the release run; seed 1,final,61.2,0.0,13.9,0.0999,0,3,0,11676.2,58.54,make signoff and signoff run --release both SIGNOFF PASS with 30 checks; lock 3 of 3 rebuilt 3 of 3 and record 17 of 17 passed; routed DEF and views equal to run 026; own checks 7 passed and 2 open (aspect and utilization)
 028-release,1.2 GHz grade; clean checkout of commit f9d7c39 beside the locked files; make signoff and the release run; seed 1,final,49.3,0.0,11.9,0.0990,0,3,0,12582.1,61.09,make signoff and signoff run --release both SIGNOFF PASS with 30 checks; lock 3 of 3 rebuilt 3 of 3 and record 17 of 17 passed; routed DEF and views equal to run 026; own checks 8 passed and 1 open (aspect)
+029-tree-reading,1.0 GHz block of run 026 read again; no change,final,61.2,0.0,13.9,,,,,11676.2,58.54,clock tree 962 cells in 10 levels; arrivals 289.2 to 309.7 ps at SS; 4283 hold buffers of which 3360 serve paths that meet hold without them and 1410 were asked for by the margins alone
+029-tree-reading,1.2 GHz grade of run 026 read again; no change,final,49.3,0.0,11.9,,,,,12582.1,61.09,clock tree 942 cells in 10 levels; arrivals 282.3 to 302.7 ps at SS; 4232 hold buffers of which 3325 serve paths that meet hold without them and 1499 were asked for by the margins alone

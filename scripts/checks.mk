@@ -110,3 +110,30 @@ power-breakdown:
 	done
 	scripts/power_breakdown $(CHECK_DIR)/power/TT --limits signoff/$(GRADE).limits.toml --signoff $(POWER_SIGNOFF)/report.json
 	scripts/power_breakdown $(CHECK_DIR)/power/SS --limits signoff/$(GRADE).limits.toml
+
+# ==========================================================================
+# Clock trees and hold buffers
+# ==========================================================================
+
+.PHONY: clock-report
+
+# The routed layout's trees by level, leaf and gate at SS and FF, and its
+# hold buffers by the class of the paths they serve, at FF. CLOCK_STAGE=cts
+# reads the clock tree stage on the placement estimate instead.
+CLOCK_STAGE ?= final
+CLOCK_DB     = $(FLOW_BUILD)/$(CLOCK_STAGE).odb
+CLOCK_SPEF   = $(if $(filter final,$(CLOCK_STAGE)),$(FLOW_BUILD)/final.spef)
+CLOCK_OUT    = $(CHECK_DIR)/clock/$(CLOCK_STAGE)
+
+clock-report:
+	@mkdir -p $(CLOCK_OUT)
+	@for corner in SS FF; do \
+	    TREE_DB=$(CLOCK_DB) TREE_SPEF=$(CLOCK_SPEF) TREE_CORNER=$$corner TREE_OUT=$(CLOCK_OUT)/tree_$$corner \
+	    $(CHECK_LAYOUT) scripts/clock_tree.tcl > $(CLOCK_OUT)_tree_$$corner.log 2>&1 \
+	        || { tail -5 $(CLOCK_OUT)_tree_$$corner.log; exit 1; }; \
+	    grep -E '^(PASS|FAIL) ' $(CLOCK_OUT)_tree_$$corner.log; \
+	done
+	$(if $(CLOCK_SPEF),HOLD_DB=$(CLOCK_DB) HOLD_SPEF=$(CLOCK_SPEF) HOLD_CORNER=FF HOLD_OUT=$(CLOCK_OUT)/hold \
+	    $(CHECK_LAYOUT) scripts/hold_report.tcl > $(CLOCK_OUT)_hold.log 2>&1 \
+	        || { tail -5 $(CLOCK_OUT)_hold.log; exit 1; }; \
+	grep -E '^(PASS|FAIL) ' $(CLOCK_OUT)_hold.log)

@@ -40,7 +40,13 @@ if {[info exists ::env(POWER_ODB)] && $::env(POWER_ODB) ne ""} {
 } else {
     set layout [input_file POWER_DEF]
 }
-set spef_file     [input_file POWER_SPEF]
+# A layout before routing, such as the clock tree stage's, takes the flow's
+# placement estimate in place of a SPEF (POWER_SPEF=placement)
+if {[setting POWER_SPEF] eq "placement"} {
+    set spef_file placement
+} else {
+    set spef_file [input_file POWER_SPEF]
+}
 set activity_file [input_file POWER_ACTIVITY]
 set sdc_file      [input_file POWER_SDC $root_dir/constraints/func.sdc]
 set period_ps     [setting POWER_PERIOD_PS]
@@ -97,7 +103,13 @@ if {$block eq "NULL"} {
 
 # A SPEF of another layout still reads, with warnings, so the drivers left
 # without parasitics are counted
-read_spef $spef_file
+if {$spef_file eq "placement"} {
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+} else {
+    read_spef $spef_file
+}
 with_output_to_variable annotation {report_parasitic_annotation}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
@@ -178,10 +190,13 @@ set entries [expr {[array exists ::so::activity] ? [array size ::so::activity] :
 if {$entries == 0} {
     fail "activity file $activity_file sets no activity"
 }
+# A trial layout that shares only the registers and logic with the workload's
+# netlist matches fewer entries, and may name its own floor (POWER_MIN_USED)
+set min_used [setting POWER_MIN_USED $min_annotated]
 set used_pct [expr {100.0 * $matched / $entries}]
-if {$used_pct < $min_annotated} {
+if {$used_pct < $min_used} {
     fail [format "%d of %d entries of %s (%.2f%%) name a pin or port of the layout, under %.0f%%" \
-        $matched $entries $activity_file $used_pct $min_annotated]
+        $matched $entries $activity_file $used_pct $min_used]
 }
 
 # ==========================================================================
