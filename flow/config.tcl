@@ -183,12 +183,29 @@ set repair_corners   {slow SS fast FF}
 set core_clock       clk
 set ring_clock       ring_clk
 set clock_layer      M5
-set clock_buffer     BUFx12
-set clock_vt         L
+set macro_clock_pin  clk
+
+# The tree is built of SLVT buffers in four sizes, which the builder picks by
+# load, and every clock gate is taken to ICGx4. Against one LVT BUFx12 for
+# every level this cut the placed tree from 10 levels to 8, the latest
+# register from 317 to 234 ps at SS and the tree's power by a quarter
+# (run 030). Leaves aim at a 40 ps slew at SS, where the builder's own aim
+# of 33 ps asked for larger leaf cells.
+set clock_vt         SL
+set clock_buffers    {BUFx4f BUFx6f BUFx8 BUFx12f}
+set clock_gate       ICGx4
 set clock_max_skew   25
 set clock_sink_slew  55
-set macro_clock_pin  clk
-set hold_margin      10
+set clock_slew_aim   40
+
+# Hold is repaired to the constraints' uncertainty alone, at each stage only
+# where it is missed. The memories' inputs and the registers that take an
+# input port get this hold uncertainty in the repairs instead of 8 ps: the
+# memories have typical views only, with a 50 ps hold time at every corner,
+# and the receiver times the port paths again in its own flat reading.
+set hold_margin      0
+set hold_guard       20
+set delay_cells      {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 
 # Setup repair on estimated wires stops at this slack. At 10 ps the long
 # paths of the filters and the ranking kept their LVT cells and ended 35 ps
@@ -204,10 +221,8 @@ set cap_margin       10
 set port_skew_limit  30
 set clock_slew_limit 60
 
-# The ring tree is delayed at its root to within this of the core tree's
-# mean arrival, by at most this many buffers
-set tree_balance     15
-set balance_buffers  16
+# Most buffers that the ring tree takes at its root for scan_en hold
+set balance_buffers  24
 
 # ==========================================================================
 # Routing
@@ -227,10 +242,9 @@ set route_gate_hold  0
 # Timing repair on extracted wires
 # ==========================================================================
 
-# Hold slack that the repair of the routed layout aims for. The worst hold
-# paths end at the banks, whose views are typical only, and the receiver's
-# flat timing reads a block's hold a few ps worse than the block alone.
-set eco_hold_margin  12
+# Hold slack that the repair of the routed layout aims for. The flow's last
+# hold figure and the sign-off's differed by at most 0.4 ps (run 029).
+set eco_hold_margin  1
 
 # ==========================================================================
 # Finish

@@ -19,14 +19,12 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer $clock_layer
 
 set tree_cells {}
-foreach cell [get_lib_cells */${clock_buffer}*_ASAP7_75t_$clock_vt] {
-    if {![get_property $cell dont_use]} {
-        lappend tree_cells [get_name $cell]
+foreach size $clock_buffers {
+    set cell [get_lib_cells -quiet */${size}_ASAP7_75t_$clock_vt]
+    if {![llength $cell]} {
+        error "cts: no $size cell of threshold $clock_vt in the libraries"
     }
-}
-set tree_cells [lsort -unique $tree_cells]
-if {![llength $tree_cells]} {
-    error "cts: no $clock_buffer cell of threshold $clock_vt in the libraries"
+    lappend tree_cells [get_name [lindex $cell 0]]
 }
 puts "cts: tree cells $tree_cells"
 
@@ -36,20 +34,33 @@ puts "cts: tree cells $tree_cells"
 
 # The tree builder gives macros a tree of their own, which clocks them well
 # ahead of the registers. Their clock pins leave the net until the register
-# tree stands, and then hang on it below.
-set macro_pins {}
+# tree stands, and then hang on it below, each on a buffer of its own.
+set late_sinks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     set pin [$inst findITerm $macro_clock_pin]
-    set net [$pin getNet]
-    if {$net eq "NULL"} {
-        error "cts: [$inst getName]/$macro_clock_pin is on no net"
+    if {[$pin getNet] eq "NULL"} {
+        error "cts: [$inst getName] has its clock pin on no net"
     }
-    dict set macro_pins [$inst getName] [list $pin [clock_port $pin]]
+    dict lappend late_sinks [$inst getName] [list $pin [clock_port $pin]]
     $pin disconnect
 }
+
+# Clock gates
+set gate_master [[ord::get_db] findMaster ${clock_gate}_ASAP7_75t_$clock_vt]
+if {$gate_master eq "NULL"} {
+    error "cts: no ${clock_gate}_ASAP7_75t_$clock_vt in the libraries"
+}
+set gates 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+        incr gates
+    }
+}
+puts "cts: $gates clock gates taken to [$gate_master getName]"
 
 set before {}
 foreach inst [$block getInsts] {
@@ -60,11 +71,7 @@ foreach inst [$block getInsts] {
 # Clock trees
 # ==========================================================================
 
-clock_tree_synthesis \
-    -buf_list $tree_cells \
-    -root_buf [lindex $tree_cells end] \
-    -max_skew $clock_max_skew \
-    -max_sink_slew $clock_sink_slew
+build_clock_trees $tree_cells $clock_max_skew $clock_sink_slew $clock_slew_aim
 
 # ==========================================================================
 # Memories on the register tree
@@ -130,13 +137,22 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Each memory gets a buffer of its own, fed from the net above the nearest
-# leaf driver, so that its pin sees one buffer's delay over that net as the
-# registers do, with a short wire and a sharp edge
+# Each memory gets a buffer of its own, first fed from the net above the
+# nearest leaf driver
 set index 0
-dict for {name entry} $macro_pins {
-    lassign $entry pin port
-    lassign [centre_of [$pin getBBox]] px py
+dict for {group entries} $late_sinks {
+    set pins {}
+    set xs   0
+    set ys   0
+    foreach entry $entries {
+        lassign $entry pin port
+        lassign [centre_of [$pin getBBox]] px py
+        set xs [expr {$xs + $px}]
+        set ys [expr {$ys + $py}]
+        lappend pins $pin
+    }
+    set px [expr {$xs / [llength $pins]}]
+    set py [expr {$ys / [llength $pins]}]
     set best     ""
     set distance 0
     foreach leaf $leaves {
@@ -152,20 +168,23 @@ dict for {name entry} $macro_pins {
         }
     }
     if {$best eq ""} {
-        error "cts: no leaf net of $port for $name"
+        error "cts: no leaf net of $port for $group"
     }
     lassign $best driver parent
-    $pin connect $parent
+    set loads {}
+    foreach pin $pins {
+        $pin connect $parent
+        lappend loads [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+    }
     insert_buffer \
         -buffer_cell [[$driver getMaster] getName] \
-        -load_pins   [get_pins "$name/$macro_clock_pin"] \
+        -load_pins   $loads \
         -location    [list [um $px] [um $py]] \
-        -buffer_name clkmacro_$index \
-        -net_name    clknet_macro_$index
+        -buffer_name clkhang_$index \
+        -net_name    clknet_hang_$index
     incr index
-    puts [format "cts: %-40s behind %s, %.1f um from the leaf driver %s" \
-        $name [$parent getName] [um $distance] [$driver getName]]
 }
+puts "cts: $index memories hung on the register tree"
 
 # ==========================================================================
 # Constraints behind the tree
@@ -178,20 +197,82 @@ read_sdc $sdc_file
 free_scan_enable
 estimate_parasitics -placement
 
+# Each of these buffers moves up the tree from the net above its leaf
+# driver, and takes the net and size that bring its loads nearest to the
+# registers' mean arrival at the slow corner, within the sink slew limit
+proc driver_input {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set clock_input [[$iterm getInst] findITerm CLK]
+            if {$clock_input ne "NULL"} {
+                return [$clock_input getNet]
+            }
+            foreach input [[$iterm getInst] getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    return [$input getNet]
+                }
+            }
+        }
+    }
+    return "NULL"
+}
+
+set slow      [lindex [dict keys $repair_corners] 0]
+set core_mean [mean_arrival $core_clock $slow]
+foreach inst [$block getInsts] {
+    if {![string match clkhang_* [$inst getName]]} {
+        continue
+    }
+    set input  [$inst findITerm A]
+    set parent [$input getNet]
+    set sink   [lindex [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/Y]] -filter "direction == input"] 0]
+    set best   ""
+    for {set level 0} {$level < 3 && $parent ne "NULL"} {incr level} {
+        $input disconnect
+        $input connect $parent
+        estimate_parasitics -placement
+        foreach cell $tree_cells {
+            $inst swapMaster [[ord::get_db] findMaster $cell]
+            set gap  [expr {[pin_arrival $sink $slow] - $core_mean}]
+            set slew [get_property $sink slew_max]
+            if {$slew <= $clock_sink_slew && ($best eq "" || abs($gap) < abs([lindex $best 2]))} {
+                set best [list $parent $cell $gap]
+            }
+        }
+        set parent [driver_input $parent]
+    }
+    if {$best eq ""} {
+        error "cts: no tree cell drives [get_full_name $sink] within $clock_sink_slew ps"
+    }
+    lassign $best parent cell gap
+    $input disconnect
+    $input connect $parent
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    puts [format "cts: %-40s %s behind %s, %+.1f ps from the mean register arrival" \
+        [get_full_name $sink] $cell [$parent getName] $gap]
+}
+
+# The memories' buffers load the nets that they hang on, so the tree is
+# evened out once more around them
+even_clock_trees
+estimate_parasitics -placement
+
 # ==========================================================================
 # Ring tree against the core tree
 # ==========================================================================
 
-# Scan shift times scan_en against both clocks, so a ring tree far earlier
-# than the core tree leaves the core registers' SE pins short of hold. The
-# ring tree takes buffers at its root until its mean arrival at the slow
-# corner is within the balance of the core tree's.
-set slow      [lindex [dict keys $repair_corners] 0]
-set core_mean [mean_arrival $core_clock $slow]
-set added     0
-while {[set gap [expr {$core_mean - [mean_arrival $ring_clock $slow]}]] > $tree_balance} {
+# The scan_en budget counts from the mean arrival of both clocks, so a ring
+# tree far earlier than the core tree leaves the core registers' SE pins
+# short of hold in scan shift. The ring tree takes buffers at its root until
+# the paths from scan_en launched on its budget have no less hold slack at
+# the fast corner than those launched on the core clock's, which the hold
+# repair mends for both.
+set fast  [lindex [dict keys $repair_corners] 1]
+set added 0
+while {[set ring_hold [enable_hold_slack $ring_clock $fast]] < [set core_hold [enable_hold_slack $core_clock $fast]]} {
     if {$added == $balance_buffers} {
-        error [format "cts: the ring tree is still %.1f ps ahead after %d buffers" $gap $added]
+        error [format "cts: scan_en on the ring clock still has %.1f ps less hold slack after %d buffers" \
+            [expr {$core_hold - $ring_hold}] $added]
     }
     insert_buffer \
         -buffer_cell [lindex $tree_cells 0] \
@@ -201,7 +282,10 @@ while {[set gap [expr {$core_mean - [mean_arrival $ring_clock $slow]}]] > $tree_
     estimate_parasitics -placement
     incr added
 }
-puts [format "cts: %d buffers ahead of the ring tree, which arrives %.1f ps before the core tree" $added $gap]
+puts [format "cts: %d buffers ahead of the ring tree; scan_en hold at the fast corner %.1f ps on the ring clock, %.1f ps on the core clock" \
+    $added $ring_hold $core_hold]
+puts [format "cts: the ring tree's mean arrival at the slow corner is %+.1f ps from the core tree's" \
+    [expr {[mean_arrival $ring_clock $slow] - $core_mean}]]
 
 set report $build_dir/cts_tree.rpt
 report_clock_skew -digits 1                                                  > $report
@@ -220,7 +304,7 @@ puts "cts: [keep_enable_tree] buffers of the scan_en tree kept"
 # it took the 1.2 GHz grade from 30% SLVT placed to 37% routed (run 021).
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -43,7 +43,7 @@ if {$wns_before < 0} {
     repair_timing -setup -setup_margin 0
 }
 if {$hold_before < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_hold $eco_hold_margin
 }
 
 set locked {}

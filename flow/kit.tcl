@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source [file join [file dirname [info script]] config.tcl]
+source $root_dir/tools/layout_hooks.tcl
 file mkdir $build_dir
 
 # ==========================================================================
@@ -231,6 +232,27 @@ proc register_arrivals {clock scene} {
     return $found
 }
 
+# Rising-edge latency of one clock pin, midway between early and late
+proc pin_arrival {pin scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+    if {![regexp {\^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        error "no rising arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+# Worst hold slack of the paths from scan_en launched by one clock's budget,
+# in ps
+proc enable_hold_slack {clock scene} {
+    global scan_en_port
+    set paths [find_timing_paths -from [get_clocks $clock] -through [get_ports $scan_en_port] \
+        -path_delay min -scenes $scene]
+    if {![llength $paths]} {
+        error "no hold path from $scan_en_port on $clock"
+    }
+    get_property [lindex $paths 0] slack
+}
+
 proc mean_arrival {clock scene} {
     set arrivals [register_arrivals $clock $scene]
     expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}
@@ -310,4 +332,54 @@ proc keep_enable_tree {} {
         }
     }
     return $kept
+}
+
+# ==========================================================================
+# Hold repair
+# ==========================================================================
+
+# Clock pins of the memories and of the registers that take an input port
+proc hold_guard_pins {} {
+    global macro_clock_pin scan_en_port core_clock ring_clock
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend pins {*}[get_pins [$inst getName]/$macro_clock_pin]
+        }
+    }
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni [list $scan_en_port $core_clock $ring_clock]} {
+            lappend inputs $port
+        }
+    }
+    foreach cell [get_fanout -from $inputs -endpoints_only -only_cells] {
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin lib_pin_name] in [list CLK $macro_clock_pin]} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
+
+# The repair may use the kit's delay cells, which the don't-use list keeps
+# from every other step. The guarded pins get their own hold uncertainty for
+# the repair alone, and the reports after it read the constraints' values.
+proc repair_hold {margin} {
+    global hold_guard delay_cells dont_use slew_margin cap_margin
+    set pins [hold_guard_pins]
+    set_clock_uncertainty -hold $hold_guard $pins
+    foreach cell $delay_cells {
+        unset_dont_use [get_lib_cells */${cell}_*]
+    }
+    repair_missed_hold $margin
+    set_dont_use $dont_use
+    unset_clock_uncertainty -hold $pins
+
+    # A delay cell on a long net can break its slew limit, which plain cells
+    # then mend
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    puts [format "hold repair: %d clock pins of memories and port registers guarded at %s ps" \
+        [llength $pins] $hold_guard]
 }

@@ -46,7 +46,7 @@ puts "route: [keep_enable_tree] buffers of the scan_en tree kept"
 # it took the 1.2 GHz grade from 30% SLVT placed to 37% routed (run 021).
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 
