@@ -489,6 +489,101 @@ clock tree, so the tree places the gates' clock pins ahead of the free
 registers' leaves, and each gate's enable must arrive before that earlier
 edge. The memories hang on the free tree only.
 
+10.3 Clock trees
+----------------
+
+The core tree is planned from the reading of release 1.3's trees (run 029)
+and was judged at the clock tree stage on placed databases (run 030). It is
+built of SLVT buffers in four sizes (BUFx4f, BUFx6f, BUFx8 and BUFx12f), from
+which the builder takes each cell by its load, with the largest at the root.
+Leaves aim at a slew of 40 ps at SS, below the 55 ps limit at the sinks, so
+that a leaf drives up to about 60 sinks from a small cell. The trunk is
+routed on M4 to M7, and the levels above the leaves have mean fan-outs of
+1.8 to 6.0. The following table compares the routed 1.0 GHz trees.
+
+============================  ==================  ==================
+Figure                        Release 1.3         Release 1.4
+                              (run 026)           (run 030)
+============================  ==================  ==================
+Tree cells, gates included    962                 730
+Levels                        10                  8
+Cells                         BUFx12 LVT          BUFx4f to BUFx12f
+                                                  SLVT
+Leaves, sinks per leaf        639, 20.3 mean      566, 23.0 mean
+Clock wire                    26,765 um           24,612 um
+Pin and wire capacitance      7,721 / 4,137 fF    7,163 / 3,760 fF
+``clk`` arrival at SS         289.2 to 309.7 ps   198.5 to 222.8 ps
+Clock tree power at TT        5.47 mW             3.99 mW
+============================  ==================  ==================
+
+The 62 clock gates are taken from ICGx1 in LVT to ICGx4 in SLVT before the
+tree is built. Placement puts each gate 3.6 um from its registers' centroid
+on average, and the tree reaches the gates' clock pins at depths 3 to 6, so
+that the builder balances the gated branches against the free ones. The
+stronger gate drives its first level directly, which took the latest
+register from 244.6 to 235.0 ps at the clock tree stage and the tree's
+power by 3.5% (run 030).
+
+The memories' clock pins leave the tree while it is built, since the
+builder would give them an early tree of their own. Each then takes a
+buffer of its own on the register tree, and the flow tries the net above
+the nearest free leaf driver and the two nets above it, each with every
+tree cell, and keeps the pair that brings the memory's clock pin nearest to
+the registers' mean arrival at SS. All five landed within 2.3 ps of it at
+the clock tree stage and within 6 ps on the routed layout, where release 1.3
+clocked them 12.7 ps late. The tree is then evened out once more around the
+new loads.
+
+The spare flops stay sinks of the free tree. With their clock pins tied to
+their clusters' tie-low cells the tree drew 0.10 mW less and its latest
+register came 11 ps earlier, but 78 registers are then unclocked, which the
+sign-off's check of the constraints refuses. Hanging them on the tree after
+it is built gave a 92 ps slew at the farthest (run 030).
+
+The ring tree is padded at its root until the paths from ``scan_en``
+launched on the ring clock's budget have at least the hold slack at FF of
+those launched on the core clock's, which the hold repair then mends for
+both (section 10.4). The budget counts from each clock's mean arrival, so
+this needs the ring tree's mean within a few ps of the core tree's. It took
+12 buffers at 1.0 GHz and 13 at 1.2 GHz.
+
+10.4 Hold repair
+----------------
+
+Hold is repaired three times, after the tree on the placement estimate, on
+the global routes and on the extracted routed layout. Each repair aims at
+the constraints' 8 ps of hold uncertainty alone between registers, plus
+1 ps on the routed layout, where the flow's figure and the sign-off's
+differed by at most 0.4 ps (run 029). Each repair pads only the ends that
+miss, and may use the kit's delay cells HB1xp67 to HB4xp67, which are
+excluded from every other step.
+
+Two kinds of endpoint keep an extra margin, with a hold uncertainty of
+20 ps in the repairs:
+
+- the clock pins of the five memories, whose views are typical only and
+  ask for a hold time of 50 ps at every corner;
+- the clock pins of the registers that take an input port (401 at
+  1.0 GHz), whose paths the receiver times again in its own reading of the
+  block.
+
+The following table gives the hold cells of the routed 1.0 GHz block by the
+class of the paths that they serve (``make clock-report``).
+
+==================  =================  =================
+Class               Release 1.3        Release 1.4
+                    (run 026)          (run 030)
+==================  =================  =================
+Across gates        1,420              21
+To memories         534                124
+Scan only           1,757              49
+Scan enable         4                  1
+Ports               358                160
+Ring                41                 17
+Other classes       169                0
+All                 4,283              372
+==================  =================  =================
+
 11. Floorplan
 =============
 

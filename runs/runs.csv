@@ -51,3 +51,5 @@ run,variant,stage_reached,wns_ps,tns_ps,hold_ps,density_overflow,gr_overflow_tra
 028-release,1.2 GHz grade; clean checkout of commit f9d7c39 beside the locked files; make signoff and the release run; seed 1,final,49.3,0.0,11.9,0.0990,0,3,0,12582.1,61.09,make signoff and signoff run --release both SIGNOFF PASS with 30 checks; lock 3 of 3 rebuilt 3 of 3 and record 17 of 17 passed; routed DEF and views equal to run 026; own checks 8 passed and 1 open (aspect)
 029-tree-reading,1.0 GHz block of run 026 read again; no change,final,61.2,0.0,13.9,,,,,11676.2,58.54,clock tree 962 cells in 10 levels; arrivals 289.2 to 309.7 ps at SS; 4283 hold buffers of which 3360 serve paths that meet hold without them and 1410 were asked for by the margins alone
 029-tree-reading,1.2 GHz grade of run 026 read again; no change,final,49.3,0.0,11.9,,,,,12582.1,61.09,clock tree 942 cells in 10 levels; arrivals 282.3 to 302.7 ps at SS; 4232 hold buffers of which 3325 serve paths that meet hold without them and 1499 were asked for by the margins alone
+030-tree-closure,1.0 GHz block; SLVT tree of four sizes with ICGx4 gates; hold repaired at its causes,final,62.5,0.0,1.5,,0,,0,11184.1,,whole sign-off passed and recorded; 73.97 mW (19.25 mW outside the memories); clock tree 3.99 mW against 5.47; 372 hold cells against 4283; clk registers 198.5 to 222.8 ps at SS; model insertion 175.7 to 210.2 ps; result outputs +161.7 ps from the clock pin; SLVT 14.6%; own checks 7 passed and 2 open
+030-tree-closure,1.2 GHz grade; SLVT tree of four sizes with ICGx4 gates; hold repaired at its causes,final,48.3,0.0,0.7,,0,,0,11966.4,,whole sign-off passed and recorded; 89.91 mW (24.37 mW outside the memories); clock tree 4.73 mW against 6.22; 360 hold cells against 4232; clk registers 195.0 to 216.9 ps at SS; model insertion 173.6 to 205.3 ps; result outputs +76.6 ps from the clock pin; SLVT 24.8%; own checks 8 passed and 1 open

@@ -1,34 +1,34 @@
 name,figure,value
 hau,bench_latency_cycles,19
 hau,bench_pixel_cycles,4
-hau,cell_area_um2,11676.2
+hau,cell_area_um2,11184.1
 hau,core_area_um2,35495.9
 hau,die_area_um2,37149.8
 hau,excepted_endpoints,276
 hau,exceptions,17
-hau,hold_slack_ns,0.013851
+hau,hold_slack_ns,0.00147
 hau,max_delays_ns,1
 hau,period_ns,1
-hau,power_mw,75.945
-hau,setup_slack_ns,0.061169
+hau,power_mw,73.9688
+hau,setup_slack_ns,0.062495
 hau,synth_cells,62854
 hau,timed_endpoints,66500
-hau,wire_length_um,588284
+hau,wire_length_um,580161
 hau_1200,bench_latency_cycles,19
 hau_1200,bench_pixel_cycles,4
-hau_1200,cell_area_um2,12582.1
+hau_1200,cell_area_um2,11966.4
 hau_1200,core_area_um2,35495.9
 hau_1200,die_area_um2,37149.8
 hau_1200,excepted_endpoints,276
 hau_1200,exceptions,17
-hau_1200,hold_slack_ns,0.011889
+hau_1200,hold_slack_ns,0.000725
 hau_1200,max_delays_ns,1.833
 hau_1200,period_ns,0.833
-hau_1200,power_mw,92.0186
-hau_1200,setup_slack_ns,0.049307
+hau_1200,power_mw,89.9133
+hau_1200,setup_slack_ns,0.048301
 hau_1200,synth_cells,67112
 hau_1200,timed_endpoints,66500
-hau_1200,wire_length_um,621549
+hau_1200,wire_length_um,609576
 hau_drill,bench_latency_cycles,19
 hau_drill,bench_pixel_cycles,4
 hau_drill,cell_area_um2,11676.2
