@@ -117,8 +117,9 @@ power-breakdown:
 
 .PHONY: clock-report
 
-# The routed layout's trees by level, leaf and gate at SS and FF, and its
-# hold buffers by the class of the paths they serve, at FF. CLOCK_STAGE=cts
+# The routed layout's trees by level, leaf and gate at SS and FF, its hold
+# buffers by the class of the paths they serve, at FF, and the hold of the
+# scan_en paths in shift at FF against the ring tree's padding. CLOCK_STAGE=cts
 # reads the clock tree stage on the placement estimate instead.
 CLOCK_STAGE ?= final
 CLOCK_DB     = $(FLOW_BUILD)/$(CLOCK_STAGE).odb
@@ -137,3 +138,7 @@ clock-report:
 	    $(CHECK_LAYOUT) scripts/hold_report.tcl > $(CLOCK_OUT)_hold.log 2>&1 \
 	        || { tail -5 $(CLOCK_OUT)_hold.log; exit 1; }; \
 	grep -E '^(PASS|FAIL) ' $(CLOCK_OUT)_hold.log)
+	$(if $(CLOCK_SPEF),HOLD_DB=$(CLOCK_DB) HOLD_SPEF=$(CLOCK_SPEF) HOLD_OUT=$(CLOCK_OUT)/enable \
+	    $(CHECK_LAYOUT) scripts/enable_hold.tcl > $(CLOCK_OUT)_enable.log 2>&1 \
+	        || { tail -5 $(CLOCK_OUT)_enable.log; exit 1; }; \
+	grep -E '^(PASS|FAIL|enable hold)' $(CLOCK_OUT)_enable.log)
