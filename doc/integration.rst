@@ -19,8 +19,8 @@ Evanso-HAU block specification. A second speed grade, ``hau_1200``, runs
 the same RTL at 1.2 GHz in the same outline. Sections 2 to 8 describe the
 1.0 GHz block, and section 9 gives what differs in the 1.2 GHz grade.
 
-Every figure below names the run that gave it. Figures of run 026 come from
-the recorded sign-off of both grades on commit 57b9c42, from the hand-off
+Every figure below names the run that gave it. Figures of run 030 come from
+the recorded sign-off of both grades on commit 7b4b72a, from the hand-off
 views of the same layouts as the read-back found them, and from the flow's
 reports and the own checks of those layouts. Figures that rest on the
 memories' typical-only views are marked as estimates.
@@ -66,57 +66,56 @@ but not their spacing. The following rules follow from the views.
 
 The following table gives the insertion delay from each clock pin to the
 block's registers, as the timing models state it for a rising clock without
-transition (run 026). The models' spread is wider than that of the
-registers alone, which is given below.
+transition (run 030). Release 1.3 gave 259.3 to 296.6 ps at SS and 158.6 to
+184.2 ps at FF for ``clk`` (run 026).
 
 ============  ==================  ==================
 Clock         SS (ps)             FF (ps)
 ============  ==================  ==================
-``clk``       259.3 to 296.6      158.6 to 184.2
-``ring_clk``  299.1 to 308.4      181.5 to 186.5
+``clk``       175.7 to 210.2      113.4 to 135.9
+``ring_clk``  210.7 to 223.5      132.6 to 139.0
 ============  ==================  ==================
 
 Measured at the registers alone, with the interface's ``BUFx4_ASAP7_75t_L``
 driving the pin, ``clk`` reaches its 12,987 registers, the 78 spare flops
-included, at a mean of 299.3 ps at SS, from 289.2 to 309.7 ps, and at a mean
-of 176.8 ps at FF, from 171.6 to 186.0 ps, in the flow's clock check of the
-routed layout (run 026). Sign-off gives mean arrivals of 299.0 ps at SS,
-221.2 ps at TT and 177.3 ps at FF for ``clk``, and 309.0, 230.8 and 186.7 ps
-for ``ring_clk``. In the functional mode of the sign-off every register at a
-port lies within 9.4 ps of its clock's mean at every corner, against a limit
-of 50 ps there and of 30 ps in the flow's own check. The slowest clock pin
-slew is 24.9 ps at TT (run 026).
+included, at a mean of 209.0 ps at SS, from 198.5 to 222.8 ps, in the flow's
+clock check of the routed layout (run 030). Sign-off gives mean arrivals of
+209.7 ps at SS, 159.3 ps at TT and 132.2 ps at FF for ``clk``, and 221.2,
+166.9 and 137.7 ps for ``ring_clk``. Every register at a port lies within
+13.7 ps of its clock's mean at every corner, against a limit of 50 ps, and
+the slowest clock pin slew is 29.9 ps at TT (run 030).
 
-The 62 clock gates each add a stage ahead of their registers, and the tree
-delays the free registers to match. For that reason release 1.2 clocked
-every register about 35 ps later at SS than release 1.1 (284.0 against
-249.4 ps, runs 024 and 018). Release 1.3 clocks them another 15 ps later
-(299.3 ps, run 026). The ring tree is delayed at its root to the core tree's
-mean, so it moved with it.
+The tree is built of SLVT buffers of four sizes behind ICGx4 clock gates,
+and the five memories are hung on it at the registers' mean arrival
+(Evanso-HAU block specification, section 10.3). Release 1.4 clocks the
+registers about 90 ps earlier at SS than release 1.3 (209.0 against
+299.3 ps). The ring tree is padded at its root until ``scan_en`` meets hold
+from both clocks' budgets alike, which puts its mean 13 ps after the core
+tree's at SS.
 
 3.2 Budget of the receiver's tree
 ---------------------------------
 
 The port budgets of the Evanso-HAU interface, section 5, count from the mean
 clock arrival at the block's registers. Counted from the clock at the pin
-instead, the block's insertion delay falls into them. The result registers
-stand next to their pins, so the result outputs still meet 450 ps by
-90.0 ps at SS counted so. The receiver's tree must clock the registers that
-face each instance's ports later than that instance's clock pin, within the
-following windows (run 026). They follow from the timing models with the
+instead, the block's insertion delay falls into them. The result outputs
+reach 388.3 ps after the clock at the pin at SS and so still meet 450 ps by
+161.7 ps counted so. The receiver's tree must clock the registers that face
+each instance's ports later than that instance's clock pin, within the
+following windows (run 030). They follow from the timing models with the
 budgets of section 4 at the ports.
 
 ============  ==================  ==================
 Clock         SS (ps after pin)   FF (ps after pin)
 ============  ==================  ==================
-``clk``       190.2 to 393.3      128.2 to 232.8
-``ring_clk``  230.4 to 426.8      148.2 to 248.1
+``clk``       116.5 to 312.2      88.1 to 188.6
+``ring_clk``  148.8 to 339.9      104.2 to 199.7
 ============  ==================  ==================
 
 A tree that clocks the receiver's interface registers at the block's own
 mean insertion delay lies inside every window. The models give it as
-278.0 ps at SS and 171.4 ps at FF for ``clk``, and 303.7 and 184.0 ps for
-``ring_clk`` (run 026). Skew between instances is free on ``clk``, because
+193.0 ps at SS and 124.6 ps at FF for ``clk``, and 217.1 and 135.8 ps for
+``ring_clk`` (run 030). Skew between instances is free on ``clk``, because
 the instances exchange no data in its domain.
 
 4. Port timing
@@ -127,20 +126,20 @@ the instances exchange no data in its domain.
 
 The following table gives the budgets of each interface and the least
 margin that the timing models leave in them, counted from the mean arrival
-(run 026). Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs drive
+(run 030). Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs drive
 10 fF.
 
 =========================  =========  ==========  ===================  ===================
 Ports                      Clock      Budget      Margin at SS (ps)    Margin at FF (ps)
 =========================  =========  ==========  ===================  ===================
-``hist_*`` inputs          ``clk``    400 ps      +250.2 setup,        +390.9 setup,
-                                                  +87.8 hold           +43.2 hold
-``res_*`` outputs          ``clk``    450 ps      +368.0 setup,        +456.3 setup,
-                                                  +115.3 hold          +61.5 hold
-``ring_*`` inputs          ring       5.0 ns      +4415.3 setup,       +4679.1 setup,
-                                                  +73.4 hold           +35.8 hold
-``ring_out``               ring       5.0 ns      +4841.5 setup,       +4921.1 setup,
-                                                  +123.1 hold          +64.1 hold
+``hist_*`` inputs          ``clk``    400 ps      +235.1 setup,        +383.3 setup,
+                                                  +76.5 hold           +36.5 hold
+``res_*`` outputs          ``clk``    450 ps      +354.7 setup,        +449.4 setup,
+                                                  +119.2 hold          +63.9 hold
+``ring_*`` inputs          ring       5.0 ns      +4431.7 setup,       +4689.0 setup,
+                                                  +68.4 hold           +31.6 hold
+``ring_out``               ring       5.0 ns      +4838.3 setup,       +4919.5 setup,
+                                                  +122.8 hold          +63.8 hold
 ``scan_*``                 both       50%         sign-off only        sign-off only
 =========================  =========  ==========  ===================  ===================
 
@@ -160,14 +159,14 @@ chain is 56 words long, and a complete write takes 56 shifts and one update
 
 Between two instances the path runs from the first instance's ring register
 to the second's, through both models' arcs and the receiver's wire. At SS
-the arcs take at most 462.3 ps out and 280.9 ps in, so with the 300 ps
+the arcs take at most 378.8 ps out and 351.2 ps in, so with the 300 ps
 setup uncertainty the wire and the skew have
-10,000 - 462.3 - 280.9 - 300 = 8,956.8 ps of the 10 ns period. Hold binds
+10,000 - 378.8 - 351.2 - 300 = 8,970.0 ps of the 10 ns period. Hold binds
 instead. The shortest clock-to-output at FF less the hold arc and the 8 ps
-hold uncertainty leaves 248.1 - 148.2 - 8 = 91.9 ps, and at SS
-426.8 - 230.4 - 8 = 188.4 ps. The receiver must therefore clock each
-instance's ``ring_clk`` pin at most 91.9 ps after that of the instance
-before it in the chain, wire delay aside (run 026).
+hold uncertainty leaves 199.7 - 104.2 - 8 = 87.5 ps, and at SS
+339.9 - 148.8 - 8 = 183.1 ps. The receiver must therefore clock each
+instance's ``ring_clk`` pin at most 87.5 ps after that of the instance
+before it in the chain, wire delay aside (run 030).
 
 5. Resets
 =========
@@ -211,7 +210,7 @@ four reset synchronizer flops are in no chain. In shift, ``scan_en`` is
 high, both clocks run at 100 MHz, and every scan port has half the period as
 its budget. The resets must be held high. The following table gives the
 chains of the placement stage, 13,088 scan flops in all, which the
-hand-off's placed netlist carries unchanged (run 026). The 78 spare flops
+hand-off's placed netlist carries unchanged (run 030). The 78 spare flops
 are scan flops too, but stand in no chain. The chains walk the flops of one
 clock gate after another, so that few hops cross between gate branches
 (run 022).
@@ -226,7 +225,7 @@ Chains                                     Length    Output against input
 
 The kit's scan flop has only an inverting output, so a chain of odd length
 returns its input inverted. A shift of 512 bits through every chain of the
-hand-off's placed netlist gave no error (run 026). Every clock gate's test
+hand-off's placed netlist gave no error (run 030). Every clock gate's test
 enable is ``scan_en``, so every register takes the clock in shift. The chains are stitched
 by location after placement, so a new layout can change their lengths, and
 the chain report of the placement stage is the reference.
@@ -262,18 +261,18 @@ section 12.2.
 
 The static drop from the bumps to the cells adds to the drop in the
 receiver's grid up to the bumps, and the 3% limit holds for their sum. The
-following table gives the block's share at the workload's power of 75.94 mW
-at TT, and what it leaves to the receiver at the 0.7 V supply (run 026).
+following table gives the block's share at the workload's power of 73.97 mW
+at TT, and what it leaves to the receiver at the 0.7 V supply (run 030).
 
 =======  ===========  ====================  ================================
 Rail     Block drop   Left to the receiver  Left to the receiver (mV)
 =======  ===========  ====================  ================================
-VDD      1.236%       1.764%                12.4
-VSS      1.589%       1.411%                9.9
+VDD      1.232%       1.768%                12.4
+VSS      1.583%       1.417%                9.9
 =======  ===========  ====================  ================================
 
 The worst drop lies in the west part of the block, over bank 1 for VDD
-(8.65 mV) and over bank 0 for VSS (11.1 mV). It rests on the memories'
+(8.62 mV) and over bank 0 for VSS (11.1 mV). It rests on the memories'
 estimated power, so it is an estimate too. A sparser bump array raises it,
 so the receiver must keep the array above or budget more of the limit to
 the block.
@@ -285,15 +284,23 @@ The block contains four ``fakeram_256x128`` banks and one
 ``fakeram7_2048x39`` record macro of the ASAP7 platform. Their timing views
 are typical only and carry a 10% derate at every corner. Every timing figure
 through them is an estimate, as is their share of the power, 54.72 of the
-75.94 mW (run 026). The rest of the block draws 21.22 mW on the workload,
+73.97 mW (run 030). The rest of the block draws 19.25 mW on the workload,
 against 29.22 mW in release 1.1, since its clock gates stop the registers
-that do not load (runs 026 and 017). The specification estimates 9 mW for
-each bank and 4 mW for the record macro, and the sign-off is configured with
-these figures. The repair of the routed layout aims for 12 ps of hold slack,
-because the paths into the banks rest on these views and a receiver's flat
-timing reads the block's hold a few ps worse than the block alone. The
-worst hold path at FF runs from a prefix write register into bank 1, with
-13.9 ps (run 026). The kit has no layout of these macros, so the GDS holds
+that do not load and its clock tree draws 3.99 mW where release 1.3's drew
+5.47 mW (runs 030, 026 and 017). The specification estimates 9 mW for each
+bank and 4 mW for the record macro, and the sign-off is configured with
+these figures.
+
+Hold is repaired to the constraints' 8 ps of uncertainty between the
+block's own registers, and to 20 ps at the memories' clock pins and at the
+401 registers that take an input port. The memories' views are typical
+only, and the port paths are those that a receiver's flat timing reads
+again with its own tree. The worst hold path at FF runs between two
+registers of path 1's selector, with 1.5 ps (run 030), so a flat reading
+that puts a few ps more skew on the block's own paths can show hold misses
+inside it that the block alone does not. The block's timing models hold
+only the port paths, which the repair guards with 12 ps beyond the
+constraints' uncertainty. The kit has no layout of these macros, so the GDS holds
 them as empty cells of their own names, to be filled with the memory views
 of the receiver's process.
 
@@ -304,7 +311,7 @@ The 1.2 GHz grade, ``hau_1200``, is built from the same RTL and floorplan as
 the 1.0 GHz block with ``clk`` at 833 ps, and drops into the same place in
 the receiver. Its die, signal pins, pin order, M8 and M9 supply straps, scan
 chains and register ring are those of the 1.0 GHz block, as are its bump
-array, its 62 clock gates and its latency of 19 cycles (run 026), so
+array, its 62 clock gates and its latency of 19 cycles (run 030), so
 sections 2, 5 and 6 apply to it unchanged. Its views carry the same macro
 name, ``hau``, and the same file names. The sensor interface keeps its
 shares of the period, so the budgets of ``hist_*`` and ``res_*`` are
@@ -317,53 +324,54 @@ uncertainties are those of the 1.0 GHz block.
 The following table gives the grade's insertion delay, as its timing models
 state it for a rising clock without transition, and the windows in which
 the receiver's tree must clock the registers that face each instance's ports
-(run 026). They are derived as in section 3.
+(run 030). They are derived as in section 3.
 
 ============  ================  ================  ================  ================
 Clock         Insertion, SS     Insertion, FF     Window, SS        Window, FF
               (ps)              (ps)              (ps after pin)    (ps after pin)
 ============  ================  ================  ================  ================
-``clk``       255.6 to 290.6    155.7 to 178.1    192.2 to 389.6    125.3 to 229.3
-``ring_clk``  294.9 to 303.9    178.7 to 183.8    228.8 to 424.8    148.8 to 246.7
+``clk``       173.6 to 205.3    113.3 to 134.9    114.8 to 313.0    87.4 to 187.8
+``ring_clk``  221.1 to 232.4    139.7 to 145.9    166.3 to 350.9    113.6 to 207.8
 ============  ================  ================  ================  ================
 
 A tree at the grade's own mean insertion delay lies inside every window. The
-models give it as 273.1 ps at SS and 166.9 ps at FF for ``clk``, and 299.4
-and 181.2 ps for ``ring_clk``. Sign-off gives mean arrivals of 293.3 ps at
-SS, 216.7 ps at TT and 173.5 ps at FF for ``clk``. In the functional mode
-every register at a port lies within 8.5 ps of its clock's mean, against
-the grade's limit of 41.65 ps, and the slowest clock pin slew is 26.2 ps at
-TT (run 026).
+models give it as 189.5 ps at SS and 124.1 ps at FF for ``clk``, and 226.8
+and 142.8 ps for ``ring_clk``. Sign-off gives mean arrivals of 204.2 ps at
+SS, 156.5 ps at TT and 131.2 ps at FF for ``clk``. Every register at a port
+lies within 12.2 ps of its clock's mean, against the grade's limit of
+41.65 ps, and the slowest clock pin slew is 30.1 ps at TT (run 030).
 
 In the ring chain of a receiver built from the grade, hold leaves
-246.7 - 148.8 - 8 = 89.9 ps at FF and 424.8 - 228.8 - 8 = 188.0 ps at SS,
-so each instance's ``ring_clk`` pin must be clocked at most 89.9 ps after
+207.8 - 113.6 - 8 = 86.2 ps at FF and 350.9 - 166.3 - 8 = 176.6 ps at SS,
+so each instance's ``ring_clk`` pin must be clocked at most 86.2 ps after
 that of the instance before it, wire delay aside. Setup leaves
-10,000 - 471.5 - 335.1 - 300 = 8,893.4 ps of the period (run 026).
+10,000 - 400.8 - 384.2 - 300 = 8,915.0 ps of the period (run 030).
 
 9.2 Port timing
 ---------------
 
 The following table gives the least margins that the grade's timing models
 leave in its budgets, counted from the mean arrival, with the driver and
-load of section 4.1 (run 026).
+load of section 4.1 (run 030).
 
 =========================  =========  ==========  ===================  ===================
 Ports                      Clock      Budget      Margin at SS (ps)    Margin at FF (ps)
 =========================  =========  ==========  ===================  ===================
-``hist_*`` inputs          ``clk``    333.2 ps    +171.3 setup,        +301.9 setup,
-                                                  +80.9 hold           +41.6 hold
-``res_*`` outputs          ``clk``    374.85 ps   +261.4 setup,        +355.5 setup,
-                                                  +116.6 hold          +62.4 hold
-``ring_*`` inputs          ring       5.0 ns      +4365.5 setup,       +4650.8 setup,
-                                                  +70.6 hold           +32.4 hold
-``ring_out``               ring       5.0 ns      +4827.9 setup,       +4915.0 setup,
-                                                  +125.4 hold          +65.5 hold
+``hist_*`` inputs          ``clk``    333.2 ps    +162.6 setup,        +295.9 setup,
+                                                  +74.7 hold           +36.7 hold
+``res_*`` outputs          ``clk``    374.85 ps   +266.1 setup,        +359.0 setup,
+                                                  +123.5 hold          +63.7 hold
+``ring_*`` inputs          ring       5.0 ns      +4389.0 setup,       +4661.3 setup,
+                                                  +60.5 hold           +29.3 hold
+``ring_out``               ring       5.0 ns      +4826.0 setup,       +4913.6 setup,
+                                                  +124.2 hold          +65.0 hold
 =========================  =========  ==========  ===================  ===================
 
-Counted from the clock at the pin, the result outputs reach 469.8 ps after
-the clock at SS and miss 374.85 ps by 11.7 ps, where the 1.0 GHz block
-meets 450 ps by 90.0 ps. At FF they meet it by 188.6 ps (run 026). The
+Counted from the clock at the pin, the result outputs reach 381.5 ps after
+the clock at SS and meet 374.85 ps by 76.6 ps, where the 1.0 GHz block
+meets 450 ps by 161.7 ps. At FF they meet it by 234.9 ps (run 030). In
+release 1.3 they missed it at SS by 11.7 ps (run 026); the earlier tree of
+release 1.4 closed the gap. The
 windows of section 9.1 take this into account, as in section 3.2, and the
 receiver's own uncertainty comes off these margins as it does at 1.0 GHz.
 
@@ -374,19 +382,20 @@ The grade's sign-off takes 10.8 mW for each bank and 4.8 mW for the record
 macro, the 1.0 GHz estimates of 9 and 4 mW scaled with the clock. The
 following table compares the grade's power on the workload at TT and its
 static drop with those of the 1.0 GHz block, both fed from the bump array of
-section 7.2 (run 026). Release 1.1 drew 83.98 and 101.12 mW (run 017).
+section 7.2 (run 030). Release 1.1 drew 83.98 and 101.12 mW (run 017).
 
 ==============================  ====================  ====================
 Figure                          1.0 GHz               1.2 GHz
 ==============================  ====================  ====================
-Power at TT                     75.94 mW              92.02 mW
+Power at TT                     73.97 mW              89.91 mW
 Memories, estimated             54.72 mW              65.54 mW
-Outside the memories            21.22 mW              26.47 mW
-Power at SS, own breakdown      73.93 mW              90.16 mW
-VDD drop                        1.236% (8.65 mV)      1.477% (10.3 mV)
-VSS drop                        1.589% (11.1 mV)      1.902% (13.3 mV)
-VDD left to the receiver        1.764% (12.4 mV)      1.523% (10.7 mV)
-VSS left to the receiver        1.411% (9.9 mV)       1.098% (7.7 mV)
+Outside the memories            19.25 mW              24.37 mW
+Clock tree at TT, own breakdown 3.99 mW               4.73 mW
+Power at SS, own breakdown      72.50 mW              88.55 mW
+VDD drop                        1.232% (8.62 mV)      1.472% (10.3 mV)
+VSS drop                        1.583% (11.1 mV)      1.896% (13.3 mV)
+VDD left to the receiver        1.768% (12.4 mV)      1.528% (10.7 mV)
+VSS left to the receiver        1.417% (9.9 mV)       1.104% (7.7 mV)
 ==============================  ====================  ====================
 
 The worst drop lies in the same places as at 1.0 GHz, over bank 1 for VDD
@@ -397,18 +406,19 @@ it more closely.
 9.4 Cells
 ---------
 
-The grade's routed layout holds 82,658 cells, the 1,248 spares included, of
-which 23.9% are SLVT, against 74,872 cells and 12.7% at 1.0 GHz and the
-limit of 35% (run 026).
+The grade's routed layout holds 77,539 cells, the 1,248 spares included, of
+which 24.8% are SLVT, against 70,664 cells and 14.6% at 1.0 GHz and the
+limit of 35% (run 030). The clock trees' SLVT buffers added about one point
+to each share.
 
 9.5 Open for the grade
 ----------------------
 
 The grade shares every open item of section 12 with the 1.0 GHz block. Its
-own share of them is the miss of the result outputs counted from the clock
-pin (11.7 ps), the smaller part of the drop limit left to the receiver, and
-memory power estimates that are the 1.0 GHz ones scaled with the clock
-rather than figures of the memories.
+own share of them is the smaller part of the drop limit left to the
+receiver, the smaller hold slack at FF (0.7 ps), and memory power estimates
+that are the 1.0 GHz ones scaled with the clock rather than figures of the
+memories.
 
 10. Hand-off views
 ==================
@@ -418,7 +428,7 @@ routed database of the finish stage, and ``make GRADE=hau_1200 handoff``
 writes those of the 1.2 GHz grade, under the same names, into
 build/hau_1200/handoff. The abstract and the two timing models of each grade
 are also kept in the repository, in views/hau and views/hau_1200, each with
-a header that names its generator and its run (run 026). The sign-off
+a header that names its generator and its run (run 030). The sign-off
 compares them with the views that ``make handoff`` has just built, the LEF
 byte for byte and the models entry by entry.
 
@@ -454,7 +464,7 @@ kit's views and the abstract, runs the scan shift through all 17 chains of
 the placed netlist, and reads each flat SDC on the routed netlist and SPEF
 without the sign-off's helper. The views of both grades passed 10 of 10
 parts. ``make handoff-faults`` runs it on five spoiled views, each of which
-must fail, and all five did for each grade (run 026).
+must fail, and all five did for each grade (run 030).
 
 11. Pin and slice scripts
 =========================
@@ -530,7 +540,7 @@ tiehi      TIEHIx1         H open, for constants of a patch
 tielo      TIELOx1         L drives the cluster's other inputs
 =========  ==============  =============================================
 
-Every standard cell lies within 26.3 um of a spare of each kind (run 026).
+Every standard cell lies within 26.2 um of a spare of each kind (run 030).
 The combinational spares and the tie nets are dont_touch. A spare flop that
 a patch takes is already clocked and balanced with the registers around it,
 but it has no reset of its own, so a reset value is part of its next-state
@@ -618,9 +628,9 @@ layout's own sign-off passed in full, with 0 cells added or moved and setup
 ===================
 
 Sign-off passes on the closed layouts of both grades in both modes and at
-every corner, with 29 checks passed in each. The 1.0 GHz block has +61.2 ps
-of setup at SS, +13.9 ps of hold at FF and +827.5 ps of setup in ``shift``
-at SS, and the 1.2 GHz grade +49.3, +11.9 and +809.3 ps (run 026). Neither
+every corner, with 29 checks passed in each. The 1.0 GHz block has +62.5 ps
+of setup at SS, +1.5 ps of hold at FF and +816.1 ps of setup in ``shift``
+at SS, and the 1.2 GHz grade +48.3, +0.7 and +796.6 ps (run 030). Neither
 grade is signed off as a whole. The following stay open, each with its
 reason.
 
@@ -633,7 +643,7 @@ reason.
   gates took the enable multiplexers out of its netlist, and the outline is
   the released one. The grade starts at 53.23%.
 - Five mutants survive the sign-off's mutant check (29 of 30 caught, 16 of
-  20 control mutants, run 026). The sign-off's mutant runs leave the RTL's
+  20 control mutants, run 030). The sign-off's mutant runs leave the RTL's
   assertions out, so a mutant that only an assertion shows survives there.
   One of them, in the status snapshot (hau_settings_sync, line 165), lets
   the ring capture a word of mixed bits at a real crossing, and the
@@ -650,20 +660,24 @@ reason.
   that estimate scaled with the clock at 1.2 GHz. The power also leaves out
   glitches, because its activity comes from a simulation without cell
   delays.
-- Counted from the clock at the pin rather than from the mean arrival, as
-  the interface defines the budgets, the 1.2 GHz grade's result outputs
-  miss their budget at SS by 11.7 ps (run 026). The 1.0 GHz block meets it
-  by 90.0 ps. Sections 3.2 and 9.1 give the trees that the receiver needs.
+- The registers' ``clk`` arrivals at SS spread over 24.3 ps at 1.0 GHz and
+  21.9 ps at 1.2 GHz, against 20.5 and 20.4 ps in release 1.3, while the
+  timing models' spread narrowed (run 030). The earliest and latest
+  registers sit behind path 1's gates.
+- Hold at FF is met by 1.5 and 0.7 ps between the block's own registers,
+  as the repair aims, and by 12 ps more at the memories and the port
+  registers (section 8).
 - The sign-off's comparison of the routed netlist with the RTL rests on
-  random simulation for 1,601 of 40,384 compare points at 1.0 GHz and for
-  1,636 at 1.2 GHz, in the filters' half sums. The sign-off proves the
+  random simulation for 1,597 of 40,384 compare points at 1.0 GHz and for
+  1,614 at 1.2 GHz, in the filters' half sums. The sign-off proves the
   routed netlist equal to the synthesized one at every register, and the
   project's own equivalence target proves the placed netlist of each grade
   equal to the RTL, both with ``scan_en`` at 0.
 - At ``WINDOW`` = 3 the left neighbour's limit and the record's last-scale
   limit can never bind, so no test exercises them.
-- The spare flops hang on the clock tree, and the spares draw 0.10 mW at
-  1.0 GHz and 0.12 mW at 1.2 GHz (run 026). A patch's changed points are
+- The spare flops hang on the clock tree. Tied clock pins would save
+  0.10 mW and 11 ps of the latest arrival, but leave 78 unclocked
+  registers, which the sign-off's constraint check refuses (run 030). A patch's changed points are
   found by random simulation, so the proof of a patch is the sign-off's
   equivalence of the patched layout. Only the 1.0 GHz block was patched in
   the drill.

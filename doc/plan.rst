@@ -545,7 +545,11 @@ launched on the ring clock's budget have at least the hold slack at FF of
 those launched on the core clock's, which the hold repair then mends for
 both (section 10.4). The budget counts from each clock's mean arrival, so
 this needs the ring tree's mean within a few ps of the core tree's. It took
-12 buffers at 1.0 GHz and 13 at 1.2 GHz.
+12 buffers at 1.0 GHz and 13 at 1.2 GHz. In scan shift at FF the paths
+from ``scan_en`` then meet hold by 24.3 ps on the core budget and 32.2 ps
+on the ring budget at 1.0 GHz (18.4 and 33.2 ps at 1.2 GHz), so the flow's
+own view, which times ``scan_en`` against the 1 ns clock, is the stricter
+one (run 030).
 
 10.4 Hold repair
 ----------------

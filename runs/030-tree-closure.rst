@@ -80,6 +80,12 @@ Other trials that were left:
 - In n1 the hold repair put an HB1xp67 on a 17 fF net, with a slew of
   325.9 ps against its 320 ps limit, and the finish stage stopped. The
   hold repair is now followed by an electrical repair.
+- After the routed layouts were closed, each leaf whose registers lay more
+  than 6 ps from the mean took the size of its driver that brought it
+  nearest (trial t1). 101 leaves changed at 1.0 GHz and 82 at 1.2 GHz, and
+  the clock tree stage's spread went from 26.0 to 25.3 ps and from 24.5 to
+  23.7 ps. The widest registers sit inside leaves rather than between them,
+  so the step was left out.
 
 3. Hold repair
 ==============
@@ -124,6 +130,25 @@ budgets share is mended by one hold cell at the root of the ``scan_en``
 tree::
 
     cts: 12 buffers ahead of the ring tree; scan_en hold at the fast corner -7.5 ps on the ring clock, -11.0 ps on the core clock
+
+In the sign-off's own view of scan shift at FF, on the routed layout
+(``scripts/enable_hold.tcl``, part of ``make clock-report``), the paths
+from ``scan_en`` meet hold with room on both budgets::
+
+    enable hold: shift FF, clk      budget: worst +24.3 ps at g_path[1].u_path.u_select.c_ring_peak_n[42]$_DFF_P_/SE
+    enable hold: shift FF, ring_clk budget: worst +32.2 ps at g_path[1].u_path.u_select.c_ring_peak_n[42]$_DFF_P_/SE
+    enable hold: 12 padding buffers; ring tree mean 138.2 ps, core tree mean 131.4 ps at FF
+
+At 1.2 GHz they meet it by +18.4 and +33.2 ps with 13 buffers. The flow
+pads against its own view, in which ``scan_en`` is freed in the functional
+constraints and timed against the 1 ns clock, and that view is the stricter
+one here: in shift the ring budget's paths keep about 32 ps that fewer
+padding buffers would have used. The padding was left as the flow sets it,
+since the flow's repairs work in that view. With a run on a layout whose
+SPEF does not match (the placed database with the routed SPEF) the script
+stopped::
+
+    FAIL enable_hold: 3681 of 76295 nets have no parasitics and 6501 only a part from .../flow/final.spef
 
 5. Closure
 ==========
@@ -172,9 +197,10 @@ Counted between the registers alone, the spread widened from 20.5 to
 24.3 ps at 1.0 GHz and from 20.4 to 21.9 ps at 1.2 GHz. The earliest and
 latest registers both sit behind path 1's gates (the selector's at
 198.5 ps, the window's at 222.3 ps), which are enabled in under 1% of the
-cycles. Three attempts did not narrow it: a skew limit of 15 ps, spare
-flops off the tree, and evening the tree out after the memories, which
-took it from 38.1 to 26.0 ps at the clock tree stage but no further. It
+cycles. Four attempts did not narrow it below release 1.3's: a skew limit
+of 15 ps, spare flops off the tree, evening the tree out after the
+memories, which took it from 38.1 to 26.0 ps at the clock tree stage but
+no further, and sizing the leaf drivers against the mean (section 2). It
 stays open in the pending list.
 
 Hold at FF is +1.5 and +0.7 ps, as aimed. The flow's own figure on the

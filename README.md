@@ -8,22 +8,25 @@ in a 64-bit result.
 The block is an ASAP7 hard macro with the top module and sign-off level
 `hau`, built at `WINDOW` = 3 with five memory macros. It comes in two speed
 grades from one RTL, in one outline with the same pins: `hau` at 1.0 GHz and
-`hau_1200` at 1.2 GHz. This is release 1.3, commit f9d7c39. It readies both
-grades for metal-only changes: each carries 39 clusters of spare cells, the
-flow has a stage that patches a routed layout on them in metal alone, and a
-drill proved that path on a real change of function, with SIGNOFF PASS on
-the patched layout (run 027). The
-abstract and timing models of both grades are kept under views/ and
-compared with each rebuild. The sign-off command gives SIGNOFF PASS for both
-grades on their routed layouts (run 026, recorded on commit 57b9c42), and so
-do their release runs from a clean checkout with the locked limits beside it
-(run 028). Release 1.2 was commit 5d234c3, release 1.1 commit 6d4b989 and
-release 1.0 commit b571e78. Neither grade is signed off against its whole
+`hau_1200` at 1.2 GHz. This is release 1.4, commit 7132827. It replaces
+the clock trees and the hold repair of release 1.3: both grades' trees are
+built of SLVT buffers in four sizes with stronger clock gates, clock their
+registers about 90 ps earlier and draw a quarter less power, and the hold
+repair now pads only the paths that miss, so each grade holds under 400
+hold cells where it held over 4,200. Each grade carries 39 clusters of spare
+cells, and a metal-only change of the 1.0 GHz block was drilled again on the
+new layout, with SIGNOFF PASS on the patched layout (run 031). The abstract
+and timing models of both grades are kept under views/ and compared with
+each rebuild. The sign-off command gives SIGNOFF PASS for both grades on
+their routed layouts (run 030, recorded on commit 7b4b72a), and so do their
+release runs from a clean checkout with the locked limits beside it (run
+032). Release 1.3 was commit f9d7c39, release 1.2 commit 5d234c3, release
+1.1 commit 6d4b989 and release 1.0 commit b571e78. Neither grade is signed off against its whole
 specification, because the core's aspect of 1.211 misses 1.6 for the reason
 given below, and the 1.0 GHz block starts under the specified utilization.
 Both stand open in the pending list.
 
-<img src="runs/img/026-routed.png" width="480" alt="Routed layout of hau">
+<img src="runs/img/030-routed.png" width="480" alt="Routed layout of hau">
 
 The picture shows the routed 1.0 GHz design: the four table banks in facing
 pairs on the west side, the record macro upright against the east edge, and
@@ -42,26 +45,28 @@ GHz grade's is given second.
 
 | Target                              | Limit                                  | `hau`, 1.0 GHz                          | `hau_1200`, 1.2 GHz                     |
 |-------------------------------------|----------------------------------------|-----------------------------------------|-----------------------------------------|
-| Setup, `clk` at SS                  | 1000 or 833 ps, 30 ps uncertainty      | WNS +61.2 ps, TNS 0 (1.2: +59.5 ps)     | WNS +49.3 ps, TNS 0 (1.2: +37.7 ps)     |
-| Hold at FF                          | 8 ps uncertainty                       | +13.9 ps, both modes (1.2: +11.1 ps)    | +11.9 ps, both modes (1.2: +14.0 ps)    |
-| Scan shift, both clocks             | 10 ns                                  | setup +827.5 ps (1.2: +813.6 ps)        | setup +809.3 ps (1.2: +820.2 ps)        |
+| Setup, `clk` at SS                  | 1000 or 833 ps, 30 ps uncertainty      | WNS +62.5 ps, TNS 0 (1.3: +61.2 ps)     | WNS +48.3 ps, TNS 0 (1.3: +49.3 ps)     |
+| Hold at FF                          | 8 ps uncertainty                       | +1.5 ps, both modes (1.3: +13.9 ps)     | +0.7 ps, both modes (1.3: +11.9 ps)     |
+| Scan shift, both clocks             | 10 ns                                  | setup +816.1 ps (1.3: +827.5 ps)        | setup +796.6 ps (1.3: +809.3 ps)        |
 | Port budgets                        | 40% of the period in, 45% out, 5.0 ns ring | met at every corner                 | met at every corner                     |
-| Result outputs from the clock pin   | none; the budget counts from the mean  | +90.0 ps at SS (1.2: +97.8 ps)          | -11.7 ps at SS (1.2: -11.1 ps)          |
-| Port registers against the mean     | 5% of the period or 30 ps              | 9.4 ps (1.2: 15.4 ps)                   | 8.5 ps (1.2: 13.2 ps)                   |
-| Clock pin slew at TT                | at most 60 ps                          | 24.9 ps (1.2: 22.8 ps)                  | 26.2 ps (1.2: 23.2 ps)                  |
-| Static IR drop per rail             | at most 3%                             | VDD 1.24%, VSS 1.59% (1.2: 1.23, 1.59)  | VDD 1.48%, VSS 1.90% (1.2: 1.48, 1.90)  |
-| Power at TT, workload               | none                                   | 75.94 mW (1.2: 75.13 mW)                | 92.02 mW (1.2: 91.77 mW)                |
-| Power outside the memories, TT      | at most 23.4 or 28.4 mW (release 1.2)  | 21.22 mW (1.2: 20.41 mW)                | 26.47 mW (1.2: 26.23 mW)                |
-| Spare cells' power at TT            | none                                   | 0.10 mW                                 | 0.12 mW                                 |
-| Hold buffers                        | none                                   | 4,283 (1.2: 4,274)                      | 4,232 (1.2: 4,084)                      |
-| Cells                               | 100,000 (50,000 planned)               | 62,854 synthesized, 74,872 placed       | 67,112 synthesized, 82,658 placed       |
-| Spare cells (this release)          | clusters within 30 um of every cell    | 1,248 in 39 clusters, 1.24% of the other cells; farthest cell 26.0 um | 1,248 in 39 clusters, 1.15%; farthest cell 26.3 um |
-| Metal-only patch (this release)     | base layers, pins and outline frozen   | drill SIGNOFF PASS: 20 gates and 3 flops on spares, 0 cells added or moved, setup +24.2 ps (run 027) | stage runs on either grade              |
+| Result outputs from the clock pin   | 45% of the period at SS (release 1.4)  | +161.7 ps (1.3: +90.0 ps)               | +76.6 ps (1.3: -11.7 ps)                |
+| `clk` insertion in the SS model     | latest at most 230 ps (release 1.4)    | 175.7 to 210.2 ps (1.3: 259.3 to 296.6) | 173.6 to 205.3 ps (1.3: 255.6 to 290.6) |
+| `clk` registers at SS               | spread no wider than 1.3 (release 1.4) | 198.5 to 222.8 ps, missed (1.3: 289.2 to 309.7) | 195.0 to 216.9 ps, missed (1.3: 282.3 to 302.7) |
+| Port registers against the mean     | 5% of the period or 30 ps              | 13.7 ps (1.3: 9.4 ps)                   | 12.2 ps (1.3: 8.5 ps)                   |
+| Clock pin slew at TT                | at most 60 ps                          | 29.9 ps (1.3: 24.9 ps)                  | 30.1 ps (1.3: 26.2 ps)                  |
+| Static IR drop per rail             | at most 3%                             | VDD 1.23%, VSS 1.58% (1.3: 1.24, 1.59)  | VDD 1.47%, VSS 1.90% (1.3: 1.48, 1.90)  |
+| Power at TT, workload               | none                                   | 73.97 mW (1.3: 75.94 mW)                | 89.91 mW (1.3: 92.02 mW)                |
+| Power outside the memories, TT      | no higher than 1.3 (release 1.4)       | 19.25 mW (1.3: 21.22 mW)                | 24.37 mW (1.3: 26.47 mW)                |
+| Clock tree power at TT              | 20% under 1.3 (release 1.4)            | 3.99 mW, -27% (1.3: 5.47 mW)            | 4.73 mW, -24% (1.3: 6.22 mW)            |
+| Hold cells                          | half of 1.3 at most (release 1.4)      | 372 (1.3: 4,283)                        | 360 (1.3: 4,232)                        |
+| Cells                               | 100,000 (50,000 planned)               | 62,854 synthesized, 70,664 placed       | 67,112 synthesized, 77,539 placed       |
+| Spare cells                         | clusters within 30 um of every cell    | 1,248 in 39 clusters, 1.30% of the other cells; farthest cell 26.0 um | 1,248 in 39 clusters, 1.21%; farthest cell 26.2 um |
+| Metal-only patch                    | base layers, pins and outline frozen   | drill SIGNOFF PASS: 20 gates and 3 flops on spares, 0 cells added or moved (run 031) | stage runs on either grade              |
 | Clock gates                         | a test enable for scan                 | 62, all on `scan_en`                    | 62, all on `scan_en`                    |
 | Die area                            | at most 37,150 um2                     | 37,149.8 um2 (211.680 x 175.500 um)     | 37,149.8 um2 (211.680 x 175.500 um)     |
 | Starting utilization                | 54%; the grade may start above it      | 52.08%, missed; no 54% core fits        | 53.23%                                  |
 | Outline aspect                      | about 1.6                              | 1.211, missed                           | 1.211, missed                           |
-| SLVT share of cells                 | at most 35%                            | 12.72% (1.2: 10.62%)                    | 23.89% (1.2: 21.66%)                    |
+| SLVT share of cells                 | at most 35%                            | 14.6% (1.3: 12.72%)                     | 24.8% (1.3: 23.89%)                     |
 | Sliced registers after routing      | at most 2 um from their sites          | 0.000 um, 6,272 registers               | 0.000 um, 6,272 registers               |
 | Routing                             | signals on M1 to M7                    | 0 router violations, DRC and LVS pass   | 0 router violations, DRC and LVS pass   |
 | Hand-off views                      | rebuilt equal to the committed ones    | LEF, SS and FF models, 3 of 3 equal     | LEF, SS and FF models, 3 of 3 equal     |
@@ -73,19 +78,20 @@ GHz grade's is given second.
 | Coverage                            | 90% of lines and branches              | 100% and 100%                           | 100% and 100%                           |
 | Mutants                             | 26 of 30, 14 of 20 control             | 29 of 30, 16 of 20                      | 29 of 30, 16 of 20                      |
 
-Every figure of release 1.3 comes from commit 57b9c42, rebuilt from
-synthesis to GDS for each grade and run through `signoff run
+Every figure of release 1.4 comes from commit 7b4b72a, rebuilt from the
+unchanged synthesis to GDS for each grade and run through `signoff run
 signoff/hau.toml --record`, `signoff run signoff/hau_1200.toml --record`,
-`make checks`, `make power-breakdown` and `make handoff-check` with
-`GRADE=hau` and `GRADE=hau_1200` (run 026). The figures in parentheses are
-release 1.2's (runs 023 and 024). From a clean checkout of the release
-commit, `make signoff` and `signoff run signoff/NAME.toml --release` gave
-SIGNOFF PASS with 30 checks for each grade, lock, rebuilt and record
-included, on layouts byte for byte those of run 026 (run 028). The commits
-after f9d7c39 change documents only. The power, spare and patch targets are
-the releases' own and not among the locked limits. The spares' area is
-reported on its own line and is not counted in the starting utilization,
-which is measured on the floorplan before they are placed. The die is
+`make checks`, `make power-breakdown`, `make clock-report` and `make
+handoff-check` with `GRADE=hau` and `GRADE=hau_1200` (run 030). The figures
+in parentheses are release 1.3's (run 026). From a clean checkout, `make
+signoff` and `signoff run signoff/NAME.toml --release` gave SIGNOFF PASS
+for each grade, lock, rebuilt and record included (run 032). The targets
+marked release 1.4 are this release's own and not among the locked limits.
+The model insertion is the timing model's clock tree path at SS for a sharp
+edge at the pin, and the registers' arrivals are midway between early and
+late in the flow's clock check. The registers' spread at SS widened by 3.8
+and 1.5 ps, while the models' spread narrowed; the pending list holds it
+with the four attempts that did not narrow it (run 030). The die is
 211.680 x 175.500 um and the core 207.360 x 171.180 um in both grades.
 
 The aspect is missed because of the record macro. Its signal pins are M4
@@ -123,8 +129,22 @@ reference model bit for bit in all eleven testbench runs at both periods and
 in the gate-level runs of both netlists of each grade. The equivalence
 target proves the placed netlist of each grade equal to the RTL with
 `scan_en` at 0. The whole sign-off passes in both modes and at every corner
-for both grades (run 026). The block has one level, so the sign-off's own
+for both grades (run 030). The block has one level, so the sign-off's own
 timing is the flat timing.
+
+Release 1.4 changes no function and no RTL. Its clock trees were planned
+from a reading of release 1.3's (run 029): one LVT buffer family for every
+level gave 10 levels and about 300 ps of insertion at SS, and 78% of the
+hold buffers served paths that met hold without them, bought on earlier
+estimates and by margins that only the memories and the ports needed. The
+tree is now built of SLVT buffers in four sizes with a 40 ps leaf slew aim,
+the clock gates are ICGx4, each memory hangs on the net and buffer that
+bring it to the registers' mean, and the ring tree is padded only as far as
+the `scan_en` hold paths need. Hold repair aims at the constraints' own
+uncertainty, pads only missed ends with the kit's delay cells, and guards
+the memories' and port registers' clock pins at 20 ps (Evanso-HAU block
+specification, sections 10.3 and 10.4, run 030). `make clock-report` gives
+the trees by level and the hold cells by path class.
 
 Release 1.3 changes no function. Placement adds 39 clusters of spare cells
 after the scan chains are stitched, chosen so that every standard cell lies
@@ -162,19 +182,24 @@ The following stay open.
   The released testbench cannot show the status snapshot's mutant with a
   new case either, for the reason given in its row.
 - The sign-off's own comparison of the routed netlist with the RTL rests on
-  random simulation for 1,601 of 40,384 compare points (1,636 for the
+  random simulation for 1,597 of 40,384 compare points (1,614 for the
   grade), in the filters' half sums.
 - At `WINDOW` = 3 the left neighbour's limit and the record's last-scale
   limit can never bind, so the testbench cannot exercise them.
 - Memory timing and power rest on typical-only views and are estimates, and
   so is the drop at the banks.
-- The 1.2 GHz grade's result outputs meet their budget only counted from the
-  mean clock arrival, as the interface defines it. Counted from the clock
-  pin they miss by 11.7 ps at SS (run 026), against 78.0 ps in release 1.1.
-- The spare flops hang on the clock tree, and the spares draw 0.10 and
-  0.12 mW. The mean `clk` insertion at SS rose by 15 ps at 1.0 GHz, most
-  likely because the tree reaches the spare flops above the banks. A patch's changed points are found by random simulation, and the
-  proof of a patch is the sign-off's equivalence of the patched layout.
+- The registers' `clk` arrivals at SS spread over 24.3 ps at 1.0 GHz and
+  21.9 ps at 1.2 GHz, against 20.5 and 20.4 ps in release 1.3 (run 030).
+  The earliest and latest registers sit behind path 1's gates, and the
+  timing models' spread narrowed.
+- Hold at FF is met by 1.5 and 0.7 ps, as the repair aims, so a block
+  read flat by the receiver keeps only the guarded margins at its ports
+  and memories.
+- The spare flops hang on the clock tree. Tied clock pins would save
+  0.10 mW and 11 ps of the latest arrival, but leave 78 unclocked
+  registers, which the sign-off's constraint check refuses (run 030). A
+  patch's changed points are found by random simulation, and the proof of
+  a patch is the sign-off's equivalence of the patched layout.
 - In the drill, the only reset value that changes is that of the new age
   counter. Every existing register's reset value that a case could see is
   checked by the testbench against the released values, so changing one
@@ -214,6 +239,7 @@ The following targets build and check the design. Each takes `GRADE=hau`
 | `make signoff`        | Everything from a clean checkout to the GDS, sign-off, checks |
 | `make load-counts`    | Register loads and memory accesses of the RTL on the workload |
 | `make power-breakdown` | Power of the routed layout by group and unit, TT and SS      |
+| `make clock-report`   | Clock trees by level, leaf and gate, hold cells by path class, and `scan_en` hold in shift |
 | `make eco-synth`      | A changed RTL synthesized as for sign-off and onto the spares |
 | `make eco-patch`      | Patch of the routed netlist on the spares, with its report    |
 | `make eco-apply`      | The patch applied to a routed layout in metal alone, and GDS  |
@@ -230,7 +256,8 @@ included) and the drill's bench runs. For the
 placement. Within its time limit CI leaves out, for both grades, the clock
 tree, routing, the sign-off of the routed layout, the routed-layout own
 checks, the power breakdown, the hand-off views and the drill's patch,
-gate-level runs and sign-off, which need the routed block; for the grade it
-also leaves out coverage, mutants and the load counts, which run on the
-same RTL in the 1.0 GHz steps. Those are run by `make signoff`, `make
-power-breakdown`, `make handoff-check` and `make drill` (runs 026 to 028).
+gate-level runs and sign-off, and the clock report, which need the routed
+block; for the grade it also leaves out coverage, mutants and the load
+counts, which run on the same RTL in the 1.0 GHz steps. Those are run by
+`make signoff`, `make power-breakdown`, `make clock-report`, `make
+handoff-check` and `make drill` (runs 030 to 032).
