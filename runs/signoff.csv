@@ -31,16 +31,16 @@ hau_1200,timed_endpoints,66500
 hau_1200,wire_length_um,609576
 hau_drill,bench_latency_cycles,19
 hau_drill,bench_pixel_cycles,4
-hau_drill,cell_area_um2,11676.2
+hau_drill,cell_area_um2,11184.1
 hau_drill,core_area_um2,35495.9
 hau_drill,die_area_um2,37149.8
 hau_drill,excepted_endpoints,276
 hau_drill,exceptions,17
-hau_drill,hold_slack_ns,0.013788
+hau_drill,hold_slack_ns,0.001551
 hau_drill,max_delays_ns,1
 hau_drill,period_ns,1
-hau_drill,power_mw,75.9456
-hau_drill,setup_slack_ns,0.024184
+hau_drill,power_mw,73.9695
+hau_drill,setup_slack_ns,0.028846
 hau_drill,synth_cells,62970
 hau_drill,timed_endpoints,66506
-hau_drill,wire_length_um,589090
+hau_drill,wire_length_um,580971
