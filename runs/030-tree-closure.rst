@@ -211,6 +211,10 @@ same verdicts as before::
     own checks: 7 passed, 2 open, 0 failed
     own checks: 8 passed, 1 open, 0 failed
 
+runs/img/030-routed.png and runs/img/030-hau_1200_routed.png show the
+routed layouts, and runs/img/030-placed.png the placed 1.0 GHz block with
+its spares in magenta.
+
 6. Hand-off views
 =================
 

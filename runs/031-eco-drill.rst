@@ -55,7 +55,7 @@ patched one::
     released netlist: result 9782 (row 0, column 0, beat 40948) wrong, as expected
     patched netlist: BENCH PASS
 
-<img src="img/031-drill-routed.png" width="480" alt="Patched layout of the drill">
+runs/img/031-drill-routed.png shows the patched layout.
 
 4. Sign-off
 ===========
