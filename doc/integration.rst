@@ -239,7 +239,7 @@ the chain report of the placement stage is the reference.
 Every row has its rails on M1 and M2. Strap pairs run on M5 and M6 at a
 5.4 um step, and a mesh of 2.0 um straps on M8 and M9 at a 10.8 um step, with
 VDD and VSS 5.4 um apart. The following table gives the supply pins of the
-abstract, which are the mesh straps (run 026).
+abstract, which are the mesh straps (run 030).
 
 =======  ===================  ===================
 Net      M9, north to south   M8, east to west
@@ -616,13 +616,15 @@ build/drill. ``make drill`` runs the changed RTL's testbench runs, derives
 and applies the patch on the 1.0 GHz block, runs the drill's case on the
 released and the patched netlists, and signs the patched layout off.
 
-The drill changed two registers' next state and added three registers. The
-patch took 20 gates and 3 flops on 23 spares of four clusters, up to
-28.6 um from their anchors, and the patch stage moved 79 pins onto 23 new
-nets and routed 45 nets again in 9.4 s. The drill's case fails on the
-released netlist and passes on the patched one at gate level. The patched
-layout's own sign-off passed in full, with 0 cells added or moved and setup
-+24.2 ps on the patch's own path against +61.2 ps of the release (run 027).
+The drill changed two registers' next state and added three registers. On
+release 1.4's layout the patch took 20 gates and 3 flops on 23 spares of
+four clusters, up to 28.6 um from their anchors, and the patch stage moved
+79 pins onto 23 new nets and routed 45 nets again in 12.2 s. The drill's
+case fails on the released netlist and passes on the patched one at gate
+level. The patched layout's own sign-off passed in full, with 0 cells
+added, removed, resized or moved, setup +28.8 ps on the patch's own path
+against +62.5 ps of the release, and hold +1.6 ps (run 031). On release
+1.3's layout the same patch gave +24.2 ps (run 027).
 
 13. Open at release
 ===================

@@ -516,6 +516,23 @@ Pin and wire capacitance      7,721 / 4,137 fF    7,163 / 3,760 fF
 Clock tree power at TT        5.47 mW             3.99 mW
 ============================  ==================  ==================
 
+The following table gives the routed 1.0 GHz tree's cells by depth, counted
+from the root buffer (``make clock-report``, run 030). The largest cells
+drive the trunk, and the leaves are mostly BUFx6f.
+
+=====  =====  =======  =======  =======  =======  =====  ===============
+Depth  Cells  BUFx12f  BUFx8    BUFx6f   BUFx4f   Gates  Leaves
+=====  =====  =======  =======  =======  =======  =====  ===============
+0      1      1        0        0        0        0      0
+1      1      1        0        0        0        0      0
+2      3      2        0        1        0        0      0
+3      16     6        1        2        0        7      0
+4      52     8        0        6        7        31     0
+5      93     35       2        29       7        20     5 (memories)
+6      550    80       16       316      134      4      547
+7      14     0        0        3        11       0      14
+=====  =====  =======  =======  =======  =======  =====  ===============
+
 The 62 clock gates are taken from ICGx1 in LVT to ICGx4 in SLVT before the
 tree is built. Placement puts each gate 3.6 um from its registers' centroid
 on average, and the tree reaches the gates' clock pins at depths 3 to 6, so

@@ -54,3 +54,5 @@ run,variant,stage_reached,wns_ps,tns_ps,hold_ps,density_overflow,gr_overflow_tra
 030-tree-closure,1.0 GHz block; SLVT tree of four sizes with ICGx4 gates; hold repaired at its causes,final,62.5,0.0,1.5,,0,,0,11184.1,,whole sign-off passed and recorded; 73.97 mW (19.25 mW outside the memories); clock tree 3.99 mW against 5.47; 372 hold cells against 4283; clk registers 198.5 to 222.8 ps at SS; model insertion 175.7 to 210.2 ps; result outputs +161.7 ps from the clock pin; SLVT 14.6%; own checks 7 passed and 2 open
 030-tree-closure,1.2 GHz grade; SLVT tree of four sizes with ICGx4 gates; hold repaired at its causes,final,48.3,0.0,0.7,,0,,0,11966.4,,whole sign-off passed and recorded; 89.91 mW (24.37 mW outside the memories); clock tree 4.73 mW against 6.22; 360 hold cells against 4232; clk registers 195.0 to 216.9 ps at SS; model insertion 173.6 to 205.3 ps; result outputs +76.6 ps from the clock pin; SLVT 24.8%; own checks 8 passed and 1 open
 031-eco-drill,1.0 GHz block of run 030 patched on its spares; record age limit in u_input (drill/change.diff); seed 1,final,28.8,0.0,1.6,,0,,0,11184.1,,whole sign-off of the patched layout passed and recorded (hau_drill); frozen: 0 cells added removed resized or moved and 46 nets rerouted; 20 gates and 3 flops on 23 spares (ao22 5 aoi21 2 dff 3 inv 5 nand2 2 nor2 2 oai21 4); patch stage 12.2 s; drill case fails on the released netlist and passes on the patched one at gate level; worst setup on the patch's path hist_sof to spare_28_dff_0
+032-release,1.0 GHz block; clean checkout of commit 29869ce beside the locked files; make signoff and the release run; seed 1,final,62.5,0.0,1.5,,0,,0,11184.1,,make signoff and signoff run --release both SIGNOFF PASS with 30 checks; lock 3 of 3 rebuilt 3 of 3 and record 17 of 17 passed; routed DEF and views equal to run 030; own checks 7 passed and 2 open (aspect and utilization)
+032-release,1.2 GHz grade; clean checkout of commit 29869ce beside the locked files; make signoff and the release run; seed 1,final,48.3,0.0,0.7,,0,,0,11966.4,,make signoff and signoff run --release both SIGNOFF PASS with 30 checks; lock 3 of 3 rebuilt 3 of 3 and record 17 of 17 passed; routed DEF and views equal to run 030; own checks 8 passed and 1 open (aspect)

@@ -8,7 +8,7 @@ in a 64-bit result.
 The block is an ASAP7 hard macro with the top module and sign-off level
 `hau`, built at `WINDOW` = 3 with five memory macros. It comes in two speed
 grades from one RTL, in one outline with the same pins: `hau` at 1.0 GHz and
-`hau_1200` at 1.2 GHz. This is release 1.4, commit 7132827. It replaces
+`hau_1200` at 1.2 GHz. This is release 1.4, commit 29869ce. It replaces
 the clock trees and the hold repair of release 1.3: both grades' trees are
 built of SLVT buffers in four sizes with stronger clock gates, clock their
 registers about 90 ps earlier and draw a quarter less power, and the hold
@@ -83,9 +83,11 @@ unchanged synthesis to GDS for each grade and run through `signoff run
 signoff/hau.toml --record`, `signoff run signoff/hau_1200.toml --record`,
 `make checks`, `make power-breakdown`, `make clock-report` and `make
 handoff-check` with `GRADE=hau` and `GRADE=hau_1200` (run 030). The figures
-in parentheses are release 1.3's (run 026). From a clean checkout, `make
-signoff` and `signoff run signoff/NAME.toml --release` gave SIGNOFF PASS
-for each grade, lock, rebuilt and record included (run 032). The targets
+in parentheses are release 1.3's (run 026). From a clean checkout of the
+release commit, `make signoff` and `signoff run signoff/NAME.toml --release`
+gave SIGNOFF PASS with 30 checks for each grade, lock, rebuilt and record
+included, on layouts byte for byte those of run 030 (run 032). The commits
+after 29869ce change documents only. The targets
 marked release 1.4 are this release's own and not among the locked limits.
 The model insertion is the timing model's clock tree path at SS for a sharp
 edge at the pin, and the registers' arrivals are midway between early and
