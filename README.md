@@ -51,7 +51,8 @@ GHz grade's is given second.
 | Port budgets                        | 40% of the period in, 45% out, 5.0 ns ring | met at every corner                 | met at every corner                     |
 | Result outputs from the clock pin   | 45% of the period at SS (release 1.4)  | +161.7 ps (1.3: +90.0 ps)               | +76.6 ps (1.3: -11.7 ps)                |
 | `clk` insertion in the SS model     | latest at most 230 ps (release 1.4)    | 175.7 to 210.2 ps (1.3: 259.3 to 296.6) | 173.6 to 205.3 ps (1.3: 255.6 to 290.6) |
-| `clk` registers at SS               | spread no wider than 1.3 (release 1.4) | 198.5 to 222.8 ps, missed (1.3: 289.2 to 309.7) | 195.0 to 216.9 ps, missed (1.3: 282.3 to 302.7) |
+| `clk` registers at SS               | spread no wider than 1.3 (release 1.4) | 198.5 to 222.8 ps, spread 24.3 ps, missed (1.3: 20.5 ps) | 195.0 to 216.9 ps, spread 21.9 ps, missed (1.3: 20.4 ps) |
+| `clk` spread in the SS model        | no wider than 1.3 (release 1.4)        | 34.5 ps (1.3: 37.3 ps)                  | 31.7 ps (1.3: 35.0 ps)                  |
 | Port registers against the mean     | 5% of the period or 30 ps              | 13.7 ps (1.3: 9.4 ps)                   | 12.2 ps (1.3: 8.5 ps)                   |
 | Clock pin slew at TT                | at most 60 ps                          | 29.9 ps (1.3: 24.9 ps)                  | 30.1 ps (1.3: 26.2 ps)                  |
 | Static IR drop per rail             | at most 3%                             | VDD 1.23%, VSS 1.58% (1.3: 1.24, 1.59)  | VDD 1.47%, VSS 1.90% (1.3: 1.48, 1.90)  |
