@@ -496,7 +496,7 @@ The core tree is planned from the reading of release 1.3's trees (run 029)
 and was judged at the clock tree stage on placed databases (run 030). It is
 built of SLVT buffers in four sizes (BUFx4f, BUFx6f, BUFx8 and BUFx12f), from
 which the builder takes each cell by its load, with the largest at the root.
-Leaves aim at a slew of 40 ps at SS, below the 55 ps limit at the sinks, so
+Leaves aim at a slew of 40 ps, below the 55 ps limit at the sinks, so
 that a leaf drives up to about 60 sinks from a small cell. The trunk is
 routed on M4 to M7, and the levels above the leaves have mean fan-outs of
 1.8 to 6.0. The following table compares the routed 1.0 GHz trees.
@@ -589,7 +589,8 @@ Two kinds of endpoint keep an extra margin, with a hold uncertainty of
   block.
 
 The following table gives the hold cells of the routed 1.0 GHz block by the
-class of the paths that they serve (``make clock-report``).
+class of the paths that they serve (``make clock-report``). A cell that
+serves paths of several classes counts in each.
 
 ==================  =================  =================
 Class               Release 1.3        Release 1.4
@@ -601,7 +602,7 @@ Scan only           1,757              49
 Scan enable         4                  1
 Ports               358                160
 Ring                41                 17
-Other classes       169                0
+Other classes       216                0
 All                 4,283              372
 ==================  =================  =================
 
