@@ -7,9 +7,10 @@
 # ==========================================================================
 
 # Each grade is a sign-off configuration with its own design description and
-# build folder: hau is the 1.0 GHz block, hau_1200 the 1.2 GHz grade. The
-# core clock's period comes from the grade's design description, and the
-# constraints read it as CORE_PERIOD_PS.
+# build folder: hau is the 1.0 GHz block, hau_1200 the 1.2 GHz grade, and
+# hau_5x5 the derivative at WINDOW = 5. The core clock's period comes from
+# the grade's design description, and the constraints read it as
+# CORE_PERIOD_PS.
 GRADE        ?= hau
 GRADE_CONFIG  = signoff/$(GRADE).toml
 GRADE_DESIGN := $(shell sed -n 's/^design *= *"\(.*\)"/\1/p' $(GRADE_CONFIG))
@@ -32,8 +33,12 @@ include tools/tools.mk
 # Design
 # ==========================================================================
 
-WINDOW         ?= 3
-WINDOW_DEFAULT := 3
+# The level's design description sets the window for every tool: its RTL
+# define, the synthesis parameter, the bench's cases and the flow's slices
+WINDOW_DEFAULT := $(shell python3 -c 'import json; print(json.load(open("$(GRADE_DESIGN)")).get("defines", {}).get("HAU_WINDOW", 3))')
+WINDOW         ?= $(WINDOW_DEFAULT)
+LEVEL_WINDOW   := $(WINDOW_DEFAULT)
+export LEVEL_WINDOW
 RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["files"]))')
 
 # Trial windows build beside the default one

@@ -2,10 +2,15 @@
 // hau.sv : histogram aggregation unit, top level
 // ==========================================================================
 
+// The design description of each sign-off level sets the window
+`ifndef HAU_WINDOW
+`define HAU_WINDOW 3
+`endif
+
 module hau
   import hau_pkg::*;
 #(
-  parameter int WINDOW = 3
+  parameter int WINDOW = `HAU_WINDOW
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
