@@ -5,7 +5,7 @@
 # The grades share the RTL, the outline, the pins, the ring and scan, and
 # all that hau_block.toml holds. Each has its own design description, whose
 # only difference is the core clock's period, and its own build folder.
-include = ["signoff/hau.limits.toml", "signoff/hau_block.toml"]
+include = ["signoff/hau.limits.toml", "signoff/hau_common.toml", "signoff/hau_block.toml"]
 design  = "design.json"
 
 # Routed layout of the flow's finish stage

@@ -6,7 +6,7 @@
 # is the released RTL with drill/change.diff applied, copied into the build
 # folder by make drill-rtl, and its layout is the 1.0 GHz block patched on
 # its spare cells.
-include = ["signoff/hau.limits.toml", "signoff/hau_block.toml"]
+include = ["signoff/hau.limits.toml", "signoff/hau_common.toml", "signoff/hau_block.toml"]
 design  = "designs/hau_drill.json"
 
 # Changed RTL resynthesized, and the patched layout
