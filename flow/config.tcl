@@ -7,6 +7,8 @@
 # ==========================================================================
 
 set design           hau
+set level            [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? $::env(GRADE) : "hau"}]
+set window           [expr {[info exists ::env(LEVEL_WINDOW)] && $::env(LEVEL_WINDOW) ne "" ? $::env(LEVEL_WINDOW) : 3}]
 set root_dir         [file normalize [file join [file dirname [info script]] ..]]
 set flow_dir         $root_dir/flow
 set platform_dir     $::env(FLOW_HOME)/platforms/asap7
@@ -58,10 +60,12 @@ set row_min_width    14
 # ==========================================================================
 
 # Eight lane strips end west of the record macro's halo, and a bin pitch of
-# 48 M5 tracks keeps every hist_bins pin on a track
+# 48 M5 tracks keeps every hist_bins pin on a track. With no result pitch,
+# framing and result pins spread evenly over the rest of the south edge.
 set pin_layer        M5
 set lane_pitch       23.04
 set north_pitch      1.2
+set result_pitch     {}
 
 # ==========================================================================
 # Power grid
@@ -113,24 +117,9 @@ set scan_out_port    scan_out
 # Slices
 # ==========================================================================
 
-# Register groups of the lane datapath, south to north, with their bit
-# widths (the package's colsum_width and window_width of each scale) and the
-# number of registers that each must match
-set slice_groups {
-    {^u_prefix\.stage1_bins$}                                  10     80
-    {^u_prefix\.stage2_bins$}                                  10     80
-    {^u_prefix\.read_data$}                                    16    512
-    {^u_prefix\.forward$}                                      16    384
-    {^u_prefix\.write_data$}                                   16    128
-    {^u_colsum\.g_path\[\d+\]\.g_scale\[0\]\.sum_q$}           10    160
-    {^u_colsum\.g_path\[\d+\]\.g_scale\[1\]\.sum_q$}           12    192
-    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[0\]\.line$}    10    640
-    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[1\]\.line$}    12   1536
-    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[0\]\.copy$}    10    640
-    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[1\]\.copy$}    12   1536
-    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[0\]\.sum_q$}   10    160
-    {^g_path\[\d+\]\.u_path\.u_window\.g_scale\[1\]\.sum_q$}   14    224
-}
+# Register groups of the lane datapath, south to north. Each group's bit
+# width and register count follow from the window, below.
+set slice_order      {stage1 stage2 read forward write colsum line copy sum}
 set slice_lanes      8
 set slice_margin     1.08
 set slice_file       $build_dir/slices.tsv
@@ -267,3 +256,73 @@ set bump_pitch       32.4
 set bump_shift       5.4
 set bump_pad         16.0
 set supply_voltage   0.7
+
+# ==========================================================================
+# Level
+# ==========================================================================
+
+# A derivative's own outline and layout settings replace those above
+set level_file       $flow_dir/levels/$level.tcl
+if {[file exists $level_file]} {
+    source $level_file
+}
+
+# ==========================================================================
+# Slice groups
+# ==========================================================================
+
+# Pattern, bit width and register count of each group in slice_order. The
+# widths are the package's colsum_width and window_width of each scale; a
+# closing path has every scale, and a delay line of scale s holds four beats
+# of each of its scales - 1 + s columns, as do its drain copies.
+set scales           [expr {($window + 1) / 2}]
+set lane_count       8
+set bank_word        [expr {$lane_count * 16}]
+proc clog2 {value} {
+    set bits 0
+    while {(1 << $bits) < $value} {
+        incr bits
+    }
+    return $bits
+}
+set slice_groups {}
+foreach kind $slice_order {
+    switch -- $kind {
+        stage1 - stage2 {
+            lappend slice_groups "^u_prefix\\.${kind}_bins\$" 10 [expr {$lane_count * 10}]
+        }
+        read {
+            lappend slice_groups {^u_prefix\.read_data$} 16 [expr {($window + 1) * $bank_word}]
+        }
+        forward {
+            lappend slice_groups {^u_prefix\.forward$} 16 [expr {3 * $bank_word}]
+        }
+        write {
+            lappend slice_groups {^u_prefix\.write_data$} 16 $bank_word
+        }
+        colsum - sum {
+            for {set scale 0} {$scale < $scales} {incr scale} {
+                set side  [expr {2 * $scale + 1}]
+                if {$kind eq "colsum"} {
+                    set width [clog2 [expr {$side * 1023 + 1}]]
+                    set pattern "^u_colsum\\.g_path\\\[\\d+\\\]\\.g_scale\\\[$scale\\\]\\.sum_q\$"
+                } else {
+                    set width [clog2 [expr {$side * $side * 1023 + 1}]]
+                    set pattern "^g_path\\\[\\d+\\\]\\.u_path\\.u_window\\.g_scale\\\[$scale\\\]\\.sum_q\$"
+                }
+                lappend slice_groups $pattern $width [expr {$scales * $lane_count * $width}]
+            }
+        }
+        line - copy {
+            for {set scale 0} {$scale < $scales} {incr scale} {
+                set width   [clog2 [expr {(2 * $scale + 1) * 1023 + 1}]]
+                set columns [expr {$scales - 1 + $scale}]
+                set pattern "^g_path\\\[\\d+\\\]\\.u_path\\.u_window\\.g_scale\\\[$scale\\\]\\.$kind\$"
+                lappend slice_groups $pattern $width [expr {$scales * 4 * $columns * $lane_count * $width}]
+            }
+        }
+        default {
+            error "config: unknown slice group $kind"
+        }
+    }
+}

@@ -13,7 +13,7 @@ PLACED_DEF    = $(FLOW_BUILD)/placed.def
 
 FLOW_STAGES  = floorplan macros pins pdn scan_swap slices
 FLOW_LATE    = cts route eco
-FLOW_COMMON  = flow/config.tcl flow/kit.tcl tools/layout_hooks.tcl $(GRADE_DESIGN)
+FLOW_COMMON  = flow/config.tcl flow/kit.tcl tools/layout_hooks.tcl $(GRADE_DESIGN) $(wildcard flow/levels/$(GRADE).tcl)
 FLOW_CHECKS  = flow/placed_checks.tcl flow/clock_checks.tcl
 
 .PHONY: $(addprefix flow-,$(FLOW_STAGES) $(FLOW_LATE)) flow-place flow-finish flow-gds flow-picture flow-clean

@@ -45,11 +45,19 @@ set hist_bins   [bus hist_bins [expr {$lane_count * $lane_bits}]]
 set x           [place_run $hist_bins $x $bin_pitch 0]
 set lane_end    [expr {$core_lx + $lane_count * $lane_pitch}]
 
-# Framing and results spread over the rest of the edge
+# Framing and results follow the lanes, spread over the rest of the edge.
+# Given a pitch of their own, they form one run that ends at the core's east
+# edge, under the record macro, where the result registers are held.
 set results     [concat [bus res_data 64] res_valid res_sof]
 set south_rest  [concat hist_valid hist_sof $results]
-set rest_pitch  [expr {($core_ux - $lane_end) / [llength $south_rest]}]
-place_run $south_rest [expr {$lane_end + $rest_pitch / 2}] $rest_pitch 0
+if {$result_pitch eq ""} {
+    set rest_pitch [expr {($core_ux - $lane_end) / [llength $south_rest]}]
+    set rest_x     [expr {$lane_end + $rest_pitch / 2}]
+} else {
+    set rest_pitch $result_pitch
+    set rest_x     [expr {$core_ux - ([llength $south_rest] - 0.5) * $rest_pitch}]
+}
+place_run $south_rest $rest_x $rest_pitch 0
 
 # ==========================================================================
 # North edge: ring to the west, core clock central, scan to the east

@@ -29,9 +29,19 @@ if {$record eq ""} {
 }
 set record_box [$record getBBox]
 set core       [$block getCoreArea]
+
+# A run of result pins wider than the macro widens the region to its start
+set region_x   [expr {[$record_box xMin] - [dbu $macro_halo]}]
+if {$result_pitch ne ""} {
+    foreach bterm [$block getBTerms] {
+        if {[string match res_* [$bterm getName]]} {
+            set region_x [expr {min($region_x, [[$bterm getBBox] xMin])}]
+        }
+    }
+}
 set region     [odb::dbRegion_create $block result_registers]
 odb::dbBox_create $region \
-    [expr {[$record_box xMin] - [dbu $macro_halo]}] [$core yMin] \
+    $region_x [$core yMin] \
     [$core xMax] [expr {[$record_box yMin] - [dbu $macro_halo]}]
 $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region result_registers]
