@@ -107,7 +107,7 @@ class Stimulus:
 # Cases
 # ==========================================================================
 
-def case_workload():
+def case_workload(scales):
     stimulus = Stimulus()
     stimulus.frame(KIND_SCENE, 101, FRAME_BEATS)
     stimulus.frame(KIND_SCENE, 102, FRAME_BEATS, settings=[(FRAME_BEATS // 2, DEFAULTS)])
@@ -117,7 +117,7 @@ def case_workload():
     return stimulus
 
 
-def case_gaps():
+def case_gaps(scales):
     stimulus = Stimulus()
     stimulus.gaps(1, 64)
     stimulus.frame(KIND_SCENE, 201, 1700)
@@ -133,7 +133,7 @@ def case_gaps():
     return stimulus
 
 
-def case_idle():
+def case_idle(scales):
     stimulus = Stimulus()
     stimulus.gaps(2, 0, 40)
     stimulus.frame(KIND_SCENE, 301, 1300)
@@ -157,7 +157,7 @@ SETTINGS_THIRD = words(scale_max=1, multiple=0x90, ratio=0x80, shift=0,
 
 # The fourth sub-frame has no transfer before it and takes the working copy of
 # the second, which ran on other settings.
-def case_settings():
+def case_settings(scales):
     stimulus = Stimulus()
     stimulus.frame(KIND_SCENE, 401, FRAME_BEATS, last_row=[(LAST_ROW, SETTINGS_NEXT)])
     stimulus.frame(KIND_SCENE, 402, FRAME_BEATS, settings=[(FRAME_BEATS // 2, SETTINGS_THIRD)])
@@ -175,7 +175,7 @@ RESET_THIRD  = words(scale_max=3, multiple=0xC8, ratio=0x90, shift=1,
                      coefficients=(3, 3, 3, 3, 3, 3, 3, 3))
 
 
-def case_core_reset():
+def case_core_reset(scales):
     stimulus = Stimulus()
     stimulus.frame(KIND_SCENE, 501, 2048, settings=[(512, RESET_FIRST)])
     stimulus.frame(KIND_SCENE, 502, FRAME_BEATS)
@@ -190,7 +190,7 @@ def case_core_reset():
     return stimulus
 
 
-def case_ring_reset():
+def case_ring_reset(scales):
     stimulus = Stimulus()
     stimulus.frame(KIND_SCENE, 601, 2048, settings=[(512, RESET_FIRST)])
     stimulus.frame(KIND_RANDOM, 602, 4096, ring_resets=[(4096 - 512, 3)])
@@ -209,7 +209,7 @@ SHORT_LATER = words(scale_max=3, multiple=0x20, ratio=0x48, shift=3,
 
 # The two whole sub-frames take different working copies, and the second runs on other
 # coefficients, so a last row filtered with the other copy shows.
-def case_short_first():
+def case_short_first(scales):
     stimulus = Stimulus()
     stimulus.frame(KIND_SCENE, 701, 1200)
     stimulus.core_reset(6)
@@ -227,7 +227,7 @@ EXTREME_EDGE  = words(scale_max=3, multiple=0x21, ratio=0x10, shift=7,
                       coefficients=(7, 0, 0, 0, 0, 0, 0, 7))
 
 
-def case_extremes():
+def case_extremes(scales):
     stimulus = Stimulus()
     stimulus.frame(KIND_ZERO, 0, 1024, settings=[(512, EXTREME_GROW)])
     stimulus.frame(KIND_FULL, 0, FRAME_BEATS, settings=[(FRAME_BEATS // 2, EXTREME_SLOW)])
@@ -240,13 +240,18 @@ def case_extremes():
     return stimulus
 
 
-PAIR_FIRST    = 6 * ROW_BEATS
-PAIR_BEATS    = 2 * BEATS
+SHORT_BEFORE  = 6 * ROW_BEATS
 FRAMING_LATER = words(scale_max=3, multiple=0xFF, ratio=0xFF, shift=5,
                       coefficients=(0, 1, 2, 4, 7, 4, 2, 1))
 
 
-def case_framing():
+# The short sub-frame spans S pixels, so it passes the column of the first
+# completing beat but not its row, and must leave its number to the next one.
+def short_beats(scales):
+    return scales * BEATS
+
+
+def case_framing(scales):
     stimulus = Stimulus()
     stimulus.stray(16)
     stimulus.sof_only()
@@ -269,9 +274,9 @@ def case_framing():
     stimulus.frame(KIND_SCENE, 908, 1)
     stimulus.frame(KIND_SCENE, 909, 900)
 
-    # Two-pixel sub-frame between one with windows in flight and one with other settings
-    stimulus.frame(KIND_SCENE, 911, PAIR_FIRST, settings=[(PAIR_FIRST // 2, FRAMING_LATER)])
-    stimulus.frame(KIND_RANDOM, 912, PAIR_BEATS)
+    # Short sub-frame between one with windows in flight and one with other settings
+    stimulus.frame(KIND_SCENE, 911, SHORT_BEFORE, settings=[(SHORT_BEFORE // 2, FRAMING_LATER)])
+    stimulus.frame(KIND_RANDOM, 912, short_beats(scales))
     stimulus.frame(KIND_SCENE, 913, 700)
     stimulus.core_reset(4, early=2)
     stimulus.stray(20)
@@ -287,15 +292,25 @@ SCALES_CAP   = words(scale_max=1, multiple=0xFF, ratio=0x40, shift=2,
                      coefficients=(1, 3, 6, 7, 6, 3, 1, 0))
 SCALES_NONE  = words(scale_max=0, multiple=0xFF, ratio=0x40, shift=2,
                      coefficients=(1, 3, 6, 7, 6, 3, 1, 0))
+SCALES_TIGHT = words(scale_max=3, multiple=0xFF, ratio=0x13, shift=2,
+                     coefficients=(1, 3, 6, 7, 6, 3, 1, 0))
+TIGHT_SEED   = 356
 
 
-def case_scales():
+# From WINDOW = 5 on, a whole sub-frame at a ratio near 1 follows. Its seed
+# was picked so that growth to scale 2 in the last row depends on the scale-1
+# floor taken over all four bin groups (goal below).
+def case_scales(scales):
     stimulus = Stimulus()
     stimulus.frame(KIND_SCENE, 1001, FRAME_BEATS,
                    settings=[(FRAME_BEATS // 2, SCALES_GROW)])
     stimulus.frame(KIND_SCENE, 1002, FRAME_BEATS, settings=[(FRAME_BEATS // 2, SCALES_CAP)])
     stimulus.frame(KIND_SCENE, 1003, 2048, settings=[(1024, SCALES_NONE)])
-    stimulus.frame(KIND_SCENE, 1004, 1536)
+    if scales < 3:
+        stimulus.frame(KIND_SCENE, 1004, 1536)
+    else:
+        stimulus.frame(KIND_SCENE, 1004, 1536, settings=[(512, SCALES_TIGHT)])
+        stimulus.frame(KIND_SCENE, TIGHT_SEED, FRAME_BEATS)
     stimulus.end()
     return stimulus
 
@@ -303,7 +318,7 @@ def case_scales():
 RANDOM_WHOLE = words(shift=1)
 
 
-def case_random():
+def case_random(scales):
     generator = random.Random(1100)
     stimulus = Stimulus()
     beats = [generator.randrange(1280, 2560) for _ in range(8)]
@@ -372,6 +387,78 @@ def count(frames, key):
     return sum(int(np.count_nonzero(report.windows[key])) for report in frames)
 
 
+def word_field(words, low, width):
+    return ((words >> np.uint64(low)) & np.uint64((1 << width) - 1)).astype(np.int64)
+
+
+def neighbour_limits(run, window):
+    """Windows whose chosen scale, read from the result words, the left
+    neighbour's limit or the record's last-scale limit sets, as lists of
+    (sub-frame, row, column). Each limit binds where its bound is below all
+    the others, so the scale would be larger without it."""
+    scales = (window + 1) // 2
+    left_binds = []
+    record_binds = []
+    for index, report in enumerate(run.frames):
+        rows = report.rows
+        columns = report.columns
+        words = report.windows["word"]
+        chosen = word_field(words, 54, 2)
+        usable = word_field(words, 63, 1) == 0
+        grid = np.full((ROWS, COLUMNS), -1, dtype=np.int64)
+        grid[rows, columns] = chosen
+
+        # Every limit holds
+        cap = min(report.frame.settings.scale_max, scales - 1)
+        left = np.where(columns > 0, grid[rows, np.maximum(columns - 1, 0)], -1)
+        left_bound = np.where(columns > 0, left + 1, scales - 1)
+        record_bound = np.where(usable, report.record_scale[rows, columns] + 1, scales - 1)
+        unlimited = np.minimum(report.windows["candidate"], cap)
+        require(not np.any((columns > 0) & (left < 0)),
+                f"sub-frame {index}: a window reported without its left neighbour")
+        bounds = np.minimum(np.minimum(unlimited, left_bound), record_bound)
+        wrong = np.flatnonzero(chosen != bounds)
+        if len(wrong):
+            first = wrong[0]
+            raise GoalError(f"sub-frame {index}, row {rows[first]}, column {columns[first]}: "
+                            f"scale {chosen[first]}, but candidate and SCALE_MAX give "
+                            f"{unlimited[first]}, the left neighbour {left_bound[first]} "
+                            f"and the record {record_bound[first]}")
+
+        # Binding windows
+        left_only = left_bound < np.minimum(unlimited, record_bound)
+        record_only = record_bound < np.minimum(unlimited, left_bound)
+        left_binds += [(index, row, column) for row, column
+                       in zip(rows[left_only].tolist(), columns[left_only].tolist())]
+        record_binds += [(index, row, column) for row, column
+                         in zip(rows[record_only].tolist(), columns[record_only].tolist())]
+    return left_binds, record_binds
+
+
+def floor_group_windows(report):
+    """Columns of the last centre row at scale 2 whose growth to scale 2 would
+    be refused if the scale-1 floor were taken from the bin group with the
+    highest floor instead of over all bins."""
+    if not report.complete:
+        return []
+    frame = report.frame
+    sums, counts = model.window_sums(model.histogram(frame.kind, frame.seed, frame.scene_beats), 3)
+    inner = counts[1][ROWS - 1]
+    added = counts[2][ROWS - 1] - inner
+    ring_floor = (sums[2][ROWS - 1] - sums[1][ROWS - 1]).min(axis=-1)
+    group_floor = sums[1][ROWS - 1].reshape(COLUMNS, BEATS, -1).min(axis=-1).max(axis=-1)
+    refused = 16 * group_floor * added > frame.settings.ratio * ring_floor * inner
+
+    last_row = report.rows == ROWS - 1
+    chosen = np.full(COLUMNS, -1, dtype=np.int64)
+    chosen[report.columns[last_row]] = word_field(report.windows["word"][last_row], 54, 2)
+    return np.flatnonzero(refused & (chosen == 2)).tolist()
+
+
+def first_places(places, limit=4):
+    return ", ".join(f"({index}, {row}, {column})" for index, row, column in places[:limit])
+
+
 def require(condition, message):
     if not condition:
         raise GoalError(message)
@@ -431,6 +518,11 @@ def drops_through(commands, last, window):
 # since a record floor follows the measured one whatever the floor shift.
 RECORD_SHARE        = 0.99
 RECORD_FIELDS_SHARE = 0.02
+
+# Windows of the scales case that each neighbour limit must set, and last-row
+# windows that the scale-1 floor must decide, from WINDOW = 5
+LIMIT_WINDOWS       = 20
+FLOOR_GROUP_WINDOWS = 4
 
 
 def check_goals(name, run, window, commands):
@@ -539,14 +631,14 @@ def check_goals(name, run, window, commands):
         require(following[:1] == [FRAME], "no hist_sof after the stray beats")
         require(sum(f.complete for f in frames) == 1, "one sub-frame completed by stray beats")
         require(any(f.frame.taken == 1 for f in frames), "no one-beat sub-frame")
-        pair = [i for i, f in enumerate(frames) if f.frame.taken == PAIR_BEATS]
-        require(len(pair) == 1 and 0 < pair[0] < len(frames) - 1, "no two-pixel sub-frame")
-        before, between, after = frames[pair[0] - 1], frames[pair[0]], frames[pair[0] + 1]
-        require(len(between.rows) == 0, "the two-pixel sub-frame completes a window")
-        require(after.frame.settings != before.frame.settings, "no transfer across the two-pixel sub-frame")
+        short = [i for i, f in enumerate(frames) if f.frame.taken == short_beats(scales)]
+        require(len(short) == 1 and 0 < short[0] < len(frames) - 1, "no short sub-frame")
+        before, between, after = frames[short[0] - 1], frames[short[0]], frames[short[0] + 1]
+        require(len(between.rows) == 0, "the short sub-frame completes a window")
+        require(after.frame.settings != before.frame.settings, "no transfer across the short sub-frame")
         scale = before.words(window, settings=after.frame.settings)[-1] >> np.uint64(54) & np.uint64(3)
         require(int(scale) != before.windows["scale"][-1],
-                "the scale of the last window before the two-pixel sub-frame ignores the settings")
+                "the scale of the last window before the short sub-frame ignores the settings")
 
     elif name == "scales":
         require(all(c >= 200 for c in counts), f"scale counts {counts.tolist()}")
@@ -554,8 +646,18 @@ def check_goals(name, run, window, commands):
             require(seen == set(range(scales)), f"{edge} chose only scales {sorted(seen)}")
         require(count(frames, "cap_bites") >= 200, "SCALE_MAX never limits")
         if scales >= 3:
-            require(count(frames, "left_bites") >= 20, "the left-neighbour limit never bites")
-            require(count(frames, "record_bites") >= 20, "the last-scale limit never bites")
+            left_binds, record_binds = neighbour_limits(run, window)
+            notes.append(f"left-neighbour limit sets {len(left_binds)} scales, first at "
+                         f"(sub-frame, row, column) {first_places(left_binds)}")
+            notes.append(f"last-scale limit sets {len(record_binds)} scales, first at "
+                         f"{first_places(record_binds)}")
+            require(len(left_binds) >= LIMIT_WINDOWS, "the left-neighbour limit never binds")
+            require(len(record_binds) >= LIMIT_WINDOWS, "the last-scale limit never binds")
+            columns = floor_group_windows(frames[-1])
+            notes.append(f"last sub-frame: growth to scale 2 in the last row rests on the floor of "
+                         f"all four bin groups in columns {columns}")
+            require(len(columns) >= FLOOR_GROUP_WINDOWS,
+                    "the last row hardly depends on the scale-1 floor of all bin groups")
 
     elif name == "random":
         require(np.count_nonzero(counts) == scales, f"scales {counts.tolist()}")
@@ -578,11 +680,12 @@ def summary(name, run, window, sizes):
     frames = run.frames
     counts = scale_counts(frames, scales)
     whole = sum(report.complete for report in frames)
+    left_binds, record_binds = neighbour_limits(run, window)
     return (f"{name:<12} results {len(run.results):6d}  sub-frames {len(frames):2d} ({whole} whole)  "
             f"scales {' '.join(f'{c:5d}' for c in counts)}  "
             f"measured {count(frames, 'measured'):6d}  "
-            f"limits cap {count(frames, 'cap_bites'):5d} left {count(frames, 'left_bites'):4d} "
-            f"record {count(frames, 'record_bites'):4d}  floor {count(frames, 'floor_bites'):5d}  "
+            f"limits cap {count(frames, 'cap_bites'):5d} left {len(left_binds):4d} "
+            f"record {len(record_binds):4d}  floor {count(frames, 'floor_bites'):5d}  "
             f"shoulders {count(frames, 'shoulders'):5d}  dropped {run.drops:4d}  bytes {sizes:7d}")
 
 
@@ -600,6 +703,7 @@ def main():
         print(f"gen_cases: {error}", file=sys.stderr)
         return 1
 
+    scales = (window + 1) // 2
     folder = Path(options.output)
     folder.mkdir(parents=True, exist_ok=True)
     print(f"WINDOW {window}")
@@ -607,7 +711,7 @@ def main():
 
     for name in options.cases:
         try:
-            stimulus = CASES[name]()
+            stimulus = CASES[name](scales)
             commands = stimulus.text()
             case_path = folder / f"{name}.case"
             case_path.write_text(commands)

@@ -86,10 +86,17 @@ def rtl_window(path=TOP_SOURCE):
     module = re.search(r"\bmodule\s+hau\b(.*?)\bendmodule\b", text, re.S)
     if module is None:
         raise CaseError(f"no module hau in {path}")
-    value = re.search(r"\bparameter\s+int\s+WINDOW\s*=\s*(\d+)", module.group(1))
+    value = re.search(r"\bparameter\s+int\s+WINDOW\s*=\s*(\d+|`\w+)", module.group(1))
     if value is None:
         raise CaseError(f"no WINDOW parameter default in module hau of {path}")
-    return check_window(int(value.group(1)))
+    default = value.group(1)
+    if default.startswith("`"):
+        # A level's design description may set the macro; this is the RTL's own default
+        macro = re.search(rf"`define\s+{default[1:]}\s+(\d+)", text)
+        if macro is None:
+            raise CaseError(f"no default of {default} in {path}")
+        default = macro.group(1)
+    return check_window(int(default))
 
 
 def check_window(window):

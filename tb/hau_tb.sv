@@ -129,6 +129,7 @@ module hau_tb;
   // ========================================================================
 
   string            test_name;
+  string            case_folder;
   command_t         commands        [$];
   command_t         ring_commands   [$];
   expect_t          expected        [$];
@@ -747,8 +748,10 @@ module hau_tb;
     test_name = "";
     if (!$value$plusargs("test=%s", test_name))
       abandon("no +test=NAME given");
-    load_commands({"tests/cases/", test_name, ".case"});
-    load_expected({"tests/cases/", test_name, ".exp"});
+    case_folder = "tests/cases";
+    void'($value$plusargs("cases=%s", case_folder));
+    load_commands({case_folder, "/", test_name, ".case"});
+    load_expected({case_folder, "/", test_name, ".exp"});
     loaded = 1'b1;
     void'($urandom(GapSeed));
 
