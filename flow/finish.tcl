@@ -156,10 +156,16 @@ for {set i 0} {$vdd_x + $i * $bump_pitch < [um [$core xMax]]} {incr i} {
     for {set j 0} {$vdd_y + $j * $bump_pitch < [um [$core yMax]]} {incr j} {
         set x [expr {$vdd_x + $i * $bump_pitch}]
         set y [expr {$vdd_y + $j * $bump_pitch}]
-        if {($i + $j) % 2} {
-            dict lappend bumps VSS [list [expr {$x + $bump_shift}] [expr {$y + $bump_shift}] 0.0]
-        } else {
+        if {($i + $j) % 2 == 0} {
             dict lappend bumps VDD [list $x $y $supply_voltage]
+            continue
+        }
+
+        # A VSS bump shifted past the core's edge would have no strap under it
+        set x [expr {$x + $bump_shift}]
+        set y [expr {$y + $bump_shift}]
+        if {$x < [um [$core xMax]] && $y < [um [$core yMax]]} {
+            dict lappend bumps VSS [list $x $y 0.0]
         }
     }
 }

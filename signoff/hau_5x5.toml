@@ -37,7 +37,8 @@ sdc  = ["constraints/shift.sdc"]
 
 # The receiver's bumps over the derivative's outline, laid out as over the
 # released block: a 32.4 um checkerboard, VDD and VSS by turns, five feed
-# points along the M9 strap under each 16 um pad
+# points along the M9 strap under each 16 um pad. The three VSS bumps that
+# the shift would put past the core's east edge are left out.
 [power]
 # Written by scripts/bump_sources from the flow's bump lists
 sources.VDD = [
@@ -106,7 +107,4 @@ sources.VSS = [
     ["M9", 312.56,  23.76], ["M9", 312.56,  27.76], ["M9", 312.56,  31.76], ["M9", 312.56,  35.76], ["M9", 312.56,  39.76],
     ["M9", 312.56,  88.56], ["M9", 312.56,  92.56], ["M9", 312.56,  96.56], ["M9", 312.56, 100.56], ["M9", 312.56, 104.56],
     ["M9", 312.56, 153.36], ["M9", 312.56, 157.36], ["M9", 312.56, 161.36], ["M9", 312.56, 165.36], ["M9", 312.56, 169.36],
-    ["M9", 344.96,  56.16], ["M9", 344.96,  60.16], ["M9", 344.96,  64.16], ["M9", 344.96,  68.16], ["M9", 344.96,  72.16],
-    ["M9", 344.96, 120.96], ["M9", 344.96, 124.96], ["M9", 344.96, 128.96], ["M9", 344.96, 132.96], ["M9", 344.96, 136.96],
-    ["M9", 344.96, 185.76], ["M9", 344.96, 189.76], ["M9", 344.96, 193.76], ["M9", 344.96, 197.76], ["M9", 344.96, 201.76],
 ]

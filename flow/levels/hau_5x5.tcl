@@ -26,3 +26,13 @@ set result_pitch     0.48
 # delay lines and drain copies below them and the window sums under those,
 # with the input register on the south edge by its pins
 set slice_order      {stage1 sum copy line colsum stage2 write forward read}
+
+# ==========================================================================
+# Timing repair on extracted wires
+# ==========================================================================
+
+# On the first routed layout the sign-off read the worst hold path 3.6 ps
+# tighter than the flow, its clock reaching the capturing register 4.0 ps
+# later, and found three ends 1.5 ps short (run 035). The repair of the
+# routed layout aims that much higher here.
+set eco_hold_margin  6
