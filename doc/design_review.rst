@@ -217,3 +217,84 @@ status handshake's held-data rule.
        reset can change it only at a later ring edge.
      - The assertion that the ring takes an unmoved snapshot. It failed in
        ``framing`` on the RTL before the fix and passes in all runs now.
+
+2. The 5x5 derivative
+=====================
+
+The derivative builds the released RTL at ``WINDOW`` = 5 as the level
+``hau_5x5`` (Evanso-HAU block specification, section 13). Its plan was worked
+through against the released scripts and the figures of run 000 before any
+change, and the table gives each finding in the same form as section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - K1
+     - The trial synthesis at ``WINDOW`` = 5 gave 187,273 cells, about
+       181,000 synthesized and 214,000 placed once clock gates and placement
+       are counted, twice the block's ceiling of 100,000, on a die of about
+       74,800 um2.
+     - Serious
+     - The derivative has its own limits, with a ceiling of twice the trial
+       count, and its own outline from its own netlist. No cell is added or
+       removed to reach a size.
+     - Run 034: 186,207 cells synthesized, counted by unit against run 000
+       (within 0.6%), 204,235 placed and 212,680 routed (run 035), die
+       75,174.2 um2.
+   * - K2
+     - The slice groups of the flow listed scales 0 and 1 with
+       ``WINDOW`` = 3 counts, so the slice stage stopped at the first group
+       (``read_data`` has 768 registers, not 512), and the scale-2 registers
+       had no group. The 5x5 datapath needs 246 slice rows against the
+       released band's 116, and 23,952 sliced registers against 14,848
+       sites.
+     - Serious
+     - The groups' widths and counts follow from ``WINDOW``, and give the
+       released list exactly at 3. The derivative's lane band takes all the
+       height under the banks, 125.28 um and 452 rows, with the adders of
+       the column sums and delay lines in the rows between the register
+       rows.
+     - The slice stage at ``WINDOW`` = 5 (23,952 registers in 246 rows, 0.000
+       um off their columns), the placed-design check, and the 2 um check
+       after routing (run 035). The released grades rebuild to run 030's
+       routed DEFs.
+   * - K3
+     - Nothing built or checked ``WINDOW`` = 5. The testbench instantiates
+       ``hau`` without a parameter, the case generator took the RTL default,
+       the flow read the default netlist, and equivalence and early runs
+       skipped any other window.
+     - Serious
+     - ``WINDOW`` is a property of the level, the ``HAU_WINDOW`` define of
+       its design description, passed to synthesis, the bench (the RTL
+       default), case generation into ``tests/cases/5x5``, equivalence,
+       early sign-off and the flow.
+     - The eleven bench runs at ``WINDOW`` = 5 bit-exact against the model
+       at 5 (run 033), the placed netlist proved equal to the RTL at 5, and
+       the released grades rebuilt unchanged (run 035).
+   * - K4
+     - The placement holds the 66 result registers under the record macro,
+       while the pins spread the framing and result pins over the whole
+       stretch east of the lanes, about 156 um in the wider core, so
+       ``res_data[0]`` would land about 128 um from its region (617.7 ps
+       against 550 ps at that distance in run 023).
+     - Moderate
+     - The framing and result pins form one run at a 0.48 um pitch that ends
+       at the core's east edge, after lane 7 in the specified order, and the
+       region widens west to the run's first result pin.
+     - The result outputs' budget at SS, from the mean and from the clock
+       pin (run 035), and the pin order check.
+   * - K5
+     - At three paths the last slot of the last row leaves at 14 + 8 + 2 =
+       24 cycles, so no pipeline stage can be added at ``WINDOW`` = 5 for
+       timing.
+     - Minor
+     - Long paths are fixed in logic and placement. The first pass met setup
+       with no change of the RTL, so no stage was added.
+     - The bench's latency figure at ``WINDOW`` = 5, last-row results
+       included (run 033), and setup at SS on the routed layout (run 035).

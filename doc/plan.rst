@@ -764,7 +764,9 @@ model follows from three choices.
   i + j is even, and VSS bumps at x = 20.96 + 32.4 i and y = 31.76 + 32.4 j um
   where i + j is odd, for every i and j whose VDD place lies inside the core:
   i from 0 to 5 and j from 0 to 4 in the outline of run 012. That makes 15
-  VDD and 15 VSS bumps. The first column stands over the banks, which draw
+  VDD and 15 VSS bumps. A VSS bump whose shifted place falls outside the
+  core is left out, since no strap lies under it; in this outline none
+  does. The first column stands over the banks, which draw
   most of the memories' power. Shifted east to centre it on the die, the
   array dropped 1.93% on VDD and 2.41% on VSS at the banks (run 012).
 
@@ -796,3 +798,107 @@ Pitch           Bumps, VDD + VSS  Straps      VDD drop    VSS drop    Run, workl
 32.4 um         15 + 15           2.0 um      1.23%       1.59%       run 023, 75.1 mW
 32.4 um         15 + 15           2.0 um      1.48%       1.90%       run 023, 91.8 mW (1.2 GHz)
 ==============  ================  ==========  ==========  ==========  ==========================
+
+13. The 5x5 derivative
+======================
+
+The derivative ``hau_5x5`` is the same RTL at ``WINDOW`` = 5, the window
+that the specification plans: six table banks, the record macro and three
+closing paths, at 1.0 GHz, in an outline of its own. Its design description
+sets ``HAU_WINDOW`` to 5, and every tool takes the window from there:
+synthesis, the equivalence reference, the testbench's cases (in
+``tests/cases/5x5``) and the flow's slice groups. The level's limits are the
+specification's, with a cell ceiling of twice the 187,273 cells of the trial
+synthesis (run 000). Clocks, modes, ports, pins, constraints, the clock tree,
+hold repair, scan and spares are those of release 1.4.
+
+13.1 Synthesis
+--------------
+
+The following table counts the first synthesis at ``WINDOW`` = 5 by unit,
+beside the trial synthesis of run 000 and the 1.0 GHz netlist of release 1.4
+(run 030). A path's filter and peak rows sum its scales.
+
+=============================  ===================  ===================  ===================
+Unit                           WINDOW 5, run 000    WINDOW 5, run 034    WINDOW 3, run 030
+                               cells / flops        cells / flops        cells / flops
+=============================  ===================  ===================  ===================
+``u_input``                    481 / 224            477 / 224            473 / 222
+``u_prefix``                   2,762 / 1,504        2,112 / 1,504        1,835 / 1,241
+``u_colsum``                   4,772 / 873          3,729 / 873          1,304 / 377
+Path 0 ``u_window``            19,617 / 7,254       20,910 / 7,254       5,876 / 2,397
+Path 0 ``u_stats``             3,576 / 338          3,377 / 338          1,454 / 170
+Path 0 ``u_select``            5,440 / 410          5,519 / 429          2,628 / 293
+Path 0 filters                 23,778 / 1,656       21,598 / 2,526       13,304 / 1,582
+Path 0 peak searches           4,222 / 495          6,667 / 1,122        4,421 / 748
+``u_record``                   775 / 264            564 / 264            363 / 174
+Total                          187,273 / 34,733     186,207 / 39,358     62,859 / 13,092
+SLVT share of cells            18.9%                16.3%                12.7%
+=============================  ===================  ===================  ===================
+
+The total lies within 0.6% of the trial's. By unit it moved for the reasons
+that moved release 1.4 since run 000: registers are kept by name (the delay
+lines and window sums, +6.6%), the filters give a ninth output for the
+right neighbour and the peak searches mark local maxima in a stage of their
+own (N8), and the clock gates took the enable multiplexers out. No cell was
+added or removed to reach a size.
+
+13.2 Outline
+------------
+
+The outline follows from the netlist at the floorplan: 27,477.4 um2 of cells
+and 11,813.9 um2 of macros. At the starting utilization of 54% they need a
+core of 72,761 um2, which at an aspect of 1.6 is 213.25 um tall. The
+following table derives the frozen outline.
+
+==============================  ==========================================  ==============
+Figure                          Derivation                                  Value
+==============================  ==========================================  ==============
+Core height                     790 rows of 0.27 um                         213.300 um
+Core width                      6,317 sites of 0.054 um                     341.118 um
+Core area                                                                   72,760.5 um2
+Starting utilization            39,291.3 um2 over the core                  54.00%
+Aspect                          341.118 / 213.300                           1.599
+Die                             core and 2.16 um margins                    345.438 x 217.620 um
+Die area                                                                    75,174.2 um2
+Record macro                    166.6 um, upright, its halo                 fits the core
+==============================  ==========================================  ==============
+
+The floorplan and scan check holds the starting utilization to 53% to 55%
+and the aspect to 1.5 to 1.7. The outline is frozen at these sizes.
+
+13.3 Floorplan
+--------------
+
+The floorplan keeps the released data flow from the south edge upwards, with
+the banks against the north edge so that the lane band takes all the height
+below them.
+
+- The lane band is 125.28 um tall, from the core's south edge to the banks'
+  halo, with the eight 23.04 um lane strips under their ``hist_bins`` pins as
+  in section 11.2. Its 452 rows hold the 246 datapath rows (23,952 sliced
+  registers), spread evenly, and the adders and multiplexers of the column
+  sums and delay lines fill the rows between them: 54% of the rows hold
+  registers, against 57% in the released band.
+- The slice groups follow from ``WINDOW``. The prefix registers (read data,
+  forwarded words, write data, second input register) and the column sums lie
+  at the top of the band, against the banks' read pins, the delay lines and
+  drain copies below them, the window sums under those, and the input
+  register on the south edge by its pins.
+- The six banks stand in three facing pairs (MY and R0) from the west edge,
+  2.16 to 129.17 um, at 127.44 to 211.44 um, each pair sharing a pin channel
+  under a placement blockage.
+- The record macro stands upright against the east edge at 322.92 um, with
+  its pins on its west edge facing the selectors.
+- The statistics, selectors, filters and peak searches of the three paths
+  fill the 136 um between the lane strips and the record macro, and the
+  part above the band east of the banks.
+- ``hist_valid``, ``hist_sof`` and the 66 result pins form one run at a
+  0.48 um pitch that ends at the core's east edge, after lane 7 in the
+  specified order (K4): 310.86 to 343.02 um. The result registers are held
+  to the rows under the record macro, a region widened west to the first
+  result pin, 311.80 to 343.28 um by 2.16 to 45.36 um, so that every result
+  pin lies under it.
+- The grid, mesh and bumps repeat section 12 over the new outline: 33 VDD
+  and 33 VSS bumps on the 32.4 um checkerboard.
+- Spares repeat section 11.3: 88 clusters, 2,816 cells.
