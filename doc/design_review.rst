@@ -245,7 +245,7 @@ change, and the table gives each finding in the same form as section 1.
        count, and its own outline from its own netlist. No cell is added or
        removed to reach a size.
      - Run 034: 186,207 cells synthesized, counted by unit against run 000
-       (within 0.6%), 204,235 placed and 212,680 routed (run 035), die
+       (within 0.6%), 204,235 placed and 213,130 routed (run 036), die
        75,174.2 um2.
    * - K2
      - The slice groups of the flow listed scales 0 and 1 with
@@ -261,9 +261,9 @@ change, and the table gives each finding in the same form as section 1.
        the column sums and delay lines in the rows between the register
        rows.
      - The slice stage at ``WINDOW`` = 5 (23,952 registers in 246 rows, 0.000
-       um off their columns), the placed-design check, and the 2 um check
-       after routing (run 035). The released grades rebuild to run 030's
-       routed DEFs.
+       um off their columns), where the released list stops it (run 034),
+       the placed-design check, and the 2 um check after routing (run 036).
+       The released grades rebuild to run 030's routed DEFs.
    * - K3
      - Nothing built or checked ``WINDOW`` = 5. The testbench instantiates
        ``hau`` without a parameter, the case generator took the RTL default,
@@ -275,8 +275,9 @@ change, and the table gives each finding in the same form as section 1.
        default), case generation into ``tests/cases/5x5``, equivalence,
        early sign-off and the flow.
      - The eleven bench runs at ``WINDOW`` = 5 bit-exact against the model
-       at 5 (run 033), the placed netlist proved equal to the RTL at 5, and
-       the released grades rebuilt unchanged (run 035).
+       at 5 (run 033), the placed netlist proved equal to the RTL at 5 and
+       the sign-off's gate-level runs and proofs at 5 (run 036), and the
+       released grades rebuilt unchanged (run 034).
    * - K4
      - The placement holds the 66 result registers under the record macro,
        while the pins spread the framing and result pins over the whole
@@ -287,8 +288,8 @@ change, and the table gives each finding in the same form as section 1.
      - The framing and result pins form one run at a 0.48 um pitch that ends
        at the core's east edge, after lane 7 in the specified order, and the
        region widens west to the run's first result pin.
-     - The result outputs' budget at SS, from the mean and from the clock
-       pin (run 035), and the pin order check.
+     - The result outputs' budget at SS, met by +249.7 ps from the mean and
+       by +18.7 ps from the clock pin (run 036), and the pin order check.
    * - K5
      - At three paths the last slot of the last row leaves at 14 + 8 + 2 =
        24 cycles, so no pipeline stage can be added at ``WINDOW`` = 5 for
@@ -296,5 +297,6 @@ change, and the table gives each finding in the same form as section 1.
      - Minor
      - Long paths are fixed in logic and placement. The first pass met setup
        with no change of the RTL, so no stage was added.
-     - The bench's latency figure at ``WINDOW`` = 5, last-row results
-       included (run 033), and setup at SS on the routed layout (run 035).
+     - The bench's latency figure at ``WINDOW`` = 5, 24 cycles with the
+       last-row results included (run 033), and setup at SS on the routed
+       layout, +50.0 ps (run 036).

@@ -891,8 +891,8 @@ below them.
 - The record macro stands upright against the east edge at 322.92 um, with
   its pins on its west edge facing the selectors.
 - The statistics, selectors, filters and peak searches of the three paths
-  fill the 136 um between the lane strips and the record macro, and the
-  part above the band east of the banks.
+  fill the 134 um between the lane strips and the record macro's halo, and
+  the part above the band east of the banks.
 - ``hist_valid``, ``hist_sof`` and the 66 result pins form one run at a
   0.48 um pitch that ends at the core's east edge, after lane 7 in the
   specified order (K4): 310.86 to 343.02 um. The result registers are held
@@ -902,3 +902,33 @@ below them.
 - The grid, mesh and bumps repeat section 12 over the new outline: 33 VDD
   and 33 VSS bumps on the 32.4 um checkerboard.
 - Spares repeat section 11.3: 88 clusters, 2,816 cells.
+
+13.4 Clocks, hold and scan
+--------------------------
+
+The clock tree, clock gates, memory hanging and hold repair are those of
+sections 10.3 and 10.4. The derivative's tree reaches 39,351 registers of
+``clk`` through 116 gates, and the flow's clock check at SS reads them from
+257.3 to 298.2 ps, a spread of 40.9 ps against 24.3 ps in the released
+block, with the port registers within 19.3 ps of the mean and the slowest
+clock pin slew at 55.0 ps, on a bank (run 035). The repair of the routed
+layout aims at 6 ps of hold instead of 1 ps, because on this tree the
+sign-off read hold up to 3.6 ps tighter than the flow (run 035).
+
+Scan uses sixteen core chains of 2,448 or 2,449 flops and the ring chain
+of 181, as the ports allow, so a load takes 2,449 shift cycles, 24.5 us at
+100 MHz.
+
+13.5 First full pass
+--------------------
+
+The derivative was routed with the flow of release 1.4 and signed off in
+both modes (runs 035 and 036). The first pass missed hold at FF by 1.5 ps on
+three ends and put three VSS bumps past the core's edge, and the second
+gives SIGNOFF PASS with 28 checks: setup +50.0 ps at SS, hold +3.9 ps at FF,
+a drop of 1.51% on VDD and 1.48% on VSS, and 116.94 mW at TT on the
+workload, 78.46 mW of it the memories' estimates. Global routing still
+leaves overflow in the south part of lanes 5 to 7, where the window sums
+lie, and the result outputs keep 18.7 ps counted from the clock pin. The
+outline of section 13.2 is frozen, and its die area of 75,174.2 um2 joins
+the derivative's limits before closure.

@@ -42,10 +42,24 @@ Routed, extracted   +40.5 ps     -1.5 ps     42 cells new or resized, 82 nets re
 Finish              +40.0 ps     +1.2 ps     212,680 cells, 0 router markers
 ==================  ===========  ==========  ==========================================
 
-Global routing left 1.4% of the die above what detailed routing can fill,
-the tightest at (123.1, 37.6) um in the lane band, and the detailed router
-finished without a violation. The clock tree reaches 39,351 registers of
-``clk`` in 10 levels with 116 gates. The flow's clock check at SS::
+Global routing did not end clean. Its last round left 609 tracks of
+overflow on 577 gcell edges, against 2 tracks in the released block, with
+1.4% of the die above what detailed routing can fill, the tightest at
+(123.1, 37.6) um. The route stage's gate looks at slack alone, so detailed
+routing went ahead, and it finished without a violation. The 395 congested
+gcells of the report lie almost all in the south part of lanes 5 to 7,
+within 40 um of the south edge (336 of them), as the following picture
+shows in red over the placement. There the 5x5 slice order puts the window
+sums, whose 936 registers and adders feed the statistics units east of the
+lanes, next to the input register, so their wires turn east through the
+strips of the last three lanes. The released order had the prefix
+registers there.
+
+.. image:: img/035-5x5-congestion.png
+   :width: 600
+
+The clock tree reaches 39,351 registers of ``clk`` through 116 gates. The
+flow's clock check at SS::
 
     clock checks: clk      slow   39351 registers, mean  274.4, from  257.3 to  298.2,  322 at ports, farthest  +19.3
     clock checks: ring_clk slow     183 registers, mean  299.0, from  298.2 to  299.8,  158 at ports, farthest   -0.9

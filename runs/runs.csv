@@ -56,3 +56,7 @@ run,variant,stage_reached,wns_ps,tns_ps,hold_ps,density_overflow,gr_overflow_tra
 031-eco-drill,1.0 GHz block of run 030 patched on its spares; record age limit in u_input (drill/change.diff); seed 1,final,28.8,0.0,1.6,,0,,0,11184.1,,whole sign-off of the patched layout passed and recorded (hau_drill); frozen: 0 cells added removed resized or moved and 46 nets rerouted; 20 gates and 3 flops on 23 spares (ao22 5 aoi21 2 dff 3 inv 5 nand2 2 nor2 2 oai21 4); patch stage 12.2 s; drill case fails on the released netlist and passes on the patched one at gate level; worst setup on the patch's path hist_sof to spare_28_dff_0
 032-release,1.0 GHz block; clean checkout of commit 29869ce beside the locked files; make signoff and the release run; seed 1,final,62.5,0.0,1.5,,0,,0,11184.1,,make signoff and signoff run --release both SIGNOFF PASS with 30 checks; lock 3 of 3 rebuilt 3 of 3 and record 17 of 17 passed; routed DEF and views equal to run 030; own checks 7 passed and 2 open (aspect and utilization)
 032-release,1.2 GHz grade; clean checkout of commit 29869ce beside the locked files; make signoff and the release run; seed 1,final,48.3,0.0,0.7,,0,,0,11966.4,,make signoff and signoff run --release both SIGNOFF PASS with 30 checks; lock 3 of 3 rebuilt 3 of 3 and record 17 of 17 passed; routed DEF and views equal to run 030; own checks 8 passed and 1 open (aspect)
+033-5x5-function,5x5 derivative at WINDOW 5; testbench with a case folder and eleven cases at 5,rtl,,,,,,,,,,all 11 runs bit for bit on RTL in 10.5 s; latency 24 cycles and 4.000 cycles a pixel; coverage 100% of lines and branches; mutants 29 of 30 and 16 of 20; left-neighbour limit binds in 568 windows and last-scale limit in 2433 of scales
+034-5x5-outline,5x5 derivative; core 6317 sites by 790 rows; lane band 125.28 um; density 0.62; seed 1,placed,32.4,0.0,11.4,0.0991,,,,31896.6,54.00,186207 cells synthesized and 204235 placed (2816 spares); 23952 sliced registers in 246 rows at 0.000 um; starting utilization 54.00% and aspect 1.599; not routed
+035-5x5-first-pass,5x5 derivative; flow of release 1.4 unchanged; seed 1,final,40.0,0.0,-1.5,,609,,0,32959.4,61.53,sign-off stopped after 5481 s in drc (98 of 154 windows); hold at FF 1.5 ps short on 3 endpoints in both modes; ir error from a VSS source past the core edge; every other check that reported passed; global route left 609 tracks of overflow and the detailed router 0 violations
+036-5x5-signoff,5x5 derivative; repair on extracted wires aims at 6 ps of hold; no VSS bump past the core edge; seed 1,final,50.0,0.0,3.9,,609,,0,32985.6,61.88,whole sign-off passed and recorded (hau_5x5; 28 checks); 116.94 mW at TT (78.46 mW in the memories); drop 1.51% VDD and 1.48% VSS; 213130 cells; 855 hold buffers; own checks 9 of 9; result outputs +18.7 ps from the clock pin; global route still left 609 tracks of overflow which the detailed router absorbed

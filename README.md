@@ -26,6 +26,11 @@ specification, because the core's aspect of 1.211 misses 1.6 for the reason
 given below, and the 1.0 GHz block starts under the specified utilization.
 Both stand open in the pending list.
 
+A derivative, `hau_5x5`, builds the same RTL at the planned `WINDOW` = 5,
+with seven macros, in an outline of its own that meets 54% and the aspect of
+1.6. It has been taken to a first full pass and its outline is frozen; it is
+not part of release 1.4 and not signed off (section 3).
+
 <img src="runs/img/030-routed.png" width="480" alt="Routed layout of hau">
 
 The picture shows the routed 1.0 GHz design: the four table banks in facing
@@ -179,7 +184,7 @@ The following stay open.
 - The 1.0 GHz block's starting utilization of 52.08% against 54%, as above;
   no core at 54% fits this netlist within the floorplan's bounds.
 - Five mutants that no port can show stand in the pending list with their
-  reasons. Two are equivalent in function, one leaves the drain sum
+  reasons, and one more that only the derivative's draw gives (run 033). Two are equivalent in function, one leaves the drain sum
   unchanged at `WINDOW` = 3, and RTL assertions fail on the other two in
   the testbench runs, but the sign-off runs its mutants without assertions.
   The released testbench cannot show the status snapshot's mutant with a
@@ -188,7 +193,8 @@ The following stay open.
   random simulation for 1,597 of 40,384 compare points (1,614 for the
   grade), in the filters' half sums.
 - At `WINDOW` = 3 the left neighbour's limit and the record's last-scale
-  limit can never bind, so the testbench cannot exercise them.
+  limit can never bind, so the released cases cannot exercise them. The
+  derivative's cases at `WINDOW` = 5 make both bind (run 033).
 - Memory timing and power rest on typical-only views and are estimates, and
   so is the drop at the banks.
 - The registers' `clk` arrivals at SS spread over 24.3 ps at 1.0 GHz and
@@ -211,7 +217,81 @@ The following stay open.
 The hand-off views and their read-back are described in the Evanso-HAU
 integration notes (runs 024 and 026).
 
-## 3. Use
+## 3. The 5x5 derivative
+
+`hau_5x5` is the same RTL at `WINDOW` = 5, the window that the
+specification plans: six table banks, the record macro and three closing
+paths, at 1.0 GHz, as its own sign-off level on its own locked limits
+(`signoff/hau_5x5.toml`). Its design description sets `HAU_WINDOW`, which
+the RTL, synthesis, the equivalence reference, the bench's cases
+(`tests/cases/5x5`) and the flow's slice groups all take; the released
+levels keep 3 and build as before. Its outline was derived from its own
+netlist and is frozen: core 341.118 x 213.300 um (6,317 sites by 790 rows),
+die 345.438 x 217.620 um, 75,174.2 um2, starting utilization 54.00% and
+aspect 1.599 (Evanso-HAU block specification, section 13). The banks stand
+against the north edge over a 125.28 um lane band, the column sums and
+prefix registers against the banks, and the framing and result pins form
+one run under the result registers.
+
+<img src="runs/img/035-5x5-routed.png" width="480" alt="Routed layout of hau_5x5">
+
+The following table gives the derivative's first full pass against its
+targets. This is a first pass and not a release: closure follows as a job
+of its own.
+
+| Target                              | Limit                                  | `hau_5x5`, first full pass (run 036)    |
+|-------------------------------------|----------------------------------------|-----------------------------------------|
+| Setup, `clk` at SS                  | 1000 ps, 30 ps uncertainty             | WNS +50.0 ps, TNS 0                     |
+| Hold at FF                          | 8 ps uncertainty                       | +3.9 ps, both modes                     |
+| Scan shift, both clocks             | 10 ns                                  | setup +821.3 ps                         |
+| Port budgets                        | 40% of the period in, 45% out, 5.0 ns ring | met at every corner                 |
+| Result outputs from the clock pin   | 45% of the period at SS (release 1.4)  | +18.7 ps (`res_data[44]`)               |
+| Port registers against the mean     | 5% of the period                       | 24.2 ps at SS                           |
+| Clock pin slew at TT                | at most 60 ps                          | 34.5 ps                                 |
+| Static IR drop per rail             | at most 3%                             | VDD 1.51%, VSS 1.48%                    |
+| Power at TT, workload               | none                                   | 116.94 mW, 78.46 mW of it in the memories (estimates) |
+| Cells                               | 375,000 for the derivative             | 186,200 synthesized, 213,130 placed     |
+| Die area                            | none yet; frozen here                  | 75,174.2 um2 (345.438 x 217.620 um)     |
+| Starting utilization                | 54%                                    | 54.00%                                  |
+| Outline aspect                      | about 1.6                              | 1.599                                   |
+| SLVT share of cells                 | at most 35%                            | 16.10%                                  |
+| Sliced registers after routing      | at most 2 um from their sites          | 0.000 um, 23,952 registers              |
+| Routing                             | signals on M1 to M7                    | 0 router violations, DRC and LVS pass   |
+| Result latency                      | at most 24 cycles                      | 24 cycles, the last row included        |
+| Throughput                          | one pixel every 4 cycles               | 4.000 cycles a pixel                    |
+| Scan chains                         | 16 core and 1 ring                     | 16 of 2,448 or 2,449 flops and 1 of 181 |
+| Pin order                           | sensor interface order, south          | 148 south pins in order, 73 north pins  |
+| Coverage                            | 90% of lines and branches              | 100% and 100%                           |
+| Mutants                             | 26 of 30, 14 of 20 control             | 29 of 30, 16 of 20                      |
+
+The figures come from commit 80262eb, built from synthesis to the GDS with
+`make GRADE=hau_5x5 flow-gds` and run through `signoff run
+signoff/hau_5x5.toml --record` and `make GRADE=hau_5x5 checks` (run 036);
+the result outputs were timed on the finish stage's extraction.
+
+The whole sign-off gives SIGNOFF PASS with 28 checks in both modes and
+every corner, and the nine own checks pass. The first pass (run 035) had
+missed hold at FF by 1.5 ps on three ends, which the flow read 3.6 ps
+better, and put three VSS bumps past the core's edge; the level's repair now
+aims at 6 ps and those bumps are left out. The bench runs at `WINDOW` = 5
+on cases in which both neighbour limits bind (run 033), and the synthesis
+lies within 0.6% of the trial count of run 000 (run 034). The released
+grades rebuild to the same routed DEFs as run 030.
+
+The following stay open for the derivative's closure, a job of its own.
+
+- Global routing leaves 609 tracks of overflow in the south part of lanes
+  5 to 7, where the window sums lie, which the detailed router absorbed
+  (run 035).
+- The registers of `clk` spread over 40.9 ps at SS, and the result
+  registers are among the latest, so the result outputs keep 18.7 ps
+  counted from the clock pin.
+- Hold at FF is met by 3.9 ps.
+- The memories' power and the drop at the banks are estimates.
+- The derivative has no hand-off views, spare-cell patch or drill yet, and
+  its die area joins its locked limits before closure.
+
+## 4. Use
 
 The installed `signoff` command is required; it is the project's sign-off.
 The design tools behind each step, their versions and their make include are
@@ -224,8 +304,10 @@ sign-off:
     make test
 
 The following targets build and check the design. Each takes `GRADE=hau`
-(the default, 1.0 GHz) or `GRADE=hau_1200` (1.2 GHz); the grade builds under
-`build/hau_1200`.
+(the default, 1.0 GHz), `GRADE=hau_1200` (1.2 GHz) or `GRADE=hau_5x5` (the
+derivative at `WINDOW` = 5); the other levels build under `build/hau_1200`
+and `build/hau_5x5`. `make GRADE=hau_5x5 test` runs the derivative's bench
+on its own cases in `tests/cases/5x5`.
 
 | Command               | Result                                                        |
 |-----------------------|---------------------------------------------------------------|
@@ -263,4 +345,9 @@ gate-level runs and sign-off, and the clock report, which need the routed
 block; for the grade it also leaves out coverage, mutants and the load
 counts, which run on the same RTL in the 1.0 GHz steps. Those are run by
 `make signoff`, `make power-breakdown`, `make clock-report`, `make
-handoff-check` and `make drill` (runs 030 to 032).
+handoff-check` and `make drill` (runs 030 to 032). For the 5x5 derivative
+CI runs its bench on its own cases, synthesis, placement, the proof of the
+placed netlist at `WINDOW` = 5, early sign-off and the own checks of its
+netlists and floorplan, beside the released grades' steps; its coverage and
+mutants, routing and sign-off are left to `make GRADE=hau_5x5 test` and
+`make GRADE=hau_5x5 signoff` (runs 033 to 036).
