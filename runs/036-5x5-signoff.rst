@@ -107,8 +107,17 @@ one from the clock pin is left to closure.
 
 The four-state reset check passed on the synthesized and the routed netlist.
 
-6. Open
-=======
+6. CI
+=====
+
+On a clean clone of commit d3b242a with an empty HOME, ``.ci/run`` passed
+23 of 23 steps in 833 s on 4 threads each. The derivative's seven steps ran
+beside the released ones and took 697 s together, most of it its early
+sign-off of the placed DEF (458 s); run one after the other, the steps had
+taken 1,677 s.
+
+7. Open
+========
 
 - Global routing still ends with 609 tracks of overflow in the south part of
   lanes 5 to 7 (run 035), which the detailed router absorbed. It is the
@@ -121,5 +130,8 @@ The four-state reset check passed on the synthesized and the routed netlist.
   extraction, which reads this tree up to 3.6 ps better than the sign-off.
 - The memories' power (78.46 mW of the total) and the drop at the banks
   rest on typical-only views and the locked estimates.
+- The sign-off's comparison of the routed netlist with the RTL rests on
+  random simulation for 2,947 of 119,043 compare points, in the filters'
+  half sums, as in the released block.
 - No hand-off views were written for the derivative, and its patch stage
   and drill were not run.

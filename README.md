@@ -288,6 +288,9 @@ The following stay open for the derivative's closure, a job of its own.
   counted from the clock pin.
 - Hold at FF is met by 3.9 ps.
 - The memories' power and the drop at the banks are estimates.
+- The sign-off's comparison of the routed netlist with the RTL rests on
+  random simulation for 2,947 of 119,043 compare points, in the filters'
+  half sums.
 - The derivative has no hand-off views, spare-cell patch or drill yet, and
   its die area joins its locked limits before closure.
 
