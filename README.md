@@ -28,8 +28,9 @@ Both stand open in the pending list.
 
 A derivative, `hau_5x5`, builds the same RTL at the planned `WINDOW` = 5,
 with seven macros, in an outline of its own that meets 54% and the aspect of
-1.6. It has been taken to a first full pass and its outline is frozen; it is
-not part of release 1.4 and not signed off (section 3).
+1.6. Its first full pass gives SIGNOFF PASS on its own limits (run 036) and
+its outline is frozen. It is not part of release 1.4; its closure and
+release follow as a job of their own (section 3).
 
 <img src="runs/img/030-routed.png" width="480" alt="Routed layout of hau">
 
