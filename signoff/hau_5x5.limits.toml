@@ -81,3 +81,11 @@ max = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+# Outline frozen after the derivative's first full pass: 54% starting
+# utilization of its netlist's cells and macros at the floorplan
+# (39,291.3 um2), in a core of 790 rows (213.30 um) at an aspect of 1.6,
+# with 2.16 um core margins: die 345.438 x 217.620 um, 75,174.2 um2
+[[goal]]
+figure = "die_area_um2"
+max = 75175
