@@ -19,10 +19,11 @@ set block [ord::get_db_block]
 set_routing_layers -signal $route_layers -clock $clock_layers
 set_global_routing_layer_adjustment $route_layers $route_adjustment
 
-global_route \
+set overflow [global_route_overflow \
     -guide_file $build_dir/route.guide \
     -congestion_report_file $build_dir/route_congestion.rpt \
-    -verbose
+    -verbose]
+puts "route: global routes leave $overflow tracks of overflow"
 
 # ==========================================================================
 # Timing on the global routes
@@ -48,7 +49,11 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
 repair_hold $hold_margin
 detailed_placement
-global_route -end_incremental
+set update_overflow [global_route_overflow -end_incremental]
+if {$update_overflow ne ""} {
+    puts "route: the repair's update leaves $update_overflow tracks of overflow"
+    set overflow [expr {max($overflow, $update_overflow)}]
+}
 
 estimate_parasitics -global_routing
 lassign [slack_figures] wns tns hold
@@ -68,6 +73,10 @@ if {$wns < $route_gate_setup || $hold < $route_gate_hold} {
     save_stage route_global
     error [format "route: global routes leave WNS %.1f ps and hold %.1f ps, short of %s and %s; no detailed route" \
         $wns $hold $route_gate_setup $route_gate_hold]
+}
+if {$overflow > $route_gate_overflow} {
+    save_stage route_global
+    error "route: global routes leave $overflow tracks of overflow, over $route_gate_overflow; no detailed route"
 }
 
 # ==========================================================================
