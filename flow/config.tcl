@@ -120,6 +120,10 @@ set scan_out_port    scan_out
 # Register groups of the lane datapath, south to north. Each group's bit
 # width and register count follow from the window, below.
 set slice_order      {stage1 stage2 read forward write colsum line copy sum}
+# A level's order may name 'paths' instead, each closing path's drain
+# copies, window sums and delay lines in the order of path_parts
+set path_parts       {copy sum line}
+set path_order       {}
 set slice_lanes      8
 set slice_margin     1.08
 set slice_file       $build_dir/slices.tsv
@@ -213,6 +217,17 @@ set clock_slew_limit 60
 # Most buffers that the ring tree takes at its root for scan_en hold
 set balance_buffers  24
 
+# A level may clock the registers of the result ports this much ahead of
+# the mean register arrival at SS, on a branch of their own, and give the
+# cells between them and the ports these sizes. Empty leaves both as built.
+set result_lead      {}
+set result_fanout    24
+set result_drivers   {}
+
+# Height of the result registers' region over the south edge of the core,
+# um; empty gives all the rows under the record macro
+set result_band      {}
+
 # ==========================================================================
 # Routing
 # ==========================================================================
@@ -223,9 +238,11 @@ set route_layers     M2-M7
 set clock_layers     M4-M7
 set route_adjustment 0.25
 
-# Detailed routing starts only when global routing leaves this much slack
-set route_gate_setup -10
-set route_gate_hold  0
+# Detailed routing starts only when global routing leaves this much slack,
+# and no more overflow in tracks than this
+set route_gate_setup    -10
+set route_gate_hold     0
+set route_gate_overflow 2
 
 # ==========================================================================
 # Timing repair on extracted wires
@@ -285,6 +302,32 @@ proc clog2 {value} {
     }
     return $bits
 }
+# One scale's group of a window kind, of every closing path or of one
+proc scale_group {kind scale {path ""}} {
+    global scales lane_count
+    set side  [expr {2 * $scale + 1}]
+    set index [expr {$path eq "" ? "\\d+" : $path}]
+    set paths [expr {$path eq "" ? $scales : 1}]
+    switch -- $kind {
+        colsum {
+            set width [clog2 [expr {$side * 1023 + 1}]]
+            return [list "^u_colsum\\.g_path\\\[$index\\\]\\.g_scale\\\[$scale\\\]\\.sum_q\$" \
+                $width [expr {$paths * $lane_count * $width}]]
+        }
+        sum {
+            set width [clog2 [expr {$side * $side * 1023 + 1}]]
+            return [list "^g_path\\\[$index\\\]\\.u_path\\.u_window\\.g_scale\\\[$scale\\\]\\.sum_q\$" \
+                $width [expr {$paths * $lane_count * $width}]]
+        }
+        line - copy {
+            set width   [clog2 [expr {$side * 1023 + 1}]]
+            set columns [expr {$scales - 1 + $scale}]
+            return [list "^g_path\\\[$index\\\]\\.u_path\\.u_window\\.g_scale\\\[$scale\\\]\\.$kind\$" \
+                $width [expr {$paths * 4 * $columns * $lane_count * $width}]]
+        }
+    }
+}
+
 set slice_groups {}
 foreach kind $slice_order {
     switch -- $kind {
@@ -300,25 +343,24 @@ foreach kind $slice_order {
         write {
             lappend slice_groups {^u_prefix\.write_data$} 16 $bank_word
         }
-        colsum - sum {
+        colsum - sum - line - copy {
             for {set scale 0} {$scale < $scales} {incr scale} {
-                set side  [expr {2 * $scale + 1}]
-                if {$kind eq "colsum"} {
-                    set width [clog2 [expr {$side * 1023 + 1}]]
-                    set pattern "^u_colsum\\.g_path\\\[\\d+\\\]\\.g_scale\\\[$scale\\\]\\.sum_q\$"
-                } else {
-                    set width [clog2 [expr {$side * $side * 1023 + 1}]]
-                    set pattern "^g_path\\\[\\d+\\\]\\.u_path\\.u_window\\.g_scale\\\[$scale\\\]\\.sum_q\$"
-                }
-                lappend slice_groups $pattern $width [expr {$scales * $lane_count * $width}]
+                lappend slice_groups {*}[scale_group $kind $scale]
             }
         }
-        line - copy {
-            for {set scale 0} {$scale < $scales} {incr scale} {
-                set width   [clog2 [expr {(2 * $scale + 1) * 1023 + 1}]]
-                set columns [expr {$scales - 1 + $scale}]
-                set pattern "^g_path\\\[\\d+\\\]\\.u_path\\.u_window\\.g_scale\\\[$scale\\\]\\.$kind\$"
-                lappend slice_groups $pattern $width [expr {$scales * 4 * $columns * $lane_count * $width}]
+        paths {
+            set order $path_order
+            if {![llength $order]} {
+                for {set path 0} {$path < $scales} {incr path} {
+                    lappend order $path
+                }
+            }
+            foreach path $order {
+                foreach part $path_parts {
+                    for {set scale 0} {$scale < $scales} {incr scale} {
+                        lappend slice_groups {*}[scale_group $part $scale $path]
+                    }
+                }
             }
         }
         default {

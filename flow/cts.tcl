@@ -258,6 +258,210 @@ even_clock_trees
 estimate_parasitics -placement
 
 # ==========================================================================
+# Result registers on an early branch
+# ==========================================================================
+
+# The receiver times the result ports from the block's clock pin, which
+# stands on the north edge, far from the result registers on the south
+# edge. Where the level asks for it, their ports' drivers are sized up and
+# kept, and the registers leave their leaves for a buffer of their own,
+# hung where their arrival comes nearest to the lead before the mean.
+proc result_registers {} {
+    set cells {}
+    foreach start [get_fanin -to [get_ports {res_*}] -startpoints_only] {
+        if {![get_property $start is_port]} {
+            lappend cells [get_cells -of_objects $start]
+        }
+    }
+    return [lsort -unique $cells]
+}
+
+# Mean and earliest arrival of a set of clock pins
+proc result_arrival {pins scene} {
+    set times [lmap pin $pins {pin_arrival $pin $scene}]
+    list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times]
+}
+
+proc worst_setup_into {pins} {
+    set paths [find_timing_paths -to $pins -path_delay max -group_path_count 1]
+    get_property [lindex $paths 0] slack
+}
+
+set result_kept {}
+if {[llength $result_drivers]} {
+    set sized 0
+    foreach port [get_ports {res_*}] {
+        foreach cell [get_fanin -to $port -only_cells] {
+            set master [get_property $cell ref_name]
+            if {![regexp {^(INV|BUF)x[0-9a-z]+_ASAP7_75t_(\w+)$} $master -> kind vt]} {
+                continue
+            }
+            set size [lsearch -inline -glob $result_drivers ${kind}x*]
+            set new_master [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
+            if {$size eq "" || $new_master eq "NULL"} {
+                error "cts: no ${kind} size among $result_drivers for [get_full_name $cell]"
+            }
+            [sta::sta_to_db_inst $cell] swapMaster $new_master
+            lappend result_kept $cell
+            incr sized
+        }
+    }
+    puts "cts: $sized cells between the result registers and their ports taken to $result_drivers"
+
+    # Every other load of a result register's output, its scan chain and
+    # its hold path, goes behind a buffer by the register, which keeps
+    # those loads' wires off the port's path
+    set port_path {}
+    foreach cell $result_kept {
+        dict set port_path [get_full_name $cell] 1
+    }
+    set shielded 0
+    foreach cell [result_registers] {
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        set others {}
+        set box    [[sta::sta_to_db_inst $cell] getBBox]
+        foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+            set load [get_cells -of_objects $pin]
+            if {![dict exists $port_path [get_full_name $load]]} {
+                lappend others $pin
+            } else {
+                # The port's first cell stands by its register
+                set inst [sta::sta_to_db_inst $load]
+                $inst setLocation [$box xMax] [$box yMin]
+                $inst setPlacementStatus PLACED
+            }
+        }
+        if {![llength $others]} {
+            continue
+        }
+        insert_buffer \
+            -buffer_cell $port_buffer \
+            -load_pins   $others \
+            -location    [list [um [$box xMin]] [um [$box yMin]]] \
+            -buffer_name resultload_$shielded \
+            -net_name    resultload_net_$shielded
+        # The buffer goes by the register, wherever its loads lie
+        set driver [get_pins -of_objects [get_nets -of_objects [lindex $others 0]] -filter "direction == output"]
+        set inst   [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        $inst setLocation [$box xMin] [$box yMin]
+        $inst setPlacementStatus PLACED
+        lappend result_kept [sta::db_to_sta_inst $inst]
+        incr shielded
+    }
+    puts "cts: $shielded result registers drive their other loads through a buffer"
+    if {$sized > 8 * [llength [get_ports {res_*}]]} {
+        error "cts: $sized cells sized on the result ports' paths, more than eight a port"
+    }
+}
+
+if {$result_lead ne ""} {
+    set registers [result_registers]
+    set clock_pins [get_pins -of_objects $registers -filter "is_register_clock == 1"]
+    set data_pins  [get_pins -of_objects $registers -filter "lib_pin_name == D"]
+    estimate_parasitics -placement
+    set core_mean  [mean_arrival $core_clock $slow]
+    set before     [lindex [result_arrival $clock_pins $slow] 0]
+    set slack_before [worst_setup_into $data_pins]
+
+    # The branch starts on the leaf net of the first register, and a leaf
+    # left without loads goes with its driver. The registers take a buffer
+    # for each run of result_fanout of them, from west to east.
+    set parent [[[sta::sta_to_db_inst [lindex $registers 0]] findITerm CLK] getNet]
+    set places {}
+    foreach pin $clock_pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [centre_of [[$iterm getInst] getBBox]] px py
+        lappend places [list $px $py $pin $iterm]
+    }
+    set places [lsort -integer -index 0 $places]
+    set left_nets {}
+    foreach place $places {
+        set iterm [lindex $place 3]
+        lappend left_nets [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $parent
+    }
+    foreach net [lsort -unique $left_nets] {
+        if {$net ne $parent && [$net getITermCount] == 1} {
+            set driver [[lindex [$net getITerms] 0] getInst]
+            puts "cts: [$driver getName] drives no register once the result registers leave"
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+        }
+    }
+    set buffers {}
+    for {set first 0} {$first < [llength $places]} {incr first $result_fanout} {
+        set run   [lrange $places $first [expr {$first + $result_fanout - 1}]]
+        set xs    [tcl::mathop::+ {*}[lmap place $run {lindex $place 0}]]
+        set ys    [tcl::mathop::+ {*}[lmap place $run {lindex $place 1}]]
+        set x     [expr {round($xs / [llength $run])}]
+        set y     [expr {round($ys / [llength $run])}]
+        set loads [lmap place $run {lindex $place 2}]
+        insert_buffer \
+            -buffer_cell [lindex $tree_cells end] \
+            -load_pins   $loads \
+            -location    [list [um $x] [um $y]] \
+            -buffer_name clkresult \
+            -net_name    clknet_result
+        set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
+        set inst   [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend buffers $inst
+    }
+    set aim [expr {$core_mean - $result_lead}]
+
+    # Up the tree from the leaf, each net and size against the aim
+    set best ""
+    for {set level 0} {$level < 6 && $parent ne "NULL"} {incr level} {
+        foreach inst $buffers {
+            set input [$inst findITerm A]
+            $input disconnect
+            $input connect $parent
+        }
+        foreach cell $tree_cells {
+            foreach inst $buffers {
+                $inst swapMaster [[ord::get_db] findMaster $cell]
+            }
+            estimate_parasitics -placement
+            lassign [result_arrival $clock_pins $slow] arrival earliest
+            set slew    [tcl::mathfunc::max {*}[lmap pin $clock_pins {get_property $pin slew_max}]]
+            set inside  [expr {$core_mean - $earliest <= $port_skew_limit - 5}]
+            puts [format "cts: result branch trial %-28s %-22s mean %6.1f, earliest %6.1f, slew %5.1f ps" \
+                [$parent getName] $cell $arrival $earliest $slew]
+            if {$slew <= $clock_sink_slew && $inside && ($best eq "" || abs($arrival - $aim) < abs([lindex $best 2] - $aim))} {
+                set best [list $parent $cell $arrival]
+            }
+        }
+        set parent [driver_input $parent]
+    }
+    if {$best eq ""} {
+        error "cts: no tree cell drives the result registers within $clock_sink_slew ps and the port registers' window"
+    }
+    lassign $best parent cell arrival
+    foreach inst $buffers {
+        set input [$inst findITerm A]
+        $input disconnect
+        $input connect $parent
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        set_dont_touch [sta::db_to_sta_inst $inst]
+    }
+    estimate_parasitics -placement
+    set slack_after [worst_setup_into $data_pins]
+    puts [format "cts: %d result registers on %d %s behind %s, %.1f ps at SS against %.1f before and a mean of %.1f" \
+        [llength $clock_pins] [llength $buffers] $cell [$parent getName] $arrival $before $core_mean]
+    puts [format "cts: setup into the result registers %.1f ps, %.1f before" $slack_after $slack_before]
+    if {$slack_after < $setup_margin} {
+        error [format "cts: the early result branch leaves %.1f ps of setup into its registers, under %s" \
+            $slack_after $setup_margin]
+    }
+}
+
+if {[llength $result_kept]} {
+    set_dont_touch $result_kept
+}
+
+# ==========================================================================
 # Ring tree against the core tree
 # ==========================================================================
 

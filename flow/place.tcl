@@ -39,10 +39,14 @@ if {$result_pitch ne ""} {
         }
     }
 }
+set region_top [expr {[$record_box yMin] - [dbu $macro_halo]}]
+if {$result_band ne ""} {
+    set region_top [expr {min($region_top, [$core yMin] + [dbu $result_band])}]
+}
 set region     [odb::dbRegion_create $block result_registers]
 odb::dbBox_create $region \
     $region_x [$core yMin] \
-    [$core xMax] [expr {[$record_box yMin] - [dbu $macro_halo]}]
+    [$core xMax] $region_top
 $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region result_registers]
 set held  0
