@@ -221,6 +221,7 @@ set level_rows {}
 set leaf_rows  {}
 set gate_rows  {}
 set sink_rows  {}
+set branch_rows {}
 set summary    {}
 set traced     {}
 
@@ -509,7 +510,8 @@ foreach clock [list $core_clock $ring_clock] {
     # Arrivals
     # ======================================================================
 
-    set classes {ungated {} gated {} spare {} memory {} registers {}}
+    set classes  {ungated {} gated {} spare {} memory {} registers {}}
+    set branches {}
     set slews   {ungated {} gated {} spare {} memory {} registers {}}
     set arrivals {}
     if {$clock_ok && [catch {register_arrivals $clock $scene} arrivals]} {
@@ -537,6 +539,8 @@ foreach clock [list $core_clock $ring_clock] {
             continue
         }
         set slew [get_property $pin slew_max]
+        set gates [dict get $sink gates]
+        dict lappend branches [expr {[llength $gates] ? [lindex $gates end] : "(no gate)"}] $time
         foreach group [expr {$class eq "memory" ? {memory} : [list $class registers]}] {
             dict lappend classes $group [list $time $full]
             dict lappend slews $group $slew
@@ -545,6 +549,25 @@ foreach clock [list $core_clock $ring_clock] {
     if {[dict size $arrivals]} {
         lappend faults "$clock: [dict size $arrivals] register clock pins have arrivals but no leaf, such as [lindex [dict keys $arrivals] 0]"
     }
+
+    # Arrivals by the last gate ahead of each sink
+    set branch_means {}
+    dict for {branch times} $branches {
+        lassign [spread $times %.1f] low mean high
+        set width [format %.1f [expr {$high - $low}]]
+        lappend branch_rows [list $clock $branch [llength $times] $low $mean $high $width]
+        lappend branch_means [list $mean $branch [llength $times] $low $high]
+    }
+    set branch_lines {}
+    set ordered [lsort -real -index 0 $branch_means]
+    if {[llength $ordered] > 6} {
+        set ordered [concat [lrange $ordered 0 2] [lrange $ordered end-2 end]]
+    }
+    foreach entry $ordered {
+        lassign $entry mean branch count low high
+        lappend branch_lines [format "    %8s %8s %8s  %5d  %s" $low $mean $high $count $branch]
+    }
+
     set arrival_lines {}
     dict for {class entries} $classes {
         if {![llength $entries]} {
@@ -606,6 +629,11 @@ foreach clock [list $core_clock $ring_clock] {
     }
     lappend summary "  arrival, ps    class        pins      min     mean      max  spread  slew max"
     lappend summary {*}$arrival_lines
+    if {[llength $branch_lines]} {
+        lappend summary "  branches       [llength $branch_means] by their last gate, the three earliest and latest by mean, ps"
+        lappend summary "         min     mean      max   pins  gate"
+        lappend summary {*}$branch_lines
+    }
     lappend summary ""
 }
 
@@ -629,6 +657,7 @@ write_table leaves.tsv {clock net driver master depth sinks flops spares memorie
     wire_um wire_source pin_cap_ff gate note} $leaf_rows
 write_table gates.tsv {clock gate master x_um y_um depth registers spares memories centroid_x_um centroid_y_um
     x_min_um y_min_um x_max_um y_max_um distance_um tree_cells leaves note} $gate_rows
+write_table branches.tsv {clock gate pins min_ps mean_ps max_ps spread_ps} $branch_rows
 write_table sinks.tsv {clock class pins min_ps mean_ps max_ps spread_ps slew_max_ps earliest latest note} $sink_rows
 
 set file [open $out_dir/summary.txt w]
