@@ -67,8 +67,8 @@ set missing [lsort -unique $missing]
 if {[llength $missing]} {
     lappend faults "[llength $missing] cells have no timing view, such as [lindex $missing 0]"
 }
-if {$macros != 5} {
-    lappend faults "$macros memory macros, not 5"
+if {$macros != $::env(HANDOFF_MACROS)} {
+    lappend faults "$macros memory macros, not $::env(HANDOFF_MACROS)"
 }
 if {!$scan} {
     lappend faults "no scan flops"
