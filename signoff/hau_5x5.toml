@@ -32,6 +32,20 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ==========================================================================
+# Hand-off views
+# ==========================================================================
+
+# The committed abstract and timing models against those that make handoff
+# builds from this layout
+[[rebuilt]]
+committed = "views/hau_5x5/*.lef"
+built     = "build/hau_5x5/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/hau_5x5/*.lib"
+built     = "build/hau_5x5/handoff/*.lib"
+
+# ==========================================================================
 # Power
 # ==========================================================================
 
