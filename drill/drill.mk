@@ -4,12 +4,50 @@
 
 .PHONY: drill-rtl drill-case drill-bench
 
-DRILL_DIR     = build/drill
+# ==========================================================================
+# Level
+# ==========================================================================
+
+# The drill patches the routed 1.0 GHz block unless DRILL_LEVEL names the
+# 5x5 derivative, as in make drill DRILL_LEVEL=hau_5x5. Each level has its
+# own copies of the RTL and model, case folder, build folders and sign-off.
+# DRILL_LAYOUT is the folder of the routed layout that the patch starts from.
+DRILL_LEVEL ?= hau
+
+ifeq ($(DRILL_LEVEL),hau)
+DRILL_DIR      = build/drill
+DRILL_DESIGN   = designs/hau_drill.json
+DRILL_RELEASE  = design.json
+DRILL_CASES    = tests/cases
+DRILL_STAMPED  = tests/cases/*
+DRILL_GRADE    = hau_drill
+DRILL_LAYOUT  ?= build/flow
+DRILL_SETTINGS =
+else ifeq ($(DRILL_LEVEL),hau_5x5)
+DRILL_DIR      = build/drill_5x5
+DRILL_DESIGN   = designs/hau_5x5_drill.json
+DRILL_RELEASE  = designs/hau_5x5.json
+DRILL_CASES    = tests/drill/5x5
+DRILL_STAMPED  = tests/cases/5x5/* tests/drill/5x5/*
+DRILL_GRADE    = hau_5x5_drill
+DRILL_LAYOUT  ?= build/hau_5x5/flow
+DRILL_SETTINGS = hau_5x5
+else
+$(error DRILL_LEVEL is $(DRILL_LEVEL), where hau or hau_5x5 is expected)
+endif
+
 DRILL_DIFF    = drill/change.diff
-DRILL_DESIGN  = designs/hau_drill.json
-DRILL_RELEASE = design.json
 DRILL_RTL    := $(sort $(wildcard rtl/*.sv))
 DRILL_MODEL  := $(sort $(wildcard model/*.py))
+
+# Window and defines of a design description, and the plusargs of each of
+# its runs after +test, by test name
+DRILL_WINDOW  := $(shell python3 -c 'import json; print(json.load(open("$(DRILL_DESIGN)")).get("defines", {}).get("HAU_WINDOW", ""))' 2> /dev/null)
+DRILL_ENTRIES := $(shell python3 -c 'import json; print(" ".join(",".join(entry.split()) for entry in json.load(open("$(DRILL_DESIGN)"))["bench"]["plusargs"]))' 2> /dev/null)
+
+drill_defines   = $(shell python3 -c 'import json, sys; print(" ".join(f"+define+{name}={value}" for name, value in json.load(open(sys.argv[1])).get("defines", {}).items()))' $(1))
+drill_plusargs  = $(wordlist 2,999,$(subst $(comma), ,$(filter +test=$(1) +test=$(1)$(comma)%,$(DRILL_ENTRIES))))
+drill_arguments = +test=$(1)$(if $(call drill_plusargs,$(1)),$(space)$(call drill_plusargs,$(1)))
 
 # ==========================================================================
 # Changed RTL and model
@@ -43,7 +81,7 @@ $(DRILL_DIR)/applied: $(DRILL_DIR)/sources.sha256
 # The case format holds data alone, with no header or comment line, so the
 # two files do not name their generator. It is drill/gen_case.py, run on the
 # changed model.
-DRILL_CASE = tests/cases/drill.case tests/cases/drill.exp
+DRILL_CASE = $(DRILL_CASES)/drill.case $(DRILL_CASES)/drill.exp
 
 drill-case: $(DRILL_CASE)
 
@@ -51,7 +89,7 @@ $(DRILL_DIR)/case.sha256: $(DRILL_DIR)/applied FORCE
 	$(call stamp,$(DRILL_DIR)/model/hau_model.py $(DRILL_DIR)/rtl/hau.sv model/hau_model.py drill/gen_case.py,python3 --version)
 
 $(DRILL_CASE) &: $(DRILL_DIR)/case.sha256
-	python3 drill/gen_case.py --model $(DRILL_DIR)/model --output tests/cases
+	python3 drill/gen_case.py --model $(DRILL_DIR)/model --output $(DRILL_CASES)$(if $(DRILL_WINDOW), --window $(DRILL_WINDOW))
 
 # ==========================================================================
 # Bench runs
@@ -61,17 +99,19 @@ $(DRILL_CASE) &: $(DRILL_DIR)/case.sha256
 # drill's own run must fail on the released RTL with a wrong result word
 DRILL_BENCH    = $(DRILL_DIR)/bench
 DRILL_TOP     := $(shell python3 -c 'import json; print(json.load(open("$(DRILL_DESIGN)"))["bench"]["top"])' 2> /dev/null)
-DRILL_TESTS   := $(patsubst +test=%,%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DRILL_DESIGN)"))["bench"]["plusargs"]))' 2> /dev/null))
+DRILL_TESTS   := $(foreach entry,$(DRILL_ENTRIES),$(patsubst +test=%,%,$(firstword $(subst $(comma), ,$(entry)))))
 DRILL_RUNS     = $(patsubst %,$(DRILL_BENCH)/changed/%.result,$(DRILL_TESTS)) \
                  $(DRILL_BENCH)/released/drill.result
 DRILL_TIMEOUT ?= 600
 
-# Design files, cell models and bench files of a design description
+# Design files, cell models and bench files of a design description, after
+# its defines
 define drill_list
 	@mkdir -p $(@D)
 	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
 	    print("\n".join(design["files"] + sys.argv[2:] + design["bench"]["files"]))' \
 	    $(1) $(sort $(wildcard tb/models/*.v)) > $@
+	$(if $(call drill_defines,$(1)),@printf '%s\n' $(call drill_defines,$(1)) | cat - $@ > $@.new && mv $@.new $@)
 endef
 
 $(DRILL_BENCH)/changed.f: $(DRILL_DESIGN) $(DRILL_DIR)/applied
@@ -81,7 +121,7 @@ $(DRILL_BENCH)/released.f: $(DRILL_RELEASE)
 	$(call drill_list,$(DRILL_RELEASE))
 
 $(DRILL_BENCH)/inputs.sha256: $(DRILL_DIR)/applied $(DRILL_CASE) FORCE
-	$(call stamp,$(DRILL_DESIGN) $(DRILL_RELEASE) $(DRILL_DIR)/rtl/*.sv rtl/*.sv tb/hau_tb.sv tb/models/*.v tests/cases/*,echo '$(SIM_RTL)')
+	$(call stamp,$(DRILL_DESIGN) $(DRILL_RELEASE) $(DRILL_DIR)/rtl/*.sv rtl/*.sv tb/hau_tb.sv tb/models/*.v $(DRILL_STAMPED),echo '$(SIM_RTL)')
 
 # One run, whose result file holds a single line: the verdict, the RTL, the
 # test, the seconds and the reason. A run expected to fail passes only where
@@ -90,7 +130,7 @@ $(DRILL_BENCH)/inputs.sha256: $(DRILL_DIR)/applied $(DRILL_CASE) FORCE
 define drill_run
 	@mkdir -p $(@D)
 	@log=$(@:.result=.log); start=$$(date +%s%N); \
-	timeout $(DRILL_TIMEOUT) $(subst @FILES@,$(1),$(subst @TOP@,$(DRILL_TOP),$(SIM_RTL))) +test=$* \
+	timeout $(DRILL_TIMEOUT) $(subst @FILES@,$(1),$(subst @TOP@,$(DRILL_TOP),$(SIM_RTL))) $(call drill_arguments,$*) \
 	    > $$log 2>&1; \
 	status=$$?; milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	passed=$$(grep -c -x 'BENCH PASS' $$log); \
@@ -127,14 +167,21 @@ drill-bench: $(DRILL_RUNS)
 # Patch of the routed block
 # ==========================================================================
 
-# The drill patches the routed 1.0 GHz block. Its changed RTL builds under
-# build/hau_drill as a design of its own, and the patch, its reference
-# netlist and the patched layout go to build/hau_drill/eco.
-DRILL_BUILD = build/hau_drill
-DRILL_ECO   = GRADE=hau_drill ECO_FROM=build/flow ECO_OLD=build/flow/final.v \
-              ECO_DEF=build/flow/final.def ECO_SPARES=build/flow/spares.tsv \
+# The changed RTL builds as a design of its own under build/$(DRILL_GRADE),
+# and the patch, its reference netlist and the patched layout go to its eco
+# folder
+DRILL_BUILD = build/$(DRILL_GRADE)
+DRILL_ECO   = GRADE=$(DRILL_GRADE) ECO_FROM=$(DRILL_LAYOUT) ECO_OLD=$(DRILL_LAYOUT)/final.v \
+              ECO_DEF=$(DRILL_LAYOUT)/final.def ECO_SPARES=$(DRILL_LAYOUT)/spares.tsv \
               ECO_DIR=$(DRILL_BUILD)/eco ECO_BUILD=$(DRILL_BUILD)/eco \
               ECO_PATCH=$(DRILL_BUILD)/eco/hau.patch
+
+# The derivative's patch stage reads the level's own layout settings. Its
+# flow folder is the drill's, so that the stamps of the routed layout's
+# folder are never remade from the drill's design description.
+ifneq ($(DRILL_SETTINGS),)
+DRILL_ECO  += ECO_LEVEL=$(DRILL_SETTINGS) FLOW_BUILD=$(DRILL_BUILD)/flow
+endif
 
 .PHONY: drill drill-patch drill-gates drill-signoff
 
@@ -146,18 +193,18 @@ drill-patch: drill-rtl
 # the kit's cell models
 drill-gates: drill-patch
 	@mkdir -p $(DRILL_BUILD)/gates
-	@scripts/gate_sim $(DRILL_BUILD)/gates/released build/flow/final.v $(DRILL_TOP) tb/hau_tb.sv +test=drill \
+	@scripts/gate_sim $(DRILL_BUILD)/gates/released $(DRILL_LAYOUT)/final.v $(DRILL_TOP) tb/hau_tb.sv $(call drill_arguments,drill) \
 	    > $(DRILL_BUILD)/gates/released.out 2>&1; \
 	if [ $$? -eq 0 ] || ! grep -q -E 'result [0-9]+ \(row' $(DRILL_BUILD)/gates/released/sim.log; then \
 	    echo "FAIL drill-gates: the released netlist does not fail the drill's case on a result"; exit 1; \
 	fi; \
 	echo "released netlist: $$(grep -m1 -o -E 'result [0-9]+ \(row [0-9]+, column [0-9]+, beat [0-9]+\)' $(DRILL_BUILD)/gates/released/sim.log) wrong, as expected"
-	@scripts/gate_sim $(DRILL_BUILD)/gates/patched $(DRILL_BUILD)/eco/final.v $(DRILL_TOP) tb/hau_tb.sv +test=drill \
+	@scripts/gate_sim $(DRILL_BUILD)/gates/patched $(DRILL_BUILD)/eco/final.v $(DRILL_TOP) tb/hau_tb.sv $(call drill_arguments,drill) \
 	    > $(DRILL_BUILD)/gates/patched.out 2>&1 || { tail -3 $(DRILL_BUILD)/gates/patched.out; \
 	    echo "FAIL drill-gates: the patched netlist fails the drill's case"; exit 1; }
 	@echo "patched netlist: $$(tail -1 $(DRILL_BUILD)/gates/patched.out)"
 
 drill-signoff: drill-gates
-	$(SIGNOFF) run signoff/hau_drill.toml -j $(SIGNOFF_JOBS) --out $(DRILL_BUILD)/signoff/full $(DRILL_RECORD)
+	$(SIGNOFF) run signoff/$(DRILL_GRADE).toml -j $(SIGNOFF_JOBS) --out $(DRILL_BUILD)/signoff/full $(DRILL_RECORD)
 
 drill: drill-bench drill-signoff

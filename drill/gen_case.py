@@ -120,6 +120,8 @@ def main():
                         help="folder of the changed model (default: build/drill/model)")
     parser.add_argument("--output", default=str(REPOSITORY / "tests" / "cases"),
                         help="folder of the files (default: tests/cases)")
+    parser.add_argument("--window", type=int,
+                        help="window of the level (default: the changed RTL's own default)")
     options = parser.parse_args()
 
     try:
@@ -131,7 +133,7 @@ def main():
         return 1
 
     try:
-        window = model.rtl_window()
+        window = model.rtl_window() if options.window is None else model.check_window(options.window)
         folder = Path(options.output)
         folder.mkdir(parents=True, exist_ok=True)
         case_path = folder / f"{NAME}.case"
