@@ -142,3 +142,29 @@ clock-report:
 	    $(CHECK_LAYOUT) scripts/enable_hold.tcl > $(CLOCK_OUT)_enable.log 2>&1 \
 	        || { tail -5 $(CLOCK_OUT)_enable.log; exit 1; }; \
 	grep -E '^(PASS|FAIL|enable hold)' $(CLOCK_OUT)_enable.log)
+
+# ==========================================================================
+# Hold on the flow's and the sign-off's extractions
+# ==========================================================================
+
+.PHONY: hold-compare
+
+# The routed netlist timed in one session on both extractions of one corner,
+# the flow's own SPEF against the sign-off's. COMPARE_CHECK=setup with
+# COMPARE_CORNER=SS compares setup instead.
+COMPARE_TIMER        ?= sta -no_splash -exit -threads 4
+COMPARE_CORNER       ?= FF
+COMPARE_CHECK        ?= hold
+COMPARE_COUNT        ?= 200
+COMPARE_FLOW_SPEF    ?= $(FLOW_BUILD)/final.spef
+COMPARE_SIGNOFF_SPEF ?= $(SIGNOFF_DIR)/full/parasitics/$(COMPARE_CORNER).spef
+COMPARE_OUT           = $(CHECK_DIR)/compare/$(COMPARE_CHECK)_$(COMPARE_CORNER)
+
+hold-compare:
+	@mkdir -p $(COMPARE_OUT)
+	@COMPARE_NETLIST=$(FINAL_NETLIST) COMPARE_FLOW_SPEF=$(COMPARE_FLOW_SPEF) \
+	    COMPARE_SIGNOFF_SPEF=$(COMPARE_SIGNOFF_SPEF) COMPARE_CORNER=$(COMPARE_CORNER) \
+	    COMPARE_CHECK=$(COMPARE_CHECK) COMPARE_COUNT=$(COMPARE_COUNT) COMPARE_OUT=$(COMPARE_OUT) \
+	    $(COMPARE_TIMER) scripts/hold_compare.tcl > $(COMPARE_OUT).log 2>&1 \
+	        || { tail -5 $(COMPARE_OUT).log; exit 1; }
+	@grep -E '^(hold compare:|PASS |FAIL )' $(COMPARE_OUT).log
