@@ -31,19 +31,19 @@ hau_1200,timed_endpoints,66500
 hau_1200,wire_length_um,609576
 hau_5x5,bench_latency_cycles,24
 hau_5x5,bench_pixel_cycles,4
-hau_5x5,cell_area_um2,32985.6
+hau_5x5,cell_area_um2,32825.3
 hau_5x5,core_area_um2,72760.5
 hau_5x5,die_area_um2,75174.2
 hau_5x5,excepted_endpoints,276
 hau_5x5,exceptions,17
-hau_5x5,hold_slack_ns,0.003932
+hau_5x5,hold_slack_ns,0.004382
 hau_5x5,max_delays_ns,1
 hau_5x5,period_ns,1
-hau_5x5,power_mw,116.94
-hau_5x5,setup_slack_ns,0.049972
+hau_5x5,power_mw,115.082
+hau_5x5,setup_slack_ns,0.055337
 hau_5x5,synth_cells,186200
 hau_5x5,timed_endpoints,198044
-hau_5x5,wire_length_um,1.88011e+06
+hau_5x5,wire_length_um,1.5497e+06
 hau_drill,bench_latency_cycles,19
 hau_drill,bench_pixel_cycles,4
 hau_drill,cell_area_um2,11184.1
