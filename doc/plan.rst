@@ -882,9 +882,11 @@ below them.
   registers, against 57% in the released band.
 - The slice groups follow from ``WINDOW``. The prefix registers (read data,
   forwarded words, write data, second input register) and the column sums lie
-  at the top of the band, against the banks' read pins, the delay lines and
-  drain copies below them, the window sums under those, and the input
-  register on the south edge by its pins.
+  at the top of the band, against the banks' read pins, and the input
+  register on the south edge by its pins. Between them each closing path has
+  a block of its own, its drain copies, window sums and delay lines from the
+  top down, with path 0 highest and path 2 lowest, so that the window sums of
+  each path leave the lanes in a band of their own (section 13.6).
 - The six banks stand in three facing pairs (MY and R0) from the west edge,
   2.16 to 129.17 um, at 127.44 to 211.44 um, each pair sharing a pin channel
   under a placement blockage.
@@ -896,9 +898,8 @@ below them.
 - ``hist_valid``, ``hist_sof`` and the 66 result pins form one run at a
   0.48 um pitch that ends at the core's east edge, after lane 7 in the
   specified order (K4): 310.86 to 343.02 um. The result registers are held
-  to the rows under the record macro, a region widened west to the first
-  result pin, 311.80 to 343.28 um by 2.16 to 45.36 um, so that every result
-  pin lies under it.
+  to the 12 um of rows over their pins, a region widened west to the first
+  result pin, 311.80 to 343.28 um by 2.16 to 14.16 um.
 - The grid, mesh and bumps repeat section 12 over the new outline: 33 VDD
   and 33 VSS bumps on the 32.4 um checkerboard.
 - Spares repeat section 11.3: 88 clusters, 2,816 cells.
@@ -908,12 +909,27 @@ below them.
 
 The clock tree, clock gates, memory hanging and hold repair are those of
 sections 10.3 and 10.4. The derivative's tree reaches 39,351 registers of
-``clk`` through 116 gates, and the flow's clock check at SS reads them from
-257.3 to 298.2 ps, a spread of 40.9 ps against 24.3 ps in the released
-block, with the port registers within 19.3 ps of the mean and the slowest
-clock pin slew at 55.0 ps, on a bank (run 035). The repair of the routed
-layout aims at 6 ps of hold instead of 1 ps, because on this tree the
-sign-off read hold up to 3.6 ps tighter than the flow (run 035).
+``clk`` through 116 gates. In the first pass the flow's clock check at SS
+read them from 257.3 to 298.2 ps, a spread of 40.9 ps against 24.3 ps in the
+released block (run 035).
+
+The receiver times the result outputs from the block's clock pin, on the
+north edge, while the result registers stand by their pins on the south
+edge. After the tree and the memories, the clock tree stage therefore gives
+the 66 result registers a branch of their own: three buffers, one for each
+run of 24 registers from west to east, hung where the registers' mean
+arrival at SS comes nearest to 25 ps ahead of the mean of all registers,
+with none more than 25 ps ahead, inside the flow's 30 ps for port registers.
+The inverters and buffers between each register and its port are taken to
+INVx3 and BUFx4f, the first of them beside its register, and every other
+load of the register (its scan chain and its hold path) goes behind a BUFx2
+beside it. On the
+routed layout the registers of ``clk`` lie from 220.5 to 266.9 ps at SS,
+mean 247.0 ps, the result registers 26.5 ps ahead of the mean (run 037).
+
+The repair of the routed layout aims at 6 ps of hold instead of 1 ps. Over
+the worst 200 hold ends at FF of the first routed layout, the flow's
+extraction read hold up to 4.6 ps better than the sign-off's (run 037).
 
 Scan uses sixteen core chains of 2,448 or 2,449 flops and the ring chain
 of 181, as the ports allow, so a load takes 2,449 shift cycles, 24.5 us at
@@ -932,3 +948,37 @@ leaves overflow in the south part of lanes 5 to 7, where the window sums
 lie, and the result outputs keep 18.7 ps counted from the clock pin. The
 outline of section 13.2 is frozen, and its die area of 75,174.2 um2 joins
 the derivative's limits before closure.
+
+13.6 Closure
+------------
+
+Closure took the first pass's findings at their causes (Evanso-HAU design
+review, section 3, run 037).
+
+- The window sums of all three paths in one band of every lane sent 936
+  wires east across the last lanes in a few micrometres of height. Each
+  closing path now has a block of lanes of its own, its drain copies,
+  window sums and delay lines from the top down, with path 0 highest, so
+  the sums leave in three bands. Of thirteen orders judged at global route
+  the kept one leaves 5 tracks of overflow, one on each of five gcell
+  edges, against 609. The route stage stops before detailed routing on
+  overflow above 2 tracks, or above a level's own gate, which stands at 5
+  for the derivative and at 12 for the 1.2 GHz grade's released layout.
+- The result registers are held to the 12 um of rows over their pins and
+  have a clock branch of their own 26.5 ps ahead of the mean (section
+  13.4). The result outputs meet their budget from the clock pin by
+  +161.6 ps at SS on the flow's extraction.
+- The registers of ``clk`` lie 27 ps earlier than in the first pass and
+  spread over 46.4 ps at SS, 36.0 ps without the result branch. The aim of
+  30 ps was missed in three further attempts, and the figure stands in the
+  pending list.
+- On the derivative's tree the sign-off's extraction puts a long segment's
+  coupling at its far end, which delays the capturing clock. Over the worst
+  200 hold ends at FF the flow read hold up to 4.6 ps better on the first
+  pass and 2.3 ps better on the closed layout, so the repair keeps its aim
+  of 6 ps.
+
+The closed layout gives SIGNOFF PASS with 29 checks on the derivative's
+limits, die area and views included: setup +55.3 ps at SS, hold +4.4 ps at
+FF, a drop of 1.48% on each rail and 115.08 mW at TT on the workload, 78.45
+mW of it the memories' estimates, in 209,051 cells (run 037).
