@@ -137,9 +137,14 @@ flow-gds: $(FLOW_BUILD)/final.gds
 # ==========================================================================
 
 # From a clean checkout: synthesis, every layout stage, the GDS, then every
-# check of the sign-off in both modes and the project's own checks
+# check of the sign-off in both modes and the project's own checks.
+# SIGNOFF_FLAGS=--release applies the release bars in the same run, since
+# the derivative's whole sign-off needs half the machine's memory and two
+# of them side by side were killed for it.
+SIGNOFF_FLAGS ?=
+
 signoff: $(FLOW_BUILD)/final.gds
-	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/full
+	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
 	$(MAKE) --no-print-directory checks
 
 # ==========================================================================
