@@ -300,3 +300,97 @@ change, and the table gives each finding in the same form as section 1.
      - The bench's latency figure at ``WINDOW`` = 5, 24 cycles with the
        last-row results included (run 033), and setup at SS on the routed
        layout, +50.0 ps (run 036).
+
+3. Closure of the 5x5 derivative
+================================
+
+The first full pass of the derivative (runs 035 and 036) was read for what
+it left before hand-off, and the table gives each finding in the same form
+as section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - L1
+     - Detailed routing started from 609 tracks of global-route overflow on
+       577 gcell edges, 1.4% of the die above capacity, against 2 tracks in
+       the released block, almost all of it within 40 um of the south edge
+       in lanes 5 to 7 (run 035). The route stage's gate read slack alone.
+     - Serious
+     - The window sums of all paths in one band sent 936 wires east through
+       the last lanes. Each closing path now has a block of lanes of its
+       own, drain copies, window sums and delay lines from the top down,
+       path 2 lowest, so the sums leave the lanes in three bands. The route
+       stage stops on overflow above 2 tracks, and above the level's own
+       gate where one is set.
+     - Thirteen orders judged at global route, from 609 down to 5 tracks on
+       five gcell edges (run 037). The aim of 2 tracks was missed. What
+       bounds it is a single track over capacity on each edge, where path
+       2's and path 0's sums leave lanes 6 and 4, and over a bank, where M6
+       is the only free horizontal layer. The derivative's gate stands at 5
+       tracks and the 1.2 GHz grade's at its released 12. The gate stopped
+       the route stage on run 036's clock-tree database (609 tracks).
+   * - L2
+     - The result outputs met their budget from the clock pin by 18.7 ps
+       (``res_data[44]``, run 036). The register was clocked at 298.6 ps,
+       among the latest, 45 um from its pin, and drove the port through an
+       INVx1 at a 133 ps slew and the port's BUFx2.
+     - Serious
+     - The result registers are held to the 12 um of rows by their pins. They
+       hang on three buffers of their own, placed where their arrival comes
+       nearest to 25 ps ahead of the mean, within the port registers' 30 ps
+       of the flow's check. The cells to each port are taken to INVx3 and
+       BUFx4f, and each register's scan chain and hold path go behind a
+       buffer. The setup paths into the registers keep 240.1 ps after the
+       lead.
+     - +161.7 ps from the clock pin at SS on the sign-off's extraction and
+       +161.6 ps on the flow's, with the result registers 25.1 ps ahead of
+       the mean in the sign-off's port check (run 037).
+   * - L3
+     - The registers of ``clk`` spread over 40.9 ps at SS, against 24.3 ps in
+       the released block. The hold misses of run 035 came from 32 ps of
+       skew between path 0's window gate and its statistics gate.
+     - Moderate
+     - The clock report now gives arrivals by gate branch. With the path
+       blocks the mean insertion fell by 27 ps and the gated registers
+       spread over 32.8 ps, the latest being ungated registers of the
+       prefix and the input. Three attempts on the placed database
+       (the builder's skew bound at 15 ps, a second evening after the result
+       branch, a result lead of 10 ps) did not narrow the spread to 30 ps.
+     - Run 037: 46.4 ps, of which the result branch's deliberate lead takes
+       10.4 ps. Without it the registers spread over 36.0 ps. On the pending
+       list (``clock_spread@hau_5x5``).
+   * - L4
+     - On the derivative's tree the flow read hold at FF up to 3.6 ps better
+       than the sign-off, against 0.4 ps in the released block, and the
+       repair's aim of 6 ps rested on three endpoints (run 035).
+     - Moderate
+     - ``make hold-compare`` times the routed netlist on the flow's and the
+       sign-off's extractions of one corner in one session, over the worst
+       200 endpoints, and splits each difference into launch, data and
+       capture. The repair's aim follows from its largest difference.
+     - On run 036 the flow read the sign-off's worst 200 ends up to 4.6 ps
+       better, mostly in the capturing clock, because the sign-off's
+       extraction puts a long segment's coupling at its far end. No option
+       of the flow's extraction does the same, so the aim stays at 6 ps. On
+       run 037 the largest difference is 2.3 ps, and hold at FF is +4.4 ps
+       (run 037).
+   * - L5
+     - The derivative had no hand-off views, no proof of its spares and no
+       integration figures.
+     - Moderate
+     - Its LEF and SS and FF timing models are committed under
+       ``views/hau_5x5`` and compared by the sign-off's rebuilt check, the
+       integration notes give it a section of its own, and the release 1.3
+       drill is repeated on its routed layout.
+     - The views, 3 of 3 equal in the rebuilt check, and the integration
+       notes' section 13 (run 037). The drill's patch changes no cell or
+       base layer, is proved equal to the changed RTL and meets setup by
+       +50.0 ps on its own path, and its case passes on the patched netlist
+       at gate level, but its whole sign-off is open (run 038).

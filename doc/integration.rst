@@ -16,14 +16,18 @@ It runs its core at 1.0 GHz on ``clk`` and its register ring at 100 MHz on
 its power mesh. The ports, the register ring and the port
 budgets are defined in the Evanso-HAU interface, and the function in the
 Evanso-HAU block specification. A second speed grade, ``hau_1200``, runs
-the same RTL at 1.2 GHz in the same outline. Sections 2 to 8 describe the
-1.0 GHz block, and section 9 gives what differs in the 1.2 GHz grade.
+the same RTL at 1.2 GHz in the same outline, and a derivative,
+``hau_5x5``, the same RTL at ``WINDOW`` = 5 in a larger outline. Sections 2
+to 8 describe the 1.0 GHz block, section 9 gives what differs in the 1.2 GHz
+grade, and section 13 the derivative.
 
 Every figure below names the run that gave it. Figures of run 030 come from
 the recorded sign-off of both grades on commit 7b4b72a, from the hand-off
 views of the same layouts as the read-back found them, and from the flow's
-reports and the own checks of those layouts. Figures that rest on the
-memories' typical-only views are marked as estimates.
+reports and the own checks of those layouts. Figures of run 037 come from
+the derivative's recorded sign-off, views and flow reports in the same way.
+Figures that rest on the memories' typical-only views are marked as
+estimates.
 
 2. Placement in the receiver
 ============================
@@ -626,7 +630,150 @@ added, removed, resized or moved, setup +28.8 ps on the patch's own path
 against +62.5 ps of the release, and hold +1.6 ps (run 031). On release
 1.3's layout the same patch gave +24.2 ps (run 027).
 
-13. Open at release
+13. The 5x5 derivative
+======================
+
+The derivative ``hau_5x5`` is the same RTL at ``WINDOW`` = 5, with six
+``fakeram_256x128`` banks, the record macro and three closing paths, at
+1.0 GHz (Evanso-HAU block specification, section 13). Its views carry the
+macro name ``hau`` and the same file names as the released grades, in
+views/hau_5x5 and build/hau_5x5/handoff, made and read back by ``make
+GRADE=hau_5x5 handoff`` and ``handoff-check`` (run 037). Its signal pins,
+their names and their order along the south edge are those of the released
+block, as are its clocks, modes, constraints, resets and port budgets, so
+sections 4.1, 5 and 12 apply to it unchanged. Its result latency is 24
+cycles.
+
+13.1 Block
+----------
+
+The following table gives what differs from the released block.
+
+=========================  ==========================================  ==========================================
+Figure                     Released block                              Derivative
+=========================  ==========================================  ==========================================
+Die                        211.680 x 175.500 um, 37,149.8 um2          345.438 x 217.620 um, 75,174.2 um2
+Core                       207.360 x 171.180 um                        341.118 x 213.300 um
+Memories                   4 banks and the record macro                6 banks and the record macro
+Cells, routed              70,664                                      209,051
+Scan chains                16 of 806 or 807 flops, 1 of 181            16 of 2,448 or 2,449 flops, 1 of 181
+Scan load                  807 shift cycles                            2,449 shift cycles, 24.5 us at 100 MHz
+Result latency             19 cycles                                   24 cycles
+=========================  ==========================================  ==========================================
+
+The supply straps on M8 and M9 and the bump array continue the released
+pattern over the wider die: VDD bumps at x = 15.56 + 32.4 i and VSS bumps
+5.4 um east and north of their places, for i from 0 to 10 and j from 0 to 5,
+33 VDD and 30 VSS bumps. The three VSS bumps of the last column whose
+shifted place would lie past the core's east edge are left out (run 036).
+The full list stands in the level's sign-off configuration.
+
+13.2 Clocks
+-----------
+
+The following table gives the derivative's insertion delay as its timing
+models state it for a rising clock without transition, and the windows in
+which the receiver's tree must clock the registers that face each
+instance's ports (run 037). They are derived as in section 3.
+
+============  ================  ================  ================  ================
+Clock         Insertion, SS     Insertion, FF     Window, SS        Window, FF
+              (ps)              (ps)              (ps after pin)    (ps after pin)
+============  ================  ================  ================  ================
+``clk``       195.9 to 253.2    136.1 to 165.7    140.8 to 306.5    102.5 to 195.7
+``ring_clk``  252.1 to 264.4    162.7 to 169.5    197.3 to 382.0    133.7 to 231.2
+============  ================  ================  ================  ================
+
+A tree at the derivative's mean insertion delay lies inside every window.
+The models give it as 224.5 ps at SS and 150.9 ps at FF for ``clk``, and
+258.3 and 166.1 ps for ``ring_clk``. In the flow's clock check of the
+routed layout the registers of ``clk`` lie from 220.5 to 266.9 ps at SS,
+mean 247.0 ps. The 66 result registers are clocked on a branch of their own
+26.5 ps ahead of that mean, so that the result outputs keep their budget
+counted from the clock pin, and the other registers spread over 36.0 ps.
+Sign-off gives mean arrivals of 247.4 ps at SS, 191.9 ps at TT and
+162.7 ps at FF for ``clk``, and 265.8, 203.6 and 170.3 ps for ``ring_clk``.
+The port register farthest from its clock's mean is a result register,
+25.1 ps ahead at SS, against a limit of 50 ps, and the slowest clock pin
+slew is 30.7 ps at TT (run 037).
+
+In the ring chain of a receiver built from the derivative, hold leaves
+231.2 - 133.7 - 8 = 89.5 ps at FF and 382.0 - 197.3 - 8 = 176.7 ps at SS, so
+each instance's ``ring_clk`` pin must be clocked at most 89.5 ps after that
+of the instance before it, wire delay aside. Setup leaves
+10,000 - 387.8 - 422.8 - 300 = 8,889.4 ps of the period (run 037).
+
+13.3 Port timing
+----------------
+
+The following table gives the least margins that the derivative's timing
+models leave in its budgets, counted from the mean arrival, with the driver
+and load of section 4.1 (run 037).
+
+=========================  =========  ==========  ===================  ===================
+Ports                      Clock      Budget      Margin at SS (ps)    Margin at FF (ps)
+=========================  =========  ==========  ===================  ===================
+``hist_*`` inputs          ``clk``    400 ps      +220.1 setup,        +362.1 setup,
+                                                  +83.7 hold           +48.4 hold
+``res_*`` outputs          ``clk``    450 ps      +423.9 setup,        +482.2 setup,
+                                                  +82.0 hold           +44.8 hold
+``ring_*`` inputs          ring       5.0 ns      +4353.9 setup,       +4663.9 setup,
+                                                  +60.9 hold           +32.4 hold
+``ring_out``               ring       5.0 ns      +4835.4 setup,       +4917.8 setup,
+                                                  +123.7 hold          +65.1 hold
+=========================  =========  ==========  ===================  ===================
+
+Counted from the clock at the pin, the models give the result outputs
+350.6 ps at SS and 218.7 ps at FF, so they meet 450 ps by 199.4 and
+331.3 ps. Timed on the finish stage's extraction with the block's own tree,
+the latest, ``res_data[39]``, reaches its pin 388.4 ps after the clock at
+the pin at SS and meets the budget by 161.6 ps, where the first pass met it
+by 18.7 ps (run 036). The windows of section 13.2 take this into account.
+
+13.4 Power and drop
+-------------------
+
+The derivative's sign-off takes the 1.0 GHz estimates of 9 mW for each bank
+and 4 mW for the record macro. The following table gives its power on the
+workload at TT and its static drop, fed from the bump array of section
+13.1, beside those of the 1.0 GHz block, all as the sign-off reads them
+(runs 037 and 030).
+
+=============================  ==================  ==================
+Figure                         1.0 GHz block       Derivative
+=============================  ==================  ==================
+Power at TT, workload          73.97 mW            115.08 mW
+Of it in the memories          54.72 mW            78.45 mW
+Outside the memories           19.25 mW            36.63 mW
+Of it in the clock tree        3.90 mW             7.11 mW
+Drop, VDD                      1.232%              1.48%, 10.4 mV
+Drop, VSS                      1.583%              1.48%, 10.3 mV
+=============================  ==================  ==================
+
+The worst drop of both rails lies over bank 0, at the west end of the bank
+row. The memories' share and the drop rest on the estimates and are
+estimates too, and the 3% limit holds for the sum of the block's drop and
+the receiver's up to the bumps, as in section 7.2.
+
+13.5 Spares and metal-only changes
+----------------------------------
+
+The derivative carries 88 spare clusters of section 12.1, 2,816 cells, and
+every standard cell lies within 28.2 um of a spare of each kind (run 037).
+``make drill DRILL_LEVEL=hau_5x5`` repeats the drill of section 12.4 on the
+derivative's routed layout, with the drill's case generated by the changed
+model at ``WINDOW`` = 5 into tests/drill/5x5. On run 037's layout
+the patch took 27 gates and 3 flops on 30 spares of seven clusters by the
+input register, 0.3 to 22.1 um from their anchors, and the patch stage
+moved 101 pins onto 30 new nets and routed 62 nets again in 26.6 s, with 0
+router violations. The drill's case fails on the routed netlist and passes
+on the patched one at gate level. On the patched layout the sign-off's
+frozen check finds no change of a cell, base layer, pin or the outline, and
+its equivalence check proves the patched netlist equal to the changed
+RTL's, and its slack check passes with +50.0 ps of setup on the patch's own
+path. The drill's whole sign-off is open (run 038).
+
+14. Open at release
 ===================
 
 Sign-off passes on the closed layouts of both grades in both modes and at
@@ -681,5 +828,23 @@ reason.
   0.10 mW and 11 ps of the latest arrival, but leave 78 unclocked
   registers, which the sign-off's constraint check refuses (run 030). A patch's changed points are
   found by random simulation, so the proof of a patch is the sign-off's
-  equivalence of the patched layout. Only the 1.0 GHz block was patched in
-  the drill.
+  equivalence of the patched layout. Of the two grades only the 1.0 GHz
+  block was patched in the drill; the derivative has its own (section
+  13.5).
+
+The derivative signs off in full on its own limits (run 037), with the
+following open against the aims of its closure.
+
+- Global routing leaves 5 tracks of overflow before detailed routing,
+  against an aim of 2, one track on each of five gcell edges, where path
+  2's and path 0's window sums leave the lanes and where a bank's read bus
+  crosses the next bank on M6.
+- The registers of ``clk`` spread over 46.4 ps at SS against an aim of
+  30 ps, 36.0 ps without the result registers' deliberate lead, and the
+  figure stands in the pending list.
+- Hold at FF is met by 4.4 ps. On this tree the flow's extraction reads
+  hold up to 2.3 ps better than the sign-off's, which puts a long wire's
+  coupling at its far end.
+- The sign-off's comparison with the RTL rests on random simulation for
+  2,946 of 119,043 compare points, in the filters' half sums, and the
+  memories' timing, power and drop are estimates, as in the released block.

@@ -60,3 +60,5 @@ run,variant,stage_reached,wns_ps,tns_ps,hold_ps,density_overflow,gr_overflow_tra
 034-5x5-outline,5x5 derivative; core 6317 sites by 790 rows; lane band 125.28 um; density 0.62; seed 1,placed,32.4,0.0,11.4,0.0991,,,,31896.6,54.00,186207 cells synthesized and 204235 placed (2816 spares); 23952 sliced registers in 246 rows at 0.000 um; starting utilization 54.00% and aspect 1.599; not routed
 035-5x5-first-pass,5x5 derivative; flow of release 1.4 unchanged; seed 1,final,40.0,0.0,-1.5,,609,,0,32959.4,61.53,sign-off stopped after 5481 s in drc (98 of 154 windows); hold at FF 1.5 ps short on 3 endpoints in both modes; ir error from a VSS source past the core edge; every other check that reported passed; global route left 609 tracks of overflow and the detailed router 0 violations
 036-5x5-signoff,5x5 derivative; repair on extracted wires aims at 6 ps of hold; no VSS bump past the core edge; seed 1,final,50.0,0.0,3.9,,609,,0,32985.6,61.88,whole sign-off passed and recorded (hau_5x5; 28 checks); 116.94 mW at TT (78.46 mW in the memories); drop 1.51% VDD and 1.48% VSS; 213130 cells; 855 hold buffers; own checks 9 of 9; result outputs +18.7 ps from the clock pin; global route still left 609 tracks of overflow which the detailed router absorbed
+037-5x5-closure,5x5 derivative; a block of lanes for each closing path (path 2 lowest); result branch 25 ps ahead with INVx3 and BUFx4f drivers in a 12 um band; route gate 5 tracks; seed 1,final,55.3,0.0,4.4,,5,,0,32825.3,61.66,whole sign-off passed and recorded (hau_5x5; 29 checks with rebuilt and the die-area goal); thirteen slice orders judged at global route from 609 to 5 tracks; result outputs +161.7 ps from the clock pin; clk registers 220.5 to 266.9 ps at SS; 115.08 mW at TT; drop 1.48% on each rail; 209051 cells; own checks 9 of 9; views committed
+038-5x5-eco-drill,5x5 derivative patched with the release 1.3 drill at WINDOW 5; seed 1,patch,50.0,0.0,4.4,,,,0,,,27 gates and 3 flops on 30 spares; 0 cells added or moved; 62 nets rerouted; case fails on the routed netlist and passes on the patched one at gate level; frozen equiv and slack pass each on its own; whole sign-off not run (memory)
