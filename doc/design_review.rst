@@ -393,4 +393,5 @@ as section 1.
        notes' section 13 (run 037). The drill's patch changes no cell or
        base layer, is proved equal to the changed RTL and meets setup by
        +50.0 ps on its own path, and its case passes on the patched netlist
-       at gate level, but its whole sign-off is open (run 038).
+       at gate level (run 038). Its whole sign-off gives SIGNOFF PASS with
+       29 checks, the base layers frozen (run 040).

@@ -771,7 +771,8 @@ on the patched one at gate level. On the patched layout the sign-off's
 frozen check finds no change of a cell, base layer, pin or the outline, and
 its equivalence check proves the patched netlist equal to the changed
 RTL's, and its slack check passes with +50.0 ps of setup on the patch's own
-path. The drill's whole sign-off is open (run 038).
+path (run 038). The drill's whole sign-off, run alone, gives SIGNOFF PASS
+with 29 checks (run 040).
 
 14. Open at release
 ===================

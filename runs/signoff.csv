@@ -44,6 +44,21 @@ hau_5x5,setup_slack_ns,0.055337
 hau_5x5,synth_cells,186200
 hau_5x5,timed_endpoints,198044
 hau_5x5,wire_length_um,1.5497e+06
+hau_5x5_drill,bench_latency_cycles,24
+hau_5x5_drill,bench_pixel_cycles,4
+hau_5x5_drill,cell_area_um2,32825.3
+hau_5x5_drill,core_area_um2,72760.5
+hau_5x5_drill,die_area_um2,75174.2
+hau_5x5_drill,excepted_endpoints,276
+hau_5x5_drill,exceptions,17
+hau_5x5_drill,hold_slack_ns,0.004382
+hau_5x5_drill,max_delays_ns,1
+hau_5x5_drill,period_ns,1
+hau_5x5_drill,power_mw,115.085
+hau_5x5_drill,setup_slack_ns,0.049963
+hau_5x5_drill,synth_cells,182011
+hau_5x5_drill,timed_endpoints,198050
+hau_5x5_drill,wire_length_um,1.55043e+06
 hau_drill,bench_latency_cycles,19
 hau_drill,bench_pixel_cycles,4
 hau_drill,cell_area_um2,11184.1
