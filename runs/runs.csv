@@ -62,4 +62,5 @@ run,variant,stage_reached,wns_ps,tns_ps,hold_ps,density_overflow,gr_overflow_tra
 036-5x5-signoff,5x5 derivative; repair on extracted wires aims at 6 ps of hold; no VSS bump past the core edge; seed 1,final,50.0,0.0,3.9,,609,,0,32985.6,61.88,whole sign-off passed and recorded (hau_5x5; 28 checks); 116.94 mW at TT (78.46 mW in the memories); drop 1.51% VDD and 1.48% VSS; 213130 cells; 855 hold buffers; own checks 9 of 9; result outputs +18.7 ps from the clock pin; global route still left 609 tracks of overflow which the detailed router absorbed
 037-5x5-closure,5x5 derivative; a block of lanes for each closing path (path 2 lowest); result branch 25 ps ahead with INVx3 and BUFx4f drivers in a 12 um band; route gate 5 tracks; seed 1,final,55.3,0.0,4.4,,5,,0,32825.3,61.66,whole sign-off passed and recorded (hau_5x5; 29 checks with rebuilt and the die-area goal); thirteen slice orders judged at global route from 609 to 5 tracks; result outputs +161.7 ps from the clock pin; clk registers 220.5 to 266.9 ps at SS; 115.08 mW at TT; drop 1.48% on each rail; 209051 cells; own checks 9 of 9; views committed
 038-5x5-eco-drill,5x5 derivative patched with the release 1.3 drill at WINDOW 5; seed 1,patch,50.0,0.0,4.4,,,,0,,,27 gates and 3 flops on 30 spares; 0 cells added or moved; 62 nets rerouted; case fails on the routed netlist and passes on the patched one at gate level; frozen equiv and slack pass each on its own; whole sign-off not run (memory)
+039-release,release 1.5 (commit 717f486) from clean checkouts; make signoff SIGNOFF_FLAGS=--release for hau hau_1200 and hau_5x5,final,,,,,,,0,,,SIGNOFF PASS with the release bars and 30 checks for each level (lock rebuilt and record included); own checks 7+2 open (hau) 8+1 open (hau_1200) 9 of 9 (hau_5x5); layouts those of runs 030 and 037
 040-5x5-drill-signoff,5x5 derivative patched with the release 1.3 drill; rebuilt from synthesis with views equal to views/hau_5x5; seed 1,patch,50.0,0.0,4.4,,,,0,32825.3,61.66,whole sign-off run alone: SIGNOFF PASS hau_5x5_drill 29 checks recorded; frozen 0 cells added or moved and 67 nets rerouted; 115.09 mW at TT; 7983 s on 8 jobs; memory peak 42.5 GB

@@ -6,31 +6,30 @@ matched filter over the sum and reports the two strongest peaks of every pixel
 in a 64-bit result.
 
 The block is an ASAP7 hard macro with the top module and sign-off level
-`hau`, built at `WINDOW` = 3 with five memory macros. It comes in two speed
-grades from one RTL, in one outline with the same pins: `hau` at 1.0 GHz and
-`hau_1200` at 1.2 GHz. This is release 1.4, commit 29869ce. It replaces
-the clock trees and the hold repair of release 1.3: both grades' trees are
-built of SLVT buffers in four sizes with stronger clock gates, clock their
-registers about 90 ps earlier and draw a quarter less power, and the hold
-repair now pads only the paths that miss, so each grade holds under 400
-hold cells where it held over 4,200. Each grade carries 39 clusters of spare
-cells, and a metal-only change of the 1.0 GHz block was drilled again on the
-new layout, with SIGNOFF PASS on the patched layout (run 031). The abstract
-and timing models of both grades are kept under views/ and compared with
-each rebuild. The sign-off command gives SIGNOFF PASS for both grades on
-their routed layouts (run 030, recorded on commit 7b4b72a), and so do their
-release runs from a clean checkout with the locked limits beside it (run
-032). Release 1.3 was commit f9d7c39, release 1.2 commit 5d234c3, release
-1.1 commit 6d4b989 and release 1.0 commit b571e78. Neither grade is signed off against its whole
+`hau`. Release 1.5, commit 717f486, holds three levels built from one RTL:
+`hau` at 1.0 GHz and `hau_1200` at 1.2 GHz, both at `WINDOW` = 3 with five
+memory macros in one outline with the same pins, and the derivative
+`hau_5x5`, the planned `WINDOW` = 5 with seven memory macros in an outline
+of its own that meets 54% and the aspect of 1.6. Release 1.5 adds the
+derivative, closed and handed off (section 3). Its global route falls from
+609 to 5 tracks of overflow with a block of lanes for each closing path, its
+result outputs meet their budget from the clock pin by +161.7 ps where the
+first pass left 18.7 ps, its abstract and timing models are kept under
+views/ and compared with each rebuild, and the metal-only drill of release
+1.3 was repeated on its routed layout: the patch changes no cell or base
+layer, is proved equal to the changed RTL, passes the drill's case at
+gate level (run 038) and gives SIGNOFF PASS with its base layers frozen
+(run 040). The two
+grades keep the layouts of release 1.4 (run 030), rebuilt byte for byte
+with this release's scripts. The sign-off command gives SIGNOFF PASS for
+the derivative on its routed layout (run 037), and for all three levels in
+their release runs from clean checkouts with the locked limits beside them
+(run 039). Release 1.4 was commit 29869ce, release 1.3 commit f9d7c39,
+release 1.2 commit 5d234c3, release 1.1 commit 6d4b989 and release 1.0
+commit b571e78. Neither grade is signed off against its whole
 specification, because the core's aspect of 1.211 misses 1.6 for the reason
 given below, and the 1.0 GHz block starts under the specified utilization.
 Both stand open in the pending list.
-
-A derivative, `hau_5x5`, builds the same RTL at the planned `WINDOW` = 5,
-with seven macros, in an outline of its own that meets 54% and the aspect of
-1.6. Its first full pass gives SIGNOFF PASS on its own limits (run 036) and
-its outline is frozen. It is not part of release 1.4; its closure and
-release follow as a job of their own (section 3).
 
 <img src="runs/img/030-routed.png" width="480" alt="Routed layout of hau">
 
@@ -47,7 +46,7 @@ specification and of the locked sign-off limits against the measured figures
 of both grades. Timing, power and drop figures come from the sign-off runs on
 the extracted routed layouts; memory timing and power rest on typical-only
 views and are estimates. Where a limit differs between the grades, the 1.2
-GHz grade's is given second.
+GHz grade's is given second. The derivative's figures are in section 3.
 
 | Target                              | Limit                                  | `hau`, 1.0 GHz                          | `hau_1200`, 1.2 GHz                     |
 |-------------------------------------|----------------------------------------|-----------------------------------------|-----------------------------------------|
@@ -85,17 +84,19 @@ GHz grade's is given second.
 | Coverage                            | 90% of lines and branches              | 100% and 100%                           | 100% and 100%                           |
 | Mutants                             | 26 of 30, 14 of 20 control             | 29 of 30, 16 of 20                      | 29 of 30, 16 of 20                      |
 
-Every figure of release 1.4 comes from commit 7b4b72a, rebuilt from the
+Every figure of the grades, the same in releases 1.4 and 1.5, comes from
+commit 7b4b72a, rebuilt from the
 unchanged synthesis to GDS for each grade and run through `signoff run
 signoff/hau.toml --record`, `signoff run signoff/hau_1200.toml --record`,
 `make checks`, `make power-breakdown`, `make clock-report` and `make
 handoff-check` with `GRADE=hau` and `GRADE=hau_1200` (run 030). The figures
-in parentheses are release 1.3's (run 026). From a clean checkout of the
-release commit, `make signoff` and `signoff run signoff/NAME.toml --release`
-gave SIGNOFF PASS with 30 checks for each grade, lock, rebuilt and record
-included, on layouts byte for byte those of run 030 (run 032). The commits
-after 29869ce change documents only. The targets
-marked release 1.4 are this release's own and not among the locked limits.
+in parentheses are release 1.3's (run 026). Release 1.5 leaves both grades'
+layouts as they were: rebuilt from synthesis with its scripts, they give
+placed and routed DEFs byte for byte those of run 030 (run 037), and from a
+clean checkout `make signoff SIGNOFF_FLAGS=--release`, the whole sign-off
+with the release bars, gave SIGNOFF PASS for each grade, lock, rebuilt and
+record included (run 039). The targets marked release 1.4 are that
+release's own and not among the locked limits.
 The model insertion is the timing model's clock tree path at SS for a sharp
 edge at the pin, and the registers' arrivals are midway between early and
 late in the flow's clock check. The registers' spread at SS widened by 3.8
@@ -140,6 +141,17 @@ target proves the placed netlist of each grade equal to the RTL with
 `scan_en` at 0. The whole sign-off passes in both modes and at every corner
 for both grades (run 030). The block has one level, so the sign-off's own
 timing is the flat timing.
+
+Release 1.5 changes no function and no RTL, and leaves both grades'
+layouts as they were. Its scripts gained what the derivative's closure
+needed, each a level setting that is empty for the grades: the slice order
+with a block of lanes for each closing path, the result registers' own
+clock branch and port drivers, and a result region by the pins (Evanso-HAU
+block specification, section 13). The route stage now stops before detailed
+routing on global-route overflow above 2 tracks, or above a level's own
+gate. `make clock-report` gives the arrivals of each clock-gate branch, and
+`make hold-compare` times a routed layout on the flow's and the sign-off's
+extractions side by side (run 037).
 
 Release 1.4 changes no function and no RTL. Its clock trees were planned
 from a reading of release 1.3's (run 029): one LVT buffer family for every
@@ -205,6 +217,10 @@ The following stay open.
 - Hold at FF is met by 1.5 and 0.7 ps, as the repair aims, so a block
   read flat by the receiver keeps only the guarded margins at its ports
   and memories.
+- The 1.2 GHz grade's released layout was detail-routed from 12 tracks of
+  global-route overflow (10 after its repair), which the router absorbed
+  with no violation. Its route gate stands at 12 tracks so that the
+  released layout rebuilds (run 037).
 - The spare flops hang on the clock tree. Tied clock pins would save
   0.10 mW and 11 ps of the latest arrival, but leave 78 unclocked
   registers, which the sign-off's constraint check refuses (run 030). A
@@ -230,70 +246,108 @@ levels keep 3 and build as before. Its outline was derived from its own
 netlist and is frozen: core 341.118 x 213.300 um (6,317 sites by 790 rows),
 die 345.438 x 217.620 um, 75,174.2 um2, starting utilization 54.00% and
 aspect 1.599 (Evanso-HAU block specification, section 13). The banks stand
-against the north edge over a 125.28 um lane band, the column sums and
-prefix registers against the banks, and the framing and result pins form
-one run under the result registers.
+against the north edge over a 125.28 um lane band. Under the column sums
+and prefix registers each closing path has a block of lanes of its own, and
+the framing and result pins form one run by the result registers.
 
-<img src="runs/img/035-5x5-routed.png" width="480" alt="Routed layout of hau_5x5">
+<img src="runs/img/037-5x5-routed.png" width="480" alt="Routed layout of hau_5x5">
 
-The following table gives the derivative's first full pass against its
-targets. This is a first pass and not a release: closure follows as a job
-of its own.
+The following table gives the derivative's release 1.5 figures against its
+targets and its first full pass.
 
-| Target                              | Limit                                  | `hau_5x5`, first full pass (run 036)    |
-|-------------------------------------|----------------------------------------|-----------------------------------------|
-| Setup, `clk` at SS                  | 1000 ps, 30 ps uncertainty             | WNS +50.0 ps, TNS 0                     |
-| Hold at FF                          | 8 ps uncertainty                       | +3.9 ps, both modes                     |
-| Scan shift, both clocks             | 10 ns                                  | setup +821.3 ps                         |
-| Port budgets                        | 40% of the period in, 45% out, 5.0 ns ring | met at every corner                 |
-| Result outputs from the clock pin   | 45% of the period at SS (release 1.4)  | +18.7 ps (`res_data[44]`)               |
-| Port registers against the mean     | 5% of the period                       | 24.2 ps at SS                           |
-| Clock pin slew at TT                | at most 60 ps                          | 34.5 ps                                 |
-| Static IR drop per rail             | at most 3%                             | VDD 1.51%, VSS 1.48%                    |
-| Power at TT, workload               | none                                   | 116.94 mW, 78.46 mW of it in the memories (estimates) |
-| Cells                               | 375,000 for the derivative             | 186,200 synthesized, 213,130 placed     |
-| Die area                            | none yet; frozen here                  | 75,174.2 um2 (345.438 x 217.620 um)     |
-| Starting utilization                | 54%                                    | 54.00%                                  |
-| Outline aspect                      | about 1.6                              | 1.599                                   |
-| SLVT share of cells                 | at most 35%                            | 16.10%                                  |
-| Sliced registers after routing      | at most 2 um from their sites          | 0.000 um, 23,952 registers              |
-| Routing                             | signals on M1 to M7                    | 0 router violations, DRC and LVS pass   |
-| Result latency                      | at most 24 cycles                      | 24 cycles, the last row included        |
-| Throughput                          | one pixel every 4 cycles               | 4.000 cycles a pixel                    |
-| Scan chains                         | 16 core and 1 ring                     | 16 of 2,448 or 2,449 flops and 1 of 181 |
-| Pin order                           | sensor interface order, south          | 148 south pins in order, 73 north pins  |
-| Coverage                            | 90% of lines and branches              | 100% and 100%                           |
-| Mutants                             | 26 of 30, 14 of 20 control             | 29 of 30, 16 of 20                      |
+| Target                              | Limit                                  | First full pass (run 036)               | Release 1.5 (run 037)                   |
+|-------------------------------------|----------------------------------------|-----------------------------------------|-----------------------------------------|
+| Setup, `clk` at SS                  | 1000 ps, 30 ps uncertainty             | WNS +50.0 ps, TNS 0                     | WNS +55.3 ps, TNS 0                     |
+| Hold at FF                          | 8 ps uncertainty                       | +3.9 ps, both modes                     | +4.4 ps, both modes                     |
+| Scan shift, both clocks             | 10 ns                                  | setup +821.3 ps                         | setup +808.6 ps                         |
+| Port budgets                        | 40% of the period in, 45% out, 5.0 ns ring | met at every corner                 | met at every corner                     |
+| Result outputs from the clock pin   | 45% of the period at SS; aim 100 ps (release 1.5) | +18.7 ps (`res_data[44]`)    | +161.7 ps (`res_data[39]`)              |
+| Global-route overflow               | aim 2 tracks before detailed routing (release 1.5) | 609 tracks                  | 5 tracks, missed                        |
+| `clk` registers at SS               | spread aim 30 ps (release 1.5)         | 257.3 to 298.2 ps, 40.9 ps              | 220.5 to 266.9 ps, 46.4 ps (36.0 ps without the result branch), missed |
+| Port registers against the mean     | 5% of the period                       | 24.2 ps at SS                           | 25.1 ps at SS, a result register        |
+| Clock pin slew at TT                | at most 60 ps                          | 34.5 ps                                 | 30.7 ps                                 |
+| Static IR drop per rail             | at most 3%                             | VDD 1.51%, VSS 1.48%                    | VDD 1.48%, VSS 1.48%                    |
+| Power at TT, workload               | none                                   | 116.94 mW, 78.46 mW of it in the memories | 115.08 mW, 78.45 mW of it in the memories (estimates) |
+| Cells                               | 375,000 for the derivative             | 186,200 synthesized, 213,130 routed     | 186,200 synthesized, 209,051 routed     |
+| Die area                            | at most 75,175 um2                     | 75,174.2 um2 (345.438 x 217.620 um)     | 75,174.2 um2 (345.438 x 217.620 um)     |
+| Starting utilization                | 54%                                    | 54.00%                                  | 54.00%                                  |
+| Outline aspect                      | about 1.6                              | 1.599                                   | 1.599                                   |
+| SLVT share of cells                 | at most 35%                            | 16.10%                                  | 10.51%                                  |
+| Sliced registers after routing      | at most 2 um from their sites          | 0.000 um, 23,952 registers              | 0.000 um, 23,952 registers              |
+| Spare cells                         | clusters within 30 um of every cell    | 2,816 in 88 clusters; farthest 27.6 um  | 2,816 in 88 clusters; farthest 28.2 um  |
+| Routing                             | signals on M1 to M7                    | 0 router violations, DRC and LVS pass   | 0 router violations, DRC and LVS pass   |
+| Hand-off views                      | rebuilt equal to the committed ones    | none                                    | LEF, SS and FF models, 3 of 3 equal     |
+| Metal-only patch                    | base layers, pins and outline frozen   | none                                    | drill SIGNOFF PASS: 27 gates and 3 flops on spares, 0 cells added or moved (run 040) |
+| Result latency                      | at most 24 cycles                      | 24 cycles, the last row included        | 24 cycles, the last row included        |
+| Throughput                          | one pixel every 4 cycles               | 4.000 cycles a pixel                    | 4.000 cycles a pixel                    |
+| Scan chains                         | 16 core and 1 ring                     | 16 of 2,448 or 2,449 flops and 1 of 181 | 16 of 2,448 or 2,449 flops and 1 of 181 |
+| Pin order                           | sensor interface order, south          | 148 south pins in order, 73 north pins  | 148 south pins in order, 73 north pins  |
+| Coverage                            | 90% of lines and branches              | 100% and 100%                           | 100% and 100%                           |
+| Mutants                             | 26 of 30, 14 of 20 control             | 29 of 30, 16 of 20                      | 29 of 30, 16 of 20                      |
 
-The figures come from commit 80262eb, built from synthesis to the GDS with
-`make GRADE=hau_5x5 flow-gds` and run through `signoff run
-signoff/hau_5x5.toml --record` and `make GRADE=hau_5x5 checks` (run 036);
-the result outputs were timed on the finish stage's extraction.
+The figures come from commit c447934 with the views of commit 27c656e,
+built from synthesis to the GDS with `make GRADE=hau_5x5 flow-gds` and run
+through `signoff run signoff/hau_5x5.toml --record`, `make GRADE=hau_5x5
+checks`, `clock-report`, `handoff-check` and `hold-compare` (run 037). The
+result outputs were timed from the clock pin on the sign-off's SS
+extraction. The aims marked release 1.5 are this release's own for the
+derivative (Evanso-HAU design review, section 3) and not among the locked
+limits. From a clean checkout of 717f486 beside the locked files, `make
+signoff GRADE=hau_5x5 SIGNOFF_FLAGS=--release` rebuilt the same routed DEF
+and views and gave SIGNOFF PASS with the release bars, 30 checks, lock,
+rebuilt and the record of run 037 included, and the nine own checks passed
+(run 039).
 
-The whole sign-off gives SIGNOFF PASS with 28 checks in both modes and
-every corner, and the nine own checks pass. The first pass (run 035) had
-missed hold at FF by 1.5 ps on three ends, which the flow read 3.6 ps
-better, and put three VSS bumps past the core's edge; the level's repair now
-aims at 6 ps and those bumps are left out. The bench runs at `WINDOW` = 5
-on cases in which both neighbour limits bind (run 033), and the synthesis
-lies within 0.6% of the trial count of run 000 (run 034). The released
-grades rebuild to the same routed DEFs as run 030.
+Closure took the first pass's findings at their causes (Evanso-HAU design
+review, section 3).
 
-The following stay open for the derivative's closure, a job of its own.
+- Global routing. The window sums of all three paths lay in one band of
+  every lane, and their 936 wires crossed the last lanes to the statistics
+  units in a few micrometres of height. Each closing path now has a block
+  of lanes of its own, with path 2 lowest, so the sums leave in three bands.
+  Of thirteen orders judged at global route, the kept one leaves 5 tracks,
+  one on each of five gcell edges (run 037). The route stage stops above 2
+  tracks, and the derivative's gate stands at its 5.
+- Result outputs. The result registers sit in the 12 um of rows by their
+  pins, hang on three clock buffers of their own 26.5 ps ahead of the mean,
+  drive their ports through an INVx3 and a BUFx4f, and keep their scan
+  chain and hold path behind a buffer.
+- Clock spread. The registers of `clk` now lie 27 ps earlier, from 220.5 to
+  266.9 ps at SS, the result registers' lead included, and 36.0 ps apart
+  without it. Three further attempts did not reach 30 ps, and the figure
+  stands in the pending list.
+- Hold readings. `make hold-compare` found the sign-off's extraction
+  putting a long segment's coupling at its far end, which delays the
+  capturing clock by up to 4.6 ps over the worst 200 ends of run 036. The
+  flow's extraction has no option that does the same, so the repair keeps
+  its aim of 6 ps.
+- Hand-off. The LEF and the SS and FF models are committed under
+  `views/hau_5x5` and the sign-off's rebuilt check compares them. The
+  integration notes give the derivative a section of its own (section 13).
+  The drill of release 1.3, `make drill DRILL_LEVEL=hau_5x5`, patches the
+  derivative's routed layout with 27 gates and 3 flops on its spares in
+  metal alone, and the drill's case fails on the routed netlist and passes
+  on the patched one at gate level (run 038). The drill's whole sign-off
+  gives SIGNOFF PASS with 29 checks, its base layers frozen: no cell added,
+  removed, resized or moved, and setup +50.0 ps on the patch's own path
+  (run 040).
 
-- Global routing leaves 609 tracks of overflow in the south part of lanes
-  5 to 7, where the window sums lie, which the detailed router absorbed
-  (run 035).
-- The registers of `clk` spread over 40.9 ps at SS, and the result
-  registers are among the latest, so the result outputs keep 18.7 ps
-  counted from the clock pin.
-- Hold at FF is met by 3.9 ps.
+The following stay open for the derivative.
+
+- Global routing leaves 5 tracks of overflow before detailed routing,
+  against the aim of 2, one track over on each of five edges. Two lie where
+  path 2's window sums leave lane 6, one where path 0's leave lane 4, and
+  one where a bank's read bus crosses the next bank on M6, the only free
+  horizontal layer over a bank (run 037).
+- The registers of `clk` spread over 46.4 ps at SS against the aim of
+  30 ps, 36.0 ps without the result registers' deliberate lead.
+- Hold at FF is met by 4.4 ps. The repair aims at 6 ps on the flow's
+  extraction, which on this tree reads hold up to 2.3 ps better than the
+  sign-off's (run 037).
 - The memories' power and the drop at the banks are estimates.
 - The sign-off's comparison of the routed netlist with the RTL rests on
-  random simulation for 2,947 of 119,043 compare points, in the filters'
-  half sums.
-- The derivative has no hand-off views, spare-cell patch or drill yet, and
-  its die area joins its locked limits before closure.
+  random simulation for 2,946 of 119,043 compare points, in the filters' half
+  sums.
 
 ## 4. Use
 
@@ -325,15 +379,16 @@ on its own cases in `tests/cases/5x5`.
 | `make early`          | Early sign-off of the placed design                           |
 | `make checks`         | Every own check, on the routed design where it exists         |
 | `make check-faults`   | Every own check on a spoiled input, where each must fail      |
-| `make signoff`        | Everything from a clean checkout to the GDS, sign-off, checks |
+| `make signoff`        | Everything from a clean checkout to the GDS, sign-off, checks; `SIGNOFF_FLAGS=--release` applies the release bars in the same run |
 | `make load-counts`    | Register loads and memory accesses of the RTL on the workload |
 | `make power-breakdown` | Power of the routed layout by group and unit, TT and SS      |
 | `make clock-report`   | Clock trees by level, leaf and gate, hold cells by path class, and `scan_en` hold in shift |
 | `make eco-synth`      | A changed RTL synthesized as for sign-off and onto the spares |
 | `make eco-patch`      | Patch of the routed netlist on the spares, with its report    |
 | `make eco-apply`      | The patch applied to a routed layout in metal alone, and GDS  |
-| `make drill-bench`    | The drill's changed RTL on all twelve cases, and its case on the released RTL |
-| `make drill`          | The whole drill: bench, patch, gate-level case and sign-off   |
+| `make hold-compare`   | Hold at FF on the flow's and the sign-off's extractions, worst 200 ends side by side |
+| `make drill-bench`    | The drill's changed RTL on all its cases, and its case on the released RTL |
+| `make drill`          | The whole drill: bench, patch, gate-level case and sign-off; `DRILL_LEVEL=hau_5x5` drills the derivative |
 
 CI runs `.ci/run` on a clean clone. A miss of an own check that stands in the
 pending list under the check's name, or under NAME@GRADE for one grade, is
@@ -351,7 +406,9 @@ counts, which run on the same RTL in the 1.0 GHz steps. Those are run by
 `make signoff`, `make power-breakdown`, `make clock-report`, `make
 handoff-check` and `make drill` (runs 030 to 032). For the 5x5 derivative
 CI runs its bench on its own cases, synthesis, placement, the proof of the
-placed netlist at `WINDOW` = 5, early sign-off and the own checks of its
-netlists and floorplan, beside the released grades' steps; its coverage and
-mutants, routing and sign-off are left to `make GRADE=hau_5x5 test` and
-`make GRADE=hau_5x5 signoff` (runs 033 to 036).
+placed netlist at `WINDOW` = 5, early sign-off, the own checks of its
+netlists and floorplan and its drill's bench runs, beside the released
+grades' steps; its coverage and mutants, routing, sign-off, views and the
+drill's patch are left to `make GRADE=hau_5x5 test`, `make GRADE=hau_5x5
+signoff`, `make GRADE=hau_5x5 handoff-check` and `make drill
+DRILL_LEVEL=hau_5x5` (runs 033 to 040).
