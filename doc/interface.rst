@@ -86,6 +86,9 @@ word 6 takes the latest status received from the core. An update is ignored
 progress. A transfer ends within 8 ``ring_clk`` cycles while ``clk`` runs,
 so a host leaves at least 8 cycles between updates.
 
+``ring_clk`` may stop between ring operations, or start later than ``clk``; the
+core runs on meanwhile.
+
 4.2 Words
 ---------
 
@@ -115,9 +118,11 @@ defaults after a core reset.
 
 The status word holds the state of the core as last sent to the ring domain.
 The core sends it continuously over its own four-phase handshake, so it is at
-most about 10 ``ring_clk`` cycles old when captured. After a core reset the
-first transfer starts 16 ``clk`` cycles after the reset ends, so that a
-transfer cut by the reset cannot meet a new snapshot.
+most 10 ``ring_clk`` cycles old when captured, while both clocks run. After a
+core reset the first transfer starts 16 ``clk`` cycles after the reset ends,
+so that a transfer cut by the reset cannot meet a new snapshot. After a ring
+reset, an update within 8 ``ring_clk`` cycles of the ring leaving reset can
+capture 0, because no status has arrived yet.
 
 =====  ====================================================================
 Bits   Field
