@@ -176,9 +176,11 @@ before it in the chain, wire delay aside (run 030).
 =========
 
 Both resets are active low and may be asserted at any time. Each enters only
-its own domain's two-flop synchronizer, and the domain leaves reset on the
-second rising edge of its clock at which the pin is sampled high. Its ports
-take their first transfer on the following edge. The following table gives
+two-flop reset synchronizers, and a domain leaves reset on the second rising
+edge of its clock at which the pin is sampled high. Its ports take their
+first transfer on the following edge. The ring learns of a core reset from
+its own synchronizer of ``rst_n``, so ``ring_update`` is taken again from
+the fourth ``ring_clk`` edge after ``rst_n`` rises. The following table gives
 what each reset alone does, and what the sensor and the host must do after it.
 
 ==================  =====================================  ==========================================
@@ -187,10 +189,11 @@ Reset               Outcome                                After it ends
 ``rst_n`` alone     No beat is taken, windows in flight    The first beat taken must carry
                     are dropped and ``res_valid`` falls.   ``hist_sof``. The host re-sends the
                     Core settings return to their          settings with one ``ring_update`` (the
-                    defaults, and the record-valid flag    ring kept its words). The first
-                    and the status word clear.             sub-frame takes its floor from the
-                                                           measurement, because the records are
-                                                           unknown.
+                    defaults, and the record-valid flag    ring kept its words), at least 3
+                    and the status word clear. No          ``ring_clk`` cycles after ``rst_n``
+                    ``ring_update`` is taken, and a        rises. The first sub-frame takes its
+                    transfer in progress is dropped.       floor from the measurement, because
+                                                           the records are unknown.
 ``ring_rst_n``      No ring shift or update is taken.      The host shifts the settings in again
 alone               Ring words and the settings shadow     before the next ``ring_update``, which
                     return to their defaults. The core     would otherwise send the defaults. The
@@ -210,7 +213,7 @@ the reset.
 
 The block has full scan with the kit's scan flops, in sixteen core chains on
 ``clk`` and one ring chain on ``ring_clk``. No chain mixes domains, and the
-four reset synchronizer flops are in no chain. In shift, ``scan_en`` is
+six reset synchronizer flops are in no chain. In shift, ``scan_en`` is
 high, both clocks run at 100 MHz, and every scan port has half the period as
 its budget. The resets must be held high. The following table gives the
 chains of the placement stage, 13,088 scan flops in all, which the

@@ -83,8 +83,11 @@ At a rising edge with ``ring_update`` high and ``ring_shift`` low, words 0 to
 5 are copied into the settings shadow, a transfer to the core is started, and
 word 6 takes the latest status received from the core. An update is ignored
 (nothing is copied or captured) while the previous transfer is still in
-progress. A transfer ends within 8 ``ring_clk`` cycles while ``clk`` runs,
-so a host leaves at least 8 cycles between updates.
+progress, and while the core is in reset. A transfer ends within 8
+``ring_clk`` cycles while ``clk`` runs, so a host leaves at least 8 cycles
+between updates. The ring learns of a core reset from ``rst_n`` through its
+own synchronizer, so a host leaves at least 3 ``ring_clk`` cycles after
+``rst_n`` rises before an update (section 6).
 
 ``ring_clk`` may stop between ring operations, or start later than ``clk``; the
 core runs on meanwhile.
@@ -181,6 +184,13 @@ Settings transfer and ``hist_sof``             A transfer loaded by the core bef
 ``ring_shift`` and ``ring_update`` in one      The shift is taken and the update is ignored.
 cycle
 ``ring_update`` during a transfer              Ignored.
+``ring_update`` while ``rst_n`` is low, or     Ignored (nothing is copied or captured), also before
+within 3 ``ring_clk`` cycles after it rises    ``clk`` has first run. A transfer in progress when
+                                               ``rst_n`` falls ends at the next ``ring_clk`` edge
+                                               without being loaded, and the core's settings
+                                               return to their defaults. An update at the fourth
+                                               ``ring_clk`` edge after ``rst_n`` rises, or later,
+                                               is taken and loaded within 4 ``ring_clk`` cycles.
 ``hist_sof`` inside a sub-frame                The old sub-frame is truncated (Evanso-HAU block specification,
                                                section 2.2).
 Beat while ``rst_n`` is low, or before the     Not taken.

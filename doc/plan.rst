@@ -251,11 +251,16 @@ transfer that lands while a sub-frame is streaming applies from the next
 6. Resets
 =========
 
-Both resets are active low and asserted asynchronously. Each enters only its
-domain's two-flop reset synchronizer, and the synchronizer's output resets the
-other registers of the domain synchronously. A domain leaves reset on the
-second rising edge of its clock at which its reset pin is sampled high, and
-takes its first transfer on the following edge.
+Both resets are active low and asserted asynchronously. Each enters only
+two-flop reset synchronizers, and a synchronizer's output resets the other
+registers of its domain synchronously. A domain leaves reset on the second
+rising edge of its clock at which its reset pin is sampled high, and takes
+its first transfer on the following edge. ``rst_n`` also enters a second
+synchronizer on ``ring_clk``, the ring's view of the core reset. It falls with
+``rst_n``, before any edge of ``clk``, and rises on the second ``ring_clk``
+edge at which ``rst_n`` is sampled high, after the core has left reset.
+While it is low the ring takes no update and lowers its settings request,
+and its acknowledge synchronizer is held at 0.
 
 ==================  ==========================================================
 Reset               Outcome
@@ -264,9 +269,10 @@ Reset               Outcome
                     ``res_valid`` falls. Pending and working settings return to
                     their defaults, the record-valid flag and the status word
                     clear, and the first beat taken afterwards must carry
-                    ``hist_sof``. The ring keeps its words, and a transfer that
-                    is in progress completes its handshake without being
-                    loaded.
+                    ``hist_sof``. The ring keeps its words and takes no update
+                    until 3 ``ring_clk`` cycles after ``rst_n`` rises. A
+                    transfer in progress ends at the next ``ring_clk`` edge
+                    without being loaded.
 ``ring_rst_n``      No ring shift or update is taken. Ring words and the
 alone               settings shadow return to their defaults. The core's
                     settings stay as they are: a reset of either side lowers

@@ -126,12 +126,14 @@ proc dbu {microns} {
 # ==========================================================================
 
 # Their flops are the only ones with asynchronous pins, fed from a reset
-# port directly or through buffers; they stay out of the swap and the chains
+# port directly or through buffers; they stay out of the swap and the chains.
+# rst_n feeds two synchronizers, the core's and the ring's view of the core
+# reset.
 proc synchronizer_flops {} {
     set block   [ord::get_db_block]
     set buffers [buffer_masters]
     set flops   {}
-    foreach port {rst_n ring_rst_n} {
+    foreach {port expected} {rst_n 4 ring_rst_n 2} {
         set found 0
         set nets  [list [[$block findBTerm $port] getNet]]
         while {[llength $nets]} {
@@ -151,8 +153,8 @@ proc synchronizer_flops {} {
                 }
             }
         }
-        if {$found != 2} {
-            error "$port resets $found flops, where its synchronizer has two"
+        if {$found != $expected} {
+            error "$port resets $found flops, where its synchronizers have $expected"
         }
     }
     return $flops

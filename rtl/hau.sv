@@ -47,6 +47,7 @@ module hau
 
   logic core_reset_n;
   logic ring_reset_n;
+  logic ring_core_ready;
 
   hau_reset_sync u_core_reset (
     .clk        (clk),
@@ -58,6 +59,15 @@ module hau
     .clk        (ring_clk),
     .reset_in_n (ring_rst_n),
     .reset_n    (ring_reset_n)
+  );
+
+  // The ring's view of the core reset. It falls with rst_n, before any core
+  // clock edge, and rises two ring_clk edges after the release, when the
+  // core has left reset.
+  hau_reset_sync u_ring_core_ready (
+    .clk        (ring_clk),
+    .reset_in_n (rst_n),
+    .reset_n    (ring_core_ready)
   );
 
   // ------------------------------------------------------------------------
@@ -90,6 +100,8 @@ module hau
     .ring_reset_n     (ring_reset_n),
     .clk              (clk),
     .core_reset_n     (core_reset_n),
+    .core_ready       (ring_core_ready),
+    .test_enable      (scan_en),
     .update_strobe    (update_strobe),
     .ring_settings    (ring_settings),
     .busy             (ring_busy),
@@ -260,6 +272,7 @@ module hau
   ) u_result (
     .clk          (clk),
     .reset_n      (core_reset_n),
+    .test_enable  (scan_en),
     .result_valid (result_valid),
     .result_first (result_first),
     .result_data  (result_data),

@@ -135,7 +135,7 @@ module hau_path
     assign stagger_number = number_line[DELAY-1];
 
     // The gated lines hand on every valid column unchanged
-    assert property (@(posedge clk) disable iff (!reset_n)
+    assert property (@(posedge clk) disable iff (!reset_n || test_enable)
                      stagger_valid |-> stagger_sums == $past(column_sums, DELAY)
                                        && stagger_row == $past(column_centre_row, DELAY)
                                        && stagger_column == $past(column_column, DELAY)
@@ -405,7 +405,7 @@ module hau_path
 
   // The peaks of the window close two cycles after its decision
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && !test_enable) begin
       assert (peak_valid == {SCALES{late_valid}});
     end
   end

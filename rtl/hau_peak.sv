@@ -194,7 +194,7 @@ module hau_peak
   // The ranking restarts at group 0 and closes at group 3. A window cut
   // short by framing may lose its last groups, but every other group must
   // follow the one before it.
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (!reset_n || test_enable)
                    filter_valid && filter_group != 2'd0 |-> filter_group == marked_group + 2'd1)
     else $error("hau_peak: filter group out of order");
 

@@ -226,6 +226,7 @@ module hau_prefix
 
     hau_sram_bank u_bank (
       .clk          (clk),
+      .test_enable  (test_enable),
       .read_enable  (read_enable[bank]),
       .write_enable (bank_write),
       .address      (bank_write ? write_address : read_address),

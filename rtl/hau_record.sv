@@ -92,6 +92,7 @@ module hau_record #(
 
   hau_sram_record u_macro (
     .clk          (clk),
+    .test_enable  (test_enable),
     .read_enable  (any_read),
     .write_enable (|write_grant),
     .address      (address),
@@ -128,7 +129,7 @@ module hau_record #(
   // Reads of different paths never meet, and a hold register is free again
   // before its path's next write
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && !test_enable) begin
       assert ($onehot0(read_request));
       assert ((hold_valid & ~write_grant & write_request) == '0);
     end

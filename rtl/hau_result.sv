@@ -9,6 +9,7 @@ module hau_result
 ) (
   input  logic                                 clk,
   input  logic                                 reset_n,
+  input  logic                                 test_enable,
 
   input  logic [PATHS-1:0]                     result_valid,
   input  logic [PATHS-1:0]                     result_first,
@@ -52,7 +53,7 @@ module hau_result
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && !test_enable) begin
       assert ($onehot0(result_valid));
     end
   end

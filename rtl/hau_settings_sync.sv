@@ -9,6 +9,8 @@ module hau_settings_sync
   input  logic                        ring_reset_n,
   input  logic                        clk,
   input  logic                        core_reset_n,
+  input  logic                        core_ready,
+  input  logic                        test_enable,
   input  logic                        update_strobe,
   input  logic [SETTING_WORDS*16-1:0] ring_settings,
   output logic                        busy,
@@ -36,11 +38,18 @@ module hau_settings_sync
   // Ring side
   // ========================================================================
 
-  // Settings request and shadow
+  // Settings request and shadow. While the core is in reset the ring takes
+  // no update and drops a transfer in flight, since the core's synchronizer
+  // would never acknowledge it. The acknowledge is held at 0 as well, so
+  // that core flops that no clock edge has reset yet cannot reach busy.
+  logic acknowledge_reset_n;
+
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
       settings_request <= 1'b0;
       shadow           <= DEFAULT_SETTINGS;
+    end else if (!core_ready) begin
+      settings_request <= 1'b0;
     end else if (update_strobe) begin
       settings_request <= 1'b1;
       shadow           <= ring_settings;
@@ -49,11 +58,13 @@ module hau_settings_sync
     end
   end
 
-  assign busy = settings_request || settings_acknowledge_synced;
+  assign busy = !core_ready || settings_request || settings_acknowledge_synced;
+
+  assign acknowledge_reset_n = ring_reset_n && core_ready;
 
   hau_sync u_settings_acknowledge_sync (
     .clk      (ring_clk),
-    .reset_n  (ring_reset_n),
+    .reset_n  (acknowledge_reset_n),
     .data_in  (settings_acknowledge),
     .data_out (settings_acknowledge_synced)
   );
@@ -174,8 +185,11 @@ module hau_settings_sync
   // Crossing rules
   // ========================================================================
 
-  // Ring takes no update during a transfer
-  assert property (@(posedge ring_clk) disable iff (!ring_reset_n)
+  // The rules hold in the functional mode alone, since scan shifts data
+  // that belongs to no transfer through every register.
+
+  // Ring takes no update during a transfer or a core reset
+  assert property (@(posedge ring_clk) disable iff (!ring_reset_n || test_enable)
                    !(update_strobe && busy))
     else $error("hau_settings_sync: update during a transfer");
 
@@ -186,21 +200,22 @@ module hau_settings_sync
   // Shadow held from the update until the acknowledge has returned and
   // fallen. The reset term is sampled at the previous edge, since the
   // synchronized reset releases on an edge.
-  assert property (@(posedge ring_clk) disable iff (!ring_reset_n)
+  assert property (@(posedge ring_clk) disable iff (!ring_reset_n || test_enable)
                    $past((settings_request || settings_acknowledge_synced) && ring_reset_n)
                    |-> shadow === $past(shadow))
     else $error("hau_settings_sync: shadow changed during a transfer");
 
   // Snapshot held from the rise of its request until the acknowledge has
   // returned and fallen, and through a core reset
-  assert property (@(posedge clk)
-                   $past(status_request || status_acknowledge_synced || !core_reset_n)
+  assert property (@(posedge clk) disable iff (test_enable)
+                   $past(!test_enable
+                         && (status_request || status_acknowledge_synced || !core_reset_n))
                    |-> snapshot === $past(snapshot))
     else $error("hau_settings_sync: snapshot changed during a transfer");
 
   // The ring takes the snapshot one edge after its first synchronizer
   // stage saw the request, and the word must not move in between
-  assert property (@(posedge ring_clk) disable iff (!ring_reset_n)
+  assert property (@(posedge ring_clk) disable iff (!ring_reset_n || test_enable)
                    status_request_synced && !$past(status_request_synced)
                    |-> snapshot === $past(snapshot))
     else $error("hau_settings_sync: ring took a snapshot that moved after its request");

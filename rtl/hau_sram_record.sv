@@ -4,6 +4,7 @@
 
 module hau_sram_record (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        read_enable,
   input  logic        write_enable,
   input  logic [10:0] address,
@@ -22,7 +23,8 @@ module hau_sram_record (
 
   // One port, one access per cycle. Compared with === so that enables still
   // unknown before the first reset edge do not fire it.
-  assert property (@(posedge clk) !(read_enable === 1'b1 && write_enable === 1'b1))
+  assert property (@(posedge clk) disable iff (test_enable)
+                   !(read_enable === 1'b1 && write_enable === 1'b1))
     else $error("hau_sram_record: read and write in one cycle");
 
 endmodule

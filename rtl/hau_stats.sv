@@ -205,7 +205,7 @@ module hau_stats
 
   // The groups of a window may come with gaps between them, and each merges
   // into the running values, so these hold in every cycle without a group
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (!reset_n || test_enable)
                    !$past(stage_valid)
                    |-> window_peak === $past(window_peak) && window_floor === $past(window_floor)
                        && ring_peak === $past(ring_peak) && ring_floor === $past(ring_floor))

@@ -86,6 +86,12 @@ module load_probe_top;
     u_ring_reset (.bits($bits(hau.u_ring_reset.first_stage) + $bits(hau.u_ring_reset.second_stage)),
                   .clk(hau.ring_clk), .active(hau.ring_reset_n), .clocked(1'b1), .loaded(1'b1));
 
+  load_counter #(.UNIT("reset_sync"), .SCOPE("u_ring_core_ready"), .GROUP("first_stage, second_stage"),
+                 .CLOCK("ring_clk"))
+    u_ring_core_ready (.bits($bits(hau.u_ring_core_ready.first_stage)
+                             + $bits(hau.u_ring_core_ready.second_stage)),
+                       .clk(hau.ring_clk), .active(hau.ring_reset_n), .clocked(1'b1), .loaded(1'b1));
+
 endmodule
 
 // ==========================================================================

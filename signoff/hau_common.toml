@@ -30,7 +30,7 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
-reason = "each reset is asserted asynchronously into its domain's two-flop reset synchronizer alone"
+reason = "each reset is asserted asynchronously into two-flop reset synchronizers alone: rst_n into the core's and into the ring's view of the core reset, ring_rst_n into the ring's"
 
 # Reset synchronizers stay out of the chains, so shift sees the same structure
 [[crossing]]
