@@ -38,7 +38,7 @@ check-reset:
 # ==========================================================================
 
 check-utilization:
-	CHECK_DB=$(FLOW_BUILD)/floorplan.odb scripts/layout_check scripts/utilization.tcl $(CHECK_DIR)/utilization.log
+	CHECK_DB=$(FLOW_BUILD)/scan_swap.odb scripts/layout_check scripts/utilization.tcl $(CHECK_DIR)/utilization.log
 
 check-aspect:
 	CHECK_DB=$(FLOW_BUILD)/floorplan.odb scripts/layout_check scripts/aspect.tcl $(CHECK_DIR)/aspect.log

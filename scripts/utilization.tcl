@@ -1,5 +1,5 @@
 # ==========================================================================
-# utilization.tcl : starting utilization of the floorplan
+# utilization.tcl : starting utilization with the scan flops in
 # ==========================================================================
 
 set check_name "utilization"
@@ -39,6 +39,8 @@ set measured    [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 # ==========================================================================
 
 if {$measured < $utilization_floor || $measured > $utilization_ceiling} {
-    lappend faults [format "utilization %.2f%%, outside %.1f%% to %.1f%%" $measured $utilization_floor $utilization_ceiling]
+    lappend faults [format "utilization %.2f%%, outside %.1f%% to %.1f%%, with %.1f um2 of cells and %.1f um2 of macros" \
+                        $measured $utilization_floor $utilization_ceiling $cell_area $macro_area]
 }
-verdict $faults [format "%.2f%% of a %.3f x %.3f um core" $measured $core_width $core_height]
+verdict $faults [format "%.2f%% of a %.3f x %.3f um core, %.1f um2 of cells and %.1f um2 of macros" \
+                       $measured $core_width $core_height $cell_area $macro_area]
