@@ -47,7 +47,8 @@
       "+test=extremes",
       "+test=framing",
       "+test=scales",
-      "+test=random"
+      "+test=random",
+      "+test=reset_and_shift"
     ]
   },
   "spec": "doc/plan.rst",

@@ -69,7 +69,8 @@
       "+test=extremes +cases=tests/cases/5x5",
       "+test=framing +cases=tests/cases/5x5",
       "+test=scales +cases=tests/cases/5x5",
-      "+test=random +cases=tests/cases/5x5"
+      "+test=random +cases=tests/cases/5x5",
+      "+test=reset_and_shift +cases=tests/cases/5x5"
     ]
   },
   "spec": "doc/plan.rst",

@@ -12,13 +12,13 @@ import numpy as np
 
 import hau_model as model
 from hau_model import (CORE_RESET, END, FRAME, FRAME_BEATS, GAPS, IDLE, KIND_FULL, KIND_RANDOM,
-                       KIND_SCENE, KIND_ZERO, RING_RESET, RING_SPACING, SETTINGS, SETTLE_BEATS,
-                       SOF_ONLY, STRAY, COLUMNS, ROWS, BEATS)
+                       KIND_SCENE, KIND_ZERO, RESET_UPDATE, RING_RESET, RING_SPACING, SCAN_SHIFT,
+                       SETTINGS, SETTLE_BEATS, SOF_ONLY, STRAY, COLUMNS, ROWS, BEATS)
 
 ROW_BEATS    = COLUMNS * BEATS
 LAST_ROW     = FRAME_BEATS - ROW_BEATS
 CASE_NAMES   = ("workload", "gaps", "idle", "settings", "core_reset", "ring_reset",
-                "short_first", "extremes", "framing", "scales", "random")
+                "short_first", "extremes", "framing", "scales", "random", "reset_and_shift")
 
 
 class GoalError(Exception):
@@ -83,6 +83,12 @@ class Stimulus:
 
     def sof_only(self):
         self.add(SOF_ONLY)
+
+    def reset_update(self, values, held=False):
+        self.add(RESET_UPDATE, *values, int(held))
+
+    def scan_shift(self, cycles):
+        self.add(SCAN_SHIFT, cycles)
 
     def end(self):
         self.add(END)
@@ -336,18 +342,44 @@ def case_random(scales):
     return stimulus
 
 
+RESET_HELD   = words(scale_max=3, multiple=0x40, ratio=0x60, shift=4,
+                     coefficients=(0, 2, 5, 7, 5, 2, 0, 0))
+RESET_SENT   = words(scale_max=1, multiple=0x28, ratio=0x28, shift=5,
+                     coefficients=(0, 0, 0, 7, 0, 0, 0, 0))
+SHIFT_CYCLES = 400
+
+
+# The first settings are written before the core clock starts, the second
+# ones during a core reset and sent again after it. A scan shift after a
+# whole sub-frame ends in both resets, so the last sub-frame runs on the
+# defaults without records.
+def case_reset_and_shift(scales):
+    stimulus = Stimulus()
+    stimulus.reset_update(RESET_HELD, held=True)
+    stimulus.frame(KIND_SCENE, 1201, 1536)
+    stimulus.idle(64)
+    stimulus.reset_update(RESET_SENT)
+    stimulus.frame(KIND_SCENE, 1202, FRAME_BEATS)
+    stimulus.idle(64)
+    stimulus.scan_shift(SHIFT_CYCLES)
+    stimulus.frame(KIND_RANDOM, 1203, 1536)
+    stimulus.end()
+    return stimulus
+
+
 CASES = {
-    "workload":    case_workload,
-    "gaps":        case_gaps,
-    "idle":        case_idle,
-    "settings":    case_settings,
-    "core_reset":  case_core_reset,
-    "ring_reset":  case_ring_reset,
-    "short_first": case_short_first,
-    "extremes":    case_extremes,
-    "framing":     case_framing,
-    "scales":      case_scales,
-    "random":      case_random,
+    "workload":        case_workload,
+    "gaps":            case_gaps,
+    "idle":            case_idle,
+    "settings":        case_settings,
+    "core_reset":      case_core_reset,
+    "ring_reset":      case_ring_reset,
+    "short_first":     case_short_first,
+    "extremes":        case_extremes,
+    "framing":         case_framing,
+    "scales":          case_scales,
+    "random":          case_random,
+    "reset_and_shift": case_reset_and_shift,
 }
 
 
@@ -668,6 +700,20 @@ def check_goals(name, run, window, commands):
         require(used == total, "the last rows of the second whole sub-frame measure their floor")
         require(fields_share >= 0.5, f"only {fields_share:.1%} of the last rows depend on the records")
 
+    elif name == "reset_and_shift":
+        require(commands[0].code == RESET_UPDATE and commands[0].args[6] == 1,
+                "no update before the core clock starts")
+        require(len(frames) == 3 and frames[1].complete, "a whole sub-frame before the shift")
+        for index, values, before in ((0, RESET_HELD, DEFAULTS), (1, RESET_SENT, RESET_HELD),
+                                      (2, DEFAULTS, RESET_SENT)):
+            require(frames[index].frame.settings.words == values, "reset update not applied")
+            share = difference(run, index, window, settings=model.Settings(before))
+            notes.append(f"sub-frame {index}: {share:.1%} of its words change on the settings "
+                         f"before it")
+            require(share > 0.5, "the settings hardly change the sub-frame")
+        for index in (1, 2):
+            require(np.all(frames[index].windows["measured"]), "records used after a reset")
+
     return notes
 
 
@@ -681,7 +727,7 @@ def summary(name, run, window, sizes):
     counts = scale_counts(frames, scales)
     whole = sum(report.complete for report in frames)
     left_binds, record_binds = neighbour_limits(run, window)
-    return (f"{name:<12} results {len(run.results):6d}  sub-frames {len(frames):2d} ({whole} whole)  "
+    return (f"{name:<15} results {len(run.results):6d}  sub-frames {len(frames):2d} ({whole} whole)  "
             f"scales {' '.join(f'{c:5d}' for c in counts)}  "
             f"measured {count(frames, 'measured'):6d}  "
             f"limits cap {count(frames, 'cap_bites'):5d} left {len(left_binds):4d} "
@@ -721,7 +767,7 @@ def main():
             (folder / f"{name}.exp").write_text(expected)
             print(summary(name, run, window, len(commands) + len(expected)))
             for note in check_goals(name, run, window, parsed):
-                print(f"{'':<13}{note}")
+                print(f"{'':<16}{note}")
         except (model.CaseError, GoalError) as error:
             print(f"gen_cases: {name}: {error}", file=sys.stderr)
             failures += 1

@@ -51,17 +51,21 @@ SETTINGS      = 6
 RING_RESET    = 7
 SOF_ONLY      = 8
 END           = 9
+RESET_UPDATE  = 10
+SCAN_SHIFT    = 11
 
 COMMAND_NAMES = {
-    FRAME:      "FRAME",
-    STRAY:      "STRAY",
-    IDLE:       "IDLE",
-    GAPS:       "GAPS",
-    CORE_RESET: "CORE_RESET",
-    SETTINGS:   "SETTINGS",
-    RING_RESET: "RING_RESET",
-    SOF_ONLY:   "SOF_ONLY",
-    END:        "END",
+    FRAME:        "FRAME",
+    STRAY:        "STRAY",
+    IDLE:         "IDLE",
+    GAPS:         "GAPS",
+    CORE_RESET:   "CORE_RESET",
+    SETTINGS:     "SETTINGS",
+    RING_RESET:   "RING_RESET",
+    SOF_ONLY:     "SOF_ONLY",
+    END:          "END",
+    RESET_UPDATE: "RESET_UPDATE",
+    SCAN_SHIFT:   "SCAN_SHIFT",
 }
 
 # Scene kinds
@@ -572,21 +576,42 @@ class Model:
             raise CaseError(f"line {command.line}: CORE_RESET of 0 cycles")
         if command.args[1] > EARLY_MAX:
             raise CaseError(f"line {command.line}: CORE_RESET with {command.args[1]} early beats")
+        self.clear_core(command)
+
+        # Beats sent while the reset synchronizer still holds the core are counted but never taken
+        self.beats += command.args[1]
+
+    def clear_core(self, command):
         if self.waiting:
-            raise CaseError(f"line {command.line}: CORE_RESET between a ring command and its beat")
+            raise CaseError(f"line {command.line}: {command.name} between a ring command and "
+                            f"its beat")
         self.close()
         for beat in self.ring_beats:
             if beat > self.beats - RING_SPACING:
                 raise CaseError(f"line {command.line}: ring command at beat {beat} within "
-                                f"{RING_SPACING} beats of CORE_RESET after beat {self.beats}")
+                                f"{RING_SPACING} beats of {command.name} after beat {self.beats}")
         self.pending = Settings()
         self.queued = []
         self.record_valid = False
         self.record_floor[:] = -1
         self.record_scale[:] = -1
 
-        # Beats sent while the reset synchronizer still holds the core are counted but never taken
-        self.beats += command.args[1]
+    # The settings written during the reset, or sent again after it, apply from the next FRAME
+    def reset_update(self, command, first):
+        held = command.args[6]
+        if held > 1:
+            raise CaseError(f"line {command.line}: RESET_UPDATE clock flag {held}")
+        if held and not first:
+            raise CaseError(f"line {command.line}: RESET_UPDATE with the clock held is not the "
+                            f"first command")
+        self.clear_core(command)
+        self.pending = Settings(tuple(command.args[:6]))
+
+    # Scan shift ends in a core reset and a ring reset
+    def scan_shift(self, command):
+        if command.args[0] == 0:
+            raise CaseError(f"line {command.line}: SCAN_SHIFT of 0 cycles")
+        self.clear_core(command)
 
     def ring_command(self, command):
         beat = command.args[0]
@@ -607,7 +632,7 @@ class Model:
         if not commands or commands[-1].code != END:
             raise CaseError("the command file does not end with END")
 
-        for command in commands:
+        for index, command in enumerate(commands):
             code = command.code
             if code == FRAME:
                 self.frame_start(command)
@@ -618,6 +643,10 @@ class Model:
                     raise CaseError(f"line {command.line}: GAPS mode {command.args[0]}")
             elif code == CORE_RESET:
                 self.core_reset(command)
+            elif code == RESET_UPDATE:
+                self.reset_update(command, index == 0)
+            elif code == SCAN_SHIFT:
+                self.scan_shift(command)
             elif code in (SETTINGS, RING_RESET):
                 self.ring_command(command)
             elif code == END:
@@ -748,8 +777,22 @@ def self_test():
     assert run.results[0][2:] == (1, 0, 0)
     assert run.drops == 0
 
+    # Settings of a reset update reach the next sub-frame, and a scan shift restores the defaults
+    other = (0x1, 0x28, 0x28, 0x5, 0x0E00, 0x0000)
+    run = run_case([Command(RESET_UPDATE, other + (1,), 1),
+                    Command(FRAME, (KIND_SCENE, 1, 600, 0, 0, 0, 0), 2),
+                    Command(RESET_UPDATE, other + (0,), 3),
+                    Command(FRAME, (KIND_SCENE, 2, 600, 0, 0, 0, 0), 4),
+                    Command(SCAN_SHIFT, (400, 0, 0, 0, 0, 0, 0), 5),
+                    Command(FRAME, (KIND_SCENE, 3, 600, 0, 0, 0, 0), 6),
+                    Command(END, (0,) * 7, 7)], 3)
+    assert [f.frame.settings.words for f in run.frames] == [other, other, DEFAULT_WORDS]
+
     # Bad command files
     expect_error([Command(FRAME, (KIND_SCENE, 1, 1000, 0, 0, 0, 0), 1)])
+    expect_error([Command(FRAME, (KIND_SCENE, 1, 600, 0, 0, 0, 0), 1),
+                  Command(RESET_UPDATE, (0,) * 6 + (1,), 2),
+                  Command(END, (0,) * 7, 3)])
     expect_error([Command(SETTINGS, (100, 0, 0, 0, 0, 0, 0), 1),
                   Command(FRAME, (KIND_SCENE, 1, 200, 0, 0, 0, 0), 2),
                   Command(FRAME, (KIND_SCENE, 1, 200, 0, 0, 0, 0), 3),

@@ -23,6 +23,14 @@ module hau_tb;
   localparam real         RingHalf     = 5.0;
   localparam real         RingPhase    = 2.719;
   localparam real         StatusAge    = 200.0;
+  localparam real         ClockDelay   = 250.0;
+  localparam real         ShiftHalf    = 5.0;
+  localparam real         ShiftLead    = 7.3;
+  localparam int          ResetCycles  = 8;
+  localparam int          UpdateEdge   = 8;
+  localparam int          ReleaseEdge  = 17;
+  localparam int          ResendEdge   = 4;
+  localparam int          SettleEdges  = 22;
   localparam int unsigned GapSeed      = 32'd7919;
   localparam int unsigned EarlySeed    = 32'd5381;
 
@@ -34,15 +42,17 @@ module hau_tb;
                                                16'h0030, 16'h0018, 16'h0003};
 
   // command codes
-  localparam int FRAME      = 1;
-  localparam int STRAY      = 2;
-  localparam int IDLE       = 3;
-  localparam int GAPS       = 4;
-  localparam int CORE_RESET = 5;
-  localparam int SETTINGS   = 6;
-  localparam int RING_RESET = 7;
-  localparam int SOF_ONLY   = 8;
-  localparam int END        = 9;
+  localparam int FRAME        = 1;
+  localparam int STRAY        = 2;
+  localparam int IDLE         = 3;
+  localparam int GAPS         = 4;
+  localparam int CORE_RESET   = 5;
+  localparam int SETTINGS     = 6;
+  localparam int RING_RESET   = 7;
+  localparam int SOF_ONLY     = 8;
+  localparam int END          = 9;
+  localparam int RESET_UPDATE = 10;
+  localparam int SCAN_SHIFT   = 11;
 
   typedef logic [7:0][31:0] command_t;
 
@@ -97,34 +107,6 @@ module hau_tb;
   );
 
   // ========================================================================
-  // Clocks
-  // ========================================================================
-
-  function automatic real clock_period();
-    real period;
-
-    period = 1.0;
-    void'($value$plusargs("period_ns=%f", period));
-    return period;
-  endfunction
-
-  initial begin : core_clock
-    real half;
-
-    half = clock_period() / 2.0;
-    clk  = 1'b0;
-    forever #(half) clk = ~clk;
-  end
-
-  // Start the ring clock at an odd offset, so that no ring edge lands on a
-  // core edge and the crossings see an arbitrary phase.
-  initial begin : ring_clock
-    ring_clk = 1'b0;
-    #(RingPhase);
-    forever #(RingHalf) ring_clk = ~ring_clk;
-  end
-
-  // ========================================================================
   // Bench state
   // ========================================================================
 
@@ -175,12 +157,76 @@ module hau_tb;
   realtime          status_time     [$];
   logic [15:0]      status_value    [$];
 
+  // clocks and resets
+  bit               clock_started   = 1'b0;
+  bit               shift_clock     = 1'b0;
+  bit               clock_slow      = 1'b0;
+  realtime          reset_time      = 0.0;
+
+  // reset update handshake
+  bit               update_due      = 1'b0;
+  bit               fall_due        = 1'b0;
+  bit               release_due     = 1'b0;
+  bit               update_done     = 1'b0;
+  command_t         update_command;
+
   // ring host
+  bit               ring_active     = 1'b0;
   bit               loaded          = 1'b0;
   bit               ring_ready      = 1'b0;
   bit               stream_done     = 1'b0;
   bit               ring_done       = 1'b0;
   logic [6:0][15:0] ring_model      = RingDefaults;
+
+  // ========================================================================
+  // Clocks
+  // ========================================================================
+
+  function automatic real clock_period();
+    real period;
+
+    period = 1.0;
+    void'($value$plusargs("period_ns=%f", period));
+    return period;
+  endfunction
+
+  // The first command may hold the clock while the ring takes an update
+  function automatic bit clock_held();
+    return commands.size() > 0 && commands[0][0] == RESET_UPDATE && commands[0][7] != 0;
+  endfunction
+
+  // A change of period waits for a low phase. The shift clock rises a fixed
+  // time after a ring edge, so that edges of the two clocks stay 2.3 ns apart.
+  initial begin : core_clock
+    real half;
+
+    half = clock_period() / 2.0;
+    clk  = 1'b0;
+    wait (loaded);
+    if (clock_held())
+      #(ClockDelay);
+    clock_started = 1'b1;
+    forever begin
+      #(half) clk = 1'b1;
+      #(half) clk = 1'b0;
+      if (shift_clock != clock_slow) begin
+        clock_slow = shift_clock;
+        half       = clock_slow ? ShiftHalf : clock_period() / 2.0;
+        if (clock_slow) begin
+          @(posedge ring_clk);
+          #(ShiftLead - half);
+        end
+      end
+    end
+  end
+
+  // Start the ring clock at an odd offset, so that no ring edge lands on a
+  // core edge and the crossings see an arbitrary phase.
+  initial begin : ring_clock
+    ring_clk = 1'b0;
+    #(RingPhase);
+    forever #(RingHalf) ring_clk = ~ring_clk;
+  end
 
   // ========================================================================
   // Reporting
@@ -271,7 +317,7 @@ module hau_tb;
       end
       if (commands.size() > 0 && commands[$][0] == END)
         abandon($sformatf("%s line %0d: command after END", path, number));
-      if (command[0] < FRAME || command[0] > END)
+      if (command[0] < FRAME || command[0] > SCAN_SHIFT)
         abandon($sformatf("%s line %0d: unknown command %0d", path, number, command[0]));
       if (command[0] == FRAME && (command[1] > 3 || command[3] == 0 || command[3] > FrameBeats))
         abandon($sformatf("%s line %0d: bad sub-frame %s", path, number, line));
@@ -280,6 +326,10 @@ module hau_tb;
         abandon($sformatf("%s line %0d: reset of zero cycles", path, number));
       if (command[0] == CORE_RESET && command[2] > EarlyMax)
         abandon($sformatf("%s line %0d: %0d early beats", path, number, command[2]));
+      if (command[0] == RESET_UPDATE && (command[7] > 1 || (command[7] == 1 && number > 1)))
+        abandon($sformatf("%s line %0d: clock held after the first command", path, number));
+      if (command[0] == SCAN_SHIFT && command[1] == 0)
+        abandon($sformatf("%s line %0d: scan shift of zero cycles", path, number));
 
       commands.push_back(command);
       if (command[0] == SETTINGS || command[0] == RING_RESET) begin
@@ -336,21 +386,26 @@ module hau_tb;
   // Allow each beat four cycles, the most that random gaps give it.
   function automatic real run_budget();
     real cycles;
+    real waits;
     int  idle;
 
     cycles = 20000.0;
+    waits  = clock_held() ? ClockDelay : 0.0;
     idle   = 0;
     foreach (commands[i]) begin
       case (int'(commands[i][0]))
-        FRAME      : cycles += 4.0 * commands[i][3] + idle * (commands[i][3] / RowBeats + 2);
-        STRAY      : cycles += 4.0 * commands[i][1];
-        IDLE       : cycles += commands[i][1];
-        GAPS       : idle = int'(commands[i][3]);
-        CORE_RESET : cycles += commands[i][1] + commands[i][2] + 3.0;
-        default    : cycles += 1.0;
+        FRAME        : cycles += 4.0 * commands[i][3] + idle * (commands[i][3] / RowBeats + 2);
+        STRAY        : cycles += 4.0 * commands[i][1];
+        IDLE         : cycles += commands[i][1];
+        GAPS         : idle = int'(commands[i][3]);
+        CORE_RESET   : cycles += commands[i][1] + commands[i][2] + 3.0;
+        RESET_UPDATE : waits  += 4.0 * 2.0 * RingHalf * (ReleaseEdge + SettleEdges);
+        SCAN_SHIFT   : waits  += 2.0 * ShiftHalf * (commands[i][1] + 2) + 200.0 * RingHalf;
+        default      : cycles += 1.0;
       endcase
     end
-    return 2.0 * cycles * clock_period() + 20.0 * 40.0 * RingHalf * (ring_commands.size() + 2);
+    return 2.0 * cycles * clock_period() + 20.0 * 40.0 * RingHalf * (ring_commands.size() + 2) +
+           2.0 * waits;
   endfunction
 
   // ========================================================================
@@ -656,16 +711,11 @@ module hau_tb;
     end
   endfunction
 
-  // Early beats go in with the release, so that the first and second edges
-  // that see rst_n high sample them. The next beat goes in the second cycle
-  // after the release, so that the third edge takes it.
-  task automatic core_reset(input int cycles, input int early);
-    logic [31:0] state;
-
-    tick();
+  function automatic void start_core_reset();
     rst_n           = 1'b0;
     in_reset        = 1'b1;
     reset_cycle     = cycle;
+    reset_time      = $realtime;
     pending_idle    = 0;
     drop_in_flight();
     frame_open      = 1'b0;
@@ -674,18 +724,99 @@ module hau_tb;
     drop_flag       = 1'b0;
     truncation_flag = 1'b0;
     note_status();
+  endfunction
 
-    repeat (cycles) tick();
+  function automatic void end_core_reset();
     rst_n       = 1'b1;
     in_reset    = 1'b0;
     zero_mode   = 1'b1;
     no_gap_once = 1'b1;
-    state       = EarlySeed;
+  endfunction
+
+  // Early beats go in with the release, so that the first and second edges
+  // that see rst_n high sample them. The next beat goes in the second cycle
+  // after the release, so that the third edge takes it.
+  task automatic core_reset(input int cycles, input int early);
+    logic [31:0] state;
+
+    tick();
+    start_core_reset();
+
+    repeat (cycles) tick();
+    end_core_reset();
+    state = EarlySeed;
     if (early > 0)
       send_early(0, state);
     tick();
     if (early > 1)
       send_early(1, state);
+  endtask
+
+  // The ring host leads, and rst_n follows at the next falling clk edge, so
+  // that a change asked at a falling ring_clk edge lands before the next
+  // rising one.
+  task automatic reset_update(input command_t command);
+    update_command = command;
+    update_due     = 1'b1;
+    while (!update_done) begin
+      tick();
+      if (fall_due) begin
+        fall_due = 1'b0;
+        start_core_reset();
+      end
+      if (release_due) begin
+        release_due = 1'b0;
+        end_core_reset();
+        judging = 1'b1;
+      end
+    end
+    update_done = 1'b0;
+  endtask
+
+  // Outputs shift garbage in scan, so judge none until both resets
+  task automatic scan_shift(input int cycles);
+    realtime start;
+
+    while (ring_active)
+      tick();
+    tick();
+    drop_in_flight();
+    judging     = 1'b0;
+    shift_clock = 1'b1;
+    while (!clock_slow)
+      tick();
+    tick();
+
+    // shift
+    scan_en = 1'b1;
+    repeat (cycles) begin
+      scan_in = 17'($urandom);
+      ring_in = 16'($urandom);
+      tick();
+    end
+
+    // both resets with the shift's end
+    scan_en     = 1'b0;
+    scan_in     = '0;
+    ring_in     = '0;
+    ring_rst_n  = 1'b0;
+    shift_clock = 1'b0;
+    start_core_reset();
+    judging     = 1'b1;
+    ring_model  = RingDefaults;
+    while (clock_slow)
+      tick();
+
+    // ring first, then the core, as at power-on
+    start = $realtime;
+    while ($realtime - start < 8.0 * RingHalf)
+      tick();
+    ring_rst_n = 1'b1;
+    start = $realtime;
+    while ($realtime - start < 8.0 * RingHalf)
+      tick();
+    end_core_reset();
+    tick();
   endtask
 
   task automatic drain();
@@ -764,33 +895,37 @@ module hau_tb;
       end
     join_none
 
-    // power-on reset
-    repeat (8) tick();
-    while (!ring_ready)
+    // power-on reset, left to the first command when it holds the clock
+    if (!clock_held()) begin
+      repeat (8) tick();
+      while (!ring_ready)
+        tick();
+      rst_n       = 1'b1;
+      judging     = 1'b1;
+      zero_mode   = 1'b1;
+      no_gap_once = 1'b1;
       tick();
-    rst_n       = 1'b1;
-    judging     = 1'b1;
-    zero_mode   = 1'b1;
-    no_gap_once = 1'b1;
-    tick();
+    end
 
     // commands
     foreach (commands[i]) begin
       case (int'(commands[i][0]))
-        FRAME      : send_frame(int'(commands[i][1]), commands[i][2], int'(commands[i][3]));
-        STRAY      : repeat (int'(commands[i][1])) send_beat('0, 1'b0);
-        IDLE       : repeat (int'(commands[i][1])) tick();
-        GAPS       : begin
+        FRAME        : send_frame(int'(commands[i][1]), commands[i][2], int'(commands[i][3]));
+        STRAY        : repeat (int'(commands[i][1])) send_beat('0, 1'b0);
+        IDLE         : repeat (int'(commands[i][1])) tick();
+        GAPS         : begin
           gap_mode   = int'(commands[i][1]);
           gap_chance = int'(commands[i][2]);
           gap_idle   = int'(commands[i][3]);
         end
-        CORE_RESET : core_reset(int'(commands[i][1]), int'(commands[i][2]));
-        SOF_ONLY   : begin
+        CORE_RESET   : core_reset(int'(commands[i][1]), int'(commands[i][2]));
+        SOF_ONLY     : begin
           tick();
           hist_sof = 1'b1;
         end
-        default    : ;
+        RESET_UPDATE : reset_update(commands[i]);
+        SCAN_SHIFT   : scan_shift(int'(commands[i][1]));
+        default      : ;
       endcase
     end
 
@@ -871,6 +1006,140 @@ module hau_tb;
     ring_model = words;
   endtask
 
+  // A status captured after a core reset can be the last one sent before
+  // it, since the core sends none while held.
+  function automatic void check_update(input string step, input logic [15:0] word,
+                                       input realtime update_time);
+    if (word === MarkerWord)
+      flag_error($sformatf("%s: update not taken, ring word 6 reads %h", step, word));
+    else if (!status_held(word, reset_time - StatusAge, update_time))
+      flag_error($sformatf("%s: status %h, held at no time from %0.0f ns before the core reset",
+                           step, word, StatusAge));
+  endfunction
+
+  task automatic ring_edge_check(input string step, input logic level);
+    @(posedge ring_clk);
+    if (rst_n !== level)
+      flag_error($sformatf("%s: rst_n %b at the ring edge, expected %b", step, rst_n, level));
+    @(negedge ring_clk);
+  endtask
+
+  // Ring edges count from the one after rst_n falls. An update at edge 8
+  // meets the reset, and may be ignored or loaded when the core leaves it,
+  // but must not be lost. The host sends it again at the fourth edge after
+  // rst_n rises, with the marker back in word 6 if the first one was taken.
+  // With the clock held the host sends again only what was not taken, so an
+  // update taken and then dropped shows in the next sub-frame.
+  task automatic ring_reset_update(input command_t command);
+    logic [6:0][15:0] words;
+    logic [6:0][15:0] seen;
+    string            step;
+    realtime          update_time;
+    bit               held;
+    bit               taken;
+    int               edges;
+
+    held     = command[7][0];
+    step     = held ? "update before the core clock starts" : "update during a core reset";
+    words[6] = MarkerWord;
+    for (int i = 0; i < 6; i++)
+      words[i] = command[1 + i][15:0];
+
+    // write, with rst_n falling first
+    fall_due = !held;
+    for (int i = 6; i >= 0; i--) begin
+      ring_shift  = 1'b1;
+      ring_update = 1'b0;
+      ring_in     = words[i];
+      if (i == 6)
+        ring_edge_check(step, 1'b0);
+      else
+        ring_tick();
+    end
+
+    // update
+    ring_shift  = 1'b0;
+    ring_in     = '0;
+    ring_update = 1'b1;
+    update_time = $realtime + RingHalf;
+    ring_tick();
+    ring_update = 1'b0;
+    edges       = UpdateEdge;
+    if (held && clock_started)
+      flag_error($sformatf("%s: clk already runs", step));
+    taken = (ring_out !== MarkerWord);
+    if (taken) begin
+      check_update(step, ring_out, update_time);
+      $display("%s: taken, status %h", step, ring_out);
+    end
+    else
+      $display("%s: not taken", step);
+
+    // marker back for the resend
+    if (taken && !held) begin
+      for (int i = 6; i >= 0; i--) begin
+        ring_shift = 1'b1;
+        ring_in    = words[i];
+        ring_tick();
+        edges++;
+      end
+      ring_shift = 1'b0;
+      ring_in    = '0;
+    end
+
+    // release
+    if (held)
+      while (!clock_started || cycle < ResetCycles)
+        ring_tick();
+    else
+      while (edges < ReleaseEdge) begin
+        ring_tick();
+        edges++;
+      end
+    release_due = 1'b1;
+    ring_edge_check(step, 1'b1);
+    edges = 1;
+
+    // resend
+    if (!(held && taken)) begin
+      while (edges < ResendEdge - 1) begin
+        ring_tick();
+        edges++;
+      end
+      ring_update = 1'b1;
+      update_time = $realtime + RingHalf;
+      ring_tick();
+      ring_update = 1'b0;
+      edges++;
+      step = {step, ", sent again after the release"};
+    end
+
+    // readback
+    ring_exchange(words, 1'b0, seen);
+    edges += 8;
+    check_ring(step, seen, words, 1'b0);
+    if (!(held && taken))
+      check_update(step, seen[6], update_time);
+    ring_model = words;
+    while (edges < SettleEdges) begin
+      ring_tick();
+      edges++;
+    end
+  endtask
+
+  // Idle ring cycle, unless the stream waits for a reset update
+  task automatic ring_wait();
+    if (update_due) begin
+      update_due  = 1'b0;
+      ring_active = 1'b1;
+      ring_reset_update(update_command);
+      ring_active = 1'b0;
+      update_done = 1'b1;
+    end
+    else
+      ring_tick();
+  endtask
+
   // Hold the shift high through the reset with a word that is no default,
   // so that a shift taken before the ring leaves reset shows in the readback.
   task automatic ring_reset(input command_t command);
@@ -926,7 +1195,8 @@ module hau_tb;
     // ring commands
     foreach (ring_commands[i]) begin
       while (beats_sent <= int'(ring_commands[i][1]) && !stream_done)
-        ring_tick();
+        ring_wait();
+      ring_active = 1'b1;
       if (beats_sent <= int'(ring_commands[i][1]))
         flag_error($sformatf("ring command at beat %0d: the beat was never sent",
                              ring_commands[i][1]));
@@ -934,11 +1204,12 @@ module hau_tb;
         ring_settings(ring_commands[i]);
       else
         ring_reset(ring_commands[i]);
+      ring_active = 1'b0;
     end
 
     // status after the last sub-frame
     while (!stream_done)
-      ring_tick();
+      ring_wait();
     repeat (StatusWait) ring_tick();
     ring_status();
     ring_done = 1'b1;
