@@ -23,14 +23,16 @@ set result_pitch     0.48
 # ==========================================================================
 
 # The prefix registers and the column sums lie against the banks' pins. Below
-# them each closing path has a block of its own, drain copies, window sums
-# and delay lines from the top down, path 0 highest, and the input register
+# them each closing path has a block of its own, delay lines, window sums and
+# drain copies from the top down, path 0 highest, and the input register
 # lies on the south edge by its pins. The window sums of all paths in one
 # band overflowed global routing where their wires crossed the last lanes
-# to the statistics units (runs 035 and 037).
+# to the statistics units (runs 035 and 037). With the drain copies lowest,
+# setup after the repair at global route is +50.0 ps against +7.4 ps for
+# the delay lines lowest (run 041).
 set slice_order      {stage1 paths colsum stage2 write forward read}
 set path_order       {2 1 0}
-set path_parts       {line sum copy}
+set path_parts       {copy sum line}
 
 # ==========================================================================
 # Result ports
@@ -50,12 +52,11 @@ set result_drivers   {INVx3 BUFx4f}
 # Routing
 # ==========================================================================
 
-# With the path blocks, global routing leaves 5 tracks of overflow on five
-# gcell edges in four gcells: two where path 2's window sums leave lane 6,
-# one where path 0's leave lane 4, and one where a bank's read bus crosses
-# the next bank on M6, the only free horizontal layer there (run 037). The
-# gate stands there for this level.
-set route_gate_overflow 5
+# With the path blocks, global routing leaves 8 tracks of overflow, each
+# edge over by one track, in the lane band where the window sums leave their
+# lanes and on M6 over a bank, the only free horizontal layer there (runs
+# 037 and 041). The gate stands at the figure of the kept layout.
+set route_gate_overflow 8
 
 # ==========================================================================
 # Timing repair on extracted wires
