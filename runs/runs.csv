@@ -64,3 +64,7 @@ run,variant,stage_reached,wns_ps,tns_ps,hold_ps,density_overflow,gr_overflow_tra
 038-5x5-eco-drill,5x5 derivative patched with the release 1.3 drill at WINDOW 5; seed 1,patch,50.0,0.0,4.4,,,,0,,,27 gates and 3 flops on 30 spares; 0 cells added or moved; 62 nets rerouted; case fails on the routed netlist and passes on the patched one at gate level; frozen equiv and slack pass each on its own; whole sign-off not run (memory)
 039-release,release 1.5 (commit 717f486) from clean checkouts; make signoff SIGNOFF_FLAGS=--release for hau hau_1200 and hau_5x5,final,,,,,,,0,,,SIGNOFF PASS with the release bars and 30 checks for each level (lock rebuilt and record included); own checks 7+2 open (hau) 8+1 open (hau_1200) 9 of 9 (hau_5x5); layouts those of runs 030 and 037
 040-5x5-drill-signoff,5x5 derivative patched with the release 1.3 drill; rebuilt from synthesis with views equal to views/hau_5x5; seed 1,patch,50.0,0.0,4.4,,,,0,32825.3,61.66,whole sign-off run alone: SIGNOFF PASS hau_5x5_drill 29 checks recorded; frozen 0 cells added or moved and 67 nets rerouted; 115.09 mW at TT; 7983 s on 8 jobs; memory peak 42.5 GB
+041-core-reset-relayout,1.0 GHz block hau; ring's own synchronizer of rst_n and assertions off in shift; laid out again from synthesis; seed 1,final,66.7,0.0,0.7,,1,,0,11202.6,54.77,whole sign-off passed and recorded (29 checks); 74.15 mW at TT (19.42 mW outside the memories); clock tree 3.97 mW; 445 hold cells; clk registers 189.5 to 217.4 ps at SS; result outputs +164.5 ps from the clock pin; starting utilization measured with the scan flops; own checks 8 passed and 1 open (aspect)
+041-core-reset-relayout,1.2 GHz grade hau_1200; same RTL; laid out again from synthesis; default route gate of 2 tracks; seed 1,final,51.6,0.0,1.2,,2,,0,12014.3,55.82,whole sign-off passed and recorded (29 checks); 89.82 mW at TT (24.27 mW outside the memories); clock tree 4.69 mW; 392 hold cells; clk registers 187.3 to 212.4 ps at SS; result outputs +80.6 ps from the clock pin; own checks 8 passed and 1 open (aspect)
+041-core-reset-relayout,5x5 derivative; same RTL at WINDOW 5; path blocks of run 037 with the delay lines lowest; seed 1,route,,,,,10,,,,57.84,global route left 10 tracks of overflow (5 after the repair) and setup +7.4 ps after the repair; the route stage stopped at the gate of 5 tracks
+041-core-reset-relayout,5x5 derivative; path blocks with the drain copies lowest (kept); route gate 8 tracks; seed 1,final,74.5,0.0,4.9,,8,,0,32852.0,57.84,whole sign-off passed and recorded (29 checks); global route 8 tracks (6 after the repair); 115.76 mW at TT (78.45 mW in the memories); clk registers 276.7 to 312.8 ps at SS; result outputs +151.1 ps from the clock pin; own checks 8 passed and 1 open (starting utilization 57.84%)
