@@ -141,9 +141,9 @@ status handshake's held-data rule.
      - Serious
      - The record stands upright against the east edge. The core is as wide
        as the south pins need and as tall as the record, which misses the
-       aspect of 1.6 and the starting utilization of 54%.
+       aspect of 1.6.
      - Run 007 (detailed route of the record's nets), and the pending rows
-       ``utilization`` and ``targets``.
+       ``aspect@hau`` and ``aspect@hau_1200``.
    * - N4
      - A transfer moved only into the working copy of the next sub-frame
        number left the other copy on the old settings, so the settings
@@ -325,17 +325,19 @@ as section 1.
      - Serious
      - The window sums of all paths in one band sent 936 wires east through
        the last lanes. Each closing path now has a block of lanes of its
-       own, drain copies, window sums and delay lines from the top down,
+       own, delay lines, window sums and drain copies from the top down,
        path 2 lowest, so the sums leave the lanes in three bands. The route
        stage stops on overflow above 2 tracks, and above the level's own
        gate where one is set.
      - Thirteen orders judged at global route, from 609 down to 5 tracks on
-       five gcell edges (run 037). The aim of 2 tracks was missed. What
-       bounds it is a single track over capacity on each edge, where path
-       2's and path 0's sums leave lanes 6 and 4, and over a bank, where M6
-       is the only free horizontal layer. The derivative's gate stands at 5
-       tracks and the 1.2 GHz grade's at its released 12. The gate stopped
-       the route stage on run 036's clock-tree database (609 tracks).
+       five gcell edges (run 037), and 8 tracks with each edge over by one
+       on the netlist of run 041, where the order of run 037 left 10. The
+       aim of 2 tracks was missed. What bounds it is a single track over
+       capacity on each edge, in the lane band where the sums leave their
+       lanes and over a bank. The derivative's gate stands at 8 tracks, and
+       both grades keep the default of 2. The gate stopped the route stage
+       on run 036's clock-tree database (609 tracks) and on the order of run
+       037 at 10 tracks (run 041).
    * - L2
      - The result outputs met their budget from the clock pin by 18.7 ps
        (``res_data[44]``, run 036). The register was clocked at 298.6 ps,

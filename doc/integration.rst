@@ -21,13 +21,11 @@ the same RTL at 1.2 GHz in the same outline, and a derivative,
 to 8 describe the 1.0 GHz block, section 9 gives what differs in the 1.2 GHz
 grade, and section 13 the derivative.
 
-Every figure below names the run that gave it. Figures of run 030 come from
-the recorded sign-off of both grades on commit 7b4b72a, from the hand-off
-views of the same layouts as the read-back found them, and from the flow's
-reports and the own checks of those layouts. Figures of run 037 come from
-the derivative's recorded sign-off, views and flow reports in the same way.
-Figures that rest on the memories' typical-only views are marked as
-estimates.
+Every figure below names the run that gave it. Figures of run 041 come from
+the recorded sign-off of the three levels on commit 9a846e8, from the
+hand-off views of the same layouts as the read-back found them, and from the
+flow's reports and the own checks of those layouts. Figures that rest on the
+memories' typical-only views are marked as estimates.
 
 2. Placement in the receiver
 ============================
@@ -70,32 +68,32 @@ but not their spacing. The following rules follow from the views.
 
 The following table gives the insertion delay from each clock pin to the
 block's registers, as the timing models state it for a rising clock without
-transition (run 030). Release 1.3 gave 259.3 to 296.6 ps at SS and 158.6 to
+transition (run 041). Release 1.3 gave 259.3 to 296.6 ps at SS and 158.6 to
 184.2 ps at FF for ``clk`` (run 026).
 
 ============  ==================  ==================
 Clock         SS (ps)             FF (ps)
 ============  ==================  ==================
-``clk``       175.7 to 210.2      113.4 to 135.9
-``ring_clk``  210.7 to 223.5      132.6 to 139.0
+``clk``       175.6 to 214.9      115.8 to 136.8
+``ring_clk``  213.4 to 224.7      135.3 to 141.2
 ============  ==================  ==================
 
 Measured at the registers alone, with the interface's ``BUFx4_ASAP7_75t_L``
 driving the pin, ``clk`` reaches its 12,987 registers, the 78 spare flops
-included, at a mean of 209.0 ps at SS, from 198.5 to 222.8 ps, in the flow's
-clock check of the routed layout (run 030). Sign-off gives mean arrivals of
-209.7 ps at SS, 159.3 ps at TT and 132.2 ps at FF for ``clk``, and 221.2,
-166.9 and 137.7 ps for ``ring_clk``. Every register at a port lies within
-13.7 ps of its clock's mean at every corner, against a limit of 50 ps, and
-the slowest clock pin slew is 29.9 ps at TT (run 030).
+included, at a mean of 201.3 ps at SS, from 189.5 to 217.4 ps, in the flow's
+clock check of the routed layout (run 041). Sign-off gives mean arrivals of
+200.7 ps at SS, 154.7 ps at TT and 130.4 ps at FF for ``clk``, and 223.9,
+169.7 and 140.7 ps for ``ring_clk``. Every register at a port lies within
+15.6 ps of its clock's mean at every corner, against a limit of 50 ps, and
+the slowest clock pin slew is 31.3 ps at TT (run 041).
 
 The tree is built of SLVT buffers of four sizes behind ICGx4 clock gates,
 and the five memories are hung on it at the registers' mean arrival
-(Evanso-HAU block specification, section 10.3). Release 1.4 clocks the
-registers about 90 ps earlier at SS than release 1.3 (209.0 against
-299.3 ps). The ring tree is padded at its root until ``scan_en`` meets hold
-from both clocks' budgets alike, which puts its mean 13 ps after the core
-tree's at SS.
+(Evanso-HAU block specification, section 10.3). The registers are clocked
+about 98 ps earlier at SS than in release 1.3 (201.3 against 299.3 ps). The
+ring tree is padded at its root until ``scan_en`` meets hold from both
+clocks' budgets alike, which puts its mean 22.5 ps after the core tree's at
+SS.
 
 3.2 Budget of the receiver's tree
 ---------------------------------
@@ -103,23 +101,23 @@ tree's at SS.
 The port budgets of the Evanso-HAU interface, section 5, count from the mean
 clock arrival at the block's registers. Counted from the clock at the pin
 instead, the block's insertion delay falls into them. The result outputs
-reach 388.3 ps after the clock at the pin at SS and so still meet 450 ps by
-161.7 ps counted so. The receiver's tree must clock the registers that face
+reach 385.5 ps after the clock at the pin at SS and so still meet 450 ps by
+164.5 ps counted so. The receiver's tree must clock the registers that face
 each instance's ports later than that instance's clock pin, within the
-following windows (run 030). They follow from the timing models with the
+following windows (run 041). They follow from the timing models with the
 budgets of section 4 at the ports.
 
 ============  ==================  ==================
 Clock         SS (ps after pin)   FF (ps after pin)
 ============  ==================  ==================
-``clk``       116.5 to 312.2      88.1 to 188.6
-``ring_clk``  148.8 to 339.9      104.2 to 199.7
+``clk``       121.9 to 326.3      89.8 to 194.3
+``ring_clk``  154.0 to 336.4      109.2 to 200.4
 ============  ==================  ==================
 
 A tree that clocks the receiver's interface registers at the block's own
 mean insertion delay lies inside every window. The models give it as
-193.0 ps at SS and 124.6 ps at FF for ``clk``, and 217.1 and 135.8 ps for
-``ring_clk`` (run 030). Skew between instances is free on ``clk``, because
+195.3 ps at SS and 126.3 ps at FF for ``clk``, and 219.1 and 138.3 ps for
+``ring_clk`` (run 041). Skew between instances is free on ``clk``, because
 the instances exchange no data in its domain.
 
 4. Port timing
@@ -130,20 +128,20 @@ the instances exchange no data in its domain.
 
 The following table gives the budgets of each interface and the least
 margin that the timing models leave in them, counted from the mean arrival
-(run 030). Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs drive
+(run 041). Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs drive
 10 fF.
 
 =========================  =========  ==========  ===================  ===================
 Ports                      Clock      Budget      Margin at SS (ps)    Margin at FF (ps)
 =========================  =========  ==========  ===================  ===================
-``hist_*`` inputs          ``clk``    400 ps      +235.1 setup,        +383.3 setup,
-                                                  +76.5 hold           +36.5 hold
-``res_*`` outputs          ``clk``    450 ps      +354.7 setup,        +449.4 setup,
-                                                  +119.2 hold          +63.9 hold
-``ring_*`` inputs          ring       5.0 ns      +4431.7 setup,       +4689.0 setup,
-                                                  +68.4 hold           +31.6 hold
-``ring_out``               ring       5.0 ns      +4838.3 setup,       +4919.5 setup,
-                                                  +122.8 hold          +63.8 hold
+``hist_*`` inputs          ``clk``    400 ps      +204.8 setup,        +367.5 setup,
+                                                  +73.4 hold           +36.5 hold
+``res_*`` outputs          ``clk``    450 ps      +359.8 setup,        +451.5 setup,
+                                                  +131.1 hold          +68.0 hold
+``ring_*`` inputs          ring       5.0 ns      +4349.6 setup,       +4652.7 setup,
+                                                  +65.1 hold           +29.1 hold
+``ring_out``               ring       5.0 ns      +4852.9 setup,       +4926.5 setup,
+                                                  +117.3 hold          +62.2 hold
 ``scan_*``                 both       50%         sign-off only        sign-off only
 =========================  =========  ==========  ===================  ===================
 
@@ -163,14 +161,14 @@ chain is 56 words long, and a complete write takes 56 shifts and one update
 
 Between two instances the path runs from the first instance's ring register
 to the second's, through both models' arcs and the receiver's wire. At SS
-the arcs take at most 378.8 ps out and 351.2 ps in, so with the 300 ps
+the arcs take at most 366.2 ps out and 431.3 ps in, so with the 300 ps
 setup uncertainty the wire and the skew have
-10,000 - 378.8 - 351.2 - 300 = 8,970.0 ps of the 10 ns period. Hold binds
+10,000 - 366.2 - 431.3 - 300 = 8,902.5 ps of the 10 ns period. Hold binds
 instead. The shortest clock-to-output at FF less the hold arc and the 8 ps
-hold uncertainty leaves 199.7 - 104.2 - 8 = 87.5 ps, and at SS
-339.9 - 148.8 - 8 = 183.1 ps. The receiver must therefore clock each
-instance's ``ring_clk`` pin at most 87.5 ps after that of the instance
-before it in the chain, wire delay aside (run 030).
+hold uncertainty leaves 200.4 - 109.2 - 8 = 83.2 ps, and at SS
+336.4 - 154.0 - 8 = 174.4 ps. The receiver must therefore clock each
+instance's ``ring_clk`` pin at most 83.2 ps after that of the instance
+before it in the chain, wire delay aside (run 041).
 
 5. Resets
 =========
@@ -217,7 +215,7 @@ six reset synchronizer flops are in no chain. In shift, ``scan_en`` is
 high, both clocks run at 100 MHz, and every scan port has half the period as
 its budget. The resets must be held high. The following table gives the
 chains of the placement stage, 13,088 scan flops in all, which the
-hand-off's placed netlist carries unchanged (run 030). The 78 spare flops
+hand-off's placed netlist carries unchanged (run 041). The 78 spare flops
 are scan flops too, but stand in no chain. The chains walk the flops of one
 clock gate after another, so that few hops cross between gate branches
 (run 022).
@@ -232,7 +230,7 @@ Chains                                     Length    Output against input
 
 The kit's scan flop has only an inverting output, so a chain of odd length
 returns its input inverted. A shift of 512 bits through every chain of the
-hand-off's placed netlist gave no error (run 030). Every clock gate's test
+hand-off's placed netlist gave no error (run 041). Every clock gate's test
 enable is ``scan_en``, so every register takes the clock in shift. The chains are stitched
 by location after placement, so a new layout can change their lengths, and
 the chain report of the placement stage is the reference.
@@ -246,7 +244,7 @@ the chain report of the placement stage is the reference.
 Every row has its rails on M1 and M2. Strap pairs run on M5 and M6 at a
 5.4 um step, and a mesh of 2.0 um straps on M8 and M9 at a 10.8 um step, with
 VDD and VSS 5.4 um apart. The following table gives the supply pins of the
-abstract, which are the mesh straps (run 030).
+abstract, which are the mesh straps (run 041).
 
 =======  ===================  ===================
 Net      M9, north to south   M8, east to west
@@ -268,18 +266,18 @@ section 12.2.
 
 The static drop from the bumps to the cells adds to the drop in the
 receiver's grid up to the bumps, and the 3% limit holds for their sum. The
-following table gives the block's share at the workload's power of 73.97 mW
-at TT, and what it leaves to the receiver at the 0.7 V supply (run 030).
+following table gives the block's share at the workload's power of 74.15 mW
+at TT, and what it leaves to the receiver at the 0.7 V supply (run 041).
 
 =======  ===========  ====================  ================================
 Rail     Block drop   Left to the receiver  Left to the receiver (mV)
 =======  ===========  ====================  ================================
-VDD      1.232%       1.768%                12.4
-VSS      1.583%       1.417%                9.9
+VDD      1.229%       1.771%                12.4
+VSS      1.581%       1.419%                9.9
 =======  ===========  ====================  ================================
 
 The worst drop lies in the west part of the block, over bank 1 for VDD
-(8.62 mV) and over bank 0 for VSS (11.1 mV). It rests on the memories'
+(8.60 mV) and over bank 0 for VSS (11.1 mV). It rests on the memories'
 estimated power, so it is an estimate too. A sparser bump array raises it,
 so the receiver must keep the array above or budget more of the limit to
 the block.
@@ -290,20 +288,20 @@ the block.
 The block contains four ``fakeram_256x128`` banks and one
 ``fakeram7_2048x39`` record macro of the ASAP7 platform. Their timing views
 are typical only and carry a 10% derate at every corner. Every timing figure
-through them is an estimate, as is their share of the power, 54.72 of the
-73.97 mW (run 030). The rest of the block draws 19.25 mW on the workload,
+through them is an estimate, as is their share of the power, 54.73 of the
+74.15 mW (run 041). The rest of the block draws 19.42 mW on the workload,
 against 29.22 mW in release 1.1, since its clock gates stop the registers
-that do not load and its clock tree draws 3.99 mW where release 1.3's drew
-5.47 mW (runs 030, 026 and 017). The specification estimates 9 mW for each
+that do not load and its clock tree draws 3.97 mW where release 1.3's drew
+5.47 mW (runs 041, 026 and 017). The specification estimates 9 mW for each
 bank and 4 mW for the record macro, and the sign-off is configured with
 these figures.
 
 Hold is repaired to the constraints' 8 ps of uncertainty between the
 block's own registers, and to 20 ps at the memories' clock pins and at the
-401 registers that take an input port. The memories' views are typical
+402 registers that take an input port. The memories' views are typical
 only, and the port paths are those that a receiver's flat timing reads
 again with its own tree. The worst hold path at FF runs between two
-registers of path 1's selector, with 1.5 ps (run 030), so a flat reading
+registers of path 0's scale-0 filter, with 0.7 ps (run 041), so a flat reading
 that puts a few ps more skew on the block's own paths can show hold misses
 inside it that the block alone does not. The block's timing models hold
 only the port paths, which the repair guards with 12 ps beyond the
@@ -318,7 +316,7 @@ The 1.2 GHz grade, ``hau_1200``, is built from the same RTL and floorplan as
 the 1.0 GHz block with ``clk`` at 833 ps, and drops into the same place in
 the receiver. Its die, signal pins, pin order, M8 and M9 supply straps, scan
 chains and register ring are those of the 1.0 GHz block, as are its bump
-array, its 62 clock gates and its latency of 19 cycles (run 030), so
+array, its 62 clock gates and its latency of 19 cycles (run 041), so
 sections 2, 5 and 6 apply to it unchanged. Its views carry the same macro
 name, ``hau``, and the same file names. The sensor interface keeps its
 shares of the period, so the budgets of ``hist_*`` and ``res_*`` are
@@ -331,52 +329,52 @@ uncertainties are those of the 1.0 GHz block.
 The following table gives the grade's insertion delay, as its timing models
 state it for a rising clock without transition, and the windows in which
 the receiver's tree must clock the registers that face each instance's ports
-(run 030). They are derived as in section 3.
+(run 041). They are derived as in section 3.
 
 ============  ================  ================  ================  ================
 Clock         Insertion, SS     Insertion, FF     Window, SS        Window, FF
               (ps)              (ps)              (ps after pin)    (ps after pin)
 ============  ================  ================  ================  ================
-``clk``       173.6 to 205.3    113.3 to 134.9    114.8 to 313.0    87.4 to 187.8
-``ring_clk``  221.1 to 232.4    139.7 to 145.9    166.3 to 350.9    113.6 to 207.8
+``clk``       175.3 to 209.1    115.7 to 136.2    116.0 to 313.1    87.4 to 186.8
+``ring_clk``  214.6 to 226.7    135.0 to 141.2    150.4 to 339.2    105.6 to 200.8
 ============  ================  ================  ================  ================
 
 A tree at the grade's own mean insertion delay lies inside every window. The
-models give it as 189.5 ps at SS and 124.1 ps at FF for ``clk``, and 226.8
-and 142.8 ps for ``ring_clk``. Sign-off gives mean arrivals of 204.2 ps at
-SS, 156.5 ps at TT and 131.2 ps at FF for ``clk``. Every register at a port
-lies within 12.2 ps of its clock's mean, against the grade's limit of
-41.65 ps, and the slowest clock pin slew is 30.1 ps at TT (run 030).
+models give it as 192.2 ps at SS and 126.0 ps at FF for ``clk``, and 220.6
+and 138.1 ps for ``ring_clk``. Sign-off gives mean arrivals of 197.4 ps at
+SS, 153.2 ps at TT and 129.6 ps at FF for ``clk``. Every register at a port
+lies within 16.4 ps of its clock's mean, against the grade's limit of
+41.65 ps, and the slowest clock pin slew is 32.2 ps at TT (run 041).
 
 In the ring chain of a receiver built from the grade, hold leaves
-207.8 - 113.6 - 8 = 86.2 ps at FF and 350.9 - 166.3 - 8 = 176.6 ps at SS,
-so each instance's ``ring_clk`` pin must be clocked at most 86.2 ps after
+200.8 - 105.6 - 8 = 87.2 ps at FF and 339.2 - 150.4 - 8 = 180.8 ps at SS,
+so each instance's ``ring_clk`` pin must be clocked at most 87.2 ps after
 that of the instance before it, wire delay aside. Setup leaves
-10,000 - 400.8 - 384.2 - 300 = 8,915.0 ps of the period (run 030).
+10,000 - 398.2 - 286.4 - 300 = 9,015.4 ps of the period (run 041).
 
 9.2 Port timing
 ---------------
 
 The following table gives the least margins that the grade's timing models
 leave in its budgets, counted from the mean arrival, with the driver and
-load of section 4.1 (run 030).
+load of section 4.1 (run 041).
 
 =========================  =========  ==========  ===================  ===================
 Ports                      Clock      Budget      Margin at SS (ps)    Margin at FF (ps)
 =========================  =========  ==========  ===================  ===================
-``hist_*`` inputs          ``clk``    333.2 ps    +162.6 setup,        +295.9 setup,
-                                                  +74.7 hold           +36.7 hold
-``res_*`` outputs          ``clk``    374.85 ps   +266.1 setup,        +359.0 setup,
-                                                  +123.5 hold          +63.7 hold
-``ring_*`` inputs          ring       5.0 ns      +4389.0 setup,       +4661.3 setup,
-                                                  +60.5 hold           +29.3 hold
-``ring_out``               ring       5.0 ns      +4826.0 setup,       +4913.6 setup,
-                                                  +124.2 hold          +65.0 hold
+``hist_*`` inputs          ``clk``    333.2 ps    +181.4 setup,        +304.1 setup,
+                                                  +76.3 hold           +38.5 hold
+``res_*`` outputs          ``clk``    374.85 ps   +272.9 setup,        +362.5 setup,
+                                                  +120.9 hold          +60.9 hold
+``ring_*`` inputs          ring       5.0 ns      +4493.0 setup,       +4721.7 setup,
+                                                  +70.2 hold           +32.5 hold
+``ring_out``               ring       5.0 ns      +4822.5 setup,       +4912.7 setup,
+                                                  +118.6 hold          +62.7 hold
 =========================  =========  ==========  ===================  ===================
 
-Counted from the clock at the pin, the result outputs reach 381.5 ps after
-the clock at SS and meet 374.85 ps by 76.6 ps, where the 1.0 GHz block
-meets 450 ps by 161.7 ps. At FF they meet it by 234.9 ps (run 030). In
+Counted from the clock at the pin, the result outputs reach 377.5 ps after
+the clock at SS and meet 374.85 ps by 80.6 ps, where the 1.0 GHz block
+meets 450 ps by 164.5 ps. At FF they meet it by 236.5 ps (run 041). In
 release 1.3 they missed it at SS by 11.7 ps (run 026); the earlier tree of
 release 1.4 closed the gap. The
 windows of section 9.1 take this into account, as in section 3.2, and the
@@ -389,21 +387,21 @@ The grade's sign-off takes 10.8 mW for each bank and 4.8 mW for the record
 macro, the 1.0 GHz estimates of 9 and 4 mW scaled with the clock. The
 following table compares the grade's power on the workload at TT and its
 static drop with those of the 1.0 GHz block, both fed from the bump array of
-section 7.2 (run 030). Release 1.1 drew 83.98 and 101.12 mW (run 017).
+section 7.2 (run 041). Release 1.1 drew 83.98 and 101.12 mW (run 017).
 
-==============================  ====================  ====================
-Figure                          1.0 GHz               1.2 GHz
-==============================  ====================  ====================
-Power at TT                     73.97 mW              89.91 mW
-Memories, estimated             54.72 mW              65.54 mW
-Outside the memories            19.25 mW              24.37 mW
-Clock tree at TT, own breakdown 3.99 mW               4.73 mW
-Power at SS, own breakdown      72.50 mW              88.55 mW
-VDD drop                        1.232% (8.62 mV)      1.472% (10.3 mV)
-VSS drop                        1.583% (11.1 mV)      1.896% (13.3 mV)
-VDD left to the receiver        1.768% (12.4 mV)      1.528% (10.7 mV)
-VSS left to the receiver        1.417% (9.9 mV)       1.104% (7.7 mV)
-==============================  ====================  ====================
+================================  ====================  ====================
+Figure                            1.0 GHz               1.2 GHz
+================================  ====================  ====================
+Power at TT                       74.15 mW              89.82 mW
+Memories, estimated               54.73 mW              65.54 mW
+Outside the memories              19.42 mW              24.27 mW
+Clock tree at TT, own breakdown   3.97 mW               4.69 mW
+Power at SS, own breakdown        72.78 mW              88.47 mW
+VDD drop                          1.229% (8.60 mV)      1.474% (10.3 mV)
+VSS drop                          1.581% (11.1 mV)      1.896% (13.3 mV)
+VDD left to the receiver          1.771% (12.4 mV)      1.526% (10.7 mV)
+VSS left to the receiver          1.419% (9.9 mV)       1.104% (7.7 mV)
+================================  ====================  ====================
 
 The worst drop lies in the same places as at 1.0 GHz, over bank 1 for VDD
 and over bank 0 for VSS. The grade leaves the receiver 7.7 mV of the VSS
@@ -413,19 +411,18 @@ it more closely.
 9.4 Cells
 ---------
 
-The grade's routed layout holds 77,539 cells, the 1,248 spares included, of
-which 24.8% are SLVT, against 70,664 cells and 14.6% at 1.0 GHz and the
-limit of 35% (run 030). The clock trees' SLVT buffers added about one point
+The grade's routed layout holds 77,814 cells, the 1,248 spares included, of
+which 23.2% are SLVT, against 70,302 cells and 15.8% at 1.0 GHz and the
+limit of 35% (run 041). The clock trees' SLVT buffers added about one point
 to each share.
 
 9.5 Open for the grade
 ----------------------
 
-The grade shares every open item of section 12 with the 1.0 GHz block. Its
+The grade shares every open item of section 14 with the 1.0 GHz block. Its
 own share of them is the smaller part of the drop limit left to the
-receiver, the smaller hold slack at FF (0.7 ps), and memory power estimates
-that are the 1.0 GHz ones scaled with the clock rather than figures of the
-memories.
+receiver and memory power estimates that are the 1.0 GHz ones scaled with
+the clock rather than figures of the memories.
 
 10. Hand-off views
 ==================
@@ -435,7 +432,7 @@ routed database of the finish stage, and ``make GRADE=hau_1200 handoff``
 writes those of the 1.2 GHz grade, under the same names, into
 build/hau_1200/handoff. The abstract and the two timing models of each grade
 are also kept in the repository, in views/hau and views/hau_1200, each with
-a header that names its generator and its run (run 030). The sign-off
+a header that names its generator and its run (run 041). The sign-off
 compares them with the views that ``make handoff`` has just built, the LEF
 byte for byte and the models entry by entry.
 
@@ -470,8 +467,8 @@ model's clock-to-output is the shorter. It links both netlists with the
 kit's views and the abstract, runs the scan shift through all 17 chains of
 the placed netlist, and reads each flat SDC on the routed netlist and SPEF
 without the sign-off's helper. The views of both grades passed 10 of 10
-parts. ``make handoff-faults`` runs it on five spoiled views, each of which
-must fail, and all five did for each grade (run 030).
+parts (run 041). ``make handoff-faults`` runs it on five spoiled views, each
+of which must fail, and all five did for each level (run 041).
 
 11. Pin and slice scripts
 =========================
@@ -499,7 +496,7 @@ pins.tcl takes the outline from the database and the lane pitch of 23.04 um
 from the layout settings. It sets the ten ``hist_bins`` pins of each lane a
 tenth of that apart (2.304 um) from the core's west edge, spreads the
 framing and result pins over the rest of the south edge (0.339 um apart in
-both grades, run 018), and places the ring pins west of the centre of the
+both grades, run 041), and places the ring pins west of the centre of the
 north edge, then ``rst_n`` and ``clk``, then the scan pins, 1.2 um apart.
 The eight lanes take 184.32 um of core width and must end west of the record
 macro's halo (Evanso-HAU block specification, section 11.2). slices.tcl finds the
@@ -547,7 +544,8 @@ tiehi      TIEHIx1         H open, for constants of a patch
 tielo      TIELOx1         L drives the cluster's other inputs
 =========  ==============  =============================================
 
-Every standard cell lies within 26.2 um of a spare of each kind (run 030).
+Every standard cell lies within 26.0 um of a spare of each kind at 1.0 GHz
+and within 26.2 um at 1.2 GHz (run 041).
 The combinational spares and the tie nets are dont_touch. A spare flop that
 a patch takes is already clocked and balanced with the registers around it,
 but it has no reset of its own, so a reset value is part of its next-state
@@ -641,7 +639,7 @@ The derivative ``hau_5x5`` is the same RTL at ``WINDOW`` = 5, with six
 1.0 GHz (Evanso-HAU block specification, section 13). Its views carry the
 macro name ``hau`` and the same file names as the released grades, in
 views/hau_5x5 and build/hau_5x5/handoff, made and read back by ``make
-GRADE=hau_5x5 handoff`` and ``handoff-check`` (run 037). Its signal pins,
+GRADE=hau_5x5 handoff`` and ``handoff-check`` (run 041). Its signal pins,
 their names and their order along the south edge are those of the released
 block, as are its clocks, modes, constraints, resets and port budgets, so
 sections 4.1, 5 and 12 apply to it unchanged. Its result latency is 24
@@ -658,7 +656,7 @@ Figure                     Released block                              Derivativ
 Die                        211.680 x 175.500 um, 37,149.8 um2          345.438 x 217.620 um, 75,174.2 um2
 Core                       207.360 x 171.180 um                        341.118 x 213.300 um
 Memories                   4 banks and the record macro                6 banks and the record macro
-Cells, routed              70,664                                      209,051
+Cells, routed              70,302                                      210,163
 Scan chains                16 of 806 or 807 flops, 1 of 181            16 of 2,448 or 2,449 flops, 1 of 181
 Scan load                  807 shift cycles                            2,449 shift cycles, 24.5 us at 100 MHz
 Result latency             19 cycles                                   24 cycles
@@ -677,61 +675,62 @@ The full list stands in the level's sign-off configuration.
 The following table gives the derivative's insertion delay as its timing
 models state it for a rising clock without transition, and the windows in
 which the receiver's tree must clock the registers that face each
-instance's ports (run 037). They are derived as in section 3.
+instance's ports (run 041). They are derived as in section 3.
 
 ============  ================  ================  ================  ================
 Clock         Insertion, SS     Insertion, FF     Window, SS        Window, FF
               (ps)              (ps)              (ps after pin)    (ps after pin)
 ============  ================  ================  ================  ================
-``clk``       195.9 to 253.2    136.1 to 165.7    140.8 to 306.5    102.5 to 195.7
-``ring_clk``  252.1 to 264.4    162.7 to 169.5    197.3 to 382.0    133.7 to 231.2
+``clk``       248.9 to 296.2    166.0 to 194.2    188.2 to 359.5    135.2 to 225.1
+``ring_clk``  326.6 to 342.5    207.4 to 215.3    256.4 to 454.5    169.7 to 274.7
 ============  ================  ================  ================  ================
 
 A tree at the derivative's mean insertion delay lies inside every window.
-The models give it as 224.5 ps at SS and 150.9 ps at FF for ``clk``, and
-258.3 and 166.1 ps for ``ring_clk``. In the flow's clock check of the
-routed layout the registers of ``clk`` lie from 220.5 to 266.9 ps at SS,
-mean 247.0 ps. The 66 result registers are clocked on a branch of their own
-26.5 ps ahead of that mean, so that the result outputs keep their budget
-counted from the clock pin, and the other registers spread over 36.0 ps.
-Sign-off gives mean arrivals of 247.4 ps at SS, 191.9 ps at TT and
-162.7 ps at FF for ``clk``, and 265.8, 203.6 and 170.3 ps for ``ring_clk``.
-The port register farthest from its clock's mean is a result register,
-25.1 ps ahead at SS, against a limit of 50 ps, and the slowest clock pin
-slew is 30.7 ps at TT (run 037).
+The models give it as 272.6 ps at SS and 180.1 ps at FF for ``clk``, and
+334.6 and 211.4 ps for ``ring_clk``. In the flow's clock check of the
+routed layout the registers of ``clk`` lie from 276.7 to 312.8 ps at SS,
+mean 295.8 ps. The 66 result registers are clocked on a branch of their own
+up to 19.0 ps ahead of that mean, so that the result outputs keep their
+budget counted from the clock pin, and the other registers spread over
+31.2 ps. Sign-off gives mean arrivals of 296.0 ps at SS, 227.7 ps at TT and
+190.9 ps at FF for ``clk``, and 339.6, 257.9 and 213.9 ps for
+``ring_clk``. Every register at a port lies within 18.6 ps of its clock's
+mean at every corner, against a limit of 50 ps. In ``func`` the farthest is
+a result register, 18.3 ps ahead at SS. The slowest clock pin slew is
+29.6 ps at TT (run 041).
 
 In the ring chain of a receiver built from the derivative, hold leaves
-231.2 - 133.7 - 8 = 89.5 ps at FF and 382.0 - 197.3 - 8 = 176.7 ps at SS, so
-each instance's ``ring_clk`` pin must be clocked at most 89.5 ps after that
+274.7 - 169.7 - 8 = 97.0 ps at FF and 454.5 - 256.4 - 8 = 190.1 ps at SS, so
+each instance's ``ring_clk`` pin must be clocked at most 97.0 ps after that
 of the instance before it, wire delay aside. Setup leaves
-10,000 - 387.8 - 422.8 - 300 = 8,889.4 ps of the period (run 037).
+10,000 - 397.2 - 510.4 - 300 = 8,792.4 ps of the period (run 041).
 
 13.3 Port timing
 ----------------
 
 The following table gives the least margins that the derivative's timing
 models leave in its budgets, counted from the mean arrival, with the driver
-and load of section 4.1 (run 037).
+and load of section 4.1 (run 041).
 
 =========================  =========  ==========  ===================  ===================
 Ports                      Clock      Budget      Margin at SS (ps)    Margin at FF (ps)
 =========================  =========  ==========  ===================  ===================
-``hist_*`` inputs          ``clk``    400 ps      +220.1 setup,        +362.1 setup,
-                                                  +83.7 hold           +48.4 hold
-``res_*`` outputs          ``clk``    450 ps      +423.9 setup,        +482.2 setup,
-                                                  +82.0 hold           +44.8 hold
-``ring_*`` inputs          ring       5.0 ns      +4353.9 setup,       +4663.9 setup,
-                                                  +60.9 hold           +32.4 hold
-``ring_out``               ring       5.0 ns      +4835.4 setup,       +4917.8 setup,
-                                                  +123.7 hold          +65.1 hold
+``hist_*`` inputs          ``clk``    400 ps      +217.8 setup,        +366.8 setup,
+                                                  +84.4 hold           +44.9 hold
+``res_*`` outputs          ``clk``    450 ps      +423.6 setup,        +485.5 setup,
+                                                  +87.0 hold           +45.0 hold
+``ring_*`` inputs          ring       5.0 ns      +4268.2 setup,       +4609.6 setup,
+                                                  +78.1 hold           +41.6 hold
+``ring_out``               ring       5.0 ns      +4824.2 setup,       +4913.8 setup,
+                                                  +119.9 hold          +63.3 hold
 =========================  =========  ==========  ===================  ===================
 
 Counted from the clock at the pin, the models give the result outputs
-350.6 ps at SS and 218.7 ps at FF, so they meet 450 ps by 199.4 and
-331.3 ps. Timed on the finish stage's extraction with the block's own tree,
-the latest, ``res_data[39]``, reaches its pin 388.4 ps after the clock at
-the pin at SS and meets the budget by 161.6 ps, where the first pass met it
-by 18.7 ps (run 036). The windows of section 13.2 take this into account.
+398.9 ps at SS and 244.6 ps at FF, so they meet 450 ps by 151.1 and
+305.4 ps. Timed on the sign-off's extraction at SS with the block's own
+tree, the latest, ``res_data[19]``, reaches its pin 418.9 ps after the clock
+at the pin and meets the budget by 131.1 ps, where the first pass met it by
+18.7 ps (run 036). The windows of section 13.2 take this into account.
 
 13.4 Power and drop
 -------------------
@@ -740,17 +739,17 @@ The derivative's sign-off takes the 1.0 GHz estimates of 9 mW for each bank
 and 4 mW for the record macro. The following table gives its power on the
 workload at TT and its static drop, fed from the bump array of section
 13.1, beside those of the 1.0 GHz block, all as the sign-off reads them
-(runs 037 and 030).
+(run 041).
 
 =============================  ==================  ==================
 Figure                         1.0 GHz block       Derivative
 =============================  ==================  ==================
-Power at TT, workload          73.97 mW            115.08 mW
-Of it in the memories          54.72 mW            78.45 mW
-Outside the memories           19.25 mW            36.63 mW
-Of it in the clock tree        3.90 mW             7.11 mW
-Drop, VDD                      1.232%              1.48%, 10.4 mV
-Drop, VSS                      1.583%              1.48%, 10.3 mV
+Power at TT, workload          74.15 mW            115.76 mW
+Of it in the memories          54.73 mW            78.45 mW
+Outside the memories           19.42 mW            37.31 mW
+Of it in the clock tree        3.89 mW             7.66 mW
+Drop, VDD                      1.229%              1.50%, 10.5 mV
+Drop, VSS                      1.581%              1.49%, 10.4 mV
 =============================  ==================  ==================
 
 The worst drop of both rails lies over bank 0, at the west end of the bank
@@ -762,7 +761,7 @@ the receiver's up to the bumps, as in section 7.2.
 ----------------------------------
 
 The derivative carries 88 spare clusters of section 12.1, 2,816 cells, and
-every standard cell lies within 28.2 um of a spare of each kind (run 037).
+every standard cell lies within 28.3 um of a spare of each kind (run 041).
 ``make drill DRILL_LEVEL=hau_5x5`` repeats the drill of section 12.4 on the
 derivative's routed layout, with the drill's case generated by the changed
 model at ``WINDOW`` = 5 into tests/drill/5x5. On run 037's layout
@@ -781,9 +780,9 @@ with 29 checks (run 040).
 ===================
 
 Sign-off passes on the closed layouts of both grades in both modes and at
-every corner, with 29 checks passed in each. The 1.0 GHz block has +62.5 ps
-of setup at SS, +1.5 ps of hold at FF and +816.1 ps of setup in ``shift``
-at SS, and the 1.2 GHz grade +48.3, +0.7 and +796.6 ps (run 030). Neither
+every corner, with 29 checks passed in each. The 1.0 GHz block has +66.7 ps
+of setup at SS, +0.7 ps of hold at FF and +796.0 ps of setup in ``shift``
+at SS, and the 1.2 GHz grade +51.6, +1.2 and +839.9 ps (run 041). Neither
 grade is signed off as a whole. The following stay open, each with its
 reason.
 
@@ -792,13 +791,18 @@ reason.
   access to its pins when it was turned, so the core is as tall as the
   macro. At 54% that gives 1.211, and at 1.6 the die would exceed its area
   limit.
-- The 1.0 GHz block starts at 52.08% of its core against 54%. The clock
-  gates took the enable multiplexers out of its netlist, and the outline is
-  the released one. The grade starts at 53.23%.
+- The registers' ``clk`` arrivals at SS lie from 189.5 to 217.4 ps at
+  1.0 GHz and from 187.3 to 212.4 ps at 1.2 GHz, a spread of 27.9 and
+  25.1 ps against 20.5 and 20.4 ps in release 1.3 (run 041). The timing
+  models' spread at SS is 39.3 and 33.8 ps, against 37.3 and 35.0 ps in
+  release 1.3. The earliest registers sit behind gates of path 1 in both
+  grades, and the latest behind a filter gate of path 0 at 1.0 GHz and a
+  delay line gate of path 1 at 1.2 GHz. The figures stand in the pending
+  list.
 - Five mutants survive the sign-off's mutant check (29 of 30 caught, 16 of
-  20 control mutants, run 030). The sign-off's mutant runs leave the RTL's
+  20 control mutants, run 041). The sign-off's mutant runs leave the RTL's
   assertions out, so a mutant that only an assertion shows survives there.
-  One of them, in the status snapshot (hau_settings_sync, line 165), lets
+  One of them, in the status snapshot (hau_settings_sync, line 176), lets
   the ring capture a word of mixed bits at a real crossing, and the
   snapshot hold assertion fails on it in every RTL run. An assertion also
   fails on the survivor in the filter (hau_filter, line 110). The drain
@@ -813,42 +817,50 @@ reason.
   that estimate scaled with the clock at 1.2 GHz. The power also leaves out
   glitches, because its activity comes from a simulation without cell
   delays.
-- The registers' ``clk`` arrivals at SS spread over 24.3 ps at 1.0 GHz and
-  21.9 ps at 1.2 GHz, against 20.5 and 20.4 ps in release 1.3, while the
-  timing models' spread narrowed (run 030). The earliest and latest
-  registers sit behind path 1's gates.
-- Hold at FF is met by 1.5 and 0.7 ps between the block's own registers,
+- Hold at FF is met by 0.7 and 1.2 ps between the block's own registers,
   as the repair aims, and by 12 ps more at the memories and the port
   registers (section 8).
 - The sign-off's comparison of the routed netlist with the RTL rests on
-  random simulation for 1,597 of 40,384 compare points at 1.0 GHz and for
-  1,614 at 1.2 GHz, in the filters' half sums. The sign-off proves the
-  routed netlist equal to the synthesized one at every register, and the
-  project's own equivalence target proves the placed netlist of each grade
-  equal to the RTL, both with ``scan_en`` at 0.
+  random simulation for 1,601 of 40,390 compare points at 1.0 GHz and for
+  1,649 at 1.2 GHz, in the filters' half sums (run 041). The sign-off
+  proves the routed netlist equal to the synthesized one at every register,
+  and the project's own equivalence target proves the placed netlist of
+  each grade equal to the RTL, both with ``scan_en`` at 0.
 - At ``WINDOW`` = 3 the left neighbour's limit and the record's last-scale
   limit can never bind, so no test exercises them.
 - The spare flops hang on the clock tree. Tied clock pins would save
   0.10 mW and 11 ps of the latest arrival, but leave 78 unclocked
-  registers, which the sign-off's constraint check refuses (run 030). A patch's changed points are
-  found by random simulation, so the proof of a patch is the sign-off's
-  equivalence of the patched layout. Of the two grades only the 1.0 GHz
-  block was patched in the drill; the derivative has its own (section
-  13.5).
+  registers, which the sign-off's constraint check refuses (run 030). A
+  patch's changed points are found by random simulation, so the proof of a
+  patch is the sign-off's equivalence of the patched layout. Of the two
+  grades only the 1.0 GHz block was patched in the drill, and the
+  derivative has its own (section 13.5).
 
-The derivative signs off in full on its own limits (run 037), with the
-following open against the aims of its closure.
+The derivative signs off in full on its own limits, with 29 checks passed
+and with +74.5 ps of setup at SS and +769.5 ps of setup in ``shift`` at SS
+(run 041). The following stay open.
 
-- Global routing leaves 5 tracks of overflow before detailed routing,
-  against an aim of 2, one track on each of five gcell edges, where path
-  2's and path 0's window sums leave the lanes and where a bank's read bus
-  crosses the next bank on M6.
-- The registers of ``clk`` spread over 46.4 ps at SS against an aim of
-  30 ps, 36.0 ps without the result registers' deliberate lead, and the
-  figure stands in the pending list.
-- Hold at FF is met by 4.4 ps. On this tree the flow's extraction reads
-  hold up to 2.3 ps better than the sign-off's, which puts a long wire's
-  coupling at its far end.
+- It starts at 57.84% of its core against 54% (53% to 55% allowed), with
+  the scan flops in (run 041). Its die of 75,174.2 um2 stands at the limit
+  of 75,175 um2, so the outline is frozen, and the figure stands in the
+  pending list.
+- Global routing leaves 8 tracks of overflow before detailed routing and 6
+  after the repair, against an aim of 2 (run 041). Each of the six edges is
+  over by one track, five where path 2's and path 0's logic leaves the
+  lanes and one over a bank. The route stage's gate stands at 8 tracks for
+  the derivative and at the default of 2 for both grades.
+- The registers of ``clk`` spread from 276.7 to 312.8 ps at SS, over
+  36.0 ps against an aim of 30 ps, and over 31.2 ps without the result
+  registers' deliberate lead of up to 19.0 ps (run 041). The figure stands
+  in the pending list.
+- Hold at FF is met by 4.9 ps (run 041). On this tree the flow's extraction
+  reads hold up to 2.5 ps better than the sign-off's, which puts a long
+  wire's coupling at its far end.
+- Five mutants survive its mutant check, as in the released block (29 of 30
+  caught, 16 of 20 control mutants, run 041), with the reset of a stage C
+  valid flag in the selector (hau_select, line 150) in place of the cap on
+  ``SCALE_MAX``. Their reasons are in the pending list.
 - The sign-off's comparison with the RTL rests on random simulation for
-  2,946 of 119,043 compare points, in the filters' half sums, and the
-  memories' timing, power and drop are estimates, as in the released block.
+  2,926 of 119,049 compare points, in the filters' half sums (run 041), and
+  the memories' timing, power and drop are estimates, as in the released
+  block.

@@ -433,10 +433,9 @@ Grade          ``clk``     ``hist_*`` outside  ``res_*`` outside   Configuration
 =============  ==========  ==================  ==================  ============================
 
 Each grade is synthesized, placed and routed on its own from the same
-floorplan. With the clock gates of section 10.2 the grade's netlist starts
-at 53.23% of the core and the 1.0 GHz block's at 52.08%, under the 54% that
-set the outline, because the enable multiplexers are gone and the outline
-stays the released one (run 023).
+floorplan. With their scan flops, as placement starts, the 1.0 GHz block's
+netlist fills 54.77% of the core and the grade's 55.82%, within the grade's
+ceiling of 56% (run 041).
 
 10.2 Gated clocks
 -----------------
@@ -618,15 +617,11 @@ All                 4,283              372
 The floorplan follows the data flow from the south edge upwards (runs 001 to
 012). The height of the core is set by the record macro, which must stand
 upright (section 11.1): 166.6 um with its halo and the 2.16 um row step give
-634 rows, 171.18 um. The width is set by the starting utilization of 54%:
-10,162.6 um2 of cells and 9,004.9 um2 of macros fill 54.00% of a core of
-3,840 sites, 207.36 um. With core margins of 2.16 um the die is
-211.68 x 175.50 um, 37,149.8 um2, within the limit of 37,150 um2 (run 012).
-Since release 1.2 the 1.0 GHz netlist has 9,481.1 um2 of cells and starts at
-52.08% of that core. No core at 54% exists for it within the floorplan's
-bounds, as the pending list derives: the strips of 16 SDFHx2 columns with
-their taps need a lane pitch of at least 22.572 um, and with the pins on
-tracks 23.04 um, where 54% would need 22.19 um.
+634 rows, 171.18 um. The width of 3,840 sites, 207.36 um, was set by the
+starting utilization of 54% (run 012). With core margins of 2.16 um the die
+is 211.68 x 175.50 um, 37,149.8 um2, within the limit of 37,150 um2. The
+1.0 GHz netlist of run 041, with its 13,088 scan flops, has 10,436.3 um2 of
+cells, which with 9,004.9 um2 of macros fill 54.77% of the core.
 
 - The south band holds the sliced lane datapath. Lane b's registers of the
   prefix, column-sum, delay-line and window-sum stages stand in a strip of 16
@@ -738,8 +733,9 @@ the lattice step and for legalization. The cover put 39 clusters over the
 middle, the area above the banks, the lane band and the rows under the
 record macro beside the result registers (run 026). The 1,248 cells take
 143.3 um2, 1.33% of the other placed cells. The starting utilization is
-measured on the floorplan, before the spares are added, and their area is
-reported on its own line by the reach check.
+measured on the netlist as placement starts, after the scan swap and before
+the spares are added, and their area is reported on its own line by the
+reach check.
 
 12. Power grid and bumps
 ========================
@@ -852,10 +848,10 @@ added or removed to reach a size.
 13.2 Outline
 ------------
 
-The outline follows from the netlist at the floorplan: 27,477.4 um2 of cells
-and 11,813.9 um2 of macros. At the starting utilization of 54% they need a
-core of 72,761 um2, which at an aspect of 1.6 is 213.25 um tall. The
-following table derives the frozen outline.
+The outline was derived from the netlist before its scan swap (run 034):
+27,477.4 um2 of cells and 11,813.9 um2 of macros. At the starting
+utilization of 54% they need a core of 72,761 um2, which at an aspect of
+1.6 is 213.25 um tall. The following table derives the frozen outline.
 
 ==============================  ==========================================  ==============
 Figure                          Derivation                                  Value
@@ -863,7 +859,7 @@ Figure                          Derivation                                  Valu
 Core height                     790 rows of 0.27 um                         213.300 um
 Core width                      6,317 sites of 0.054 um                     341.118 um
 Core area                                                                   72,760.5 um2
-Starting utilization            39,291.3 um2 over the core                  54.00%
+Utilization before scan swap    39,291.3 um2 over the core                  54.00%
 Aspect                          341.118 / 213.300                           1.599
 Die                             core and 2.16 um margins                    345.438 x 217.620 um
 Die area                                                                    75,174.2 um2
@@ -871,7 +867,11 @@ Record macro                    166.6 um, upright, its halo                 fits
 ==============================  ==========================================  ==============
 
 The floorplan and scan check holds the starting utilization to 53% to 55%
-and the aspect to 1.5 to 1.7. The outline is frozen at these sizes.
+and the aspect to 1.5 to 1.7. The outline is frozen at these sizes. The
+scan swap replaces 39,354 flops with their scan twins, 0.0729 um2 larger
+each, so placement starts from 30,274.3 um2 of cells, 57.84% of the core
+(run 041). The die is within 1 um2 of its limit and cannot grow, so the
+starting utilization is missed and stands in the pending list.
 
 13.3 Floorplan
 --------------
@@ -890,7 +890,7 @@ below them.
   forwarded words, write data, second input register) and the column sums lie
   at the top of the band, against the banks' read pins, and the input
   register on the south edge by its pins. Between them each closing path has
-  a block of its own, its drain copies, window sums and delay lines from the
+  a block of its own, its delay lines, window sums and drain copies from the
   top down, with path 0 highest and path 2 lowest, so that the window sums of
   each path leave the lanes in a band of their own (section 13.6).
 - The six banks stand in three facing pairs (MY and R0) from the west edge,
@@ -930,8 +930,9 @@ The inverters and buffers between each register and its port are taken to
 INVx3 and BUFx4f, the first of them beside its register, and every other
 load of the register (its scan chain and its hold path) goes behind a BUFx2
 beside it. On the
-routed layout the registers of ``clk`` lie from 220.5 to 266.9 ps at SS,
-mean 247.0 ps, the result registers 26.5 ps ahead of the mean (run 037).
+routed layout the registers of ``clk`` lie from 276.7 to 312.8 ps at SS,
+mean 295.8 ps, the result registers up to 19.0 ps ahead of the mean (run
+041).
 
 The repair of the routed layout aims at 6 ps of hold instead of 1 ps. Over
 the worst 200 hold ends at FF of the first routed layout, the flow's
@@ -963,28 +964,31 @@ review, section 3, run 037).
 
 - The window sums of all three paths in one band of every lane sent 936
   wires east across the last lanes in a few micrometres of height. Each
-  closing path now has a block of lanes of its own, its drain copies,
-  window sums and delay lines from the top down, with path 0 highest, so
-  the sums leave in three bands. Of thirteen orders judged at global route
-  the kept one leaves 5 tracks of overflow, one on each of five gcell
-  edges, against 609. The route stage stops before detailed routing on
-  overflow above 2 tracks, or above a level's own gate, which stands at 5
-  for the derivative and at 12 for the 1.2 GHz grade's released layout.
+  closing path now has a block of lanes of its own, with path 0 highest,
+  so the sums leave in three bands. Of thirteen orders judged at global
+  route the best left 5 tracks of overflow against 609 (run 037). On the
+  netlist of run 041 that order left 10 tracks, and the order with the
+  delay lines, window sums and drain copies from the top down leaves 8,
+  each edge over by one track. The route stage stops before detailed
+  routing on overflow above 2 tracks, or above a level's own gate, which
+  stands at 8 for the derivative.
 - The result registers are held to the 12 um of rows over their pins and
-  have a clock branch of their own 26.5 ps ahead of the mean (section
-  13.4). The result outputs meet their budget from the clock pin by
-  +161.6 ps at SS on the flow's extraction.
-- The registers of ``clk`` lie 27 ps earlier than in the first pass and
-  spread over 46.4 ps at SS, 36.0 ps without the result branch. The aim of
-  30 ps was missed in three further attempts, and the figure stands in the
-  pending list.
+  have a clock branch of their own ahead of the mean (section 13.4). The
+  result outputs meet their budget from the clock pin by +151.1 ps at SS
+  in the timing model (run 041).
+- The registers of ``clk`` spread over 46.4 ps at SS on the closed layout
+  of run 037, and the aim of 30 ps was missed in three further attempts.
+  On the layout of run 041 they spread over 36.0 ps, and the figure stands
+  in the pending list.
 - On the derivative's tree the sign-off's extraction puts a long segment's
   coupling at its far end, which delays the capturing clock. Over the worst
   200 hold ends at FF the flow read hold up to 4.6 ps better on the first
-  pass and 2.3 ps better on the closed layout, so the repair keeps its aim
-  of 6 ps.
+  pass, 2.3 ps better on the closed layout and 2.5 ps better on the layout
+  of run 041, so the repair keeps its aim of 6 ps.
 
-The closed layout gives SIGNOFF PASS with 29 checks on the derivative's
-limits, die area and views included: setup +55.3 ps at SS, hold +4.4 ps at
-FF, a drop of 1.48% on each rail and 115.08 mW at TT on the workload, 78.45
-mW of it the memories' estimates, in 209,051 cells (run 037).
+The closed layout gave SIGNOFF PASS with 29 checks on the derivative's
+limits, die area and views included (run 037). The layout of run 041, from
+the RTL with the ring's own synchronizer of ``rst_n``, gives SIGNOFF PASS
+with 29 checks: setup +74.5 ps at SS, hold +4.9 ps at FF, a drop of 1.50%
+on VDD and 1.49% on VSS and 115.76 mW at TT on the workload, 78.45 mW of it
+the memories' estimates, in 210,163 cells.

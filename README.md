@@ -6,38 +6,34 @@ matched filter over the sum and reports the two strongest peaks of every pixel
 in a 64-bit result.
 
 The block is an ASAP7 hard macro with the top module and sign-off level
-`hau`. Release 1.5, commit 717f486, holds three levels built from one RTL:
-`hau` at 1.0 GHz and `hau_1200` at 1.2 GHz, both at `WINDOW` = 3 with five
-memory macros in one outline with the same pins, and the derivative
-`hau_5x5`, the planned `WINDOW` = 5 with seven memory macros in an outline
-of its own that meets 54% and the aspect of 1.6. Release 1.5 adds the
-derivative, closed and handed off (section 3). Its global route falls from
-609 to 5 tracks of overflow with a block of lanes for each closing path, its
-result outputs meet their budget from the clock pin by +161.7 ps where the
-first pass left 18.7 ps, its abstract and timing models are kept under
-views/ and compared with each rebuild, and the metal-only drill of release
-1.3 was repeated on its routed layout: the patch changes no cell or base
-layer, is proved equal to the changed RTL, passes the drill's case at
-gate level (run 038) and gives SIGNOFF PASS with its base layers frozen
-(run 040). The two
-grades keep the layouts of release 1.4 (run 030), rebuilt byte for byte
-with this release's scripts. The sign-off command gives SIGNOFF PASS for
-the derivative on its routed layout (run 037), and for all three levels in
-their release runs from clean checkouts with the locked limits beside them
-(run 039). Release 1.4 was commit 29869ce, release 1.3 commit f9d7c39,
-release 1.2 commit 5d234c3, release 1.1 commit 6d4b989 and release 1.0
-commit b571e78. Neither grade is signed off against its whole
-specification, because the core's aspect of 1.211 misses 1.6 for the reason
-given below, and the 1.0 GHz block starts under the specified utilization.
-Both stand open in the pending list.
+`hau`. Three levels are built from one RTL: `hau` at 1.0 GHz and `hau_1200`
+at 1.2 GHz, both at `WINDOW` = 3 with five memory macros in one outline with
+the same pins, and the derivative `hau_5x5`, the planned `WINDOW` = 5 with
+seven memory macros in an outline of its own (section 3). The layouts of
+all three come from run 041, which follows release 1.5 (commit 717f486)
+with three faults mended. A ring update made while the core was in reset
+was taken and then dropped, and the host's re-send was ignored for five
+`ring_clk` cycles after the reset. The ring now learns of a core reset
+through its own synchronizer of `rst_n`, takes no update while it lasts and
+takes the re-send from the fourth `ring_clk` edge after `rst_n` rises
+(Evanso-HAU interface, section 6). The RTL's assertions of functional rules
+are disabled in scan shift, where two of them fired. The starting
+utilization is measured with the scan flops in, as placement starts. The
+sign-off command gives SIGNOFF PASS for each level on its routed layout
+(run 041). No level is signed off against its whole specification, because
+the core's aspect of 1.211 misses 1.6 in both grades for the reason given
+below, and the derivative starts at 57.84% of its core against 54%. Both
+stand open in the pending list. Release 1.5 was commit 717f486, release 1.4
+commit 29869ce, release 1.3 commit f9d7c39, release 1.2 commit 5d234c3,
+release 1.1 commit 6d4b989 and release 1.0 commit b571e78.
 
-<img src="runs/img/030-routed.png" width="480" alt="Routed layout of hau">
+<img src="runs/img/041-routed.png" width="480" alt="Routed layout of hau">
 
 The picture shows the routed 1.0 GHz design: the four table banks in facing
 pairs on the west side, the record macro upright against the east edge, and
 the lane datapath in bit-sliced strips along the south edge under its pins.
 The spare clusters are drawn in magenta. The 1.2 GHz grade's layout is in
-runs/img/026-hau_1200_routed.png.
+runs/img/041-hau_1200_routed.png.
 
 ## 1. Targets
 
@@ -50,29 +46,29 @@ GHz grade's is given second. The derivative's figures are in section 3.
 
 | Target                              | Limit                                  | `hau`, 1.0 GHz                          | `hau_1200`, 1.2 GHz                     |
 |-------------------------------------|----------------------------------------|-----------------------------------------|-----------------------------------------|
-| Setup, `clk` at SS                  | 1000 or 833 ps, 30 ps uncertainty      | WNS +62.5 ps, TNS 0 (1.3: +61.2 ps)     | WNS +48.3 ps, TNS 0 (1.3: +49.3 ps)     |
-| Hold at FF                          | 8 ps uncertainty                       | +1.5 ps, both modes (1.3: +13.9 ps)     | +0.7 ps, both modes (1.3: +11.9 ps)     |
-| Scan shift, both clocks             | 10 ns                                  | setup +816.1 ps (1.3: +827.5 ps)        | setup +796.6 ps (1.3: +809.3 ps)        |
-| Port budgets                        | 40% of the period in, 45% out, 5.0 ns ring | met at every corner                 | met at every corner                     |
-| Result outputs from the clock pin   | 45% of the period at SS (release 1.4)  | +161.7 ps (1.3: +90.0 ps)               | +76.6 ps (1.3: -11.7 ps)                |
-| `clk` insertion in the SS model     | latest at most 230 ps (release 1.4)    | 175.7 to 210.2 ps (1.3: 259.3 to 296.6) | 173.6 to 205.3 ps (1.3: 255.6 to 290.6) |
-| `clk` registers at SS               | spread no wider than 1.3 (release 1.4) | 198.5 to 222.8 ps, spread 24.3 ps, missed (1.3: 20.5 ps) | 195.0 to 216.9 ps, spread 21.9 ps, missed (1.3: 20.4 ps) |
-| `clk` spread in the SS model        | no wider than 1.3 (release 1.4)        | 34.5 ps (1.3: 37.3 ps)                  | 31.7 ps (1.3: 35.0 ps)                  |
-| Port registers against the mean     | 5% of the period or 30 ps              | 13.7 ps (1.3: 9.4 ps)                   | 12.2 ps (1.3: 8.5 ps)                   |
-| Clock pin slew at TT                | at most 60 ps                          | 29.9 ps (1.3: 24.9 ps)                  | 30.1 ps (1.3: 26.2 ps)                  |
-| Static IR drop per rail             | at most 3%                             | VDD 1.23%, VSS 1.58% (1.3: 1.24, 1.59)  | VDD 1.47%, VSS 1.90% (1.3: 1.48, 1.90)  |
-| Power at TT, workload               | none                                   | 73.97 mW (1.3: 75.94 mW)                | 89.91 mW (1.3: 92.02 mW)                |
-| Power outside the memories, TT      | no higher than 1.3 (release 1.4)       | 19.25 mW (1.3: 21.22 mW)                | 24.37 mW (1.3: 26.47 mW)                |
-| Clock tree power at TT              | 20% under 1.3 (release 1.4)            | 3.99 mW, -27% (1.3: 5.47 mW)            | 4.73 mW, -24% (1.3: 6.22 mW)            |
-| Hold cells                          | half of 1.3 at most (release 1.4)      | 372 (1.3: 4,283)                        | 360 (1.3: 4,232)                        |
-| Cells                               | 100,000 (50,000 planned)               | 62,854 synthesized, 70,664 placed       | 67,112 synthesized, 77,539 placed       |
+| Setup, `clk` at SS                  | 1000 or 833 ps, 30 ps uncertainty      | WNS +66.7 ps, TNS 0                     | WNS +51.6 ps, TNS 0                     |
+| Hold at FF                          | 8 ps uncertainty                       | +0.7 ps, both modes                     | +1.2 ps, both modes                     |
+| Scan shift, both clocks             | 10 ns                                  | setup +796.0 ps                         | setup +839.9 ps                         |
+| Port budgets                        | 40% of the period in, 45% out, 5.0 ns ring | met at every corner                     | met at every corner                     |
+| Result outputs from the clock pin   | 45% of the period at SS (release 1.4)  | +164.5 ps                               | +80.6 ps                                |
+| `clk` insertion in the SS model     | latest at most 230 ps (release 1.4)    | 175.6 to 214.9 ps                       | 175.3 to 209.1 ps                       |
+| `clk` registers at SS               | spread no wider than 1.3 (release 1.4) | 189.5 to 217.4 ps, spread 27.9 ps, missed (1.3: 20.5 ps) | 187.3 to 212.4 ps, spread 25.1 ps, missed (1.3: 20.4 ps) |
+| `clk` spread in the SS model        | no wider than 1.3 (release 1.4)        | 39.3 ps, missed (1.3: 37.3 ps)          | 33.8 ps (1.3: 35.0 ps)                  |
+| Port registers against the mean     | 5% of the period or 30 ps              | 15.6 ps                                 | 16.4 ps                                 |
+| Clock pin slew at TT                | at most 60 ps                          | 31.3 ps                                 | 32.2 ps                                 |
+| Static IR drop per rail             | at most 3%                             | VDD 1.23%, VSS 1.58%                    | VDD 1.47%, VSS 1.90%                    |
+| Power at TT, workload               | none                                   | 74.15 mW                                | 89.82 mW                                |
+| Power outside the memories, TT      | no higher than 1.3 (release 1.4)       | 19.42 mW (1.3: 21.22 mW)                | 24.27 mW (1.3: 26.47 mW)                |
+| Clock tree power at TT              | 20% under 1.3 (release 1.4)            | 3.97 mW, -27% (1.3: 5.47 mW)            | 4.69 mW, -25% (1.3: 6.22 mW)            |
+| Hold cells                          | half of 1.3 at most (release 1.4)      | 445 (1.3: 4,283)                        | 392 (1.3: 4,232)                        |
+| Cells                               | 100,000 (50,000 planned)               | 62,988 synthesized, 70,302 placed       | 66,688 synthesized, 77,814 placed       |
 | Spare cells                         | clusters within 30 um of every cell    | 1,248 in 39 clusters, 1.30% of the other cells; farthest cell 26.0 um | 1,248 in 39 clusters, 1.21%; farthest cell 26.2 um |
-| Metal-only patch                    | base layers, pins and outline frozen   | drill SIGNOFF PASS: 20 gates and 3 flops on spares, 0 cells added or moved (run 031) | stage runs on either grade              |
+| Metal-only patch                    | base layers, pins and outline frozen   | drill SIGNOFF PASS on the layout of run 030 (run 031); not repeated on this layout | not run on this layout                  |
 | Clock gates                         | a test enable for scan                 | 62, all on `scan_en`                    | 62, all on `scan_en`                    |
 | Die area                            | at most 37,150 um2                     | 37,149.8 um2 (211.680 x 175.500 um)     | 37,149.8 um2 (211.680 x 175.500 um)     |
-| Starting utilization                | 54%; the grade may start above it      | 52.08%, missed; no 54% core fits        | 53.23%                                  |
+| Starting utilization                | 54%; the grade may start above it      | 54.77%, with the scan flops             | 55.82%, with the scan flops             |
 | Outline aspect                      | about 1.6                              | 1.211, missed                           | 1.211, missed                           |
-| SLVT share of cells                 | at most 35%                            | 14.6% (1.3: 12.72%)                     | 24.8% (1.3: 23.89%)                     |
+| SLVT share of cells                 | at most 35%                            | 15.8%                                   | 23.2%                                   |
 | Sliced registers after routing      | at most 2 um from their sites          | 0.000 um, 6,272 registers               | 0.000 um, 6,272 registers               |
 | Routing                             | signals on M1 to M7                    | 0 router violations, DRC and LVS pass   | 0 router violations, DRC and LVS pass   |
 | Hand-off views                      | rebuilt equal to the committed ones    | LEF, SS and FF models, 3 of 3 equal     | LEF, SS and FF models, 3 of 3 equal     |
@@ -84,24 +80,19 @@ GHz grade's is given second. The derivative's figures are in section 3.
 | Coverage                            | 90% of lines and branches              | 100% and 100%                           | 100% and 100%                           |
 | Mutants                             | 26 of 30, 14 of 20 control             | 29 of 30, 16 of 20                      | 29 of 30, 16 of 20                      |
 
-Every figure of the grades, the same in releases 1.4 and 1.5, comes from
-commit 7b4b72a, rebuilt from the
-unchanged synthesis to GDS for each grade and run through `signoff run
-signoff/hau.toml --record`, `signoff run signoff/hau_1200.toml --record`,
-`make checks`, `make power-breakdown`, `make clock-report` and `make
-handoff-check` with `GRADE=hau` and `GRADE=hau_1200` (run 030). The figures
-in parentheses are release 1.3's (run 026). Release 1.5 leaves both grades'
-layouts as they were: rebuilt from synthesis with its scripts, they give
-placed and routed DEFs byte for byte those of run 030 (run 037), and from a
-clean checkout `make signoff SIGNOFF_FLAGS=--release`, the whole sign-off
-with the release bars, gave SIGNOFF PASS for each grade, lock, rebuilt and
-record included (run 039). The targets marked release 1.4 are that
-release's own and not among the locked limits.
-The model insertion is the timing model's clock tree path at SS for a sharp
-edge at the pin, and the registers' arrivals are midway between early and
-late in the flow's clock check. The registers' spread at SS widened by 3.8
-and 1.5 ps, while the models' spread narrowed; the pending list holds it
-with the four attempts that did not narrow it (run 030). The die is
+Every figure of the grades comes from their layouts of run 041, built from
+synthesis to the GDS with `make GRADE=LEVEL flow-gds` and run through `make
+GRADE=LEVEL signoff SIGNOFF_FLAGS=--record`, which ran the whole sign-off
+(SIGNOFF PASS, 29 checks) and the own checks (8 passed, the aspect open),
+and through `make power-breakdown`, `make clock-report` and `make
+handoff-check`. The figures in parentheses are release 1.3's (run 026),
+where a target of release 1.4 is set against them. The targets marked
+release 1.4 are that release's own and not among the locked limits. The
+model insertion and the result outputs are read from the SS timing model
+for a sharp edge at the pin, and the registers' arrivals midway between
+early and late in the flow's clock check. The registers' spread at SS and
+the 1.0 GHz model's spread are wider than in release 1.3, and the pending
+list holds them with the attempts that did not narrow them. The die is
 211.680 x 175.500 um and the core 207.360 x 171.180 um in both grades.
 
 The aspect is missed because of the record macro. Its signal pins are M4
@@ -111,18 +102,10 @@ squares on its long west edge, and turned R90 no router reaches them
 the block would start at 38.7% and exceed the locked die area. The record's
 orientation is a choice of the plan (Evanso-HAU block specification, section
 11.1), and the floorplan check holds it upright on the east edge with its
-pins facing the logic. The starting utilization of the 1.0 GHz block fell
-to 52.08% because the clock gates took the enable multiplexers out of the
-netlist while the outline stayed the released one (run 021). No core at 54%
-exists for that netlist within the floorplan's bounds. The upright record
-macro sets 634 rows, 171.18 um, and the 18,486.0 um2 of cells and macros
-fill 54% of a core 199.99 um wide (aspect 1.168). The eight lanes and the
-record macro with its halo take eight lane pitches and 22.49 um, and a strip
-of 16 SDFHx2 columns with its lane tap needs a pitch of at least 22.572 um.
-That gives a core at least 203.07 um wide (53.18%, aspect 1.186), and with
-every `hist_bins` pin on an M5 track (a lane pitch of 23.04 um) one at least
-206.82 um wide (52.22%, aspect 1.208). 54% would need a lane pitch of
-22.19 um.
+pins facing the logic. The starting utilization is measured on the netlist
+as placement starts, with 13,088 scan flops in place of plain ones: 54.77%
+for the 1.0 GHz block and 55.82% for the 1.2 GHz grade, within the grade's
+ceiling of 56%.
 
 ## 2. State
 
@@ -134,22 +117,27 @@ For the 1.2 GHz grade the filter registers its operands a cycle ahead of the
 products (commit ce5632a, run 015), which raised the latency from 18 to 19
 cycles in both grades. For release 1.2 every register group of 16 bits or
 more that loads under an enable runs on a gated clock with that enable
-(commit be3b17e, run 021), which no port can see. The RTL matches the
-reference model bit for bit in all eleven testbench runs at both periods and
-in the gate-level runs of both netlists of each grade. The equivalence
-target proves the placed netlist of each grade equal to the RTL with
-`scan_en` at 0. The whole sign-off passes in both modes and at every corner
-for both grades (run 030). The block has one level, so the sign-off's own
-timing is the flat timing.
+(commit be3b17e, run 021), which no port can see. After release 1.5 the
+ring took a view of the core reset from a synchronizer of its own, so that
+no ring update is taken while the core is in reset, and the assertions of
+functional rules were disabled in scan shift (commit ae4c5d1, run 041). The
+testbench run `reset_and_shift` fails on the RTL of release 1.5 for each of
+the two faults and passes on the mended one. The RTL matches the reference
+model bit for bit in all twelve testbench runs at both periods and in the
+gate-level runs of both netlists of each level. The equivalence target
+proves the placed netlist of each level equal to the RTL with `scan_en` at
+0. The whole sign-off passes in both modes and at every corner for all
+three levels (run 041). The block has one level of hierarchy, so the
+sign-off's own timing is the flat timing.
 
 Release 1.5 changes no function and no RTL, and leaves both grades'
 layouts as they were. Its scripts gained what the derivative's closure
 needed, each a level setting that is empty for the grades: the slice order
 with a block of lanes for each closing path, the result registers' own
 clock branch and port drivers, and a result region by the pins (Evanso-HAU
-block specification, section 13). The route stage now stops before detailed
+block specification, section 13). The route stage stops before detailed
 routing on global-route overflow above 2 tracks, or above a level's own
-gate. `make clock-report` gives the arrivals of each clock-gate branch, and
+gate, which only the derivative sets. `make clock-report` gives the arrivals of each clock-gate branch, and
 `make hold-compare` times a routed layout on the flow's and the sign-off's
 extractions side by side (run 037).
 
@@ -194,8 +182,6 @@ load-counts`) are the project's own measurements.
 The following stay open.
 
 - The aspect of 1.211 against 1.6, as above, in both grades.
-- The 1.0 GHz block's starting utilization of 52.08% against 54%, as above;
-  no core at 54% fits this netlist within the floorplan's bounds.
 - Five mutants that no port can show stand in the pending list with their
   reasons, and one more that only the derivative's draw gives (run 033). Two are equivalent in function, one leaves the drain sum
   unchanged at `WINDOW` = 3, and RTL assertions fail on the other two in
@@ -203,24 +189,35 @@ The following stay open.
   The released testbench cannot show the status snapshot's mutant with a
   new case either, for the reason given in its row.
 - The sign-off's own comparison of the routed netlist with the RTL rests on
-  random simulation for 1,597 of 40,384 compare points (1,614 for the
+  random simulation for 1,601 of 40,390 compare points (1,649 for the
   grade), in the filters' half sums.
 - At `WINDOW` = 3 the left neighbour's limit and the record's last-scale
   limit can never bind, so the released cases cannot exercise them. The
   derivative's cases at `WINDOW` = 5 make both bind (run 033).
 - Memory timing and power rest on typical-only views and are estimates, and
   so is the drop at the banks.
-- The registers' `clk` arrivals at SS spread over 24.3 ps at 1.0 GHz and
-  21.9 ps at 1.2 GHz, against 20.5 and 20.4 ps in release 1.3 (run 030).
-  The earliest and latest registers sit behind path 1's gates, and the
-  timing models' spread narrowed.
-- Hold at FF is met by 1.5 and 0.7 ps, as the repair aims, so a block
+- The registers' `clk` arrivals at SS spread over 27.9 ps at 1.0 GHz and
+  25.1 ps at 1.2 GHz, against 20.5 and 20.4 ps in release 1.3, and the
+  1.0 GHz timing model's spread over 39.3 ps against 37.3 ps (run 041).
+  The latest registers sit behind gates of the paths' statistics, filters
+  and peak searches.
+- Hold at FF is met by 0.7 and 1.2 ps, as the repair aims, so a block
   read flat by the receiver keeps only the guarded margins at its ports
   and memories.
-- The 1.2 GHz grade's released layout was detail-routed from 12 tracks of
-  global-route overflow (10 after its repair), which the router absorbed
-  with no violation. Its route gate stands at 12 tracks so that the
-  released layout rebuilds (run 037).
+- The ring's view of the core reset rises two `ring_clk` edges after
+  `rst_n` does, and the core takes a new transfer only from about the
+  sixth `clk` edge after `rst_n` rises. The host's limit of 3 `ring_clk`
+  cycles therefore rests on `clk` running faster than about 300 MHz, as
+  every level does, and not on a handshake with the core. An update at the
+  very `ring_clk` edge at which `rst_n` falls can be taken or not, and if
+  taken it is dropped.
+- The testbench run `reset_and_shift` re-sends the same words after the
+  core reset, so in that part it cannot tell an update taken during the
+  reset and loaded at its end from one taken and dropped. Only its first
+  part, with `clk` not yet started, shows a dropped update. Its commands
+  meet no ring command of the case files, and its stream and ring host both
+  drive `ring_in` and `ring_rst_n`, which the sign-off's simulator takes
+  but the team's simulator was not tried on.
 - The spare flops hang on the clock tree. Tied clock pins would save
   0.10 mW and 11 ps of the latest arrival, but leave 78 unclocked
   registers, which the sign-off's constraint check refuses (run 030). A
@@ -241,43 +238,44 @@ specification plans: six table banks, the record macro and three closing
 paths, at 1.0 GHz, as its own sign-off level on its own locked limits
 (`signoff/hau_5x5.toml`). Its design description sets `HAU_WINDOW`, which
 the RTL, synthesis, the equivalence reference, the bench's cases
-(`tests/cases/5x5`) and the flow's slice groups all take; the released
-levels keep 3 and build as before. Its outline was derived from its own
-netlist and is frozen: core 341.118 x 213.300 um (6,317 sites by 790 rows),
-die 345.438 x 217.620 um, 75,174.2 um2, starting utilization 54.00% and
-aspect 1.599 (Evanso-HAU block specification, section 13). The banks stand
+(`tests/cases/5x5`) and the flow's slice groups all take; the grades keep 3.
+Its outline was derived from its own netlist before the scan swap and is
+frozen: core 341.118 x 213.300 um (6,317 sites by 790 rows), die 345.438 x
+217.620 um, 75,174.2 um2 and aspect 1.599 (Evanso-HAU block specification,
+section 13). With its 39,354 scan flops the netlist starts at 57.84% of the
+core, and the die, within 1 um2 of its limit, cannot grow. The banks stand
 against the north edge over a 125.28 um lane band. Under the column sums
-and prefix registers each closing path has a block of lanes of its own, and
-the framing and result pins form one run by the result registers.
+and prefix registers each closing path has a block of lanes of its own,
+and the framing and result pins form one run by the result registers.
 
-<img src="runs/img/037-5x5-routed.png" width="480" alt="Routed layout of hau_5x5">
+<img src="runs/img/041-5x5-routed.png" width="480" alt="Routed layout of hau_5x5">
 
-The following table gives the derivative's release 1.5 figures against its
-targets and its first full pass.
+The following table gives the derivative's figures of run 041 against its
+targets and against release 1.5.
 
-| Target                              | Limit                                  | First full pass (run 036)               | Release 1.5 (run 037)                   |
+| Target                              | Limit                                  | Release 1.5 (run 037)                   | Run 041                                 |
 |-------------------------------------|----------------------------------------|-----------------------------------------|-----------------------------------------|
-| Setup, `clk` at SS                  | 1000 ps, 30 ps uncertainty             | WNS +50.0 ps, TNS 0                     | WNS +55.3 ps, TNS 0                     |
-| Hold at FF                          | 8 ps uncertainty                       | +3.9 ps, both modes                     | +4.4 ps, both modes                     |
-| Scan shift, both clocks             | 10 ns                                  | setup +821.3 ps                         | setup +808.6 ps                         |
+| Setup, `clk` at SS                  | 1000 ps, 30 ps uncertainty             | WNS +55.3 ps, TNS 0                     | WNS +74.5 ps, TNS 0                     |
+| Hold at FF                          | 8 ps uncertainty                       | +4.4 ps, both modes                     | +4.9 ps, both modes                     |
+| Scan shift, both clocks             | 10 ns                                  | setup +808.6 ps                         | setup +769.5 ps                         |
 | Port budgets                        | 40% of the period in, 45% out, 5.0 ns ring | met at every corner                 | met at every corner                     |
-| Result outputs from the clock pin   | 45% of the period at SS; aim 100 ps (release 1.5) | +18.7 ps (`res_data[44]`)    | +161.7 ps (`res_data[39]`)              |
-| Global-route overflow               | aim 2 tracks before detailed routing (release 1.5) | 609 tracks                  | 5 tracks, missed                        |
-| `clk` registers at SS               | spread aim 30 ps (release 1.5)         | 257.3 to 298.2 ps, 40.9 ps              | 220.5 to 266.9 ps, 46.4 ps (36.0 ps without the result branch), missed |
-| Port registers against the mean     | 5% of the period                       | 24.2 ps at SS                           | 25.1 ps at SS, a result register        |
-| Clock pin slew at TT                | at most 60 ps                          | 34.5 ps                                 | 30.7 ps                                 |
-| Static IR drop per rail             | at most 3%                             | VDD 1.51%, VSS 1.48%                    | VDD 1.48%, VSS 1.48%                    |
-| Power at TT, workload               | none                                   | 116.94 mW, 78.46 mW of it in the memories | 115.08 mW, 78.45 mW of it in the memories (estimates) |
-| Cells                               | 375,000 for the derivative             | 186,200 synthesized, 213,130 routed     | 186,200 synthesized, 209,051 routed     |
+| Result outputs from the clock pin   | 45% of the period at SS; aim 100 ps (release 1.5) | +161.7 ps                    | +151.1 ps                               |
+| Global-route overflow               | aim 2 tracks before detailed routing (release 1.5) | 5 tracks, missed            | 8 tracks, 6 after the repair, missed    |
+| `clk` registers at SS               | spread aim 30 ps (release 1.5)         | 220.5 to 266.9 ps, 46.4 ps, missed      | 276.7 to 312.8 ps, 36.0 ps, missed      |
+| Port registers against the mean     | 5% of the period                       | 25.1 ps at SS, a result register        | 18.6 ps at SS                           |
+| Clock pin slew at TT                | at most 60 ps                          | 30.7 ps                                 | 29.6 ps                                 |
+| Static IR drop per rail             | at most 3%                             | VDD 1.48%, VSS 1.48%                    | VDD 1.50%, VSS 1.49%                    |
+| Power at TT, workload               | none                                   | 115.08 mW, 78.45 mW of it in the memories (estimates) | 115.76 mW, 78.45 mW of it in the memories (estimates) |
+| Cells                               | 375,000 for the derivative             | 186,200 synthesized, 209,051 routed     | 185,481 synthesized, 210,163 routed     |
 | Die area                            | at most 75,175 um2                     | 75,174.2 um2 (345.438 x 217.620 um)     | 75,174.2 um2 (345.438 x 217.620 um)     |
-| Starting utilization                | 54%                                    | 54.00%                                  | 54.00%                                  |
+| Starting utilization                | 54%                                    | 54.00% measured before the scan swap    | 57.84% with the scan flops, missed      |
 | Outline aspect                      | about 1.6                              | 1.599                                   | 1.599                                   |
-| SLVT share of cells                 | at most 35%                            | 16.10%                                  | 10.51%                                  |
+| SLVT share of cells                 | at most 35%                            | 10.51%                                  | 13.52%                                  |
 | Sliced registers after routing      | at most 2 um from their sites          | 0.000 um, 23,952 registers              | 0.000 um, 23,952 registers              |
-| Spare cells                         | clusters within 30 um of every cell    | 2,816 in 88 clusters; farthest 27.6 um  | 2,816 in 88 clusters; farthest 28.2 um  |
+| Spare cells                         | clusters within 30 um of every cell    | 2,816 in 88 clusters; farthest 28.2 um  | 2,816 in 88 clusters; farthest 28.3 um  |
 | Routing                             | signals on M1 to M7                    | 0 router violations, DRC and LVS pass   | 0 router violations, DRC and LVS pass   |
-| Hand-off views                      | rebuilt equal to the committed ones    | none                                    | LEF, SS and FF models, 3 of 3 equal     |
-| Metal-only patch                    | base layers, pins and outline frozen   | none                                    | drill SIGNOFF PASS: 27 gates and 3 flops on spares, 0 cells added or moved (run 040) |
+| Hand-off views                      | rebuilt equal to the committed ones    | LEF, SS and FF models, 3 of 3 equal     | LEF, SS and FF models, 3 of 3 equal     |
+| Metal-only patch                    | base layers, pins and outline frozen   | drill SIGNOFF PASS: 27 gates and 3 flops on spares, 0 cells added or moved (run 040) | not repeated on this layout |
 | Result latency                      | at most 24 cycles                      | 24 cycles, the last row included        | 24 cycles, the last row included        |
 | Throughput                          | one pixel every 4 cycles               | 4.000 cycles a pixel                    | 4.000 cycles a pixel                    |
 | Scan chains                         | 16 core and 1 ring                     | 16 of 2,448 or 2,449 flops and 1 of 181 | 16 of 2,448 or 2,449 flops and 1 of 181 |
@@ -285,69 +283,53 @@ targets and its first full pass.
 | Coverage                            | 90% of lines and branches              | 100% and 100%                           | 100% and 100%                           |
 | Mutants                             | 26 of 30, 14 of 20 control             | 29 of 30, 16 of 20                      | 29 of 30, 16 of 20                      |
 
-The figures come from commit c447934 with the views of commit 27c656e,
-built from synthesis to the GDS with `make GRADE=hau_5x5 flow-gds` and run
-through `signoff run signoff/hau_5x5.toml --record`, `make GRADE=hau_5x5
-checks`, `clock-report`, `handoff-check` and `hold-compare` (run 037). The
-result outputs were timed from the clock pin on the sign-off's SS
-extraction. The aims marked release 1.5 are this release's own for the
+The figures of run 041 come from the derivative built from synthesis to
+the GDS with `make GRADE=hau_5x5 flow-gds`, its views with `make
+GRADE=hau_5x5 handoff`, and `make GRADE=hau_5x5 signoff
+SIGNOFF_FLAGS=--record`, which ran the whole sign-off (SIGNOFF PASS, 29
+checks) and the own checks (8 passed, the starting utilization open), and
+`clock-report`, `handoff-check` and `power-breakdown`. The result outputs
+and the model insertion are read from the SS timing model, and the
+registers' arrivals midway between early and late in the flow's clock
+check. The aims marked release 1.5 are that release's own for the
 derivative (Evanso-HAU design review, section 3) and not among the locked
-limits. From a clean checkout of 717f486 beside the locked files, `make
-signoff GRADE=hau_5x5 SIGNOFF_FLAGS=--release` rebuilt the same routed DEF
-and views and gave SIGNOFF PASS with the release bars, 30 checks, lock,
-rebuilt and the record of run 037 included, and the nine own checks passed
-(run 039).
+limits.
 
-Closure took the first pass's findings at their causes (Evanso-HAU design
-review, section 3).
-
-- Global routing. The window sums of all three paths lay in one band of
-  every lane, and their 936 wires crossed the last lanes to the statistics
-  units in a few micrometres of height. Each closing path now has a block
-  of lanes of its own, with path 2 lowest, so the sums leave in three bands.
-  Of thirteen orders judged at global route, the kept one leaves 5 tracks,
-  one on each of five gcell edges (run 037). The route stage stops above 2
-  tracks, and the derivative's gate stands at its 5.
-- Result outputs. The result registers sit in the 12 um of rows by their
-  pins, hang on three clock buffers of their own 26.5 ps ahead of the mean,
-  drive their ports through an INVx3 and a BUFx4f, and keep their scan
-  chain and hold path behind a buffer.
-- Clock spread. The registers of `clk` now lie 27 ps earlier, from 220.5 to
-  266.9 ps at SS, the result registers' lead included, and 36.0 ps apart
-  without it. Three further attempts did not reach 30 ps, and the figure
-  stands in the pending list.
-- Hold readings. `make hold-compare` found the sign-off's extraction
-  putting a long segment's coupling at its far end, which delays the
-  capturing clock by up to 4.6 ps over the worst 200 ends of run 036. The
-  flow's extraction has no option that does the same, so the repair keeps
-  its aim of 6 ps.
-- Hand-off. The LEF and the SS and FF models are committed under
-  `views/hau_5x5` and the sign-off's rebuilt check compares them. The
-  integration notes give the derivative a section of its own (section 13).
-  The drill of release 1.3, `make drill DRILL_LEVEL=hau_5x5`, patches the
-  derivative's routed layout with 27 gates and 3 flops on its spares in
-  metal alone, and the drill's case fails on the routed netlist and passes
-  on the patched one at gate level (run 038). The drill's whole sign-off
-  gives SIGNOFF PASS with 29 checks, its base layers frozen: no cell added,
-  removed, resized or moved, and setup +50.0 ps on the patch's own path
-  (run 040).
+Closure of release 1.5 took the first pass's findings at their causes
+(Evanso-HAU design review, section 3). Each closing path has a block of
+lanes of its own, with path 2 lowest, so the window sums leave in three
+bands (run 037). On the netlist of run 041 the kept order of release 1.5
+left 10 tracks of overflow and +7.4 ps of setup after the repair at global
+route, and the order with the drain copies lowest in each block leaves 8
+tracks, each edge over by one, and +50.0 ps. That order is kept, and the
+derivative's route gate stands at 8 tracks. The result registers sit in the
+12 um of rows by their pins, hang on clock buffers of their own ahead of the
+mean, and drive their ports through an INVx3 and a BUFx4f. `make
+hold-compare` found the sign-off's extraction putting a long segment's
+coupling at its far end, which delays the capturing clock, so the repair
+aims at 6 ps of hold. The drill of release 1.3, `make drill
+DRILL_LEVEL=hau_5x5`, patched the layout of run 037 with 27 gates and 3
+flops on its spares in metal alone and gave SIGNOFF PASS with its base
+layers frozen (runs 038 and 040). It was not repeated on the layout of
+run 041.
 
 The following stay open for the derivative.
 
-- Global routing leaves 5 tracks of overflow before detailed routing,
-  against the aim of 2, one track over on each of five edges. Two lie where
-  path 2's window sums leave lane 6, one where path 0's leave lane 4, and
-  one where a bank's read bus crosses the next bank on M6, the only free
-  horizontal layer over a bank (run 037).
-- The registers of `clk` spread over 46.4 ps at SS against the aim of
-  30 ps, 36.0 ps without the result registers' deliberate lead.
-- Hold at FF is met by 4.4 ps. The repair aims at 6 ps on the flow's
-  extraction, which on this tree reads hold up to 2.3 ps better than the
-  sign-off's (run 037).
+- The starting utilization is 57.84% against 54%, with the scan flops in.
+  The outline was set at 54.00% on the netlist before the scan swap, which
+  adds 2,868.9 um2, and it is frozen.
+- Global routing leaves 8 tracks of overflow before detailed routing, 6
+  after the repair, against the aim of 2, one track over on each edge, in
+  the lane band and over a bank (run 041).
+- The registers of `clk` spread over 36.0 ps at SS against the aim of
+  30 ps, the result registers' deliberate lead included.
+- Hold at FF is met by 4.9 ps. The repair aims at 6 ps on the flow's
+  extraction, which on this tree reads hold up to 2.5 ps better than the
+  sign-off's over the worst 200 ends (run 041).
 - The memories' power and the drop at the banks are estimates.
 - The sign-off's comparison of the routed netlist with the RTL rests on
-  random simulation for 2,946 of 119,043 compare points, in the filters' half
-  sums.
+  random simulation for 2,926 of 119,049 compare points, in the filters'
+  half sums.
 
 ## 4. Use
 
