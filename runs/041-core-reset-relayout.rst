@@ -159,9 +159,10 @@ status snapshot (now at line 176), the closing registers and, at
 both grades and the starting utilization in the derivative. The abstract
 and both timing models of each level were written from these layouts,
 committed under views/ and found equal by the rebuilt check. ``make
-handoff-check`` read the views of each level back without a fault, and
-``make equiv`` proved the 1.0 GHz block's placed netlist equal to the
-RTL with ``scan_en`` at 0.
+handoff-check`` read the views of each level back without a fault, ``make
+handoff-faults`` saw all five spoiled views fail at each level, and ``make
+equiv`` proved the placed netlist of each level equal to the RTL with
+``scan_en`` at 0.
 
 On the derivative's tree the flow's extraction reads the worst hold end
 6.05 ps and the sign-off's 4.88 ps, and the worst 200 ends differ by up to
@@ -186,8 +187,6 @@ read 1.19 and 0.74 ps at 1.0 GHz and 2.01 and 1.25 ps at 1.2 GHz.
 - Hold at FF is +0.7 ps at 1.0 GHz against +1.5 ps in release 1.5.
 - The ECO drill was not repeated on these layouts. The spares are placed
   as before and the reach check passes at each level.
-- ``make equiv`` was run for the 1.0 GHz block alone. The sign-off's own
-  equivalence check passed at every level.
 - The host's limit of 3 ``ring_clk`` cycles after ``rst_n`` rises rests on
   ``clk`` running faster than about 300 MHz. An update at the very
   ``ring_clk`` edge at which ``rst_n`` falls can be taken and dropped.
