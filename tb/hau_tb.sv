@@ -26,6 +26,8 @@ module hau_tb;
   localparam real         ClockDelay   = 250.0;
   localparam real         ShiftHalf    = 5.0;
   localparam real         ShiftLead    = 7.3;
+  localparam int          Captures     = 64;
+  localparam int          ShiftEdges   = 30;
   localparam int          ResetCycles  = 8;
   localparam int          UpdateEdge   = 8;
   localparam int          ReleaseEdge  = 17;
@@ -400,7 +402,8 @@ module hau_tb;
         GAPS         : idle = int'(commands[i][3]);
         CORE_RESET   : cycles += commands[i][1] + commands[i][2] + 3.0;
         RESET_UPDATE : waits  += 4.0 * 2.0 * RingHalf * (ReleaseEdge + SettleEdges);
-        SCAN_SHIFT   : waits  += 2.0 * ShiftHalf * (commands[i][1] + 2) + 200.0 * RingHalf;
+        SCAN_SHIFT   : waits  += 2.0 * ShiftHalf * (commands[i][1] + 2 + Captures * (ShiftEdges + 4)) +
+                                200.0 * RingHalf;
         default      : cycles += 1.0;
       endcase
     end
@@ -773,6 +776,33 @@ module hau_tb;
     update_done = 1'b0;
   endtask
 
+  // In shift the edges come in pairs, a core edge and then a ring edge, and
+  // scan_en changes while both clocks are low
+  task automatic both_clocks_low();
+    @(negedge ring_clk);
+  endtask
+
+  task automatic shift_session(input int edges);
+    both_clocks_low();
+    scan_en = 1'b1;
+    repeat (edges) begin
+      scan_in   = 17'($urandom);
+      ring_in   = 16'($urandom);
+      hist_bins = {16'($urandom), $urandom, $urandom};
+      tick();
+    end
+  endtask
+
+  // One core edge and one ring edge with scan_en low and the resets high
+  task automatic capture_edge();
+    both_clocks_low();
+    scan_en   = 1'b0;
+    scan_in   = '0;
+    ring_in   = '0;
+    hist_bins = IdleBins;
+    tick();
+  endtask
+
   // Outputs shift garbage in scan, so judge none until both resets
   task automatic scan_shift(input int cycles);
     realtime start;
@@ -787,15 +817,16 @@ module hau_tb;
       tick();
     tick();
 
-    // shift
-    scan_en = 1'b1;
-    repeat (cycles) begin
-      scan_in = 17'($urandom);
-      ring_in = 16'($urandom);
-      tick();
+    // a scan test: shift, one capture edge in the functional mode with the
+    // resets high, and shift again
+    shift_session(cycles);
+    repeat (Captures) begin
+      capture_edge();
+      shift_session(1 + $urandom_range(ShiftEdges - 1));
     end
+    capture_edge();
 
-    // both resets with the shift's end
+    // then both resets
     scan_en     = 1'b0;
     scan_in     = '0;
     ring_in     = '0;
