@@ -112,7 +112,7 @@ module hau_colsum
       // them at module level, because Verilator 5.046 takes $past of a net
       // declared in a generate loop from the loop's first iteration.
       assert property (@(posedge clk) disable iff (!reset_n || test_enable)
-                       column_valid[path]
+                       !$past(test_enable) && column_valid[path]
                        |-> column_sums[path][scale] == $past(column_next_sums[path][scale]))
         else $error("hau_colsum: column sums of a valid column not loaded");
     end

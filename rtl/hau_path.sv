@@ -134,9 +134,14 @@ module hau_path
     assign stagger_index  = index_line[DELAY-1];
     assign stagger_number = number_line[DELAY-1];
 
-    // The gated lines hand on every valid column unchanged
+    // The gated lines hand on every valid column unchanged. The rule reaches
+    // DELAY edges back, each of which must be functional; the terms cover a
+    // DELAY of up to 4, and a path's DELAY is at most 2 at WINDOW = 5.
     assert property (@(posedge clk) disable iff (!reset_n || test_enable)
-                     stagger_valid |-> stagger_sums == $past(column_sums, DELAY)
+                     !$past(test_enable, 1) && (DELAY < 2 || !$past(test_enable, 2))
+                     && (DELAY < 3 || !$past(test_enable, 3)) && (DELAY < 4 || !$past(test_enable, 4))
+                     && stagger_valid
+                     |-> stagger_sums == $past(column_sums, DELAY)
                                        && stagger_row == $past(column_centre_row, DELAY)
                                        && stagger_column == $past(column_column, DELAY)
                                        && stagger_index == $past(column_index, DELAY)
@@ -403,10 +408,11 @@ module hau_path
                      chosen_first_value};
   end
 
-  // The peaks of the window close two cycles after its decision
+  // The peaks of the window close two cycles after its decision, and both
+  // edges must be functional
   always_ff @(posedge clk) begin
     if (reset_n && !test_enable) begin
-      assert (peak_valid == {SCALES{late_valid}});
+      assert ($past(test_enable) || $past(test_enable, 2) || peak_valid == {SCALES{late_valid}});
     end
   end
 

@@ -195,7 +195,8 @@ module hau_peak
   // short by framing may lose its last groups, but every other group must
   // follow the one before it.
   assert property (@(posedge clk) disable iff (!reset_n || test_enable)
-                   filter_valid && filter_group != 2'd0 |-> filter_group == marked_group + 2'd1)
+                   !$past(test_enable) && filter_valid && filter_group != 2'd0
+                   |-> filter_group == marked_group + 2'd1)
     else $error("hau_peak: filter group out of order");
 
 endmodule

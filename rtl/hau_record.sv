@@ -130,8 +130,8 @@ module hau_record #(
   // before its path's next write
   always_ff @(posedge clk) begin
     if (reset_n && !test_enable) begin
-      assert ($onehot0(read_request));
-      assert ((hold_valid & ~write_grant & write_request) == '0);
+      assert ($past(test_enable) || $onehot0(read_request));
+      assert ($past(test_enable) || (hold_valid & ~write_grant & write_request) == '0);
     end
   end
 

@@ -54,7 +54,7 @@ module hau_result
 
   always_ff @(posedge clk) begin
     if (reset_n && !test_enable) begin
-      assert ($onehot0(result_valid));
+      assert ($past(test_enable) || $onehot0(result_valid));
     end
   end
 

@@ -315,7 +315,7 @@ module hau_select
 
   always_ff @(posedge clk) begin
     if (reset_n && !test_enable && d_valid && d_column != 6'd0) begin
-      assert (left_row == d_row && left_column == d_column - 6'd1);
+      assert ($past(test_enable) || (left_row == d_row && left_column == d_column - 6'd1));
     end
   end
 
@@ -323,18 +323,19 @@ module hau_select
   // it follows both them and the left neighbour's decision within four
   always_ff @(posedge clk) begin
     if (reset_n && !test_enable && d_valid) begin
-      assert ($past(stats_valid, 2));
+      assert ($past(test_enable) || $past(test_enable, 2) || $past(stats_valid, 2));
     end
   end
 
   // Decisions at least four cycles apart
   assert property (@(posedge clk) disable iff (!reset_n || test_enable)
-                   d_valid |-> !$past(d_valid, 1) && !$past(d_valid, 2) && !$past(d_valid, 3))
+                   !$past(test_enable, 1) && !$past(test_enable, 2) && !$past(test_enable, 3) && d_valid
+                   |-> !$past(d_valid, 1) && !$past(d_valid, 2) && !$past(d_valid, 3))
     else $error("hau_select: two decisions less than four cycles apart");
 
   // The next window reads the record word, so it changes only with a decision
   assert property (@(posedge clk) disable iff (!reset_n || test_enable)
-                   !$past(d_valid) |-> record_word === $past(record_word))
+                   !$past(test_enable) && !$past(d_valid) |-> record_word === $past(record_word))
     else $error("hau_select: record word changed without a decision");
 
 endmodule

@@ -190,7 +190,7 @@ module hau_settings_sync
 
   // Ring takes no update during a transfer or a core reset
   assert property (@(posedge ring_clk) disable iff (!ring_reset_n || test_enable)
-                   !(update_strobe && busy))
+                   !$past(test_enable) |-> !(update_strobe && busy))
     else $error("hau_settings_sync: update during a transfer");
 
   // The held-data windows come from the request and acknowledge flops, not
@@ -201,7 +201,7 @@ module hau_settings_sync
   // fallen. The reset term is sampled at the previous edge, since the
   // synchronized reset releases on an edge.
   assert property (@(posedge ring_clk) disable iff (!ring_reset_n || test_enable)
-                   $past((settings_request || settings_acknowledge_synced) && ring_reset_n)
+                   $past(!test_enable && (settings_request || settings_acknowledge_synced) && ring_reset_n)
                    |-> shadow === $past(shadow))
     else $error("hau_settings_sync: shadow changed during a transfer");
 
@@ -216,7 +216,7 @@ module hau_settings_sync
   // The ring takes the snapshot one edge after its first synchronizer
   // stage saw the request, and the word must not move in between
   assert property (@(posedge ring_clk) disable iff (!ring_reset_n || test_enable)
-                   status_request_synced && !$past(status_request_synced)
+                   !$past(test_enable) && status_request_synced && !$past(status_request_synced)
                    |-> snapshot === $past(snapshot))
     else $error("hau_settings_sync: ring took a snapshot that moved after its request");
 

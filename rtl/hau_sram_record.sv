@@ -22,9 +22,10 @@ module hau_sram_record (
   );
 
   // One port, one access per cycle. Compared with === so that enables still
-  // unknown before the first reset edge do not fire it.
+  // unknown before the first reset edge do not fire it. The enables come from
+  // registers that the edge before loaded, which must be functional.
   assert property (@(posedge clk) disable iff (test_enable)
-                   !(read_enable === 1'b1 && write_enable === 1'b1))
+                   !$past(test_enable) |-> !(read_enable === 1'b1 && write_enable === 1'b1))
     else $error("hau_sram_record: read and write in one cycle");
 
 endmodule

@@ -204,9 +204,10 @@ module hau_stats
   end
 
   // The groups of a window may come with gaps between them, and each merges
-  // into the running values, so these hold in every cycle without a group
+  // into the running values, so these hold in every cycle without a group.
+  // The rule judges the edge before, which must be functional.
   assert property (@(posedge clk) disable iff (!reset_n || test_enable)
-                   !$past(stage_valid)
+                   !$past(test_enable) && !$past(stage_valid)
                    |-> window_peak === $past(window_peak) && window_floor === $past(window_floor)
                        && ring_peak === $past(ring_peak) && ring_floor === $past(ring_floor))
     else $error("hau_stats: running peak or floor changed without a group");

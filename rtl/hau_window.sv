@@ -224,7 +224,7 @@ module hau_window
   // The next row's first live beat comes after the drain ends
   always_ff @(posedge clk) begin
     if (reset_n && !test_enable) begin
-      assert (!(normal_live && drain_active));
+      assert ($past(test_enable) || !(normal_live && drain_active));
     end
   end
 
