@@ -177,9 +177,10 @@ Both resets are active low and may be asserted at any time. Each enters only
 two-flop reset synchronizers, and a domain leaves reset on the second rising
 edge of its clock at which the pin is sampled high. Its ports take their
 first transfer on the following edge. The ring learns of a core reset from
-its own synchronizer of ``rst_n``, so ``ring_update`` is taken again from
-the fourth ``ring_clk`` edge after ``rst_n`` rises. The following table gives
-what each reset alone does, and what the sensor and the host must do after it.
+its own synchronizer of ``rst_n``, so ``ring_update`` can be taken again at
+the third ``ring_clk`` edge after ``rst_n`` rises and is taken from the
+fourth. The following table gives what each reset alone does, and what the
+sensor and the host must do after it.
 
 ==================  =====================================  ==========================================
 Reset               Outcome                                After it ends

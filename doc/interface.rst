@@ -184,13 +184,15 @@ Settings transfer and ``hist_sof``             A transfer loaded by the core bef
 ``ring_shift`` and ``ring_update`` in one      The shift is taken and the update is ignored.
 cycle
 ``ring_update`` during a transfer              Ignored.
-``ring_update`` while ``rst_n`` is low, or     Ignored (nothing is copied or captured), also before
-within 3 ``ring_clk`` cycles after it rises    ``clk`` has first run. A transfer in progress when
-                                               ``rst_n`` falls ends at the next ``ring_clk`` edge
-                                               without being loaded, and the core's settings
-                                               return to their defaults. An update at the fourth
-                                               ``ring_clk`` edge after ``rst_n`` rises, or later,
-                                               is taken and loaded within 4 ``ring_clk`` cycles.
+``ring_update`` while ``rst_n`` is low, or at  Ignored (nothing is copied or captured), also before
+the first two ``ring_clk`` edges after it      ``clk`` has first run. At the third ``ring_clk``
+rises                                          edge the update can be taken or ignored. A transfer
+                                               in progress when ``rst_n`` falls ends at the next
+                                               ``ring_clk`` edge without being loaded, and the
+                                               core's settings return to their defaults. An update
+                                               at the fourth ``ring_clk`` edge after ``rst_n``
+                                               rises, or later, is taken and loaded within 4
+                                               ``ring_clk`` cycles.
 ``hist_sof`` inside a sub-frame                The old sub-frame is truncated (Evanso-HAU block specification,
                                                section 2.2).
 Beat while ``rst_n`` is low, or before the     Not taken.

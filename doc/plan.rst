@@ -269,10 +269,10 @@ Reset               Outcome
                     ``res_valid`` falls. Pending and working settings return to
                     their defaults, the record-valid flag and the status word
                     clear, and the first beat taken afterwards must carry
-                    ``hist_sof``. The ring keeps its words and takes no update
-                    until 3 ``ring_clk`` cycles after ``rst_n`` rises. A
-                    transfer in progress ends at the next ``ring_clk`` edge
-                    without being loaded.
+                    ``hist_sof``. The ring keeps its words, takes no update
+                    at the first two ``ring_clk`` edges after ``rst_n`` rises,
+                    and can take one at the third. A transfer in progress ends
+                    at the next ``ring_clk`` edge without being loaded.
 ``ring_rst_n``      No ring shift or update is taken. Ring words and the
 alone               settings shadow return to their defaults. The core's
                     settings stay as they are: a reset of either side lowers
