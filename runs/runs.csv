@@ -68,3 +68,6 @@ run,variant,stage_reached,wns_ps,tns_ps,hold_ps,density_overflow,gr_overflow_tra
 041-core-reset-relayout,1.2 GHz grade hau_1200; same RTL; laid out again from synthesis; default route gate of 2 tracks; seed 1,final,51.6,0.0,1.2,,2,,0,12014.3,55.82,whole sign-off passed and recorded (29 checks); 89.82 mW at TT (24.27 mW outside the memories); clock tree 4.69 mW; 392 hold cells; clk registers 187.3 to 212.4 ps at SS; result outputs +80.6 ps from the clock pin; own checks 8 passed and 1 open (aspect)
 041-core-reset-relayout,5x5 derivative; same RTL at WINDOW 5; path blocks of run 037 with the delay lines lowest; seed 1,route,,,,,10,,,,57.84,global route left 10 tracks of overflow (5 after the repair) and setup +7.4 ps after the repair; the route stage stopped at the gate of 5 tracks
 041-core-reset-relayout,5x5 derivative; path blocks with the drain copies lowest (kept); route gate 8 tracks; seed 1,final,74.5,0.0,4.9,,8,,0,32852.0,57.84,whole sign-off passed and recorded (29 checks); global route 8 tracks (6 after the repair); 115.76 mW at TT (78.45 mW in the memories); clk registers 276.7 to 312.8 ps at SS; result outputs +151.1 ps from the clock pin; own checks 8 passed and 1 open (starting utilization 57.84%)
+042-scan-capture-assertions,1.0 GHz block hau; assertions judge only edges with scan_en low; same netlist byte for byte; rebuilt from synthesis; seed 1,final,66.7,0.0,0.7,,1,,0,11202.6,54.77,whole sign-off passed and recorded (29 checks) with run 041's figures; views equal to run 041's; own checks 8 passed and 1 open (aspect)
+042-scan-capture-assertions,1.2 GHz grade hau_1200; same RTL; same netlist byte for byte; rebuilt from synthesis; seed 1,final,51.6,0.0,1.2,,2,,0,12014.3,55.82,whole sign-off passed and recorded (29 checks) with run 041's figures; views equal to run 041's; own checks 8 passed and 1 open (aspect)
+042-scan-capture-assertions,5x5 derivative; same RTL at WINDOW 5; same netlist byte for byte; rebuilt from synthesis; route gate 8 tracks; seed 1,final,74.5,0.0,4.9,,8,,0,32852.0,57.84,whole sign-off passed and recorded (29 checks) with run 041's figures; views equal to run 041's; own checks 8 passed and 1 open (starting utilization 57.84%)
