@@ -10,17 +10,17 @@ The block is an ASAP7 hard macro with the top module and sign-off level
 at 1.2 GHz, both at `WINDOW` = 3 with five memory macros in one outline with
 the same pins, and the derivative `hau_5x5`, the planned `WINDOW` = 5 with
 seven memory macros in an outline of its own (section 3). The layouts of
-all three come from run 041, which follows release 1.5 (commit 717f486)
-with three faults mended. A ring update made while the core was in reset
-was taken and then dropped, and the host's re-send was ignored for five
-`ring_clk` cycles after the reset. The ring now learns of a core reset
-through its own synchronizer of `rst_n`, takes no update while it lasts and
-takes the re-send from the fourth `ring_clk` edge after `rst_n` rises
+all three come from run 041. The RTL differs from run 041's in assertions
+alone and gives the same netlists, so those layouts stand, and run 042 ran
+the whole sign-off of each level on them again. The ring learns of a core
+reset through its own synchronizer of `rst_n`, takes no update while it
+lasts and takes one from the fourth `ring_clk` edge after `rst_n` rises
 (Evanso-HAU interface, section 6). The RTL's assertions of functional rules
-are disabled in scan shift, where two of them fired. The starting
-utilization is measured with the scan flops in, as placement starts. The
-sign-off command gives SIGNOFF PASS for each level on its routed layout
-(run 041). No level is signed off against its whole specification, because
+judge only clock edges taken with `scan_en` low, so that scan shift and
+its capture edges leave them on where they apply. The starting utilization
+is measured with the scan flops in, as placement starts. The sign-off
+command gives SIGNOFF PASS for each level on its routed layout (run 042).
+No level is signed off against its whole specification, because
 the core's aspect of 1.211 misses 1.6 in both grades for the reason given
 below, and the derivative starts at 57.84% of its core against 54%. Both
 stand open in the pending list. Release 1.5 was commit 717f486, release 1.4
@@ -63,7 +63,7 @@ GHz grade's is given second. The derivative's figures are in section 3.
 | Hold cells                          | half of 1.3 at most (release 1.4)      | 445 (1.3: 4,283)                        | 392 (1.3: 4,232)                        |
 | Cells                               | 100,000 (50,000 planned)               | 62,988 synthesized, 70,302 placed       | 66,688 synthesized, 77,814 placed       |
 | Spare cells                         | clusters within 30 um of every cell    | 1,248 in 39 clusters, 1.30% of the other cells; farthest cell 26.0 um | 1,248 in 39 clusters, 1.21%; farthest cell 26.2 um |
-| Metal-only patch                    | base layers, pins and outline frozen   | drill SIGNOFF PASS on the layout of run 030 (run 031); not repeated on this layout | not run on this layout                  |
+| Metal-only patch                    | base layers, pins and outline frozen   | drill SIGNOFF PASS on the layout of run 030 (run 031, commit 29869ce); not repeated on this layout | not run on this layout                  |
 | Clock gates                         | a test enable for scan                 | 62, all on `scan_en`                    | 62, all on `scan_en`                    |
 | Die area                            | at most 37,150 um2                     | 37,149.8 um2 (211.680 x 175.500 um)     | 37,149.8 um2 (211.680 x 175.500 um)     |
 | Starting utilization                | 54%; the grade may start above it      | 54.77%, with the scan flops             | 55.82%, with the scan flops             |
@@ -81,12 +81,13 @@ GHz grade's is given second. The derivative's figures are in section 3.
 | Mutants                             | 26 of 30, 14 of 20 control             | 29 of 30, 16 of 20                      | 29 of 30, 16 of 20                      |
 
 Every figure of the grades comes from their layouts of run 041, built from
-synthesis to the GDS with `make GRADE=LEVEL flow-gds` and run through `make
-GRADE=LEVEL signoff SIGNOFF_FLAGS=--record`, which ran the whole sign-off
-(SIGNOFF PASS, 29 checks) and the own checks (8 passed, the aspect open),
-and through `make power-breakdown`, `make clock-report` and `make
-handoff-check`. The figures in parentheses are release 1.3's (run 026),
-where a target of release 1.4 is set against them. The targets marked
+synthesis to the GDS with `make GRADE=LEVEL flow-gds`, and from `make
+power-breakdown`, `make clock-report` and `make handoff-check` on them.
+`make GRADE=LEVEL signoff SIGNOFF_FLAGS=--record` ran the whole sign-off
+(SIGNOFF PASS, 29 checks) and the own checks (8 passed, the aspect open) on
+them in run 041, and again in run 042 on a rebuild from the present RTL,
+with the same figures. The figures in parentheses are release 1.3's (run
+026), where a target of release 1.4 is set against them. The targets marked
 release 1.4 are that release's own and not among the locked limits. The
 model insertion and the result outputs are read from the SS timing model
 for a sharp edge at the pin, and the registers' arrivals midway between
@@ -117,18 +118,19 @@ For the 1.2 GHz grade the filter registers its operands a cycle ahead of the
 products (commit ce5632a, run 015), which raised the latency from 18 to 19
 cycles in both grades. For release 1.2 every register group of 16 bits or
 more that loads under an enable runs on a gated clock with that enable
-(commit be3b17e, run 021), which no port can see. After release 1.5 the
-ring took a view of the core reset from a synchronizer of its own, so that
-no ring update is taken while the core is in reset, and the assertions of
-functional rules were disabled in scan shift (commit ae4c5d1, run 041). The
-testbench run `reset_and_shift` fails on the RTL of release 1.5 for each of
-the two faults and passes on the mended one. The RTL matches the reference
-model bit for bit in all twelve testbench runs at both periods and in the
-gate-level runs of both netlists of each level. The equivalence target
-proves the placed netlist of each level equal to the RTL with `scan_en` at
-0. The whole sign-off passes in both modes and at every corner for all
-three levels (run 041). The block has one level of hierarchy, so the
-sign-off's own timing is the flat timing.
+(commit be3b17e, run 021), which no port can see. The ring takes its view
+of the core reset from a synchronizer of its own, so that it takes no
+update while the core is in reset (commit ae4c5d1), and each assertion of a
+functional rule judges only edges taken with `scan_en` low (commit
+afba260). The testbench run `reset_and_shift` holds updates around a core
+reset and a scan test whose shift sessions each end with a capture edge
+with the resets high. The RTL matches the reference model bit for bit in
+all twelve testbench runs at both periods and in the gate-level runs of
+both netlists of each level. The equivalence target proves the placed
+netlist of each level equal to the RTL with `scan_en` at 0. The whole
+sign-off passes in both modes and at every corner for all three levels
+(run 042). The block has one level of hierarchy, so the sign-off's own
+timing is the flat timing.
 
 Release 1.5 changes no function and no RTL, and leaves both grades'
 layouts as they were. Its scripts gained what the derivative's closure
@@ -218,6 +220,15 @@ The following stay open.
   meet no ring command of the case files, and its stream and ring host both
   drive `ring_in` and `ring_rst_n`, which the sign-off's simulator takes
   but the team's simulator was not tried on.
+- An assertion on registers behind a clock gate reads what they last
+  loaded, which after a scan shift can be a shift edge's load several
+  edges back. The group order of `hau_peak` and the left neighbour of
+  `hau_select` can therefore fire where several functional edges follow a
+  shift before the resets. The testbench gives one capture edge after each
+  shift session. The record word rule of `hau_select` judged a shift edge
+  as the running-value rule of `hau_stats` did, but `reset_and_shift` does
+  not show it: with only the `hau_stats` rule mended, the run passes at both
+  windows (run 042).
 - The spare flops hang on the clock tree. Tied clock pins would save
   0.10 mW and 11 ps of the latest arrival, but leave 78 unclocked
   registers, which the sign-off's constraint check refuses (run 030). A
@@ -275,7 +286,7 @@ targets and against release 1.5.
 | Spare cells                         | clusters within 30 um of every cell    | 2,816 in 88 clusters; farthest 28.2 um  | 2,816 in 88 clusters; farthest 28.3 um  |
 | Routing                             | signals on M1 to M7                    | 0 router violations, DRC and LVS pass   | 0 router violations, DRC and LVS pass   |
 | Hand-off views                      | rebuilt equal to the committed ones    | LEF, SS and FF models, 3 of 3 equal     | LEF, SS and FF models, 3 of 3 equal     |
-| Metal-only patch                    | base layers, pins and outline frozen   | drill SIGNOFF PASS: 27 gates and 3 flops on spares, 0 cells added or moved (run 040) | not repeated on this layout |
+| Metal-only patch                    | base layers, pins and outline frozen   | drill SIGNOFF PASS: 27 gates and 3 flops on spares, 0 cells added or moved (run 040, commit 0f4537b) | not repeated on this layout |
 | Result latency                      | at most 24 cycles                      | 24 cycles, the last row included        | 24 cycles, the last row included        |
 | Throughput                          | one pixel every 4 cycles               | 4.000 cycles a pixel                    | 4.000 cycles a pixel                    |
 | Scan chains                         | 16 core and 1 ring                     | 16 of 2,448 or 2,449 flops and 1 of 181 | 16 of 2,448 or 2,449 flops and 1 of 181 |
@@ -288,7 +299,9 @@ the GDS with `make GRADE=hau_5x5 flow-gds`, its views with `make
 GRADE=hau_5x5 handoff`, and `make GRADE=hau_5x5 signoff
 SIGNOFF_FLAGS=--record`, which ran the whole sign-off (SIGNOFF PASS, 29
 checks) and the own checks (8 passed, the starting utilization open), and
-`clock-report`, `handoff-check` and `power-breakdown`. The result outputs
+`clock-report`, `handoff-check` and `power-breakdown`. Run 042 ran the same
+sign-off and own checks again on a rebuild from the present RTL, with the
+same figures. The result outputs
 and the model insertion are read from the SS timing model, and the
 registers' arrivals midway between early and late in the flow's clock
 check. The aims marked release 1.5 are that release's own for the
@@ -310,8 +323,8 @@ coupling at its far end, which delays the capturing clock, so the repair
 aims at 6 ps of hold. The drill of release 1.3, `make drill
 DRILL_LEVEL=hau_5x5`, patched the layout of run 037 with 27 gates and 3
 flops on its spares in metal alone and gave SIGNOFF PASS with its base
-layers frozen (runs 038 and 040). It was not repeated on the layout of
-run 041.
+layers frozen (runs 038 and 040, at commit 0f4537b). It was not repeated
+on the layout of run 041.
 
 The following stay open for the derivative.
 
